@@ -1,0 +1,83 @@
+# Drava-TRG limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 98000
+
+[limits]
+ir_drop_pct = 3.0
+
+[timing]
+max_delay_ns = 0.7
+
+# Clocks
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.120]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.120]
+
+# Sample bus from the deserializer
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Time-stamp port to the acquisition memory controller
+[[timing.port]]
+name = "ts_*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+load_ff = 10
+
+# AHB-Lite slave
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff = 5
+
+[routing]
+top_layer = "M7"
+
+[power]
+corner = "SS"
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x64 = 1.5
+
+# Throughput in a catch-up scan with one edge in every block
+[[goal]]
+figure = "bench_crossings_per_kcycle"
+min = 1800
+
+# Latency without contention, west pins to east pins
+[[goal]]
+figure = "bench_latency_cycles"
+max = 20
