@@ -1,0 +1,740 @@
+=======================
+Drava-TRG specification
+=======================
+
+Drava-TRG is the trigger edge finder of one input channel of a 16 GS/s
+acquisition ASIC. Every clk_core cycle it takes a word of sixteen 8-bit samples
+from the deserializer, keeps the last 2,048 words (32,768 samples, 2.05 us) in
+a ring of eight SRAM banks, and reduces every 32-sample block to its minimum,
+maximum, first and last sample. The block extrema are searched for edges
+through a trigger level with hysteresis, live as blocks complete and in a
+catch-up scan of stored extrema after you arm the trigger. Candidate blocks go
+to refinement engines, which read the block's two words and return where each
+trigger machine fires. Retirement puts the results back in time order, picks
+at most one event per block and interpolates its time to 1/64 sample. Events
+leave on two 64-bit lanes toward the acquisition memory controller, up to two
+per cycle. Software configures the block and reads its counts over AHB-Lite on
+hclk.
+
+The block is one flat level, ``drava_trg``, in ASAP7 at 1.0 GHz, with about
+49,000 placed cells, eight ``fakeram_256x128`` and two ``fakeram_256x64``
+macros. The ports, registers and event word are given in *Drava-TRG
+interface*. This document gives the behaviour behind them, and the floorplan
+and clocking that carry it.
+
+Samples and blocks
+==================
+
+Word w is the w-th word taken with ``smp_valid`` high since the core left
+reset, starting at word 0. Sample k of a word (bits ``8k+7:8k``, k = 0 oldest)
+has the sample number 16 w + k. Words presented with ``smp_valid`` low are
+ignored and not counted, so the sample number counts valid samples only.
+Block b holds samples 32 b to 32 b + 31, which are words 2 b and 2 b + 1.
+Sample numbers are 48 bits wide and block numbers 43 bits wide, and both wrap.
+
+Word 0 has no fixed cycle at the pins because reset release passes a
+synchronizer. The core marks it instead. If word 0 is registered by the input
+register at clk_core edge k, ``ts_origin`` is high for exactly the cycle after
+edge k + 4. The memory controller aligns the count origins of the channels
+with this pulse, and the testbench takes its sample numbers from it.
+
+Trigger machines
+================
+
+Two machines run over the samples in order, one per edge. L is the trigger
+level and H the hysteresis, both unsigned 8-bit values from the LEVEL register.
+The limits L - H and L + H are computed without wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - Machine
+     - Armed by a sample s
+     - Fires on a sample s
+     - Never arms when
+   * - Rising
+     - s < L - H
+     - while armed, s >= L
+     - L - H < 0, or RISE_EN = 0
+   * - Falling
+     - s > L + H
+     - while armed, s <= L
+     - L + H > 255, or FALL_EN = 0
+
+A machine that fires is disarmed by that sample. A machine whose edge is
+disabled never arms and never fires. The machines run on every sample of the
+searched range, whether or not an event is sent. The two are never armed
+together, because a sample that arms one machine also fires the other if it
+is armed.
+
+The machine fires at sample i. The straddling pair is s(i-1), s(i). For a
+rising event s(i-1) < L <= s(i), and for a falling event s(i-1) > L >= s(i).
+
+Candidate search
+================
+
+The search does not run the machines. It tests each block's window, the
+previous block's last sample p together with the block's own 32 samples, and
+marks the block a candidate when an enabled machine could fire in it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Machine
+     - Candidate when
+     - Counted only if
+   * - Rising
+     - min(window) < L <= max(window)
+     - RISE_EN = 1
+   * - Falling
+     - min(window) <= L < max(window)
+     - FALL_EN = 1
+
+A block that fails both tests cannot fire a machine and can only arm one.
+Such a block arms the rising machine when RISE_EN = 1 and the minimum of its
+own 32 samples is below L - H, and the falling machine when FALL_EN = 1 and
+their maximum is above L + H. Each candidate carries an arming hint: the latest
+such arming since the previous candidate (queued or lost), or none. For block 0
+the previous sample is taken as 0.
+
+Every candidate also carries p, because an event at the block's first sample
+needs s(i-1) from the previous block, which lies in another bank pair. It
+carries its block number, a sequence number, a catch-up flag, a start flag
+for the first candidate of a run, and an after-loss flag when a candidate
+before it was lost since the previous candidate.
+
+Events
+======
+
+Entry states
+------------
+
+An engine evaluates its block for every entry state of each machine (armed
+and disarmed) and returns, per machine and entry state, the mask of samples
+at which the machine fires and the machine's state after sample 31. It also
+returns the 33 samples of the window. An engine therefore has no serial
+dependency on the blocks before it and can take a new candidate every cycle.
+
+Retirement takes candidates in sequence order and resolves each one's entry
+state by the first rule that applies:
+
+1. A start candidate enters with its hint, or disarmed if it has none.
+2. An after-loss candidate enters with its hint. With no hint it enters with
+   the machine that p arms by itself (p < L - H arms rising if RISE_EN = 1,
+   p > L + H arms falling if FALL_EN = 1), or disarmed.
+3. Any other candidate enters with its hint, or else with the exit state of
+   the candidate before it under that candidate's resolved entry state.
+
+Without losses these rules reproduce the machines run over every sample. After
+a loss, each machine is armed in retirement only where it is armed in the
+full run, so a false event is never sent.
+
+Holdoff and selection
+---------------------
+
+Holdoff is counted in samples. After an event whose machine fired at sample
+n, a firing at sample j is not sent while j < n + HOLDOFF. The machines still
+run and a suppressed firing does not restart the holdoff. Retirement applies
+the holdoff as a sample threshold to the selected fire masks and sends the
+first firing in the block that is not suppressed. At most one event is sent per
+block. The holdoff starts afresh at every commit that leaves the core armed,
+so the first event after it is never suppressed.
+
+Blocks are never processed twice. Because the engines return the fire masks
+for every entry state, a holdoff that ends inside a block still finds a later
+firing in it, and the latency stays fixed.
+
+Interpolation
+-------------
+
+Retirement interpolates only the selected firing, with one reciprocal and
+multiplier per output lane. From the straddling pair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Edge
+     - Difference d
+     - Numerator n
+   * - Rising
+     - s(i) - s(i-1)
+     - L - s(i-1)
+   * - Falling
+     - s(i-1) - s(i)
+     - s(i-1) - L
+
+Always 1 <= n <= d <= 255. When n = d (the crossing lands on s(i), which
+includes every case with d = 1), the event's sample field is i and its
+fraction is 0. Otherwise the sample field is i - 1 and the fraction is
+``floor(64 n / d)``, truncated, in 1/64 sample.
+
+The hardware computes the fraction as ``(n * R(d)) >> 16`` with the constant
+table ``R(d) = ceil(2^22 / d)`` for d = 2 to 255 (22-bit entries). The
+reference model checks over every pair 1 <= n < d <= 255 that this equals
+``floor(64 n / d)``. A table with 2^21 fails, so 22 bits is the smallest exact
+width.
+
+Time stamp and lanes
+--------------------
+
+An event stands for the time ``sample + fraction / 64`` in sample periods
+from word 0, with a 48-bit sample field and a 6-bit fraction, and carries its
+edge. Up to two events leave per cycle. Lane 0 carries the earlier event and
+lane 1 is used only together with lane 0. Within a run, events leave in
+increasing sample order, across lanes and cycles.
+
+The catch-up flag is set on an event whose block was found by the catch-up
+scan. The loss flag is set on the first event that retirement sends after it
+has passed a lost candidate. A pending loss flag survives a commit and goes
+out on the next event sent. A core reset clears it.
+
+Runs, commits and catch-up
+==========================
+
+A run is the stretch of blocks searched under one configuration while the
+trigger is armed. CTRL.ENABLE is the arm bit. Configuration written over AHB
+stays in hclk shadow registers until you write COMMIT, which sends all of it
+to the core as one bundle.
+
+Commit at a block boundary
+--------------------------
+
+A bundle takes effect at a block boundary B, the first block that the search
+has not yet taken when the core receives the bundle. The search stops before
+B, the queue, engines and reorder buffer drain under the old values, and every
+event of the blocks before B is sent. The new values then load with both
+machines disarmed and the holdoff cleared. No candidate is ever refined under
+a level other than the one it was tested with. What follows depends on the
+old and new ENABLE:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Core before
+     - ENABLE in bundle
+     - Result
+   * - disarmed
+     - 1
+     - Arming. The catch-up scan starts at block max(0, W - 960), rounded down
+       to an even block, where W is the block being written (the first block
+       not yet complete).
+   * - armed
+     - 1
+     - The search resumes at B through the catch-up scan, under the new values.
+   * - armed
+     - 0
+     - The search stays stopped at B and the core is disarmed.
+   * - disarmed
+     - 0
+     - The values load and nothing else happens.
+
+When the core is disarmed no drain is needed and the bundle loads in the
+cycle it arrives. A bundle that arrives while an earlier one waits for its
+drain replaces it, and the later values load at the same boundary. The first
+candidate of every run has the start flag.
+
+The cycle in which the core receives a bundle lies between the COMMIT write
+and the cycle in which BUSY reads 0 again. The testbench must accept any B and
+any W from that interval, or hold the sample stream still across it. W is
+then fixed, and B = W when the search had already reached the write point.
+
+Catch-up scan
+-------------
+
+The scan reads the extrema memory one entry (two blocks) per cycle,
+alternating the two macros, and tests both blocks as the live search would.
+It stalls while the queue cannot take two more candidates, so a catch-up
+candidate is never lost for lack of room. The scan starts at most 960 blocks
+behind the write point, which leaves a guard of 64 blocks in a memory of
+1,024. While samples stream, the scan gains up to 1.5 blocks per cycle on
+the write point.
+
+The scan ends by taking the entry that the extrema writer still holds in its
+register, and the live search starts at the first block after that entry. No
+block is skipped or tested twice at the hand-over. Within a run every event
+with the catch-up flag comes before every event without it. With the sample
+stream held still, the hand-over block is W.
+
+Losses
+======
+
+A candidate is lost in two ways:
+
+* A live candidate that finds the 32-entry queue full is dropped.
+* An engine finds the candidate's block overwritten before its read, which
+  is the case once word 2 b + 2,048 has been written.
+
+A lost candidate sends no event, adds one to LOSS_COUNT, sets the loss flag of
+the next event and gives the next candidate the after-loss entry rule. Events
+before the lost candidate are exact. After it, every event sent is still a
+firing of the machines run over every sample, with the exact sample field,
+fraction and edge, in order and at most one per block, but an event of the
+full run may be missing and the holdoff windows may then differ. Exact
+comparison with the full run resumes at the next commit.
+
+Memories and addressing
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Memory
+     - Contents
+     - Location
+   * - Sample ring, 8 x 256x128
+     - word w (2,048 words, 1,024 blocks)
+     - bank w mod 8, address (w div 8) mod 256
+   * - Block b in the ring
+     - words 2 b and 2 b + 1
+     - pair b mod 4 (banks 2p and 2p + 1), address (b div 4) mod 256
+   * - Extrema, 2 x 256x64
+     - entry e = blocks 2 e and 2 e + 1 (1,024 blocks)
+     - macro e mod 2, address (e div 2) mod 256
+
+An extrema entry holds 32 bits per block, block 2 e in bits 31:0 and block
+2 e + 1 in bits 63:32. Each half is ``{last, first, max, min}`` with min in
+bits 7:0. Each engine reads one pair through the crossbar, its even port
+taking banks 0, 2, 4 and 6 and its odd port banks 1, 3, 5 and 7.
+
+A word is written two cycles after the input register takes it, and one bank
+is written in every cycle with a valid word. An extrema entry is written once
+every four valid words. The writer may hold a finished entry for up to two
+cycles, so that it writes a macro in a cycle in which the scan reads the other
+one. The macros return old data on a read during a write. The design never
+relies on this, because it never reads and writes one bank in one cycle.
+
+Nothing is cleared in the memories by a reset. A run never reads below
+block 0 of the current reset, so data from before a core reset is never used.
+
+Arbitration and reordering
+==========================
+
+Candidates enter a 32-entry queue in time order. The arbiter sees the oldest
+four and each cycle grants at most one to each engine under these rules:
+
+1. A grant never goes to the excluded pair. This is the pair of the word that
+   is next in sequence at the write counter, which the ring writes in the
+   cycle the granted read reaches the banks. The pair is excluded whether or
+   not that word arrives valid.
+2. No two grants of one cycle use the same pair.
+3. Among the entries that remain, the oldest is granted first.
+4. A candidate with sequence number s is granted only if
+   (s - r) mod 64 < 16, where r is the oldest sequence number not yet retired.
+
+Grants may leave the queue out of order. The others stay in time order.
+Engines have one fixed latency, so results arrive in grant order. A result
+takes reorder slot (s mod 16) when it arrives, and rule 4 ensures that it
+never overwrites an unretired result, so the 16-entry buffer holds only the
+disorder of the grants.
+
+Retirement takes up to two results per cycle in sequence order. The second
+retires in the same cycle as the first only if 32 (b2 - b1) >= 31 + HOLDOFF,
+where b1 and b2 are their blocks, so the first event's holdoff cannot reach
+it. Otherwise the second waits one cycle.
+
+The testbench asserts that no bank is read and written in one cycle and that
+no reorder slot is written while it holds an unretired result.
+
+Pipeline, latency and rate
+==========================
+
+The latency is counted from the clk_core edge k that registers a candidate
+block's last word (word 2 b + 1) at the input register, to the edge that
+registers its event in the ``ts_`` port registers, both edges included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 18 10 16
+
+   * - Step
+     - Unit
+     - Cycles
+     - Edges
+   * - Input register
+     - ingest
+     - 1
+     - k
+   * - Word extrema, block combine
+     - ingest
+     - 2
+     - k+1, k+2
+   * - Candidate test, queue entry
+     - search, queue
+     - 2
+     - k+3, k+4
+   * - Grant register
+     - arbiter
+     - 1
+     - k+5
+   * - Pair address register, SRAM read, crossbar to engine input register
+     - ring, engine
+     - 3
+     - k+6 to k+8
+   * - Compare, fire masks per machine and entry state
+     - engine
+     - 2
+     - k+9, k+10
+   * - Reorder write, in-order resolution, holdoff and selection
+     - retire
+     - 2
+     - k+11, k+12
+   * - Sample select, reciprocal, multiply, event assembly
+     - retire
+     - 3
+     - k+13 to k+15
+   * - Output register
+     - retire
+     - 1
+     - k+16
+   * - Total
+     -
+     - 17
+     -
+
+The specification's limit is 20 cycles without contention, so 3 cycles are
+margin. The memory controller aligns the record with a fixed delay line, so
+the latency must not vary. Contention means an older candidate in the queue,
+the block's pair being excluded or already granted, the reorder bound, or the
+holdoff rule of retirement. The testbench reports the figure as
+``latency_cycles`` in its latency run (``bench_latency_cycles`` at sign-off).
+
+With two engines the block sends two events per cycle, provided the
+candidates use distinct bank pairs that are not being written. The
+rate is measured in a catch-up scan of 960 blocks, with one crossing in every
+block, HOLDOFF = 0 and the sample stream held still, as
+``crossings_per_kcycle`` = 1,000 x events / cycles, counting clk_core cycles
+from the COMMIT write to the last event of the scan. The specification's
+minimum is 1,800 (``bench_crossings_per_kcycle`` at sign-off). The engine
+count is the parameter NUM_ENGINES, 2 in this design and 1 to 3 in range. It
+is set from the first synthesis to come nearest 49,000 placed cells, and the
+rate scales with it.
+
+Clocks, modes and crossings
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Clock
+     - Period
+     - Use
+   * - clk_core
+     - 1.000 ns
+     - all logic but the AHB slave, and every SRAM. From the sample clock
+       synthesizer, entering at the southwest corner.
+   * - hclk
+     - 4.000 ns
+     - AHB slave, register file, hclk side of the crossings. Asynchronous to
+       clk_core.
+   * - scan_clk
+     - 10.0 ns
+     - scan shift only
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - scan_en
+     - scan_mode
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk_core and hclk
+   * - shift
+     - 1
+     - 1
+     - scan_clk on both domains through the clock mux at each root
+
+Capture runs on the functional clocks. The tester stops both clocks while
+scan_en changes. Each engine has its own clock gate, enabled while a
+candidate enters it or is in its pipeline, with scan_en as the test enable.
+
+Configuration crosses from hclk to clk_core as bundled data under a
+four-phase request and acknowledge, never per bit ("n Ways to Fool Your
+Synchronizer", slides "What is a Good Synchronizer?" and "Parallel
+Synchronizer"). Counts cross back in Gray code, one counter per source, each
+stepping at most once per clk_core cycle, and the hclk side adds the steps
+("Can Metastable States be Trapped?", section 3). Every path between the two
+clocks is bounded at 0.7 ns without clock latency and has no hold check. The
+bound is below one clk_core period, so the bits of a Gray count that steps
+every cycle arrive in order.
+
+Resets
+======
+
+Each domain has its own reset pin, ``rst_core_n`` and ``rst_ahb_n``, active
+low. A pin goes to a reset synchronizer of four flops. The first two have an
+asynchronous clear and stay out of the scan chains, and the last two have
+none. The domain's reset is the last flop's output, so both assertion and
+release reach the logic synchronously, and no asynchronous edge reaches a
+synchronous data input ("n Ways to Fool Your Synchronizer", slide "Global
+Reset"). A domain enters reset at the second or third edge of its clock after
+its pin falls, and leaves it at the fourth or fifth edge after the pin rises.
+Until it enters reset it runs normally. Every other register resets
+synchronously. In scan_mode the pin drives the domain's reset directly, so
+the tester controls it.
+
+No port accepts a transfer while the logic behind it is in reset. A reset of
+one domain alone does the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - clk_core domain
+     - hclk domain
+   * - rst_core_n
+     - Samples are discarded and no event is sent. The core leaves reset
+       disarmed with the reset values of CTRL, LEVEL and HOLDOFF, and counts
+       words from 0 again. A bundle whose handshake was in flight is taken
+       after the reset and loads.
+     - CORE_READY reads 0, the counts read 0 and a COMMIT write gets ERROR.
+       The shadow registers keep their values. CORE_READY returns after the
+       core has left reset.
+   * - rst_ahb_n
+     - The core keeps its configuration and goes on. A bundle in flight still
+       loads.
+     - Shadow registers return to their reset values and the counts clear and
+       count from the end of the reset. A handshake in flight is not cut
+       short. A transfer that arrives before the reset ends waits with
+       HREADYOUT low and is served when it ends.
+
+When both domains are in reset together, a handshake in flight is dropped and
+no bundle loads. The hclk side takes rst_core_n through its own reset
+synchronizer and holds its count copies at zero while it sees the core in
+reset, so the counters' jump to zero is never counted. The address-phase
+registers of the AHB slave have no reset, because AHB keeps the bus idle
+during reset. They load in every cycle with HREADY high, so the first
+transfer after the reset is captured even while the slave is still in reset.
+
+Scan
+====
+
+The design is full scan. SDFH flops are swapped in after the floorplan and
+stitched by location after global placement. They have only a QN output, so
+the chains invert. There are 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``, one for hclk and fifteen for clk_core. No chain mixes
+domains and none ends on the first stage of a synchronizer. The RTL leaves
+``scan_in`` unread and ties ``scan_out`` low until the chains are stitched.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+Standard cells take about 0.115 um2 each, so 49,000 cells with scan and
+repair come to about 6,200 um2. The macros are 16.72 x 84 um (256x128) and
+16.72 x 42 um (256x64):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Count x size
+     - Area (um2)
+   * - Ring banks
+     - 8 x 1,404.48
+     - 11,235.84
+   * - Extrema macros
+     - 2 x 702.24
+     - 1,404.48
+   * - Macros together
+     -
+     - 12,640.32
+   * - Standard cells with scan and repair
+     - 49,000 x 0.115, plus margin
+     - about 6,200
+   * - Placed total
+     -
+     - about 18,840
+
+Utilization (cells, taps and macros over the core) is 53%, so the core is
+about 35,550 um2. At 3:2, long side east-west, this gives 231 x 154 um
+(35,574 um2, 53.0%). The outline is recomputed from the first synthesis and
+frozen at RTL freeze.
+
+Two rows of 84 um banks would need 168 um of height, more than 154 um, so the
+eight banks stand in one row along the south edge. They form four pairs, and
+the two banks of each pair face a channel of about 12 um. Bank 2p is placed in
+R180 (pins east) and bank 2p + 1 in MX (pins west). In these orientations the
+clock, address and enables come to the south end of the channel, write data
+to the middle and read data to the north end, next to the engines. The row is
+8 x 16.72 + 4 x 12 = 182 um wide and starts about 28 um from the west edge.
+Each channel holds its pair's write data register, address register and the
+hold buffers of its banks. The macros need 50 ps of hold on every input in
+their typical view, so these buffers are expected. North of the row, 70 um
+of height remain for the logic. With the extrema macros there, the north strip
+offers about 14,700 um2 for 6,200 um2 of cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - West column, south half
+     - sample pins, clock entry, ingest
+   * - Bank row, south
+     - ring banks and pair channels
+   * - Northwest corner
+     - the two extrema macros facing one channel, search
+   * - North strip, west
+     - queue and arbiter, above channels 0 and 1
+   * - North strip, centre
+     - engines and crossbar ends, above channels 1 to 3
+   * - North edge
+     - AHB pins, hclk logic, crossings
+   * - Northeast
+     - retirement, output registers, event pins
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Edge
+     - Pins
+     - Count
+   * - West, south half
+     - ``smp_valid``, ``smp_data``, with ``clk_core`` and ``rst_core_n`` at
+       the south end
+     - 131
+   * - East, north half
+     - ``ts_valid0``, ``ts_event0``, ``ts_valid1``, ``ts_event1``,
+       ``ts_origin``
+     - 131
+   * - North
+     - ``ahb_`` pins, ``hclk``, ``rst_ahb_n``
+     - 88
+   * - South, outside the bank row
+     - ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 35
+
+The 131 pins of a half edge (77 um) are spaced about 0.59 um apart.
+
+Clock tree
+----------
+
+clk_core enters at the southwest corner. One trunk on M6 and M7 runs east
+along the south edge over the channels and feeds the SRAM clock pins and the
+pair registers as the ring group. A second trunk goes north and east to the
+register tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure at SS
+     - Limit
+     - Target
+   * - Insertion from the corner entry to the latest sink, offsets included
+     - 350 ps
+     - 300 ps
+   * - Skew in each group and between related groups, offsets taken out
+     - 80 ps
+     - 45 ps
+   * - Scheduled offset
+     - +/-100 ps
+     -
+   * - Realized offset against its schedule, routed tree
+     - 20 ps
+     -
+
+The targets leave 50 ps of insertion and 35 ps of skew in hand. The skew
+target covers one case that would reach the limit exactly: an SRAM pin 30 ps
+above its group mean, a flop 30 ps below its own, and an offset realized 20 ps
+off. Offsets are chosen from placed slack. The candidates are the ring group
+(early, for the read path and the SRAM hold) and the port registers. Every
+offset on the ring group moves the hold margin of the short write paths from
+ingest into the pair registers and banks, which must be checked at FF. Each
+offset is listed in the offset table with the paths it serves. The engines'
+clock gates are balanced with the rest of the tree.
+
+The port registers of the sample and event ports sit beside their pins at the
+mean clock arrival and use LVT. Port budgets count from that mean arrival, so
+insertion delay does not enter them.
+
+Power grid
+----------
+
+M1 and M2 carry the followpins, M5 and M6 the stripes, and M8 and M9 the top
+grid, fed from M9 block pins. The macros' M4 power pins join the grid through
+M5 straps over each macro. Signals stay on M7 and below.
+
+The static IR drop must stay within 3% of the supply on each rail at SS,
+which is 18.9 mV at 0.63 V. The block is one level, so its own analysis takes
+the whole 3%. The analysis takes 3.0 mW for each 256x128 macro and 1.5 mW for
+each 256x64 macro, 27 mW together.
+
+Timing targets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Setup corner
+     - SS, 0.63 V, 100 C, with OCV
+   * - Hold corners
+     - SS as above, and FF, 0.77 V, 0 C
+   * - Setup uncertainty
+     - 30 ps on clk_core, 120 ps on hclk and scan_clk
+   * - Hold uncertainty
+     - 8 ps on every clock
+   * - Derates, early and late
+     - 5% on cells and nets, 10% on the SRAMs
+   * - Clock crossings
+     - at most 0.7 ns, no hold check
+   * - Hold buffers
+     - under 10% of standard-cell area (about 620 um2)
+   * - SLVT cells
+     - at most 35% of cells (about 17,150). LVT is free.
+   * - Routing layers
+     - signals M1 to M7, M8 and M9 for power
+
+The SRAM timing view is typical only, hence its larger derate, and every
+figure that rests on it is an estimate. Two single-cycle paths set the clock.
+The arbiter's grant and queue update close a loop inside the arbiter, and the
+grant is registered before a pair address register next to the banks, so no
+path runs from the queue to the SRAM pins. The read path is budgeted as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Bank read to engine input register
+     - ps
+   * - Clock period
+     - 1,000
+   * - Setup uncertainty
+     - -30
+   * - SRAM access, 218 ps with the 10% derate
+     - -240
+   * - Crossbar, about 150 um with its select, and engine setup (estimate)
+     - about -230
+   * - Slack without a clock offset
+     - about 500
+
+References
+==========
+
+* "n Ways to Fool Your Synchronizer", slides "What is a Good Synchronizer?",
+  "Global Reset" and "Parallel Synchronizer".
+* "Can Metastable States be Trapped?", section 3, "The Island as a State
+  Machine".
