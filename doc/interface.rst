@@ -336,7 +336,7 @@ Register map
    * - 0x010
      - STATUS
      - RO
-     - 0x0000_0000
+     - see fields
      - core ready and handshake busy
    * - 0x014
      - EVENT_COUNT
@@ -396,13 +396,14 @@ Register map
    * - STATUS
      - 0
      - CORE_READY
-     - 0
-     - the core is out of reset, as seen on hclk
+     - live
+     - 1 when the core is out of reset, as seen on hclk
    * - STATUS
      - 1
      - BUSY
      - 0
-     - a configuration handshake is in flight
+     - a configuration handshake is in flight. A fabric reset does not clear
+       it while one is.
    * - EVENT_COUNT
      - 31:0
      - EVENT_COUNT
@@ -436,9 +437,9 @@ before it may or may not be counted.
 Resets at the ports
 ===================
 
-Each domain enters reset at the second or third edge of its own clock after
-its pin falls, and leaves it at the fourth or fifth edge after the pin rises.
-While a domain is in reset no port accepts a transfer into it:
+Each domain enters and leaves reset a few edges of its own clock after its pin
+changes, as given in *Drava-TRG specification*, section Resets. While a domain
+is in reset no port accepts a transfer into it:
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +492,7 @@ Where requests meet
    * - Both resets during a handshake
      - The handshake is dropped and no bundle loads.
    * - COMMIT while armed
-     - The search stops at the next block boundary B and the blocks before B
+     - The search stops at the next even block B and the blocks before B
        drain under the old values. The new values load with both machines
        disarmed and the holdoff cleared. With ENABLE = 1 the search resumes
        at B, and with ENABLE = 0 the core stays disarmed.

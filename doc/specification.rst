@@ -32,11 +32,11 @@ ignored and not counted, so the sample number counts valid samples only.
 Block b holds samples 32 b to 32 b + 31, which are words 2 b and 2 b + 1.
 Sample numbers are 48 bits wide and block numbers 43 bits wide, and both wrap.
 
-Word 0 has no fixed cycle at the pins because reset release passes a
-synchronizer. The core marks it instead. If word 0 is registered by the input
-register at clk_core edge k, ``ts_origin`` is high for exactly the cycle after
-edge k + 4. The memory controller aligns the count origins of the channels
-with this pulse, and the testbench takes its sample numbers from it.
+Word 0 has no fixed cycle at the pins, because reset release passes a
+synchronizer. The core marks it instead with a one-cycle pulse on
+``ts_origin`` at a fixed delay, given in *Drava-TRG interface*. The memory
+controller aligns the count origins of the channels with this pulse, and the
+testbench takes its sample numbers from it.
 
 Trigger machines
 ================
@@ -95,9 +95,12 @@ marks the block a candidate when an enabled machine could fire in it:
 A block that fails both tests cannot fire a machine and can only arm one.
 Such a block arms the rising machine when RISE_EN = 1 and the minimum of its
 own 32 samples is below L - H, and the falling machine when FALL_EN = 1 and
-their maximum is above L + H. Each candidate carries an arming hint: the latest
-such arming since the previous candidate (queued or lost), or none. For block 0
-the previous sample is taken as 0.
+their maximum is above L + H. Each candidate carries an arming hint, which is
+the latest such arming since the previous candidate (queued or lost), or none.
+
+The first block of a run is tested with its own 32 samples only, as if p were
+its first sample. The machines enter that block disarmed, so no event can fall
+on its first sample and no event depends on this.
 
 Every candidate also carries p, because an event at the block's first sample
 needs s(i-1) from the previous block, which lies in another bank pair. It
@@ -173,9 +176,9 @@ fraction is 0. Otherwise the sample field is i - 1 and the fraction is
 
 The hardware computes the fraction as ``(n * R(d)) >> 16`` with the constant
 table ``R(d) = ceil(2^22 / d)`` for d = 2 to 255 (22-bit entries). The
-reference model checks over every pair 1 <= n < d <= 255 that this equals
-``floor(64 n / d)``. A table with 2^21 fails, so 22 bits is the smallest exact
-width.
+result equals ``floor(64 n / d)`` for every pair 1 <= n < d <= 255, which the
+reference model checks exhaustively. The same form with 2^21 and a shift of 15
+fails, so 22 bits is the smallest exact width.
 
 Time stamp and lanes
 --------------------
@@ -202,13 +205,15 @@ to the core as one bundle.
 Commit at a block boundary
 --------------------------
 
-A bundle takes effect at a block boundary B, the first block that the search
-has not yet taken when the core receives the bundle. The search stops before
-B, the queue, engines and reorder buffer drain under the old values, and every
-event of the blocks before B is sent. The new values then load with both
-machines disarmed and the holdoff cleared. No candidate is ever refined under
-a level other than the one it was tested with. What follows depends on the
-old and new ENABLE:
+A bundle takes effect at a block boundary B, the first even block (a whole
+extrema entry) that the search has not yet taken when the core receives the
+bundle. When the live search stands at an odd block, it first takes that
+block under the old values and waits for it to complete if need be. The search
+stops before B, the queue, engines and reorder buffer drain under the old
+values, and every event of the blocks before B is sent. The new values then
+load with both machines disarmed and the holdoff cleared. No candidate is ever
+refined under a level other than the one it was tested with. What follows
+depends on the old and new ENABLE:
 
 .. list-table::
    :header-rows: 1
@@ -232,26 +237,27 @@ old and new ENABLE:
      - 0
      - The values load and nothing else happens.
 
-When the core is disarmed no drain is needed and the bundle loads in the
-cycle it arrives. A bundle that arrives while an earlier one waits for its
-drain replaces it, and the later values load at the same boundary. The first
-candidate of every run has the start flag.
+When the core is disarmed there is nothing to drain and the bundle loads
+within a few cycles of its arrival. A bundle that arrives while an earlier one
+waits for its drain replaces it, and the later values load at the same
+boundary. The first candidate of every run has the start flag.
 
 The cycle in which the core receives a bundle lies between the COMMIT write
 and the cycle in which BUSY reads 0 again. The testbench must accept any B and
-any W from that interval, or hold the sample stream still across it. W is
-then fixed, and B = W when the search had already reached the write point.
+any W from that interval, or hold the sample stream still across it at an
+even W. W is then fixed, and B = W when the search had already reached the
+write point.
 
 Catch-up scan
 -------------
 
 The scan reads the extrema memory one entry (two blocks) per cycle,
 alternating the two macros, and tests both blocks as the live search would.
-It stalls while the queue cannot take two more candidates, so a catch-up
-candidate is never lost for lack of room. The scan starts at most 960 blocks
-behind the write point, which leaves a guard of 64 blocks in a memory of
-1,024. While samples stream, the scan gains up to 1.5 blocks per cycle on
-the write point.
+It stalls early enough to leave room in the queue for the reads in flight, so
+a catch-up candidate is never lost for lack of room. The scan starts at most
+960 blocks behind the write point, which leaves a guard of 64 blocks in a
+memory of 1,024. While samples stream, the scan gains up to 1.5 blocks per
+cycle on the write point.
 
 The scan ends by taking the entry that the extrema writer still holds in its
 register, and the live search starts at the first block after that entry. No
