@@ -6,13 +6,13 @@ The plan of the block was reviewed before any design work, by reviewers who
 had only the requirements and the plan. They worked concrete cases through it
 and reported only faults that they could show with a failing case. Cases R1 to
 R14 come from that review and S1 to S6 from a second review of the corrected
-plan. The design carries every fix below, and later changes to the
+plan. The specification carries every fix below, and later changes to the
 architecture are reviewed the same way.
 
 Severity is serious when the case sends a wrong or missing event, breaks a
 target or loses a transfer, and minor when it costs margin or leaves a rule
-open. In the last column, planned means that the test or run exists in the
-plan of verification but has not yet passed.
+open. In the last column, planned means that the test or run is part of
+verification but has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +31,8 @@ plan of verification but has not yet passed.
      - A result takes slot (sequence mod 16) only when it arrives, and grants
        are bounded so that no unretired result is overwritten. The scan
        stalls while the queue is full.
-     - ``test=workload`` (``crossings_per_kcycle``), bench assertion on slot
-       overwrite, planned
+     - ``test=workload`` (``crossings_per_kcycle``), assertion on reorder
+       slot overwrite, planned
    * - R2
      - Holdoff 40, rising crossings every 24 samples from sample 8. The
        firing at 32 is suppressed and the one at 56 in the same block is
@@ -59,7 +59,7 @@ plan of verification but has not yet passed.
      - serious
      - The arbiter excludes the pair of the word next in sequence, whether or
        not it arrives valid. The latency is 17 cycles.
-     - bench assertion that no bank is read and written in one cycle,
+     - assertion that no bank is read and written in one cycle,
        ``test=latency`` (``latency_cycles``), planned
    * - R5
      - Re-arm while block 200 is still in the extrema writer's register. The

@@ -343,8 +343,8 @@ retires in the same cycle as the first only if 32 (b2 - b1) >= 31 + HOLDOFF,
 where b1 and b2 are their blocks, so the first event's holdoff cannot reach
 it. Otherwise the second waits one cycle.
 
-The testbench asserts that no bank is read and written in one cycle and that
-no reorder slot is written while it holds an unretired result.
+Assertions check that no bank is read and written in one cycle and that no
+reorder slot is written while it holds an unretired result.
 
 Pipeline, latency and rate
 ==========================
@@ -410,15 +410,16 @@ holdoff rule of retirement. The testbench reports the figure as
 ``latency_cycles`` in its latency run (``bench_latency_cycles`` at sign-off).
 
 With two engines the block sends two events per cycle, provided the
-candidates use distinct bank pairs that are not being written. The
-rate is measured in a catch-up scan of 960 blocks, with one crossing in every
+candidates use distinct bank pairs that are not being written. The rate is
+measured in a catch-up scan of 960 blocks, with one crossing in every
 block, HOLDOFF = 0 and the sample stream held still, as
 ``crossings_per_kcycle`` = 1,000 x events / cycles, counting clk_core cycles
 from the COMMIT write to the last event of the scan. The specification's
 minimum is 1,800 (``bench_crossings_per_kcycle`` at sign-off). The engine
 count is the parameter NUM_ENGINES, 2 in this design and 1 to 3 in range. It
-is set from the first synthesis to come nearest 49,000 placed cells, and the
-rate scales with it.
+is set from the first synthesis to come nearest 49,000 placed cells. One
+engine halves the rate, and a third engine adds margin against pair conflicts
+but not rate, because there are two output lanes.
 
 Clocks, modes and crossings
 ===========================
