@@ -45,22 +45,12 @@ Two machines run over the samples in order, one per edge. L is the trigger
 level and H the hysteresis, both unsigned 8-bit values from the LEVEL register.
 The limits L - H and L + H are computed without wrap.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 28 30 30
-
-   * - Machine
-     - Armed by a sample s
-     - Fires on a sample s
-     - Never arms when
-   * - Rising
-     - s < L - H
-     - while armed, s >= L
-     - L - H < 0, or RISE_EN = 0
-   * - Falling
-     - s > L + H
-     - while armed, s <= L
-     - L + H > 255, or FALL_EN = 0
+=======  ===================  ===================  ===========================
+Machine  Armed by a sample s  Fires on a sample s  Never arms when
+=======  ===================  ===================  ===========================
+Rising   s < L - H            while armed, s >= L  L - H < 0, or RISE_EN = 0
+Falling  s > L + H            while armed, s <= L  L + H > 255, or FALL_EN = 0
+=======  ===================  ===================  ===========================
 
 A machine that fires is disarmed by that sample. A machine whose edge is
 disabled never arms and never fires. The machines run on every sample of the
@@ -78,19 +68,12 @@ The search does not run the machines. It tests each block's window, the
 previous block's last sample p together with the block's own 32 samples, and
 marks the block a candidate when an enabled machine could fire in it:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Machine
-     - Candidate when
-     - Counted only if
-   * - Rising
-     - min(window) < L <= max(window)
-     - RISE_EN = 1
-   * - Falling
-     - min(window) <= L < max(window)
-     - FALL_EN = 1
+=======  ==============================  ===============
+Machine  Candidate when                  Counted only if
+=======  ==============================  ===============
+Rising   min(window) < L <= max(window)  RISE_EN = 1
+Falling  min(window) <= L < max(window)  FALL_EN = 1
+=======  ==============================  ===============
 
 A block that fails both tests cannot fire a machine and can only arm one.
 Such a block arms the rising machine when RISE_EN = 1 and the minimum of its
@@ -155,19 +138,12 @@ Interpolation
 Retirement interpolates only the selected firing, with one reciprocal and
 multiplier per output lane. From the straddling pair:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Edge
-     - Difference d
-     - Numerator n
-   * - Rising
-     - s(i) - s(i-1)
-     - L - s(i-1)
-   * - Falling
-     - s(i-1) - s(i)
-     - s(i-1) - L
+=======  =============  ===========
+Edge     Difference d   Numerator n
+=======  =============  ===========
+Rising   s(i) - s(i-1)  L - s(i-1)
+Falling  s(i-1) - s(i)  s(i-1) - L
+=======  =============  ===========
 
 Always 1 <= n <= d <= 255. When n = d (the crossing lands on s(i), which
 includes every case with d = 1), the event's sample field is i and its
@@ -353,54 +329,20 @@ The latency is counted from the clk_core edge k that registers a candidate
 block's last word (word 2 b + 1) at the input register, to the edge that
 registers its event in the ``ts_`` port registers, both edges included.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 56 18 10 16
-
-   * - Step
-     - Unit
-     - Cycles
-     - Edges
-   * - Input register
-     - ingest
-     - 1
-     - k
-   * - Word extrema, block combine
-     - ingest
-     - 2
-     - k+1, k+2
-   * - Candidate test, queue entry
-     - search, queue
-     - 2
-     - k+3, k+4
-   * - Grant register
-     - arbiter
-     - 1
-     - k+5
-   * - Pair address register, SRAM read, crossbar to engine input register
-     - ring, engine
-     - 3
-     - k+6 to k+8
-   * - Compare, fire masks per machine and entry state
-     - engine
-     - 2
-     - k+9, k+10
-   * - Reorder write, in-order resolution, holdoff and selection
-     - retire
-     - 2
-     - k+11, k+12
-   * - Sample select, reciprocal, multiply, event assembly
-     - retire
-     - 3
-     - k+13 to k+15
-   * - Output register
-     - retire
-     - 1
-     - k+16
-   * - Total
-     -
-     - 17
-     -
+=============================================  =============  ======  ============
+Step                                           Unit           Cycles  Edges
+=============================================  =============  ======  ============
+Input register                                 ingest         1       k
+Word extrema, block combine                    ingest         2       k+1, k+2
+Candidate test, queue entry                    search, queue  2       k+3, k+4
+Grant register                                 arbiter        1       k+5
+Pair address register, SRAM read, crossbar     ring, engine   3       k+6 to k+8
+Compare, fire masks per entry state            engine         2       k+9, k+10
+Reorder write, resolution, holdoff, selection  retire         2       k+11, k+12
+Sample select, reciprocal, multiply, assembly  retire         3       k+13 to k+15
+Output register                                retire         1       k+16
+Total                                                         17
+=============================================  =============  ======  ============
 
 The specification's limit is 20 cycles without contention, so 3 cycles are
 margin. The memory controller aligns the record with a fixed delay line, so
@@ -443,22 +385,12 @@ Clocks, modes and crossings
      - 10.0 ns
      - scan shift only
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 14 56
-
-   * - Mode
-     - scan_en
-     - scan_mode
-     - Clocks
-   * - func
-     - 0
-     - 0
-     - clk_core and hclk
-   * - shift
-     - 1
-     - 1
-     - scan_clk on both domains through the clock mux at each root
+=====  =======  =========  ===================================================
+Mode   scan_en  scan_mode  Clocks
+=====  =======  =========  ===================================================
+func   0        0          clk_core and hclk
+shift  1        1          scan_clk at both clock roots, through the clock mux
+=====  =======  =========  ===================================================
 
 Capture runs on the functional clocks. The tester stops both clocks while
 scan_en changes. Each engine has its own clock gate, enabled while a
@@ -543,28 +475,15 @@ Standard cells take about 0.115 um2 each, so 49,000 cells with scan and
 repair come to about 6,200 um2. The macros are 16.72 x 84 um (256x128) and
 16.72 x 42 um (256x64):
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Item
-     - Count x size
-     - Area (um2)
-   * - Ring banks
-     - 8 x 1,404.48
-     - 11,235.84
-   * - Extrema macros
-     - 2 x 702.24
-     - 1,404.48
-   * - Macros together
-     -
-     - 12,640.32
-   * - Standard cells with scan and repair
-     - 49,000 x 0.115, plus margin
-     - about 6,200
-   * - Placed total
-     -
-     - about 18,840
+===================================  ===========================  ============
+Item                                 Count x size                 Area (um2)
+===================================  ===========================  ============
+Ring banks                           8 x 1,404.48                 11,235.84
+Extrema macros                       2 x 702.24                   1,404.48
+Macros together                                                   12,640.32
+Standard cells with scan and repair  49,000 x 0.115, plus margin  about 6,200
+Placed total                                                      about 18,840
+===================================  ===========================  ============
 
 Utilization (cells, taps and macros over the core) is 53%, so the core is
 about 35,550 um2. At 3:2, long side east-west, this gives 231 x 154 um
@@ -721,22 +640,15 @@ grant is registered before a pair address register next to the banks, so no
 path runs from the queue to the SRAM pins. The read path is budgeted as
 follows:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Bank read to engine input register
-     - ps
-   * - Clock period
-     - 1,000
-   * - Setup uncertainty
-     - -30
-   * - SRAM access, 218 ps with the 10% derate
-     - -240
-   * - Crossbar, about 150 um with its select, and engine setup (estimate)
-     - about -230
-   * - Slack without a clock offset
-     - about 500
+===================================================================  ==========
+Bank read to engine input register                                   ps
+===================================================================  ==========
+Clock period                                                         1,000
+Setup uncertainty                                                    -30
+SRAM access, 218 ps with the 10% derate                              -240
+Crossbar, about 150 um with its select, and engine setup (estimate)  about -230
+Slack without a clock offset                                         about 500
+===================================================================  ==========
 
 References
 ==========
