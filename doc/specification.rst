@@ -471,8 +471,8 @@ Floorplan
 Sizes
 -----
 
-Standard cells take about 0.115 um2 each, so 49,000 cells with scan and
-repair come to about 6,200 um2. The macros are 16.72 x 84 um (256x128) and
+Standard cells take about 0.115 um2 each, so 49,000 cells take about
+5,640 um2, and about 6,200 um2 with 10% added for scan and repair. The macros are 16.72 x 84 um (256x128) and
 16.72 x 42 um (256x64):
 
 ===================================  ===========================  ============
@@ -481,7 +481,7 @@ Item                                 Count x size                 Area (um2)
 Ring banks                           8 x 1,404.48                 11,235.84
 Extrema macros                       2 x 702.24                   1,404.48
 Macros together                                                   12,640.32
-Standard cells with scan and repair  49,000 x 0.115, plus margin  about 6,200
+Standard cells with scan and repair  49,000 x 0.115, plus 10%     about 6,200
 Placed total                                                      about 18,840
 ===================================  ===========================  ============
 
