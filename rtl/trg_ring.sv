@@ -1,0 +1,139 @@
+// Raw sample ring and read crossbar
+
+module trg_ring
+  import trg_pkg::*;
+#(
+  parameter int NUM_ENGINES = 2
+) (
+  input  logic                           clk,
+  input  logic                           rst,
+
+  input  logic                           wr_valid,
+  input  logic [2:0]                     wr_bank,
+  input  logic [7:0]                     wr_addr,
+  input  logic [127:0]                   wr_data,
+  input  logic [43:0]                    word_count,
+
+  input  logic [NUM_ENGINES-1:0]         gnt_valid,
+  input  cand_t [NUM_ENGINES-1:0]        gnt_cand,
+
+  output logic [NUM_ENGINES-1:0]         xb_valid,
+  output cand_t [NUM_ENGINES-1:0]        xb_cand,
+  output logic [NUM_ENGINES-1:0]         xb_lost,
+  output logic [NUM_ENGINES-1:0][127:0]  xb_word0,
+  output logic [NUM_ENGINES-1:0][127:0]  xb_word1
+);
+
+  // check each grant against the write point
+  logic [NUM_ENGINES-1:0] lost;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      logic [43:0] distance;
+      logic [43:0] limit;
+      distance = word_count - {gnt_cand[e].block, 1'b0};
+      limit = 44'd2049 + {43'd0, wr_valid};
+      lost[e] = distance >= limit;
+    end
+  end
+
+  // route each grant to its pair
+  logic [3:0]       read_pair;
+  logic [3:0][7:0]  read_addr;
+
+  always_comb begin
+    read_pair = '0;
+    read_addr = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (gnt_valid[e] && gnt_cand[e].block[1:0] == 2'(p)) begin
+          read_pair[p] = 1'b1;
+          read_addr[p] = gnt_cand[e].block[9:2];
+        end
+      end
+    end
+  end
+
+  // register pair addresses, write data and enables
+  logic [3:0][127:0] pair_wdata;
+  logic [3:0][7:0]   pair_addr;
+  logic [7:0]        bank_ce;
+  logic [7:0]        bank_we;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      pair_wdata[p] <= wr_data;
+      if (wr_valid && wr_bank[2:1] == 2'(p)) begin
+        pair_addr[p] <= wr_addr;
+      end else begin
+        pair_addr[p] <= read_addr[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_ce <= '0;
+      bank_we <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        bank_we[b] <= wr_valid & (wr_bank == 3'(b));
+        bank_ce[b] <= (wr_valid & (wr_bank == 3'(b))) | read_pair[b/2];
+      end
+    end
+  end
+
+  // ring banks
+  logic [7:0][127:0] bank_rdata;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    trg_sram_256x128 u_sram (
+      .clk   (clk),
+      .ce    (bank_ce[b]),
+      .we    (bank_we[b]),
+      .addr  (pair_addr[b/2]),
+      .wdata (pair_wdata[b/2]),
+      .rdata (bank_rdata[b])
+    );
+  end
+
+  // carry each read beside the banks
+  logic [NUM_ENGINES-1:0]        address_valid;
+  cand_t [NUM_ENGINES-1:0]       address_cand;
+  logic [NUM_ENGINES-1:0]        address_lost;
+  logic [NUM_ENGINES-1:0]        data_valid;
+  cand_t [NUM_ENGINES-1:0]       data_cand;
+  logic [NUM_ENGINES-1:0]        data_lost;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      address_valid <= '0;
+      data_valid <= '0;
+    end else begin
+      address_valid <= gnt_valid;
+      data_valid <= address_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_cand <= gnt_cand;
+    address_lost <= lost;
+    data_cand <= address_cand;
+    data_lost <= address_lost;
+  end
+
+  // select each engine's pair
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      logic [1:0] p;
+      p = data_cand[e].block[1:0];
+      xb_word0[e] = bank_rdata[{p, 1'b0}];
+      xb_word1[e] = bank_rdata[{p, 1'b1}];
+    end
+  end
+
+  assign xb_valid = data_valid;
+  assign xb_cand = data_cand;
+  assign xb_lost = data_lost;
+
+endmodule
