@@ -92,6 +92,8 @@ module trg_regs
   assign commit = write & (access_addr == ADDR_COMMIT) & access_wdata[0];
 
   // Select the read data
+  // The counts read zero from the cycle CORE_READY falls, one cycle before
+  // the accumulators clear.
   always_comb begin
     case (access_addr)
       ADDR_CTRL: access_rdata = {29'b0, shadow.fall_en, shadow.rise_en, shadow.enable};
@@ -99,8 +101,8 @@ module trg_regs
       ADDR_HOLDOFF: access_rdata = {8'b0, shadow.holdoff};
       ADDR_COMMIT: access_rdata = {31'b0, busy};
       ADDR_STATUS: access_rdata = {30'b0, busy, core_ready};
-      ADDR_EVENT_COUNT: access_rdata = event_count;
-      ADDR_LOSS_COUNT: access_rdata = loss_count;
+      ADDR_EVENT_COUNT: access_rdata = core_ready ? event_count : '0;
+      ADDR_LOSS_COUNT: access_rdata = core_ready ? loss_count : '0;
       default: access_rdata = '0;
     endcase
   end
