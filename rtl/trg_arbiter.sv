@@ -9,14 +9,14 @@ module trg_arbiter
   input  logic                          rst,
 
   input  logic [3:0]                    head_valid,
-  input  cand_t [3:0]                   head_cand,
+  input  qcand_t [3:0]                  head_cand,
   output logic [3:0]                    remove,
 
   input  logic [1:0]                    excl_pair,
   input  logic [SEQ_W-1:0]              retire_seq,
 
   output logic [NUM_ENGINES-1:0]        gnt_valid,
-  output cand_t [NUM_ENGINES-1:0]       gnt_cand
+  output qcand_t [NUM_ENGINES-1:0]      gnt_cand
 );
 
   // find the heads that may be read now
@@ -54,7 +54,7 @@ module trg_arbiter
 
   // hand the granted heads to the engines in order
   logic [NUM_ENGINES-1:0] next_valid;
-  cand_t [NUM_ENGINES-1:0] next_cand;
+  qcand_t [NUM_ENGINES-1:0] next_cand;
 
   always_comb begin
     int rank;

@@ -35,12 +35,12 @@ module trg_ingest
   output logic                 origin
 );
 
-  // input register
+  // register the sample bus
   logic         in_valid;
   logic         in_first;
-  logic [10:0]  in_word;
   logic [127:0] in_data;
   logic         started;
+  logic [2:0]   pin_word;
 
   always_ff @(posedge clk) begin
     in_data <= smp_data;
@@ -51,30 +51,36 @@ module trg_ingest
       in_valid <= 1'b0;
       in_first <= 1'b0;
       started <= 1'b0;
-      word_count <= '0;
+      pin_word <= '0;
     end else begin
       in_valid <= smp_valid;
       in_first <= smp_valid & ~started;
       if (smp_valid) begin
         started <= 1'b1;
-        word_count <= word_count + 44'd1;
+        pin_word <= pin_word + 3'd1;
       end
     end
   end
 
+  // count the words ahead of the input register
   always_ff @(posedge clk) begin
-    in_word <= word_count[10:0];
+    if (rst) begin
+      word_count <= '0;
+    end else if (in_valid) begin
+      word_count <= word_count + 44'd1;
+    end
   end
 
-  // ring write schedule
+  // place the registered word in the ring
   assign wr_valid = in_valid;
-  assign wr_bank = in_word[2:0];
-  assign wr_addr = in_word[10:3];
+  assign wr_bank = word_count[2:0];
+  assign wr_addr = word_count[10:3];
   assign wr_data = in_data;
 
-  // The word at the pins now is written two cycles after it is registered,
+  // The word now at the pins is written two cycles after it is registered,
   // so its pair is excluded from grants whether or not it arrives valid.
-  assign excl_pair = word_count[2:1];
+  // pin_word keeps the low bits of its index apart from the wide counter.
+  assign excl_pair = pin_word[2:1];
 
   // count origin
   always_ff @(posedge clk) begin
@@ -135,8 +141,8 @@ module trg_ingest
   end
 
   always_ff @(posedge clk) begin
-    a_odd <= in_word[0];
-    a_block_odd <= in_word[1];
+    a_odd <= word_count[0];
+    a_block_odd <= word_count[1];
     a_min <= half_min;
     a_max <= half_max;
     a_first <= sample[0];

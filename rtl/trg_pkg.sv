@@ -49,4 +49,18 @@ package trg_pkg;
     logic fall_exit_armed;
   } result_t;
 
+  // queue entry of the front, block number cut to its low bits
+  localparam int QBLOCK_W = 16;
+
+  typedef struct packed {
+    logic [QBLOCK_W-1:0] block;
+    logic [SEQ_W-1:0] seq;
+    logic [7:0] prev_sample;
+    logic hint_valid;
+    logic hint_fall;
+    logic after_loss;
+    logic start;
+    logic catchup;
+  } qcand_t;
+
 endpackage

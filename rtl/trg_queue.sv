@@ -7,120 +7,140 @@ module trg_queue
   input  logic                rst,
 
   input  logic [1:0]          ins_valid,
-  input  cand_t [1:0]         ins_cand,
+  input  qcand_t [1:0]        ins_cand,
 
   output logic [3:0]          head_valid,
-  output cand_t [3:0]         head_cand,
+  output qcand_t [3:0]         head_cand,
   input  logic [3:0]          remove,
 
   output logic [5:0]          q_count
 );
 
-  localparam int DEPTH = QUEUE_DEPTH;
+  // The four heads close the loop with the arbiter. The body behind them
+  // shifts one cycle late, by the removals of the cycle before (lag), so its
+  // wide shift is selected from a register. Entry k of the queue (k >= 4)
+  // sits in body slot k + lag.
+  localparam int SLOTS = QUEUE_DEPTH + 3;
 
-  cand_t [DEPTH-1:0] entry;
-  logic  [DEPTH-1:0] occupied;
+  qcand_t [3:0]       head;
+  qcand_t [SLOTS-1:4] body;
+  logic  [1:0]       lag;
+  logic  [5:0]       count;
 
-  // count the removals
-  logic [1:0] removed;
+  // count the removals and insertions
+  logic [2:0] removed;
   logic [1:0] inserted;
+  logic [2:0] heads_valid;
+  logic [2:0] survivors;
+  logic [5:0] body_count;
 
   always_comb begin
     removed = '0;
     for (int i = 0; i < 4; i++) begin
-      removed = removed + {1'b0, remove[i]};
+      removed = removed + {2'd0, remove[i]};
     end
   end
 
   assign inserted = {1'b0, ins_valid[0]} + {1'b0, ins_valid[1]};
+  assign heads_valid = (count >= 6'd4) ? 3'd4 : count[2:0];
+  assign survivors = heads_valid - removed;
+  assign body_count = (count > 6'd4) ? count - 6'd4 : 6'd0;
 
-  // find the source of each head position
-  logic [1:0] head_shift [4];
+  // read the three oldest body entries
+  qcand_t [2:0] body_front;
 
   always_comb begin
-    logic [2:0] kept;
-    for (int i = 0; i < 4; i++) begin
-      head_shift[i] = 2'd3;
+    for (int k = 0; k < 3; k++) begin
+      body_front[k] = body[4+k];
+      for (int s = 1; s < 4; s++) begin
+        if (lag == 2'(s)) begin
+          body_front[k] = body[4+k+s];
+        end
+      end
     end
-    kept = '0;
-    for (int j = 0; j < 7; j++) begin
-      if (j >= 4 || !remove[j]) begin
+  end
+
+  // compact the heads and refill them from the body, then the inserts
+  qcand_t [3:0] kept;
+  qcand_t [3:0] head_next;
+
+  always_comb begin
+    int n;
+    kept = head;
+    n = 0;
+    for (int j = 0; j < 4; j++) begin
+      if (!remove[j]) begin
         for (int i = 0; i < 4; i++) begin
-          if (kept == 3'(i) && j >= i && j - i < 4) begin
-            head_shift[i] = 2'(j - i);
+          if (n == i) begin
+            kept[i] = head[j];
           end
         end
-        kept = kept + 3'd1;
+        n = n + 1;
       end
     end
   end
 
-  // shift out the removed entries
-  cand_t [DEPTH-1:0] shifted;
-  logic  [DEPTH-1:0] shifted_occupied;
-
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      logic [1:0] shift;
-      shift = (i < 4) ? head_shift[i] : removed;
-      shifted[i] = entry[i];
-      shifted_occupied[i] = 1'b0;
-      for (int s = 0; s < 4; s++) begin
-        if (shift == 2'(s) && i + s < DEPTH) begin
-          shifted[i] = entry[i+s];
+    for (int i = 0; i < 4; i++) begin
+      logic [2:0] from_body;
+      logic       from_insert;
+      from_body = 3'(i) - survivors;
+      from_insert = from_body[0] ^ ((body_count > 6'd3) | body_count[0]);
+      if (3'(i) < survivors) begin
+        head_next[i] = kept[i];
+      end else if ({3'd0, from_body} < body_count) begin
+        head_next[i] = body_front[0];
+        for (int k = 1; k < 3; k++) begin
+          if (from_body == 3'(k)) begin
+            head_next[i] = body_front[k];
+          end
         end
-      end
-      for (int s = 0; s < 4; s++) begin
-        if (removed == 2'(s) && i + s < DEPTH) begin
-          shifted_occupied[i] = occupied[i+s];
-        end
-      end
-    end
-  end
-
-  // append the new candidates behind the last occupied entry
-  logic [DEPTH-1:0] first_free;
-  logic [DEPTH-1:0] second_free;
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (i == 0) begin
-        first_free[i] = ~shifted_occupied[0];
-        second_free[i] = 1'b0;
-      end else if (i == 1) begin
-        first_free[i] = ~shifted_occupied[1] & shifted_occupied[0];
-        second_free[i] = ~shifted_occupied[0];
       end else begin
-        first_free[i] = ~shifted_occupied[i] & shifted_occupied[i-1];
-        second_free[i] = ~shifted_occupied[i-1] & shifted_occupied[i-2];
+        head_next[i] = ins_cand[from_insert];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (first_free[i]) begin
-        entry[i] <= ins_cand[0];
-      end else if (second_free[i]) begin
-        entry[i] <= ins_cand[1];
+    head <= head_next;
+  end
+
+  // shift the body by the last lag and append behind the last entry
+  always_ff @(posedge clk) begin
+    for (int i = 4; i < SLOTS; i++) begin
+      if (ins_valid[0] && 6'(i) == count) begin
+        body[i] <= ins_cand[0];
+      end else if (ins_valid[1] && 6'(i) == count + 6'd1) begin
+        body[i] <= ins_cand[1];
       end else begin
-        entry[i] <= shifted[i];
+        body[i] <= body[i];
+        for (int s = 1; s < 4; s++) begin
+          if (lag == 2'(s) && i + s < SLOTS) begin
+            body[i] <= body[i+s];
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      occupied <= '0;
-      q_count <= '0;
+      count <= '0;
+      lag <= '0;
     end else begin
-      occupied <= shifted_occupied | (first_free & {DEPTH{ins_valid[0]}}) | (second_free & {DEPTH{ins_valid[1]}});
-      q_count <= q_count - {4'd0, removed} + {4'd0, inserted};
+      count <= count - {3'd0, removed} + {4'd0, inserted};
+      lag <= removed[1:0];
     end
   end
 
   // show the oldest four
-  assign head_valid = occupied[3:0];
-  assign head_cand = entry[3:0];
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      head_valid[i] = count > 6'(i);
+    end
+  end
+
+  assign head_cand = head;
+  assign q_count = count;
 
 endmodule

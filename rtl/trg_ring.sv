@@ -15,7 +15,7 @@ module trg_ring
   input  logic [43:0]                    word_count,
 
   input  logic [NUM_ENGINES-1:0]         gnt_valid,
-  input  cand_t [NUM_ENGINES-1:0]        gnt_cand,
+  input  qcand_t [NUM_ENGINES-1:0]       gnt_cand,
 
   output logic [NUM_ENGINES-1:0]         xb_valid,
   output cand_t [NUM_ENGINES-1:0]        xb_cand,
@@ -24,16 +24,15 @@ module trg_ring
   output logic [NUM_ENGINES-1:0][127:0]  xb_word1
 );
 
-  // check each grant against the write point
-  logic [NUM_ENGINES-1:0] lost;
+  // measure each grant against the write point
+  logic [BLOCK_W-1:0]                   write_block;
+  logic [NUM_ENGINES-1:0][QBLOCK_W-1:0] age;
+
+  assign write_block = word_count[43:1];
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      logic [43:0] distance;
-      logic [43:0] limit;
-      distance = word_count - {gnt_cand[e].block, 1'b0};
-      limit = 44'd2049 + {43'd0, wr_valid};
-      lost[e] = distance >= limit;
+      age[e] = write_block[QBLOCK_W-1:0] - gnt_cand[e].block;
     end
   end
 
@@ -98,12 +97,14 @@ module trg_ring
   end
 
   // carry each read beside the banks
-  logic [NUM_ENGINES-1:0]        address_valid;
-  cand_t [NUM_ENGINES-1:0]       address_cand;
-  logic [NUM_ENGINES-1:0]        address_lost;
-  logic [NUM_ENGINES-1:0]        data_valid;
-  cand_t [NUM_ENGINES-1:0]       data_cand;
-  logic [NUM_ENGINES-1:0]        data_lost;
+  logic [NUM_ENGINES-1:0]               address_valid;
+  qcand_t [NUM_ENGINES-1:0]             address_cand;
+  logic [NUM_ENGINES-1:0][QBLOCK_W-1:0] address_age;
+  logic [BLOCK_W-1:0]                   address_block;
+  logic                                 address_odd;
+  logic [NUM_ENGINES-1:0]               data_valid;
+  cand_t [NUM_ENGINES-1:0]              data_cand;
+  logic [NUM_ENGINES-1:0]               data_lost;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -117,9 +118,24 @@ module trg_ring
 
   always_ff @(posedge clk) begin
     address_cand <= gnt_cand;
-    address_lost <= lost;
-    data_cand <= address_cand;
-    data_lost <= address_lost;
+    address_age <= age;
+    address_block <= write_block;
+    address_odd <= word_count[0];
+  end
+
+  // rebuild the full block number and mark overwritten blocks
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      data_cand[e].block <= address_block - BLOCK_W'(address_age[e]);
+      data_cand[e].seq <= address_cand[e].seq;
+      data_cand[e].prev_sample <= address_cand[e].prev_sample;
+      data_cand[e].hint_valid <= address_cand[e].hint_valid;
+      data_cand[e].hint_fall <= address_cand[e].hint_fall;
+      data_cand[e].after_loss <= address_cand[e].after_loss;
+      data_cand[e].start <= address_cand[e].start;
+      data_cand[e].catchup <= address_cand[e].catchup;
+      data_lost[e] <= {address_age[e], address_odd} > (QBLOCK_W+1)'(2048);
+    end
   end
 
   // select each engine's pair

@@ -27,7 +27,7 @@ module trg_search
 
   input  logic [5:0]           q_count,
   output logic [1:0]           ins_valid,
-  output cand_t [1:0]          ins_cand,
+  output qcand_t [1:0]         ins_cand,
 
   input  logic [SEQ_W-1:0]     retire_seq,
   input  logic                 retire_empty,
@@ -67,7 +67,7 @@ module trg_search
 
   logic                 sd_valid;
   logic                 sd_bypass;
-  logic [ENTRY_W-1:0]   sd_entry;
+  logic [QBLOCK_W-2:0]  sd_entry;
   logic [63:0]          bypass_data;
 
   logic [1:0]           s1_valid;
@@ -75,7 +75,7 @@ module trg_search
   logic [1:0]           s1_arm;
   logic [1:0]           s1_arm_fall;
   logic [1:0][7:0]      s1_prev;
-  logic [BLOCK_W-1:0]   s1_block;
+  logic [QBLOCK_W-1:0]  s1_block;
   logic                 s1_catchup;
 
   logic                 stream_first;
@@ -127,7 +127,7 @@ module trg_search
 
   always_ff @(posedge clk) begin
     sd_bypass <= held_entry;
-    sd_entry <= scan_entry;
+    sd_entry <= scan_entry[QBLOCK_W-2:0];
     bypass_data <= ent_data;
   end
 
@@ -188,7 +188,7 @@ module trg_search
     s1_arm <= test_arm;
     s1_arm_fall <= test_arm_fall;
     s1_prev <= prev;
-    s1_block <= sd_valid ? {sd_entry, 1'b0} : live_next;
+    s1_block <= sd_valid ? {sd_entry[QBLOCK_W-2:0], 1'b0} : live_next[QBLOCK_W-1:0];
     s1_catchup <= sd_valid;
   end
 
@@ -237,7 +237,7 @@ module trg_search
           for (int n = 0; n < 2; n++) begin
             if (count == n) begin
               ins_valid[n] = 1'b1;
-              ins_cand[n].block = (j == 0) ? s1_block : {s1_block[BLOCK_W-1:1], 1'b1};
+              ins_cand[n].block = (j == 0) ? s1_block : {s1_block[QBLOCK_W-1:1], 1'b1};
               ins_cand[n].seq = next_seq;
               ins_cand[n].prev_sample = s1_prev[j];
               ins_cand[n].hint_valid = next_hint_valid;
