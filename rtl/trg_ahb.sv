@@ -51,16 +51,14 @@ module trg_ahb (
   assign reject = serve & (~size_word | access_error);
   assign access_valid = serve & ~reject;
 
+  // Finish an ERROR response even when the reset rises in its first cycle.
+  // No reset is needed, because reject is low while rst_ahb is high.
   always_ff @(posedge hclk) begin
-    if (rst_ahb) begin
-      error_second <= 1'b0;
-    end else begin
-      error_second <= reject;
-    end
+    error_second <= reject;
   end
 
   // Drive the response
-  assign ahb_hreadyout = ~(transfer & rst_ahb) & ~reject;
+  assign ahb_hreadyout = ~(transfer & rst_ahb & ~error_second) & ~reject;
   assign ahb_hresp = reject | error_second;
   assign ahb_hrdata = (access_valid & ~access_write) ? access_rdata : '0;
 
