@@ -1,0 +1,27 @@
+# Tool commands and options
+
+# Synthesis
+SYNTH_THREADS ?= 8
+SYNTH_RUN = gatesyn tools/synth.tcl
+SYNTH_DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+SYNTH_VERSION = gatesyn --version
+
+# Place and route
+PNR_THREADS ?= 8
+PNR_RUN = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+PNR_VERSION = laypnr -version
+
+# Pictures and DEF reading
+VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
+
+# Simulator
+SIM_VERSION = poppy --version
+
+# Equivalence
+EQ_THREADS ?= 8
+EQ_RUN = tools/eqcheck.sh
+EQ_VERSION = eqcheck --version
+
+# Log checks
+# Fail on constraints that name nothing and on unconstrained or unclocked endpoints.
+LOG_CHECK = tools/check_log.sh
