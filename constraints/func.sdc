@@ -1,0 +1,72 @@
+# Functional mode constraints (ps, fF)
+
+# Clocks
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+create_clock -name hclk -period 4000 [get_ports hclk]
+set_clock_uncertainty -setup 120 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Mode
+# Hold scan off so that the clock muxes pass the functional clocks and the reset synchronizers are used.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+# The tester leaves scan_clk and the chain inputs low outside scan.
+set_case_analysis 0 [get_ports scan_clk]
+set_case_analysis 0 [get_ports scan_in*]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only, so their delays carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Loads and drivers
+set_load 10 [get_ports ts_*]
+set_load 5 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports smp_*]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set ahb_clock [at_mean_arrival hclk]
+
+# Sample bus
+set_input_delay {*}$core_clock -max 400 [get_ports smp_*]
+set_input_delay {*}$core_clock -min 0 [get_ports smp_*]
+
+# Event port
+set_output_delay {*}$core_clock -max 550 [get_ports ts_*]
+set_output_delay {*}$core_clock -min 0 [get_ports ts_*]
+
+# AHB-Lite slave
+set_input_delay {*}$ahb_clock -max 2000 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_input_delay {*}$ahb_clock -min 0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_output_delay {*}$ahb_clock -max 2000 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_output_delay {*}$ahb_clock -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+
+# Resets
+# Both resets assert asynchronously into their synchronizers, so they get a bound instead of a clocked budget.
+set_max_delay -ignore_clock_latency 700 -from [get_ports {rst_core_n rst_ahb_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
+
+# Scan outputs
+set_output_delay {*}$core_clock 0 [get_ports scan_out*]
+# The chain outputs carry no data while scan_en is low, and shift mode times them against scan_clk.
+set_false_path -to [get_ports scan_out*]
+
+# Crossings between clk_core and hclk
+# The clocks are asynchronous. Each crossing is bounded below one clk_core period so that Gray count bits arrive in order.
+set_max_delay -ignore_clock_latency 700 -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 700 -from [get_clocks hclk] -to [get_clocks clk_core]
+# Hold across the crossings has no meaning, because the synchronizers and the handshake absorb any arrival.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
