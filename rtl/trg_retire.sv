@@ -1,0 +1,657 @@
+// Reorder buffer and event retirement
+
+module trg_retire
+  import trg_pkg::*;
+#(
+  parameter int NUM_ENGINES = 2
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic cfg_rise_en,
+  input  logic cfg_fall_en,
+  input  logic [7:0] cfg_level,
+  input  logic [7:0] cfg_hyst,
+  input  logic [HOLDOFF_W-1:0] cfg_holdoff,
+  input  logic [NUM_ENGINES-1:0] res_valid,
+  input  result_t [NUM_ENGINES-1:0] res,
+  input  logic origin,
+  output logic [SEQ_W-1:0] retire_seq,
+  output logic retire_empty,
+  output logic event0,
+  output logic event1,
+  output logic loss_ret0,
+  output logic loss_ret1,
+  output logic ts_valid0,
+  output logic [63:0] ts_event0,
+  output logic ts_valid1,
+  output logic [63:0] ts_event1,
+  output logic ts_origin
+);
+
+  localparam int GAP_W = 20;
+  localparam logic [GAP_W-1:0] GAP_MAX = '1;
+
+  // Entry and exit states are {falling armed, rising armed}.
+  typedef struct packed {
+    logic [BLOCK_W-1:0] block;
+    logic lost;
+    logic start;
+    logic after_loss;
+    logic catchup;
+    logic fixed_sel;
+    logic [1:0] fixed_entry;
+    logic [1:0] loss_entry;
+    logic [31:0] rise_fire_disarmed;
+    logic [31:0] rise_fire_armed;
+    logic [31:0] fall_fire_disarmed;
+    logic [31:0] fall_fire_armed;
+    logic rise_exit_disarmed;
+    logic rise_exit_armed;
+    logic fall_exit_disarmed;
+    logic fall_exit_armed;
+    logic [GAP_W-1:0] gap;
+    logic pair_ok;
+  } slot_t;
+
+  localparam int SLOT_W = $bits(slot_t);
+
+  // reciprocal table, R(d) = ceil(2^22 / d)
+  function automatic logic [255:0][21:0] reciprocal_values();
+    logic [255:0][21:0] values;
+    for (int d = 0; d < 256; d++) begin
+      if (d < 2) begin
+        values[d] = '0;
+      end else begin
+        values[d] = 22'(((1 << 22) + d - 1) / d);
+      end
+    end
+    return values;
+  endfunction
+
+  localparam logic [255:0][21:0] RECIPROCAL = reciprocal_values();
+
+  // lowest set bit, one-hot, by a log-depth prefix OR
+  function automatic logic [31:0] first_set(input logic [31:0] bits);
+    logic [31:0] below;
+    below = {bits[30:0], 1'b0};
+    for (int step = 1; step < 32; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [4:0] encode(input logic [31:0] onehot);
+    logic [4:0] index;
+    index = '0;
+    for (int k = 0; k < 32; k++) begin
+      if (onehot[k]) begin
+        index = index | 5'(k);
+      end
+    end
+    return index;
+  endfunction
+
+  // static configuration terms
+  logic [9:0] level_low;
+  logic [8:0] level_high;
+  logic rise_can_arm;
+  logic fall_can_arm;
+  logic [GAP_W-2:0] holdoff_blocks;
+  logic [4:0] holdoff_rest;
+  logic [GAP_W-1:0] pair_gap;
+  logic [31:0] carry_mask;
+
+  assign level_low = {2'b00, cfg_level} - {2'b00, cfg_hyst};
+  assign level_high = {1'b0, cfg_level} + {1'b0, cfg_hyst};
+  assign rise_can_arm = cfg_rise_en & ~level_low[9];
+  assign fall_can_arm = cfg_fall_en & ~level_high[8];
+  assign holdoff_blocks = cfg_holdoff[HOLDOFF_W-1:5];
+  assign holdoff_rest = cfg_holdoff[4:0];
+
+  // Two candidates retire together only when the second block starts at least 31 + holdoff
+  // samples after the first, so pair_gap = ceil((31 + holdoff) / 32) blocks.
+  assign pair_gap = {1'b0, holdoff_blocks} + (holdoff_rest >= 5'd2 ? GAP_W'(2) : GAP_W'(1));
+
+  // mark fire positions whose holdoff end carries into the next block
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      carry_mask[k] = (6'(k) + {1'b0, holdoff_rest}) >= 6'd32;
+    end
+  end
+
+  // reorder buffer
+  logic [ROB_DEPTH-1:0] slot_present;
+  slot_t slot_info [ROB_DEPTH];
+  logic [32:0][7:0] slot_samples [ROB_DEPTH];
+
+  // retirement state
+  logic [ROB_DEPTH-1:0] head_select;
+  logic [ROB_DEPTH-1:0] next_select;
+  logic [1:0] last_exit;
+  logic last_lost;
+  logic [BLOCK_W-1:0] last_block;
+  logic last_valid;
+  logic hold_active;
+  logic [GAP_W-1:0] hold_remaining;
+  logic [4:0] hold_index;
+  logic loss_pending;
+
+  assign next_select = {head_select[ROB_DEPTH-2:0], head_select[ROB_DEPTH-1]};
+
+  // decode writes and neighbour gaps
+  logic [NUM_ENGINES-1:0][SEQ_W-1:0] write_seq;
+  logic [NUM_ENGINES-1:0][BLOCK_W-1:0] write_block;
+  logic [NUM_ENGINES-1:0][ROB_DEPTH-1:0] write_hit;
+  logic [NUM_ENGINES-1:0][ROB_DEPTH-1:0] successor_hit;
+  logic [NUM_ENGINES-1:0][GAP_W-1:0] own_gap;
+  logic [NUM_ENGINES-1:0] own_pair_ok;
+  logic [NUM_ENGINES-1:0][GAP_W-1:0] successor_gap;
+  logic [NUM_ENGINES-1:0] successor_pair_ok;
+  logic [NUM_ENGINES-1:0][1:0] write_fixed_entry;
+  logic [NUM_ENGINES-1:0][1:0] write_loss_entry;
+  logic [ROB_DEPTH-1:0] slot_write;
+
+  always_comb begin
+    slot_write = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      logic [SEQ_W-1:0] previous_seq;
+      logic [3:0] next_slot;
+      logic [3:0] distance;
+      logic previous_known;
+      logic [BLOCK_W-1:0] previous_block;
+      logic [BLOCK_W-1:0] own_difference;
+      logic [BLOCK_W-1:0] next_difference;
+      logic [7:0] prev_sample;
+
+      write_seq[e] = res[e].cand.seq;
+      write_block[e] = res[e].cand.block;
+      previous_seq = write_seq[e] - 1'b1;
+      next_slot = write_seq[e][3:0] + 1'b1;
+      distance = write_seq[e][3:0] - retire_seq[3:0];
+
+      // find the predecessor block
+      previous_known = 1'b0;
+      previous_block = '0;
+      if (retire_seq == write_seq[e]) begin
+        previous_known = last_valid;
+        previous_block = last_block;
+      end else if (slot_present[previous_seq[3:0]]) begin
+        previous_known = 1'b1;
+        previous_block = slot_info[previous_seq[3:0]].block;
+      end
+      for (int other = 0; other < NUM_ENGINES; other++) begin
+        if (other != e && res_valid[other] && res[other].cand.seq == previous_seq) begin
+          previous_known = 1'b1;
+          previous_block = res[other].cand.block;
+        end
+      end
+
+      // gap to the predecessor, saturated
+      own_difference = write_block[e] - previous_block;
+      if (!previous_known || own_difference[BLOCK_W-1:GAP_W] != '0) begin
+        own_gap[e] = GAP_MAX;
+      end else begin
+        own_gap[e] = own_difference[GAP_W-1:0];
+      end
+      own_pair_ok[e] = own_gap[e] >= pair_gap;
+
+      // gap of a successor already waiting
+      next_difference = slot_info[next_slot].block - write_block[e];
+      if (next_difference[BLOCK_W-1:GAP_W] != '0) begin
+        successor_gap[e] = GAP_MAX;
+      end else begin
+        successor_gap[e] = next_difference[GAP_W-1:0];
+      end
+      successor_pair_ok[e] = successor_gap[e] >= pair_gap;
+
+      // entry states fixed by the candidate itself
+      prev_sample = res[e].samples[0];
+      if (res[e].cand.hint_valid) begin
+        write_fixed_entry[e] = res[e].cand.hint_fall ? 2'b10 : 2'b01;
+        write_loss_entry[e] = write_fixed_entry[e];
+      end else begin
+        write_fixed_entry[e] = 2'b00;
+        write_loss_entry[e][0] = rise_can_arm & ({2'b00, prev_sample} < level_low);
+        write_loss_entry[e][1] = fall_can_arm & ({1'b0, prev_sample} > level_high);
+      end
+
+      // one-hot slot strobes
+      for (int s = 0; s < ROB_DEPTH; s++) begin
+        write_hit[e][s] = res_valid[e] && write_seq[e][3:0] == 4'(s);
+        successor_hit[e][s] = res_valid[e] && next_slot == 4'(s) && slot_present[s] && distance != 4'd15;
+      end
+      slot_write = slot_write | write_hit[e];
+    end
+  end
+
+  // write slots
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < ROB_DEPTH; s++) begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (write_hit[e][s]) begin
+          slot_info[s].block <= res[e].cand.block;
+          slot_info[s].lost <= res[e].lost;
+          slot_info[s].start <= res[e].cand.start;
+          slot_info[s].after_loss <= res[e].cand.after_loss;
+          slot_info[s].catchup <= res[e].cand.catchup;
+          slot_info[s].fixed_sel <= res[e].cand.start | res[e].cand.hint_valid;
+          slot_info[s].fixed_entry <= write_fixed_entry[e];
+          slot_info[s].loss_entry <= write_loss_entry[e];
+          slot_info[s].rise_fire_disarmed <= res[e].rise_fire_disarmed;
+          slot_info[s].rise_fire_armed <= res[e].rise_fire_armed;
+          slot_info[s].fall_fire_disarmed <= res[e].fall_fire_disarmed;
+          slot_info[s].fall_fire_armed <= res[e].fall_fire_armed;
+          slot_info[s].rise_exit_disarmed <= res[e].rise_exit_disarmed;
+          slot_info[s].rise_exit_armed <= res[e].rise_exit_armed;
+          slot_info[s].fall_exit_disarmed <= res[e].fall_exit_disarmed;
+          slot_info[s].fall_exit_armed <= res[e].fall_exit_armed;
+          slot_info[s].gap <= own_gap[e];
+          slot_info[s].pair_ok <= own_pair_ok[e];
+          slot_samples[s] <= res[e].samples;
+        end
+        if (successor_hit[e][s]) begin
+          slot_info[s].gap <= successor_gap[e];
+          slot_info[s].pair_ok <= successor_pair_ok[e];
+        end
+      end
+    end
+  end
+
+  // read the two oldest slots
+  slot_t head;
+  slot_t second;
+  logic head_present;
+  logic second_present;
+
+  always_comb begin
+    head = '0;
+    second = '0;
+    for (int s = 0; s < ROB_DEPTH; s++) begin
+      head = head | (slot_info[s] & {SLOT_W{head_select[s]}});
+      second = second | (slot_info[s] & {SLOT_W{next_select[s]}});
+    end
+    head_present = |(slot_present & head_select);
+    second_present = |(slot_present & next_select);
+  end
+
+  // resolve the oldest candidate
+  logic [1:0] head_entry;
+  logic [31:0] head_mask;
+  logic [1:0] head_exit;
+  logic [4:0] hold_threshold;
+  logic [31:0] threshold_mask;
+  logic head_free;
+  logic head_partial;
+  logic [31:0] head_eligible;
+  logic [31:0] head_first;
+  logic head_send;
+  logic [4:0] head_index;
+
+  always_comb begin
+    if (head.fixed_sel) begin
+      head_entry = head.fixed_entry;
+    end else if (head.after_loss || last_lost) begin
+      head_entry = head.loss_entry;
+    end else begin
+      head_entry = last_exit;
+    end
+    head_mask = (head_entry[0] ? head.rise_fire_armed : head.rise_fire_disarmed)
+              | (head_entry[1] ? head.fall_fire_armed : head.fall_fire_disarmed);
+    head_exit[0] = head_entry[0] ? head.rise_exit_armed : head.rise_exit_disarmed;
+    head_exit[1] = head_entry[1] ? head.fall_exit_armed : head.fall_exit_disarmed;
+
+    // apply the holdoff to the block
+    hold_threshold = hold_index + holdoff_rest;
+    for (int k = 0; k < 32; k++) begin
+      threshold_mask[k] = 5'(k) >= hold_threshold;
+    end
+    head_free = head.start || !hold_active || head.gap > hold_remaining;
+    head_partial = head.gap == hold_remaining;
+    if (head.lost) begin
+      head_eligible = '0;
+    end else if (head_free) begin
+      head_eligible = head_mask;
+    end else if (head_partial) begin
+      head_eligible = head_mask & threshold_mask;
+    end else begin
+      head_eligible = '0;
+    end
+
+    // pick the first fired sample
+    head_first = first_set(head_eligible);
+    head_send = head_present && head_eligible != '0;
+    head_index = encode(head_first);
+  end
+
+  // resolve the second candidate behind it
+  logic retire_two;
+  logic [1:0] second_entry;
+  logic [31:0] second_eligible;
+  logic [1:0] second_exit;
+  logic [31:0] second_first;
+  logic second_send;
+  logic [4:0] second_index;
+
+  always_comb begin
+    retire_two = head_present && second_present && second.pair_ok;
+    if (second.fixed_sel) begin
+      second_entry = second.fixed_entry;
+    end else if (second.after_loss || head.lost) begin
+      second_entry = second.loss_entry;
+    end else begin
+      second_entry = head_exit;
+    end
+    if (second.lost) begin
+      second_eligible = '0;
+    end else begin
+      second_eligible = (second_entry[0] ? second.rise_fire_armed : second.rise_fire_disarmed)
+                      | (second_entry[1] ? second.fall_fire_armed : second.fall_fire_disarmed);
+    end
+    second_exit[0] = second_entry[0] ? second.rise_exit_armed : second.rise_exit_disarmed;
+    second_exit[1] = second_entry[1] ? second.fall_exit_armed : second.fall_exit_disarmed;
+    second_first = first_set(second_eligible);
+    second_send = retire_two && second_eligible != '0;
+    second_index = encode(second_first);
+  end
+
+  // loss flags in retirement order
+  logic head_loss_flag;
+  logic head_loss_after;
+  logic second_loss_flag;
+  logic second_loss_after;
+
+  assign head_loss_flag = loss_pending | head.after_loss;
+  assign head_loss_after = ~head_send & (head_loss_flag | head.lost);
+  assign second_loss_flag = head_loss_after | second.after_loss;
+  assign second_loss_after = ~second_send & (second_loss_flag | second.lost);
+
+  // update the retirement state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_select <= ROB_DEPTH'(1);
+      retire_seq <= '0;
+      last_exit <= 2'b00;
+      last_lost <= 1'b0;
+      last_valid <= 1'b0;
+      hold_active <= 1'b0;
+      hold_remaining <= '0;
+      hold_index <= '0;
+      loss_pending <= 1'b0;
+    end else if (head_present) begin
+      last_valid <= 1'b1;
+      if (retire_two) begin
+        head_select <= {next_select[ROB_DEPTH-2:0], next_select[ROB_DEPTH-1]};
+        retire_seq <= retire_seq + SEQ_W'(2);
+        last_exit <= second_exit;
+        last_lost <= second.lost;
+        loss_pending <= second_loss_after;
+      end else begin
+        head_select <= next_select;
+        retire_seq <= retire_seq + 1'b1;
+        last_exit <= head_exit;
+        last_lost <= head.lost;
+        loss_pending <= head_loss_after;
+      end
+
+      // Start a new holdoff from the last event sent. Without one, a paired retirement always
+      // ends the holdoff, because the second block lies beyond it.
+      if (second_send) begin
+        hold_active <= holdoff_blocks != '0 || (second_first & carry_mask) != '0;
+        hold_remaining <= {1'b0, holdoff_blocks} + GAP_W'((second_first & carry_mask) != '0);
+        hold_index <= second_index;
+      end else if (retire_two) begin
+        hold_active <= 1'b0;
+      end else if (head_send) begin
+        hold_active <= holdoff_blocks != '0 || (head_first & carry_mask) != '0;
+        hold_remaining <= {1'b0, holdoff_blocks} + GAP_W'((head_first & carry_mask) != '0);
+        hold_index <= head_index;
+      end else if (head.start) begin
+        hold_active <= 1'b0;
+      end else begin
+        hold_active <= hold_active & (head.gap < hold_remaining);
+        hold_remaining <= hold_remaining - head.gap;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_present) begin
+      if (retire_two) begin
+        last_block <= second.block;
+      end else begin
+        last_block <= head.block;
+      end
+    end
+  end
+
+  // present bits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_present <= '0;
+    end else begin
+      slot_present <= (slot_present & ~(head_present ? head_select : '0) & ~(retire_two ? next_select : '0)) | slot_write;
+    end
+  end
+
+  // selection register, lane 0 takes the earlier event
+  logic [1:0] select_valid;
+  logic [1:0][ROB_DEPTH-1:0] select_slot;
+  logic [1:0][4:0] select_index;
+  logic [1:0] select_rise_armed;
+  logic [1:0] select_loss;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= '0;
+      loss_ret0 <= 1'b0;
+      loss_ret1 <= 1'b0;
+    end else begin
+      select_valid[0] <= head_send | second_send;
+      select_valid[1] <= head_send & second_send;
+      loss_ret0 <= head_present & head.lost;
+      loss_ret1 <= retire_two & second.lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_send) begin
+      select_slot[0] <= head_select;
+      select_index[0] <= head_index;
+      select_rise_armed[0] <= head_entry[0];
+      select_loss[0] <= head_loss_flag;
+    end else begin
+      select_slot[0] <= next_select;
+      select_index[0] <= second_index;
+      select_rise_armed[0] <= second_entry[0];
+      select_loss[0] <= second_loss_flag;
+    end
+    select_slot[1] <= next_select;
+    select_index[1] <= second_index;
+    select_rise_armed[1] <= second_entry[0];
+    select_loss[1] <= second_loss_flag;
+  end
+
+  // fetch the straddling pair
+  logic [1:0] straddle_valid;
+  logic [1:0][BLOCK_W-1:0] straddle_block;
+  logic [1:0][4:0] straddle_index;
+  logic [1:0] straddle_rise;
+  logic [1:0] straddle_catchup;
+  logic [1:0] straddle_loss;
+  logic [1:0][7:0] straddle_numerator;
+  logic [1:0][7:0] straddle_difference;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      straddle_valid <= '0;
+    end else begin
+      straddle_valid <= select_valid;
+    end
+  end
+
+  logic [1:0][BLOCK_W-1:0] fetch_block;
+  logic [1:0] fetch_rise;
+  logic [1:0] fetch_catchup;
+  logic [1:0][7:0] fetch_numerator;
+  logic [1:0][7:0] fetch_difference;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [32:0][7:0] samples;
+      slot_t info;
+      logic [7:0] sample_prior;
+      logic [7:0] sample_fired;
+      logic rise;
+
+      samples = '0;
+      info = '0;
+      for (int s = 0; s < ROB_DEPTH; s++) begin
+        samples = samples | (slot_samples[s] & {264{select_slot[lane][s]}});
+        info = info | (slot_info[s] & {SLOT_W{select_slot[lane][s]}});
+      end
+      sample_prior = samples[select_index[lane]];
+      sample_fired = samples[6'(select_index[lane]) + 6'd1];
+      if (select_rise_armed[lane]) begin
+        rise = info.rise_fire_armed[select_index[lane]];
+      end else begin
+        rise = info.rise_fire_disarmed[select_index[lane]];
+      end
+
+      fetch_block[lane] = info.block;
+      fetch_catchup[lane] = info.catchup;
+      fetch_rise[lane] = rise;
+      if (rise) begin
+        fetch_numerator[lane] = cfg_level - sample_prior;
+        fetch_difference[lane] = sample_fired - sample_prior;
+      end else begin
+        fetch_numerator[lane] = sample_prior - cfg_level;
+        fetch_difference[lane] = sample_prior - sample_fired;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    straddle_block <= fetch_block;
+    straddle_index <= select_index;
+    straddle_rise <= fetch_rise;
+    straddle_catchup <= fetch_catchup;
+    straddle_loss <= select_loss;
+    straddle_numerator <= fetch_numerator;
+    straddle_difference <= fetch_difference;
+  end
+
+  // look up the reciprocal
+  logic [1:0] recip_valid;
+  logic [1:0][BLOCK_W-1:0] recip_block;
+  logic [1:0][4:0] recip_index;
+  logic [1:0] recip_rise;
+  logic [1:0] recip_catchup;
+  logic [1:0] recip_loss;
+  logic [1:0][7:0] recip_numerator;
+  logic [1:0][21:0] recip_value;
+  logic [1:0] recip_exact;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recip_valid <= '0;
+    end else begin
+      recip_valid <= straddle_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      recip_value[lane] <= RECIPROCAL[straddle_difference[lane]];
+      recip_exact[lane] <= straddle_numerator[lane] == straddle_difference[lane];
+    end
+    recip_block <= straddle_block;
+    recip_index <= straddle_index;
+    recip_rise <= straddle_rise;
+    recip_catchup <= straddle_catchup;
+    recip_loss <= straddle_loss;
+    recip_numerator <= straddle_numerator;
+  end
+
+  // multiply and assemble the event word
+  logic [1:0] word_valid;
+  logic [1:0][63:0] word;
+  logic [1:0][63:0] word_next;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [29:0] product;
+      logic [5:0] fraction;
+      logic [47:0] count;
+
+      product = 30'(recip_numerator[lane]) * 30'(recip_value[lane]);
+      if (recip_exact[lane]) begin
+        fraction = '0;
+        count = {recip_block[lane], recip_index[lane]};
+      end else begin
+        fraction = 6'(product >> 16);
+        count = {recip_block[lane], recip_index[lane]} - 48'd1;
+      end
+      if (recip_valid[lane]) begin
+        word_next[lane] = {6'b000000, recip_loss[lane], recip_catchup[lane], ~recip_rise[lane], recip_rise[lane], fraction, count};
+      end else begin
+        word_next[lane] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid <= '0;
+      word <= '0;
+    end else begin
+      word_valid <= recip_valid;
+      word <= word_next;
+    end
+  end
+
+  // port registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ts_valid0 <= 1'b0;
+      ts_valid1 <= 1'b0;
+      ts_event0 <= '0;
+      ts_event1 <= '0;
+      event0 <= 1'b0;
+      event1 <= 1'b0;
+    end else begin
+      ts_valid0 <= word_valid[0];
+      ts_valid1 <= word_valid[1];
+      ts_event0 <= word[0];
+      ts_event1 <= word[1];
+      event0 <= word_valid[0];
+      event1 <= word_valid[1];
+    end
+  end
+
+  // count origin
+  logic [1:0] origin_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      origin_delay <= '0;
+      ts_origin <= 1'b0;
+    end else begin
+      origin_delay <= {origin_delay[0], origin};
+      ts_origin <= origin_delay[1];
+    end
+  end
+
+  assign retire_empty = slot_present == '0
+                     && select_valid == '0
+                     && straddle_valid == '0
+                     && recip_valid == '0
+                     && word_valid == '0;
+
+  // check that a slot is written only after its previous result has retired
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      slot_overwrite: assert ((slot_write & slot_present) == '0);
+    end
+  end
+
+endmodule
