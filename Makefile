@@ -1,0 +1,150 @@
+# Drava-TRG build
+
+include tools/tools.mk
+
+TOP := drava_trg
+BUILD_DIR ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SHELL := /bin/bash
+
+# Sources
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_PARAMETERS ?=
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# Views
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VT_TAGS := L R SL
+VT_NAMES := LVT RVT SLVT
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SLOW_LIBS := $(foreach vt,$(VT_NAMES),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+
+# Inputs that the specification calls asynchronous, bounded without a clocked budget
+ASYNC_INPUTS := rst_core_n rst_ahb_n
+
+export TOP BUILD_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS ASYNC_INPUTS
+export FLOW_SDC := $(FUNC_SDC)
+
+# Stage outputs
+SYNTH_NETLIST := $(BUILD_DIR)/synth/$(TOP).v
+FLOORPLAN_DB := $(BUILD_DIR)/floorplan/floorplan.odb
+GLOBAL_DB := $(BUILD_DIR)/place/global.odb
+PLACED_DB := $(BUILD_DIR)/place/placed.odb
+PLACED_DEF := $(BUILD_DIR)/place/placed.def
+export SYNTH_NETLIST
+
+# Signatures
+# A stage depends on the signature of its inputs, which is rewritten only when their content changes.
+define signature
+@mkdir -p $(@D)
+@{ sha256sum $(1) | sed 's| .*/| |'; echo "$(2)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+FORCE:
+
+.PHONY: all synth floorplan global place check-floorplan test-check-floorplan ci-flow ci eqcheck early picture clean-flow FORCE
+
+all: place check-floorplan
+
+# Synthesis
+$(BUILD_DIR)/synth/inputs.sig: FORCE
+	$(call signature,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),$(SYNTH_PARAMETERS) $(SYNTH_DONT_USE))
+
+$(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sig
+	SYNTH_DIR=$(BUILD_DIR)/synth SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	  SYNTH_SDC=$(FUNC_SDC) SDC_HELPER_DIR=/opt/signoff RTL_FILES="$(RTL_FILES)" \
+	  $(SYNTH_RUN) > $(BUILD_DIR)/synth/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth/synth.log; exit 1; }
+	@grep -h "^Note: \[FLOW-040\]" $(BUILD_DIR)/synth/synth.log || true
+
+synth: $(SYNTH_NETLIST)
+
+# Floorplan, pins, taps, power grid and scan flops
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/read_design.tcl flow/settings.tcl flow/taps.tcl flow/power_grid.tcl flow/scan_swap.tcl
+
+$(BUILD_DIR)/floorplan/inputs.sig: $(SYNTH_NETLIST) FORCE
+	$(call signature,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(FUNC_SDC))
+
+$(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sig
+	$(PNR_RUN) flow/floorplan.tcl > $(BUILD_DIR)/floorplan/floorplan.log 2>&1 || { tail -20 $(BUILD_DIR)/floorplan/floorplan.log; exit 1; }
+	@grep "^floorplan:\|^taps:\|^scan swap:" $(BUILD_DIR)/floorplan/floorplan.log
+
+floorplan: $(FLOORPLAN_DB)
+
+# Global placement and scan stitching
+GLOBAL_SCRIPTS := flow/global_place.tcl flow/read_design.tcl flow/settings.tcl flow/scan_stitch.tcl flow/checks.tcl
+
+$(BUILD_DIR)/place/global.sig: $(FLOORPLAN_DB) FORCE
+	$(call signature,$(FLOORPLAN_DB) $(GLOBAL_SCRIPTS) $(FUNC_SDC))
+
+$(GLOBAL_DB): $(BUILD_DIR)/place/global.sig
+	$(PNR_RUN) flow/global_place.tcl > $(BUILD_DIR)/place/global.log 2>&1 || { tail -20 $(BUILD_DIR)/place/global.log; exit 1; }
+	@grep "^global place:\|^scan stitch:\|^checks:" $(BUILD_DIR)/place/global.log
+
+global: $(GLOBAL_DB)
+
+# Detailed placement and repair
+PLACE_SCRIPTS := flow/place.tcl flow/read_design.tcl flow/settings.tcl flow/report_mode.tcl
+
+$(BUILD_DIR)/place/placed.sig: $(GLOBAL_DB) FORCE
+	$(call signature,$(GLOBAL_DB) $(PLACE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+
+$(PLACED_DB): $(BUILD_DIR)/place/placed.sig
+	$(PNR_RUN) flow/place.tcl > $(BUILD_DIR)/place/place.log 2>&1 || { tail -20 $(BUILD_DIR)/place/place.log; exit 1; }
+	MODE=shift MODE_SDC=$(SHIFT_SDC) $(PNR_RUN) flow/report_mode.tcl > $(BUILD_DIR)/place/shift.log 2>&1 || { tail -20 $(BUILD_DIR)/place/shift.log; exit 1; }
+	@grep -h "^place:\|^report:" $(BUILD_DIR)/place/place.log $(BUILD_DIR)/place/shift.log
+
+$(PLACED_DEF): $(PLACED_DB)
+
+$(BUILD_DIR)/place/placed.png: $(PLACED_DEF) flow/picture.tcl
+	$(VIEW_RUN) flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/place/picture.log; exit 1; }
+
+place: $(PLACED_DB) $(BUILD_DIR)/place/placed.png
+
+picture: $(BUILD_DIR)/place/placed.png
+
+# Floorplan and scan targets
+CHECK_DEF ?= $(PLACED_DEF)
+CHECK_VIEWS := --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+check-floorplan: $(CHECK_DEF)
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) $(CHECK_VIEWS)
+
+test-check-floorplan: $(CHECK_DEF)
+	tests/check_floorplan/flipped_bank.sh $(CHECK_DEF) $(CHECK_VIEWS)
+
+# Flow through global placement for CI
+ci-flow: $(GLOBAL_DB)
+	MODE=shift MODE_SDC=$(SHIFT_SDC) MODE_DB=$(GLOBAL_DB) $(PNR_RUN) flow/report_mode.tcl > $(BUILD_DIR)/place/global_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/place/global_shift.log; exit 1; }
+	$(LOG_CHECK) $(BUILD_DIR)/synth/synth.log $(BUILD_DIR)/floorplan/floorplan.log $(BUILD_DIR)/place/global.log $(BUILD_DIR)/place/global_shift.log
+
+# Checks of every landing
+ci: ci-flow eqcheck
+	$(MAKE) check-floorplan test-check-floorplan CHECK_DEF=$(BUILD_DIR)/place/global.def
+	$(MAKE) early EARLY_DEF=$(BUILD_DIR)/place/global.def
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+# Equivalence of the last CI netlist with the RTL
+eqcheck: $(GLOBAL_DB)
+	EQ_THREADS=$(EQ_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(RTL_FILES)" \
+	  $(EQ_RUN) $(BUILD_DIR)/synth $(BUILD_DIR)/place/global.v $(BUILD_DIR)/eqcheck
+
+# Early sign-off on the placed layout
+EARLY_DEF ?= $(PLACED_DEF)
+
+early: $(EARLY_DEF)
+	signoff run signoff/$(TOP).toml --early $(EARLY_DEF)
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/eqcheck

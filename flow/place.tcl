@@ -1,0 +1,34 @@
+# Detailed placement and repair
+
+source flow/settings.tcl
+source flow/read_design.tcl
+set out_dir $::env(BUILD_DIR)/place
+
+# Read the global placement
+read_db $out_dir/global.odb
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Buffer the ports and repair slew, load and fanout
+# Include the ports under case analysis, so that scan_en gets its buffer tree.
+buffer_ports
+repair_design -case_ports
+detailed_placement
+puts "place: design repaired"
+
+# Repair setup
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+puts "place: timing repaired"
+
+# Write the checkpoint
+write_db $out_dir/placed.odb
+write_def $out_dir/placed.def
+write_verilog $out_dir/placed.v
+
+# Report the functional mode
+set mode func
+source flow/report_mode.tcl

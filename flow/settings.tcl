@@ -1,0 +1,65 @@
+# Flow settings by stage
+
+# Platform
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set bank_master fakeram_256x128
+set extrema_master fakeram_256x64
+set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Floorplan outline
+# The core is sized for 53% utilization (cells, taps and macros over the core) at 3:2, long side east-west.
+# Cell area is the synthesized netlist's plus 10% for scan flops and repair buffers.
+set target_utilization 0.53
+set aspect_ratio 1.5
+set scan_repair_margin 0.10
+set utilization_tolerance 0.03
+set core_margin 1.08
+# Frozen outline in um, empty until the outline is frozen
+set core_width ""
+set core_height ""
+
+# Macros
+# Banks stand in one row on the south core edge, in pairs that face a channel of their own.
+set macro_halo 2.0
+set bank_row_start 28.0
+set bank_channel 12.0
+set extrema_channel 12.0
+
+# Pins
+set pin_layer_east_west M4
+set pin_layer_north_south M5
+set ahb_pin_start 48.0
+set ahb_pin_end 190.0
+
+# Taps
+set tap_distance 25.0
+set tap_reach 30.0
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 0.513
+set top_width 1.6
+set top_pitch 20.0
+set top_offset 4.0
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set signal_top_layer M7
+
+# Placement
+set place_density 0.65
+
+# Scan
+set core_chains 15
+set ahb_chains 1
