@@ -8,9 +8,9 @@ module trg_arbiter
   input  logic                          clk,
   input  logic                          rst,
 
-  input  logic [3:0]                    head_valid,
-  input  qcand_t [3:0]                  head_cand,
-  output logic [3:0]                    remove,
+  input  logic [QUEUE_HEADS-1:0]        head_valid,
+  input  qcand_t [QUEUE_HEADS-1:0]      head_cand,
+  output logic [QUEUE_HEADS-1:0]        remove,
 
   input  logic [1:0]                    excl_pair,
   input  logic [SEQ_W-1:0]              retire_seq,
@@ -20,11 +20,11 @@ module trg_arbiter
 );
 
   // find the heads that may be read now
-  logic [3:0]       request;
-  logic [1:0]       pair [4];
+  logic [QUEUE_HEADS-1:0] request;
+  logic [1:0]             pair [QUEUE_HEADS];
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < QUEUE_HEADS; i++) begin
       logic [SEQ_W-1:0] distance;
       pair[i] = head_cand[i].block[1:0];
       distance = head_cand[i].seq - retire_seq;
@@ -33,7 +33,7 @@ module trg_arbiter
   end
 
   // grant oldest first, one read per pair
-  logic [3:0] grant;
+  logic [QUEUE_HEADS-1:0] grant;
 
   always_comb begin
     logic [3:0] pair_taken;
@@ -41,7 +41,7 @@ module trg_arbiter
     pair_taken = '0;
     granted = 0;
     grant = '0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < QUEUE_HEADS; i++) begin
       if (request[i] && !pair_taken[pair[i]] && granted < NUM_ENGINES) begin
         grant[i] = 1'b1;
         pair_taken[pair[i]] = 1'b1;
@@ -61,7 +61,7 @@ module trg_arbiter
     next_valid = '0;
     next_cand = head_cand[NUM_ENGINES-1:0];
     rank = 0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < QUEUE_HEADS; i++) begin
       if (grant[i]) begin
         for (int e = 0; e < NUM_ENGINES; e++) begin
           if (rank == e) begin

@@ -82,7 +82,7 @@ module trg_ingest
   // pin_word keeps the low bits of its index apart from the wide counter.
   assign excl_pair = pin_word[2:1];
 
-  // count origin
+  // flag the count origin
   always_ff @(posedge clk) begin
     if (rst) begin
       origin <= 1'b0;
@@ -123,7 +123,7 @@ module trg_ingest
     end
   end
 
-  // word extrema register
+  // register the word extrema
   logic       a_valid;
   logic       a_odd;
   logic       a_block_odd;
@@ -175,7 +175,7 @@ module trg_ingest
     end
   end
 
-  // block register
+  // present each block
   always_ff @(posedge clk) begin
     if (rst) begin
       blk_valid <= 1'b0;
@@ -194,7 +194,9 @@ module trg_ingest
     end
   end
 
-  // extrema entry writer
+  // write each extrema entry
+  // The writer gives the macro to a scan read for one cycle at most. The scan
+  // alternates macros, so it never meets the same macro in the next cycle.
   logic write_go;
 
   assign write_go = ent_held | ~(xr_valid & (xr_macro == ent_entry[0]));

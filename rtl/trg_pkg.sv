@@ -51,6 +51,7 @@ package trg_pkg;
 
   // queue entry of the front, block number cut to its low bits
   localparam int QBLOCK_W = 16;
+  localparam int QUEUE_HEADS = 4;
 
   typedef struct packed {
     logic [QBLOCK_W-1:0] block;

@@ -82,7 +82,7 @@ module trg_ring
     end
   end
 
-  // ring banks
+  // connect the banks
   logic [7:0][127:0] bank_rdata;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -124,6 +124,9 @@ module trg_ring
   end
 
   // rebuild the full block number and mark overwritten blocks
+  // A block is lost once the word 2,048 after its first has been registered.
+  // Reads at a distance of 2,048 or 2,049 words never occur, because that
+  // pair is the one being written.
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       data_cand[e].block <= address_block - BLOCK_W'(address_age[e]);

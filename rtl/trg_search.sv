@@ -92,6 +92,9 @@ module trg_search
   logic [ENTRY_W-1:0]   first_entry;
 
   // locate the scan against the write point
+  // The scan ends only while the next block is not yet complete, so the live
+  // search picks up exactly the block after the last one scanned. An entry
+  // still held by the writer is taken from its register.
   logic [BLOCK_W:0]     scan_block;
   logic [BLOCK_W:0]     scan_after;
   logic                 entry_complete;
