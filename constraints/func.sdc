@@ -54,8 +54,8 @@ set_output_delay {*}$ahb_clock -max 2000 [get_ports {ahb_hreadyout ahb_hresp ahb
 set_output_delay {*}$ahb_clock -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
 # Resets
-# Both resets assert asynchronously into their synchronizers, so they get a bound instead of a clocked budget.
-set_max_delay -ignore_clock_latency 700 -from [get_ports {rst_core_n rst_ahb_n}]
+# Both resets assert asynchronously into their synchronizers, so they get a bound to the registers instead of a clocked budget.
+set_max_delay -ignore_clock_latency 700 -from [get_ports {rst_core_n rst_ahb_n}] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
 
 # Scan outputs

@@ -46,6 +46,6 @@ set_output_delay {*}$shift_clock -max 2000 [get_ports {ts_* ahb_hreadyout ahb_hr
 set_output_delay {*}$shift_clock -min 0 [get_ports {ts_* ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
 # Resets
-# The reset pins stay asynchronous in shift, where they reach the registers through the synchronizer bypass.
-set_max_delay -ignore_clock_latency 700 -from [get_ports {rst_core_n rst_ahb_n}]
+# The reset pins stay asynchronous in shift, where they reach the registers through the synchronizer bypass, so they keep the bound.
+set_max_delay -ignore_clock_latency 700 -from [get_ports {rst_core_n rst_ahb_n}] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
