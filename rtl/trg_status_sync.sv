@@ -30,6 +30,7 @@ module trg_status_sync (
   logic [COUNTERS-1:0][COUNT_W-1:0] gray_ahb;
   logic [COUNTERS-1:0][COUNT_W-1:0] binary_ahb;
   logic [COUNTERS-1:0][COUNT_W-1:0] last_sample;
+  logic [COUNTERS-1:0][1:0][COUNT_W-1:0] history;
   logic [COUNTERS-1:0][COUNT_W-1:0] delta;
   logic [31:0] event_delta;
   logic [31:0] loss_delta;
@@ -78,12 +79,21 @@ module trg_status_sync (
 
     assign delta[counter] = binary_ahb[counter] - last_sample[counter];
 
+    // Keep the two samples before the last
+    always_ff @(posedge hclk) begin
+      history[counter] <= {history[counter][0], binary_ahb[counter]};
+    end
+
     // Hold the copy at zero while the core is in reset, so that the jump
     // of its counters to zero is never taken as a step. A bus reset alone
-    // tracks the running count instead.
+    // tracks the count two samples back, so that the count restarts from a
+    // point no later than the release of rst_ahb_n and no event after the
+    // release is missed.
     always_ff @(posedge hclk) begin
       if (core_reset_ahb) begin
         last_sample[counter] <= '0;
+      end else if (rst_ahb) begin
+        last_sample[counter] <= history[counter][1];
       end else begin
         last_sample[counter] <= binary_ahb[counter];
       end
