@@ -33,8 +33,8 @@
     {"port": "rst_ahb_n", "active": "low", "sync": false}
   ],
   "bench": {
-    "top": "tb_drava_trg",
-    "files": ["tb/trg_bench_pkg.sv", "tb/tb_drava_trg.sv"],
+    "top": "drava_trg_tb",
+    "files": ["tb/trg_bench_pkg.sv", "tb/drava_trg_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
