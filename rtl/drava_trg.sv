@@ -78,14 +78,14 @@ module drava_trg
   logic [63:0] xr_data;
   logic [5:0] q_count;
   logic [1:0] ins_valid;
-  cand_t [1:0] ins_cand;
-  logic [3:0] head_valid;
-  cand_t [3:0] head_cand;
-  logic [3:0] remove;
+  qcand_t [1:0] ins_cand;
+  logic [QUEUE_HEADS-1:0] head_valid;
+  qcand_t [QUEUE_HEADS-1:0] head_cand;
+  logic [QUEUE_HEADS-1:0] remove;
 
   // grants, crossbar and engines
   logic [NUM_ENGINES-1:0] gnt_valid;
-  cand_t [NUM_ENGINES-1:0] gnt_cand;
+  qcand_t [NUM_ENGINES-1:0] gnt_cand;
   logic [NUM_ENGINES-1:0] xb_valid;
   cand_t [NUM_ENGINES-1:0] xb_cand;
   logic [NUM_ENGINES-1:0] xb_lost;
