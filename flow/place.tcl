@@ -11,8 +11,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, load and fanout
-# Include the ports under case analysis, so that scan_en gets its buffer tree.
+# Bound the fanout and include the ports under case analysis, so that scan_en gets a buffer tree.
 buffer_ports
+set_max_fanout $max_fanout [current_design]
 repair_design -case_ports
 detailed_placement
 puts "place: design repaired"

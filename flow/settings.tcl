@@ -13,7 +13,7 @@ set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 set target_utilization 0.53
 set aspect_ratio 1.5
 set scan_repair_margin 0.10
-set utilization_tolerance 0.03
+set utilization_tolerance 0.02
 set core_margin 1.08
 # Frozen outline in um, empty until the outline is frozen
 set core_width ""
@@ -59,6 +59,7 @@ set signal_top_layer M7
 
 # Placement
 set place_density 0.65
+set max_fanout 24
 
 # Scan
 set core_chains 15
