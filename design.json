@@ -34,9 +34,10 @@
   ],
   "bench": {
     "top": "drava_trg_tb",
-    "files": ["tb/trg_bench_pkg.sv", "tb/drava_trg_tb.sv"],
+    "files": ["tb/trg_bench_pkg.sv", "tb/fakeram_256x128.sv", "tb/fakeram_256x64.sv", "tb/drava_trg_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
       "+test=workload",
