@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+# Drava-TRG model checks
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cycle_model
+import gen_cases
+import trg_model
+
+SPEC_CROSSINGS_PER_KCYCLE = 1800
+
+
+def reciprocal_failures(shift, table=None):
+    if table is None:
+        table = trg_model.reciprocal_table(shift)
+    failures = []
+    pairs = 0
+    for difference in range(2, 256):
+        for numerator in range(1, difference):
+            pairs += 1
+            if (numerator * table[difference]) >> (shift - 6) != (64 * numerator) // difference:
+                failures.append((numerator, difference))
+    return pairs, failures
+
+
+def check_interpolation(table, log):
+    ok = True
+
+    # prove the hardware table exact
+    pairs, failures = reciprocal_failures(22, table)
+    log(f"  shift 22: {pairs} pairs, {len(failures)} wrong")
+    if failures:
+        log(f"  first wrong pair n={failures[0][0]} d={failures[0][1]}")
+        ok = False
+
+    # show one bit less is not enough
+    pairs, failures = reciprocal_failures(21)
+    log(f"  shift 21: {pairs} pairs, {len(failures)} wrong (first n={failures[0][0]} d={failures[0][1]})"
+        if failures else f"  shift 21: {pairs} pairs, none wrong")
+    if not failures:
+        log("  shift 21 was expected to fail")
+        ok = False
+
+    # check the table fits 22 bits
+    widest = max(table[2:]).bit_length()
+    log(f"  widest reciprocal {widest} bits")
+    return ok and widest <= 22
+
+
+def check_model(table, log):
+    trg_model.RECIPROCAL[:] = table
+    failures, events = trg_model.self_check(log=log)
+    log(f"  candidate model against per-sample machines: {failures} mismatches, {events} events")
+    loss_failures, loss_events = trg_model.loss_check(log=log)
+    log(f"  loss rule: {loss_failures} broken, {loss_events} events after losses checked")
+    return failures == 0 and loss_failures == 0
+
+
+def check_cases(log):
+    stale = gen_cases.check_committed()
+    for name in stale:
+        log(f"  {name}: committed files differ from the model")
+    log(f"  {len(gen_cases.CASES)} cases, {len(stale)} stale")
+    return not stale
+
+
+def check_throughput(result_delay, reorder_depth, exclude_idle, log):
+    ok = True
+
+    # scan a record with the stream running and stopped
+    log(f"  grant to retirement {result_delay} cycles, reorder bound {reorder_depth}")
+    log("  engines  stream  per_kcycle  first_to_last  reorder_span  deadlock")
+    figures = {}
+    for engines in (1, 2, 3):
+        for streaming in (True, False):
+            result = cycle_model.run_scan(engines, streaming=streaming, live_edges=False,
+                                          exclude_idle=exclude_idle, result_delay=result_delay,
+                                          reorder_depth=reorder_depth)
+            figures[engines, streaming] = result
+            log(f"  {engines:7d}  {'on' if streaming else 'off':6s}  {result.per_kcycle:10.0f}"
+                f"  {result.first_to_last:13.0f}  {result.max_reorder_span:12d}"
+                f"  {'yes' if result.deadlock else 'no'}")
+            if result.deadlock:
+                log(f"  {engines} engines stop for good with the stream stopped: the pair of the next word stays"
+                    f" excluded and holds the oldest candidate")
+                ok = False
+
+    # count catch-up and live together
+    for engines in (1, 2, 3):
+        result = cycle_model.run_scan(engines, streaming=True, live_edges=True, exclude_idle=exclude_idle,
+                                      result_delay=result_delay, reorder_depth=reorder_depth)
+        log(f"  {engines} engines, an edge in every block also after arming: catch-up "
+            f"{result.scan_crossings} in {result.scan_cycles} cycles ({result.per_kcycle:.0f} per kcycle), "
+            f"then {result.live_crossings} live, {result.total_per_kcycle:.0f} per kcycle over "
+            f"{result.total_cycles} cycles")
+
+    # show what the round trip and the reorder bound cost
+    log("  two engines, stream running, first to last event per kcycle:")
+    log("  delay  bound 16  bound 24  bound 32")
+    for delay in (5, 6, 7, 8):
+        row = [cycle_model.run_scan(2, streaming=True, live_edges=False, result_delay=delay,
+                                    reorder_depth=depth).first_to_last for depth in (16, 24, 32)]
+        log(f"  {delay:5d}" + "".join(f"  {value:8.0f}" for value in row))
+
+    # hold two engines to the specification
+    result = figures[2, True]
+    log(f"  two engines: {result.first_to_last:.0f} per kcycle first to last event, "
+        f"{result.per_kcycle:.0f} from the scan start (specification {SPEC_CROSSINGS_PER_KCYCLE})")
+    if result.first_to_last < SPEC_CROSSINGS_PER_KCYCLE:
+        log("  two engines miss the specification's crossing rate")
+        ok = False
+    return ok
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floor-reciprocal", action="store_true",
+                        help="round the reciprocals down instead of up, to see the checks fail")
+    parser.add_argument("--result-delay", type=int, default=cycle_model.RESULT_DELAY,
+                        help="cycles from a grant decision until retirement resolves the result")
+    parser.add_argument("--reorder-bound", type=int, default=cycle_model.REORDER_DEPTH,
+                        help="largest distance from the retire pointer that the arbiter grants")
+    parser.add_argument("--no-idle-exclusion", action="store_true",
+                        help="grant the next word's pair while no word is coming")
+    arguments = parser.parse_args()
+
+    table = trg_model.reciprocal_table(22)
+    if arguments.floor_reciprocal:
+        table = [0, 0] + [(1 << 22) // difference for difference in range(2, 256)]
+        print("reciprocals rounded down")
+
+    steps = [
+        ("interpolation", lambda: check_interpolation(table, print)),
+        ("event model", lambda: check_model(table, print)),
+        ("directed cases", lambda: check_cases(print)),
+        ("arbiter and reorder", lambda: check_throughput(arguments.result_delay, arguments.reorder_bound,
+                                                         not arguments.no_idle_exclusion, print)),
+    ]
+    failed = []
+    for name, step in steps:
+        print(f"{name} ...", flush=True)
+        try:
+            passed = step()
+        except AssertionError as error:
+            print(f"  stopped: {error}")
+            passed = False
+        if passed:
+            print(f"{name}: pass", flush=True)
+        else:
+            print(f"{name}: FAIL", flush=True)
+            failed.append(name)
+
+    print("model checks: " + ("FAIL (" + ", ".join(failed) + ")" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
