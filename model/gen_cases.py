@@ -27,6 +27,7 @@ class Case:
     end_wait: int = 200
     gap_chance: float = 0.0
     seed: int = 0
+    tail: bool = True
 
     def samples(self, values):
         self.parts.append(("samples", list(values)))
@@ -71,6 +72,12 @@ def build(case):
         if part[0] == "commit":
             assert len(samples) % BLOCK_SAMPLES == 0, f"{case.name}: commit inside a block"
             _, config, wait = part
+
+            # keep armed commits on even blocks, since at an odd block the
+            # search resumes after the stream does and the catch-up bit of
+            # the next blocks depends on timing
+            if model_commits and model_commits[-1][1].enable:
+                assert len(samples) // BLOCK_SAMPLES % 2 == 0, f"{case.name}: armed commit at an odd block"
             commits.append((len(lines), config, wait))
             model_commits.append((len(samples) // BLOCK_SAMPLES, config))
             continue
@@ -82,11 +89,12 @@ def build(case):
             lines.append((1, word))
         samples.extend(values)
 
-    # end every stream with quiet blocks
-    tail = quiet(samples[-1])
-    for word in trg_model.samples_to_words(tail):
-        lines.append((1, word))
-    samples.extend(tail)
+    # end the stream with quiet blocks
+    if case.tail:
+        tail = quiet(samples[-1])
+        for word in trg_model.samples_to_words(tail):
+            lines.append((1, word))
+        samples.extend(tail)
 
     block_count = len(samples) // BLOCK_SAMPLES
     segments = trg_model.segments_from_commits(model_commits, block_count)
@@ -263,6 +271,14 @@ def case_workload():
     return case.samples(quiet(record[-1], 500))
 
 
+def case_rearm_stopped():
+    case = Case("rearm_stopped", "record of 600 blocks with one edge each, armed after the stream has stopped",
+                "rearm", end_wait=1500, tail=False)
+    record = edge_record(600, 7)
+    case.samples(record + quiet(record[-1]))
+    return case.commit(settings(RISE, 120, 4), wait=0)
+
+
 def case_commit_mid():
     case = Case("commit_mid", "commits while armed change level and edge, then disarm", "commit")
     generator = random.Random(5)
@@ -285,7 +301,7 @@ def case_random(number):
         config = replace(config, holdoff=config.holdoff % 300)
     case = Case(f"random_{number}", f"random stream and settings, valid gaps (seed {100 + number})", "random",
                 gap_chance=0.2, seed=number)
-    values = trg_model.random_stream(generator, 90, config)
+    values = trg_model.random_stream(generator, 150, config)
     return case.commit(config).samples(values)
 
 
@@ -301,6 +317,7 @@ CASES = [
     case_holdoff_8(),
     case_every_block(),
     case_workload(),
+    case_rearm_stopped(),
     case_commit_mid(),
 ] + [case_random(number) for number in range(4)]
 
@@ -344,6 +361,8 @@ END_WAIT cycles and expects exactly EVENT_COUNT events, compared in full, lane 0
 Every commit and the end of every stream follow at least eight blocks without a crossing, so no candidate is
 still queued when the stream pauses. The workload case arms after its record and keeps streaming a constant
 afterwards, so the write counter moves during the catch-up scan and every event carries the catch-up bit.
+The rearm_stopped case arms after the last line (AT_LINE equals STIM_LINES) and streams nothing more, so the
+whole record must be found by the catch-up scan while no word is written.
 
 {table}
 """
