@@ -58,7 +58,7 @@
   "model": "model/trg_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
   "goal": {"figure": "bench_crossings_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
