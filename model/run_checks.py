@@ -85,7 +85,7 @@ def check_throughput(result_delay, reorder_depth, exclude_idle, log):
                 f"  {result.first_to_last:13.0f}  {result.max_reorder_span:12d}"
                 f"  {'yes' if result.deadlock else 'no'}")
             if result.deadlock:
-                log(f"  {engines} engines stop for good with the stream stopped: the pair of the next word stays"
+                log(f"  {engines} engine(s) stop for good with the stream stopped: the pair of the next word stays"
                     f" excluded and holds the oldest candidate")
                 ok = False
 
@@ -93,7 +93,7 @@ def check_throughput(result_delay, reorder_depth, exclude_idle, log):
     for engines in (1, 2, 3):
         result = cycle_model.run_scan(engines, streaming=True, live_edges=True, exclude_idle=exclude_idle,
                                       result_delay=result_delay, reorder_depth=reorder_depth)
-        log(f"  {engines} engines, an edge in every block also after arming: catch-up "
+        log(f"  {engines} engine(s), an edge in every block also after arming: catch-up "
             f"{result.scan_crossings} in {result.scan_cycles} cycles ({result.per_kcycle:.0f} per kcycle), "
             f"then {result.live_crossings} live, {result.total_per_kcycle:.0f} per kcycle over "
             f"{result.total_cycles} cycles")

@@ -362,6 +362,34 @@ def model_events(samples, segments, lost=(), table=RECIPROCAL):
     return events
 
 
+# Event words from a stream
+
+def event_words(stream, config, start_block=0, changes=(), lost=(), live_from=None, words=False):
+    """Events as 64-bit words for a search armed at `start_block`.
+
+    `changes` holds (block, Config) commits made while armed, in order; each
+    takes effect at that block with both machines disarmed, and one with
+    enable clear ends the search. Blocks below `live_from` (default
+    `start_block`) carry the catch-up bit.
+    """
+    samples = words_to_samples(stream) if words else list(stream)
+    block_count = len(samples) // BLOCK_SAMPLES
+    segments = []
+    first = start_block
+    live = start_block if live_from is None else live_from
+    current = config
+    for block, next_config in changes:
+        segments.append(Segment(first, block, current, live))
+        first = block
+        live = block
+        current = next_config
+        if not current.enable:
+            break
+    if current.enable:
+        segments.append(Segment(first, block_count, current, live))
+    return [event.word() for event in model_events(samples, segments, lost)]
+
+
 # Self-check
 
 def random_stream(generator, block_count, config):
