@@ -286,7 +286,7 @@ def case_commit_mid():
     wave = [min(255, max(0, value + generator.randint(-2, 2))) for value in wave]
     case.commit(settings(RISE, 128, 6))
     case.samples(wave[:50 * BLOCK_SAMPLES] + quiet(wave[50 * BLOCK_SAMPLES - 1]))
-    case.commit(settings(BOTH, 90, 3, holdoff=70))
+    case.commit(settings(FALL, 90, 3, holdoff=70))
     case.samples(wave[50 * BLOCK_SAMPLES:100 * BLOCK_SAMPLES] + quiet(wave[100 * BLOCK_SAMPLES - 1]))
     case.commit(settings(DISARM, 170, 3))
     return case.samples(wave[100 * BLOCK_SAMPLES:])
