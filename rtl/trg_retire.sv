@@ -7,6 +7,7 @@ module trg_retire
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic cfg_rise_en,
   input  logic cfg_fall_en,
   input  logic [7:0] cfg_level,
@@ -29,9 +30,10 @@ module trg_retire
 );
 
   localparam int GAP_W = 20;
-  localparam logic [GAP_W-1:0] GAP_MAX = '1;
 
-  // Entry and exit states are {falling armed, rising armed}.
+  // Entry and exit states are {falling armed, rising armed}. A slot keeps the fire mask of each
+  // machine entered disarmed, and the one extra fire that an armed entry adds (the first crossing
+  // before any arming sample) as an index.
   typedef struct packed {
     logic [BLOCK_W-1:0] block;
     logic lost;
@@ -41,16 +43,16 @@ module trg_retire
     logic fixed_sel;
     logic [1:0] fixed_entry;
     logic [1:0] loss_entry;
-    logic [31:0] rise_fire_disarmed;
-    logic [31:0] rise_fire_armed;
-    logic [31:0] fall_fire_disarmed;
-    logic [31:0] fall_fire_armed;
+    logic [31:0] rise_fire;
+    logic [31:0] fall_fire;
+    logic rise_extra_valid;
+    logic [4:0] rise_extra_index;
+    logic fall_extra_valid;
+    logic [4:0] fall_extra_index;
     logic rise_exit_disarmed;
     logic rise_exit_armed;
     logic fall_exit_disarmed;
     logic fall_exit_armed;
-    logic [GAP_W-1:0] gap;
-    logic pair_ok;
   } slot_t;
 
   localparam int SLOT_W = $bits(slot_t);
@@ -78,6 +80,10 @@ module trg_retire
       below = below | (below << step);
     end
     return bits & ~below;
+  endfunction
+
+  function automatic logic [31:0] decode(input logic valid, input logic [4:0] index);
+    return {31'b0, valid} << index;
   endfunction
 
   function automatic logic [4:0] encode(input logic [31:0] onehot);
@@ -123,6 +129,8 @@ module trg_retire
   logic [ROB_DEPTH-1:0] slot_present;
   slot_t slot_info [ROB_DEPTH];
   logic [32:0][7:0] slot_samples [ROB_DEPTH];
+  logic [GAP_W-1:0] slot_gap [ROB_DEPTH];
+  logic [ROB_DEPTH-1:0] slot_far;
 
   // retirement state
   logic [ROB_DEPTH-1:0] head_select;
@@ -144,11 +152,12 @@ module trg_retire
   logic [NUM_ENGINES-1:0][ROB_DEPTH-1:0] write_hit;
   logic [NUM_ENGINES-1:0][ROB_DEPTH-1:0] successor_hit;
   logic [NUM_ENGINES-1:0][GAP_W-1:0] own_gap;
-  logic [NUM_ENGINES-1:0] own_pair_ok;
+  logic [NUM_ENGINES-1:0] own_far;
   logic [NUM_ENGINES-1:0][GAP_W-1:0] successor_gap;
-  logic [NUM_ENGINES-1:0] successor_pair_ok;
+  logic [NUM_ENGINES-1:0] successor_far;
   logic [NUM_ENGINES-1:0][1:0] write_fixed_entry;
   logic [NUM_ENGINES-1:0][1:0] write_loss_entry;
+  slot_t [NUM_ENGINES-1:0] write_info;
   logic [ROB_DEPTH-1:0] slot_write;
 
   always_comb begin
@@ -186,23 +195,16 @@ module trg_retire
         end
       end
 
-      // gap to the predecessor, saturated
+      // Gap to the predecessor in blocks. A gap of 2^20 or more, or an unknown one, is only
+      // flagged as far, to keep the saturation out of this path.
       own_difference = write_block[e] - previous_block;
-      if (!previous_known || own_difference[BLOCK_W-1:GAP_W] != '0) begin
-        own_gap[e] = GAP_MAX;
-      end else begin
-        own_gap[e] = own_difference[GAP_W-1:0];
-      end
-      own_pair_ok[e] = own_gap[e] >= pair_gap;
+      own_gap[e] = own_difference[GAP_W-1:0];
+      own_far[e] = !previous_known || own_difference[BLOCK_W-1:GAP_W] != '0;
 
       // gap of a successor already waiting
       next_difference = slot_info[next_slot].block - write_block[e];
-      if (next_difference[BLOCK_W-1:GAP_W] != '0) begin
-        successor_gap[e] = GAP_MAX;
-      end else begin
-        successor_gap[e] = next_difference[GAP_W-1:0];
-      end
-      successor_pair_ok[e] = successor_gap[e] >= pair_gap;
+      successor_gap[e] = next_difference[GAP_W-1:0];
+      successor_far[e] = next_difference[BLOCK_W-1:GAP_W] != '0;
 
       // entry states fixed by the candidate itself
       prev_sample = res[e].samples[0];
@@ -215,6 +217,26 @@ module trg_retire
         write_loss_entry[e][1] = fall_can_arm & ({1'b0, prev_sample} > level_high);
       end
 
+      // slot contents
+      write_info[e].block = res[e].cand.block;
+      write_info[e].lost = res[e].lost;
+      write_info[e].start = res[e].cand.start;
+      write_info[e].after_loss = res[e].cand.after_loss;
+      write_info[e].catchup = res[e].cand.catchup;
+      write_info[e].fixed_sel = res[e].cand.start | res[e].cand.hint_valid;
+      write_info[e].fixed_entry = write_fixed_entry[e];
+      write_info[e].loss_entry = write_loss_entry[e];
+      write_info[e].rise_fire = res[e].rise_fire_disarmed;
+      write_info[e].fall_fire = res[e].fall_fire_disarmed;
+      write_info[e].rise_extra_valid = (res[e].rise_fire_armed & ~res[e].rise_fire_disarmed) != '0;
+      write_info[e].rise_extra_index = encode(res[e].rise_fire_armed & ~res[e].rise_fire_disarmed);
+      write_info[e].fall_extra_valid = (res[e].fall_fire_armed & ~res[e].fall_fire_disarmed) != '0;
+      write_info[e].fall_extra_index = encode(res[e].fall_fire_armed & ~res[e].fall_fire_disarmed);
+      write_info[e].rise_exit_disarmed = res[e].rise_exit_disarmed;
+      write_info[e].rise_exit_armed = res[e].rise_exit_armed;
+      write_info[e].fall_exit_disarmed = res[e].fall_exit_disarmed;
+      write_info[e].fall_exit_armed = res[e].fall_exit_armed;
+
       // one-hot slot strobes
       for (int s = 0; s < ROB_DEPTH; s++) begin
         write_hit[e][s] = res_valid[e] && write_seq[e][3:0] == 4'(s);
@@ -224,34 +246,56 @@ module trg_retire
     end
   end
 
-  // write slots
+  // write slots behind their own clock gates
+  // Each slot loads only in the cycle it is written, so its flops need no hold path. The data
+  // input is a plain select between engines.
+  logic [ROB_DEPTH-1:0] slot_clock;
+
+  for (genvar s = 0; s < ROB_DEPTH; s++) begin : g_slot
+    slot_t slot_next;
+    logic [32:0][7:0] samples_next;
+
+    always_comb begin
+      slot_next = write_info[0];
+      samples_next = res[0].samples;
+      for (int e = 1; e < NUM_ENGINES; e++) begin
+        if (write_hit[e][s]) begin
+          slot_next = write_info[e];
+          samples_next = res[e].samples;
+        end
+      end
+    end
+
+    trg_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_write[s]),
+      .test_enable(scan_en),
+      .gated_clk(slot_clock[s])
+    );
+
+    slot_t info_stored;
+    logic [32:0][7:0] samples_stored;
+
+    always_ff @(posedge slot_clock[s]) begin
+      info_stored <= slot_next;
+      samples_stored <= samples_next;
+    end
+
+    assign slot_info[s] = info_stored;
+    assign slot_samples[s] = samples_stored;
+  end
+
+  // write gaps, also when a successor finds its predecessor
   always_ff @(posedge clk) begin
     for (int s = 0; s < ROB_DEPTH; s++) begin
       for (int e = 0; e < NUM_ENGINES; e++) begin
         if (write_hit[e][s]) begin
-          slot_info[s].block <= res[e].cand.block;
-          slot_info[s].lost <= res[e].lost;
-          slot_info[s].start <= res[e].cand.start;
-          slot_info[s].after_loss <= res[e].cand.after_loss;
-          slot_info[s].catchup <= res[e].cand.catchup;
-          slot_info[s].fixed_sel <= res[e].cand.start | res[e].cand.hint_valid;
-          slot_info[s].fixed_entry <= write_fixed_entry[e];
-          slot_info[s].loss_entry <= write_loss_entry[e];
-          slot_info[s].rise_fire_disarmed <= res[e].rise_fire_disarmed;
-          slot_info[s].rise_fire_armed <= res[e].rise_fire_armed;
-          slot_info[s].fall_fire_disarmed <= res[e].fall_fire_disarmed;
-          slot_info[s].fall_fire_armed <= res[e].fall_fire_armed;
-          slot_info[s].rise_exit_disarmed <= res[e].rise_exit_disarmed;
-          slot_info[s].rise_exit_armed <= res[e].rise_exit_armed;
-          slot_info[s].fall_exit_disarmed <= res[e].fall_exit_disarmed;
-          slot_info[s].fall_exit_armed <= res[e].fall_exit_armed;
-          slot_info[s].gap <= own_gap[e];
-          slot_info[s].pair_ok <= own_pair_ok[e];
-          slot_samples[s] <= res[e].samples;
+          slot_gap[s] <= own_gap[e];
+          slot_far[s] <= own_far[e];
         end
         if (successor_hit[e][s]) begin
-          slot_info[s].gap <= successor_gap[e];
-          slot_info[s].pair_ok <= successor_pair_ok[e];
+          slot_gap[s] <= successor_gap[e];
+          slot_far[s] <= successor_far[e];
         end
       end
     end
@@ -260,16 +304,26 @@ module trg_retire
   // read the two oldest slots
   slot_t head;
   slot_t second;
+  logic [GAP_W-1:0] head_gap;
+  logic [GAP_W-1:0] second_gap;
+  logic head_far;
+  logic second_far;
   logic head_present;
   logic second_present;
 
   always_comb begin
     head = '0;
     second = '0;
+    head_gap = '0;
+    second_gap = '0;
     for (int s = 0; s < ROB_DEPTH; s++) begin
       head = head | (slot_info[s] & {SLOT_W{head_select[s]}});
       second = second | (slot_info[s] & {SLOT_W{next_select[s]}});
+      head_gap = head_gap | (slot_gap[s] & {GAP_W{head_select[s]}});
+      second_gap = second_gap | (slot_gap[s] & {GAP_W{next_select[s]}});
     end
+    head_far = |(slot_far & head_select);
+    second_far = |(slot_far & next_select);
     head_present = |(slot_present & head_select);
     second_present = |(slot_present & next_select);
   end
@@ -295,8 +349,10 @@ module trg_retire
     end else begin
       head_entry = last_exit;
     end
-    head_mask = (head_entry[0] ? head.rise_fire_armed : head.rise_fire_disarmed)
-              | (head_entry[1] ? head.fall_fire_armed : head.fall_fire_disarmed);
+    head_mask = head.rise_fire
+              | head.fall_fire
+              | decode(head_entry[0] & head.rise_extra_valid, head.rise_extra_index)
+              | decode(head_entry[1] & head.fall_extra_valid, head.fall_extra_index);
     head_exit[0] = head_entry[0] ? head.rise_exit_armed : head.rise_exit_disarmed;
     head_exit[1] = head_entry[1] ? head.fall_exit_armed : head.fall_exit_disarmed;
 
@@ -305,8 +361,8 @@ module trg_retire
     for (int k = 0; k < 32; k++) begin
       threshold_mask[k] = 5'(k) >= hold_threshold;
     end
-    head_free = head.start || !hold_active || head.gap > hold_remaining;
-    head_partial = head.gap == hold_remaining;
+    head_free = head.start || !hold_active || head_far || head_gap > hold_remaining;
+    head_partial = head_gap == hold_remaining;
     if (head.lost) begin
       head_eligible = '0;
     end else if (head_free) begin
@@ -333,7 +389,7 @@ module trg_retire
   logic [4:0] second_index;
 
   always_comb begin
-    retire_two = head_present && second_present && second.pair_ok;
+    retire_two = head_present && second_present && (second_far || second_gap >= pair_gap);
     if (second.fixed_sel) begin
       second_entry = second.fixed_entry;
     end else if (second.after_loss || head.lost) begin
@@ -344,8 +400,10 @@ module trg_retire
     if (second.lost) begin
       second_eligible = '0;
     end else begin
-      second_eligible = (second_entry[0] ? second.rise_fire_armed : second.rise_fire_disarmed)
-                      | (second_entry[1] ? second.fall_fire_armed : second.fall_fire_disarmed);
+      second_eligible = second.rise_fire
+                      | second.fall_fire
+                      | decode(second_entry[0] & second.rise_extra_valid, second.rise_extra_index)
+                      | decode(second_entry[1] & second.fall_extra_valid, second.fall_extra_index);
     end
     second_exit[0] = second_entry[0] ? second.rise_exit_armed : second.rise_exit_disarmed;
     second_exit[1] = second_entry[1] ? second.fall_exit_armed : second.fall_exit_disarmed;
@@ -408,8 +466,8 @@ module trg_retire
       end else if (head.start) begin
         hold_active <= 1'b0;
       end else begin
-        hold_active <= hold_active & (head.gap < hold_remaining);
-        hold_remaining <= hold_remaining - head.gap;
+        hold_active <= hold_active & ~head_far & (head_gap < hold_remaining);
+        hold_remaining <= hold_remaining - head_gap;
       end
     end
   end
@@ -478,8 +536,13 @@ module trg_retire
   logic [1:0] straddle_rise;
   logic [1:0] straddle_catchup;
   logic [1:0] straddle_loss;
-  logic [1:0][7:0] straddle_numerator;
-  logic [1:0][7:0] straddle_difference;
+  logic [1:0][7:0] straddle_prior;
+  logic [1:0][7:0] straddle_fired;
+  logic [1:0][BLOCK_W-1:0] fetch_block;
+  logic [1:0] fetch_rise;
+  logic [1:0] fetch_catchup;
+  logic [1:0][7:0] fetch_prior;
+  logic [1:0][7:0] fetch_fired;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -489,19 +552,10 @@ module trg_retire
     end
   end
 
-  logic [1:0][BLOCK_W-1:0] fetch_block;
-  logic [1:0] fetch_rise;
-  logic [1:0] fetch_catchup;
-  logic [1:0][7:0] fetch_numerator;
-  logic [1:0][7:0] fetch_difference;
-
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       logic [32:0][7:0] samples;
       slot_t info;
-      logic [7:0] sample_prior;
-      logic [7:0] sample_fired;
-      logic rise;
 
       samples = '0;
       info = '0;
@@ -509,24 +563,12 @@ module trg_retire
         samples = samples | (slot_samples[s] & {264{select_slot[lane][s]}});
         info = info | (slot_info[s] & {SLOT_W{select_slot[lane][s]}});
       end
-      sample_prior = samples[select_index[lane]];
-      sample_fired = samples[6'(select_index[lane]) + 6'd1];
-      if (select_rise_armed[lane]) begin
-        rise = info.rise_fire_armed[select_index[lane]];
-      end else begin
-        rise = info.rise_fire_disarmed[select_index[lane]];
-      end
-
+      fetch_prior[lane] = samples[select_index[lane]];
+      fetch_fired[lane] = samples[6'(select_index[lane]) + 6'd1];
+      fetch_rise[lane] = info.rise_fire[select_index[lane]]
+                       | (select_rise_armed[lane] & info.rise_extra_valid & info.rise_extra_index == select_index[lane]);
       fetch_block[lane] = info.block;
       fetch_catchup[lane] = info.catchup;
-      fetch_rise[lane] = rise;
-      if (rise) begin
-        fetch_numerator[lane] = cfg_level - sample_prior;
-        fetch_difference[lane] = sample_fired - sample_prior;
-      end else begin
-        fetch_numerator[lane] = sample_prior - cfg_level;
-        fetch_difference[lane] = sample_prior - sample_fired;
-      end
     end
   end
 
@@ -536,11 +578,11 @@ module trg_retire
     straddle_rise <= fetch_rise;
     straddle_catchup <= fetch_catchup;
     straddle_loss <= select_loss;
-    straddle_numerator <= fetch_numerator;
-    straddle_difference <= fetch_difference;
+    straddle_prior <= fetch_prior;
+    straddle_fired <= fetch_fired;
   end
 
-  // look up the reciprocal
+  // form n and d, look up the reciprocal
   logic [1:0] recip_valid;
   logic [1:0][BLOCK_W-1:0] recip_block;
   logic [1:0][4:0] recip_index;
@@ -550,6 +592,20 @@ module trg_retire
   logic [1:0][7:0] recip_numerator;
   logic [1:0][21:0] recip_value;
   logic [1:0] recip_exact;
+  logic [1:0][7:0] numerator;
+  logic [1:0][7:0] difference;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (straddle_rise[lane]) begin
+        numerator[lane] = cfg_level - straddle_prior[lane];
+        difference[lane] = straddle_fired[lane] - straddle_prior[lane];
+      end else begin
+        numerator[lane] = straddle_prior[lane] - cfg_level;
+        difference[lane] = straddle_prior[lane] - straddle_fired[lane];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -561,15 +617,15 @@ module trg_retire
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      recip_value[lane] <= RECIPROCAL[straddle_difference[lane]];
-      recip_exact[lane] <= straddle_numerator[lane] == straddle_difference[lane];
+      recip_value[lane] <= RECIPROCAL[difference[lane]];
+      recip_exact[lane] <= numerator[lane] == difference[lane];
     end
     recip_block <= straddle_block;
     recip_index <= straddle_index;
     recip_rise <= straddle_rise;
     recip_catchup <= straddle_catchup;
     recip_loss <= straddle_loss;
-    recip_numerator <= straddle_numerator;
+    recip_numerator <= numerator;
   end
 
   // multiply and assemble the event word
