@@ -305,6 +305,7 @@ module drava_trg
   ) u_retire (
     .clk(core_clock),
     .rst(rst_core),
+    .scan_en(scan_en),
     .cfg_rise_en(cfg.rise_en),
     .cfg_fall_en(cfg.fall_en),
     .cfg_level(cfg.level),
