@@ -105,6 +105,8 @@ module trg_retire
   logic [GAP_W-2:0] holdoff_blocks;
   logic [4:0] holdoff_rest;
   logic [GAP_W-1:0] pair_gap;
+  logic [GAP_W-1:0] hold_blocks;
+  logic [GAP_W-1:0] hold_blocks_carry;
   logic [31:0] carry_mask;
 
   assign level_low = {2'b00, cfg_level} - {2'b00, cfg_hyst};
@@ -113,6 +115,8 @@ module trg_retire
   assign fall_can_arm = cfg_fall_en & ~level_high[8];
   assign holdoff_blocks = cfg_holdoff[HOLDOFF_W-1:5];
   assign holdoff_rest = cfg_holdoff[4:0];
+  assign hold_blocks = {1'b0, holdoff_blocks};
+  assign hold_blocks_carry = hold_blocks + 1'b1;
 
   // Two candidates retire together only when the second block starts at least 31 + holdoff
   // samples after the first, so pair_gap = ceil((31 + holdoff) / 32) blocks.
@@ -133,6 +137,8 @@ module trg_retire
   logic [ROB_DEPTH-1:0] slot_far;
 
   // retirement state
+  // While hold_active is set, the holdoff ends hold_remaining blocks after the block last retired,
+  // at sample hold_index + holdoff_rest (modulo 32) of that block.
   logic [ROB_DEPTH-1:0] head_select;
   logic [ROB_DEPTH-1:0] next_select;
   logic [1:0] last_exit;
@@ -178,7 +184,9 @@ module trg_retire
       next_slot = write_seq[e][3:0] + 1'b1;
       distance = write_seq[e][3:0] - retire_seq[3:0];
 
-      // find the predecessor block
+      // Find the predecessor block. A present slot s-1 can only hold sequence s-1, since at most
+      // 16 results are unretired. Slot s+1 may still hold s-15 when s is 15 ahead of retire_seq,
+      // so its successor gap is only written otherwise.
       previous_known = 1'b0;
       previous_block = '0;
       if (retire_seq == write_seq[e]) begin
@@ -454,14 +462,14 @@ module trg_retire
       // Start a new holdoff from the last event sent. Without one, a paired retirement always
       // ends the holdoff, because the second block lies beyond it.
       if (second_send) begin
-        hold_active <= holdoff_blocks != '0 || (second_first & carry_mask) != '0;
-        hold_remaining <= {1'b0, holdoff_blocks} + GAP_W'((second_first & carry_mask) != '0);
+        hold_active <= hold_blocks != '0 || (second_first & carry_mask) != '0;
+        hold_remaining <= (second_first & carry_mask) != '0 ? hold_blocks_carry : hold_blocks;
         hold_index <= second_index;
       end else if (retire_two) begin
         hold_active <= 1'b0;
       end else if (head_send) begin
-        hold_active <= holdoff_blocks != '0 || (head_first & carry_mask) != '0;
-        hold_remaining <= {1'b0, holdoff_blocks} + GAP_W'((head_first & carry_mask) != '0);
+        hold_active <= hold_blocks != '0 || (head_first & carry_mask) != '0;
+        hold_remaining <= (head_first & carry_mask) != '0 ? hold_blocks_carry : hold_blocks;
         hold_index <= head_index;
       end else if (head.start) begin
         hold_active <= 1'b0;
