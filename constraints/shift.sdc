@@ -25,8 +25,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Loads and drivers
-set_load 5 [get_ports scan_out*]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports scan_in*]
+set_load 10 [get_ports ts_*]
+set_load 5 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* scan_out*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
