@@ -33,13 +33,13 @@ puts "floorplan: $cell_count cells of [format %.1f $cell_area] um2, macros [form
 set tap_master_cell [[ord::get_db] findMaster $tap_master]
 set row_height [expr {double([$tap_master_cell getHeight]) / $dbu}]
 set site_width [expr {double([[$tap_master_cell getSite] getWidth]) / $dbu}]
-set tap_area_share [expr {double([$tap_master_cell getWidth]) / $dbu / $tap_distance * 2}]
+set tap_area_share [expr {double([$tap_master_cell getWidth]) / $dbu / $tap_distance}]
 if {$core_width eq ""} {
   set placed_area [expr {$cell_area * (1 + $scan_repair_margin) + $macro_area}]
-  set core_area [expr {$placed_area / ($target_utilization - $tap_area_share * $target_utilization)}]
+  set core_area [expr {$placed_area / ($target_utilization - $tap_area_share)}]
   set core_height [expr {sqrt($core_area / $aspect_ratio)}]
   set core_width [expr {$core_height * $aspect_ratio}]
-  puts "floorplan: outline computed from the netlist"
+  puts "floorplan: outline computed from the netlist, [format %.1f $placed_area] um2 to place, [format %.1f $core_area] um2 of core"
 } else {
   puts "floorplan: outline frozen in the settings"
 }
@@ -81,6 +81,10 @@ set extrema_height [expr {double([$extrema_master_cell getHeight]) / $dbu}]
 # Place the bank row
 # Bank 2p is turned R180 (pins east) and bank 2p+1 mirrored MX (pins west), so each pair faces its channel.
 set pair_pitch [expr {2 * $bank_width + $bank_channel}]
+set bank_row_end [expr {$core_left + $bank_row_start + 4 * $pair_pitch}]
+if {$bank_row_end > $core_right - $macro_halo} {
+  error "floorplan: the bank row ends at [format %.2f $bank_row_end] um, past the core edge at [format %.2f $core_right] um"
+}
 for {set bank 0} {$bank < 8} {incr bank} {
   set pair [expr {$bank / 2}]
   set x [expr {$core_left + $bank_row_start + $pair * $pair_pitch}]
@@ -93,7 +97,6 @@ for {set bank 0} {$bank < 8} {incr bank} {
   place_macro -macro_name [lindex $banks $bank] -location [list $x $core_bottom] -orientation $orient
   puts "floorplan: bank $bank [lindex $banks $bank] at [format %.2f $x] $orient"
 }
-set bank_row_end [expr {$core_left + $bank_row_start + 4 * $pair_pitch}]
 
 # Place the extrema pair in the northwest corner
 set y [expr {$core_top - $extrema_height}]
