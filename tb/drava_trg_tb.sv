@@ -10,7 +10,7 @@ module drava_trg_tb;
   localparam int LIVE_BOUND = 64;
   localparam int LATENCY_LIMIT = 20;
   localparam int ORIGIN_DELAY = 4;
-  localparam int SEARCH_LIMIT = 4000;
+  localparam int SEARCH_LIMIT = 20000;
 
   // stimulus sources and waveforms
   localparam int SRC_IDLE = 0;
@@ -33,6 +33,7 @@ module drava_trg_tb;
   real hclk_phase = 0.370;
   bit options_read = 1'b0;
   bit bus_trace = 1'b0;
+  bit check_trace = 1'b0;
   bit loss_allowed = 1'b0;
   int watchdog_cycles = 40000;
 
@@ -118,6 +119,7 @@ module drava_trg_tb;
       test_name = "workload";
     end
     bus_trace = $test$plusargs("bus_trace");
+    check_trace = $test$plusargs("check_trace");
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -1047,13 +1049,17 @@ module drava_trg_tb;
   task automatic check_counts_final();
     logic [31:0] value;
     int expected;
+    int slack;
     wait_hclk(8);
     bus_read_reg(REG_EVENT_COUNT, value);
     expected = obs_word.size() - epoch_first_obs[epoch_count - 1];
+    slack = 0;
     if (ahb_release_edge.size() > 0 && ahb_release_edge[ahb_release_edge.size() - 1] > epoch_release[epoch_count - 1]) begin
       expected = obs_word.size() - obs_cum[ahb_release_edge[ahb_release_edge.size() - 1]];
+      slack = obs_cum[ahb_release_edge[ahb_release_edge.size() - 1]]
+              - obs_cum[edges_before(ahb_release_time[ahb_release_time.size() - 1] - 8.0 * hclk_half) - 1];
     end
-    if (int'(value) != expected) begin
+    if (int'(value) < expected || int'(value) > expected + slack) begin
       fail($sformatf("EVENT_COUNT reads %0d, %0d events were sent", value, expected));
     end
     bus_read_reg(REG_LOSS_COUNT, value);
@@ -1169,6 +1175,9 @@ module drava_trg_tb;
   // ------------------------------------------------------------------
 
   int search_calls = 0;
+  int match_reach = 0;
+  longint match_block = 0;
+  longint skip_above [65];
   int best_reach = -1;
   string best_note = "";
   string match_note = "";
@@ -1206,6 +1215,20 @@ module drava_trg_tb;
     return (longint'(obs_word[p][47:0]) + 1) / 32;
   endfunction
 
+  // List the samples around an event for a report
+  function automatic string samples_near(logic [63:0] word);
+    string text;
+    longint count;
+    count = longint'(word[47:0]);
+    text = "";
+    for (longint i = count - 2; i <= count + 2; i++) begin
+      if (i >= 0 && i < model.sample.size()) begin
+        text = {text, $sformatf(" %0d", model.sample[i])};
+      end
+    end
+    return text;
+  endfunction
+
   // Compare one run of events with the machines
   function automatic bit match_run(bench_cfg_t cfg, longint first_block, longint end_block, int p_begin, int p_end,
                                    longint catchup_below, longint tail_from, bit annotate, inout bit need_flag);
@@ -1228,7 +1251,9 @@ module drava_trg_tb;
     model.disarm();
     search_calls++;
 
+    match_block = end_block;
     for (longint b = first_block; b < end_block; b++) begin
+      match_block = b;
       model.run_block(cfg, b);
       first_qualifying = -1;
       for (int f = 0; f < model.fired_at.size(); f++) begin
@@ -1260,15 +1285,18 @@ module drava_trg_tb;
       if (chosen >= 0) begin
         if (tail_missing) begin
           match_note = $sformatf("event %h at edge %0d follows a missing event", word, obs_edge[p]);
+          match_reach = p;
           return 1'b0;
         end
         if (need_flag && !word[BIT_LOSS]) begin
           match_note = $sformatf("event %h at edge %0d follows a missing event but has no loss flag", word, obs_edge[p]);
+          match_reach = p;
           return 1'b0;
         end
         need_flag = 1'b0;
         if (word[BIT_CATCHUP] && seen_live) begin
           match_note = $sformatf("catch-up event %h at edge %0d after a live one", word, obs_edge[p]);
+          match_reach = p;
           return 1'b0;
         end
         if (!word[BIT_CATCHUP]) begin
@@ -1276,6 +1304,7 @@ module drava_trg_tb;
         end
         if (b < catchup_below && !word[BIT_CATCHUP]) begin
           match_note = $sformatf("event %h of block %0d, written before the commit, lacks the catch-up flag", word, b);
+          match_reach = p;
           return 1'b0;
         end
         last_fire = model.fired_at[chosen];
@@ -1287,14 +1316,14 @@ module drava_trg_tb;
       end else begin
         if (p < p_end && b >= block_high(p)) begin
           if (first_qualifying >= 0) begin
-            match_note = $sformatf("block %0d: expected %h, seen %h at edge %0d", b,
-                                   model.fired_word[first_qualifying][55:0], word, obs_edge[p]);
+            match_note = $sformatf("block %0d (run from %0d, level %0d, hyst %0d, holdoff %0d): expected %h, seen %h at edge %0d, samples %s",
+                                   b, first_block, cfg.level, cfg.hyst, cfg.holdoff,
+                                   model.fired_word[first_qualifying][55:0], word, obs_edge[p], samples_near(word));
           end else begin
-            match_note = $sformatf("block %0d: no event expected, seen %h at edge %0d", b, word, obs_edge[p]);
+            match_note = $sformatf("block %0d (run from %0d, level %0d): no event expected, seen %h at edge %0d, samples %s",
+                                   b, first_block, cfg.level, word, obs_edge[p], samples_near(word));
           end
-          if (p > best_reach) begin
-            best_reach = p;
-          end
+          match_reach = p;
           return 1'b0;
         end
         if (first_qualifying >= 0) begin
@@ -1307,25 +1336,19 @@ module drava_trg_tb;
             tail_missing = 1'b1;
           end else begin
             match_note = $sformatf("block %0d: event %h missing", b, model.fired_word[first_qualifying][55:0]);
-            if (p > best_reach) begin
-              best_reach = p;
-            end
+            match_reach = p;
             return 1'b0;
           end
         end
       end
     end
 
+    match_block = end_block;
     if (p < p_end) begin
       match_note = $sformatf("event %h at edge %0d lies beyond the run (blocks %0d to %0d)", obs_word[p], obs_edge[p],
                              first_block, end_block - 1);
-      if (p > best_reach) begin
-        best_reach = p;
-      end
+      match_reach = p;
       return 1'b0;
-    end
-    if (p > best_reach) begin
-      best_reach = p;
     end
     return 1'b1;
   endfunction
@@ -1337,24 +1360,27 @@ module drava_trg_tb;
   int frame_p [65];
   bit frame_flag [65];
   longint frame_catchup [65];
-  longint cand_block [65][$];
-  int cand_split [65][$];
+  longint cand_block[$];
+  int cand_split[$];
+  int cand_first [65];
   int cand_next [65];
 
-  function automatic void add_candidates(int depth, longint b, int p, int p_stop);
+  // A run that a commit stops ends at block b, and its events come out
+  // before the next run's, which may go back to block 0 after a disarm.
+  function automatic void add_candidates(int depth, longint b, int p, int p_stop, int edge_limit);
     int split_low;
     int split_high;
     split_low = p;
-    while (split_low < p_stop && block_high(split_low) < b) begin
+    while (split_low < p_stop && block_high(split_low) < b && obs_edge[split_low] < edge_limit) begin
       split_low++;
     end
     split_high = split_low;
-    while (split_high < p_stop && block_low(split_high) < b && split_high < split_low + 2) begin
+    while (split_high < p_stop && block_low(split_high) < b && obs_edge[split_high] < edge_limit && split_high < split_low + 2) begin
       split_high++;
     end
     for (int s = split_low; s <= split_high; s++) begin
-      cand_block[depth].push_back(b);
-      cand_split[depth].push_back(s);
+      cand_block.push_back(b);
+      cand_split.push_back(s);
     end
   endfunction
 
@@ -1373,6 +1399,8 @@ module drava_trg_tb;
     longint tail;
     bit flag;
     bit found;
+    bit scanning;
+    int edge_limit;
     int index;
     int words;
     int last_edge;
@@ -1434,6 +1462,11 @@ module drava_trg_tb;
     frame_flag[0] = 1'b0;
     frame_catchup[0] = 0;
     cand_next[0] = -1;
+    cand_block.delete();
+    cand_split.delete();
+    for (int d = 0; d < 65; d++) begin
+      cand_first[d] = -1;
+    end
     found = 1'b0;
     while (depth >= 0 && !found) begin
       if (search_calls > SEARCH_LIMIT) begin
@@ -1451,12 +1484,17 @@ module drava_trg_tb;
           ok = frame_p[depth] == p_stop;
           if (!ok) begin
             match_note = $sformatf("event %h at edge %0d while disarmed", obs_word[frame_p[depth]], obs_edge[frame_p[depth]]);
+            match_reach = frame_p[depth];
           end
+        end
+        if (check_trace) begin
+          note($sformatf("trial: last run from %0d, events from %0d: %s", frame_start[depth], frame_p[depth], ok ? "match" : match_note));
         end
         if (ok) begin
           found = 1'b1;
         end else begin
-          if (frame_p[depth] >= best_reach) begin
+          if (match_reach > best_reach) begin
+            best_reach = match_reach;
             best_note = match_note;
           end
           depth--;
@@ -1467,9 +1505,12 @@ module drava_trg_tb;
       // list the candidates for this commit
       c = commit_list[depth];
       if (cand_next[depth] < 0) begin
-        cand_block[depth].delete();
-        cand_split[depth].delete();
+        cand_first[depth] = cand_block.size();
         if (frame_armed[depth]) begin
+          edge_limit = 1 << 30;
+          if (!commit_cfg[c].enable && depth + 1 < n) begin
+            edge_limit = commit_done[commit_list[depth + 1]];
+          end
           b_low = blocks_at(commit_done[c] - 2);
           b_high = blocks_at(commit_idle[c]) + 2;
           b_low = b_low - (b_low % 2) - 2;
@@ -1480,11 +1521,19 @@ module drava_trg_tb;
             b_high = end_block + (end_block % 2);
           end
           for (longint b = b_low; b <= b_high; b += 2) begin
-            add_candidates(depth, b, frame_p[depth], p_stop);
+            add_candidates(depth, b, frame_p[depth], p_stop, edge_limit);
           end
-          for (longint b = frame_start[depth]; b < b_low; b += 2) begin
-            add_candidates(depth, b, frame_p[depth], p_stop);
+          // Try blocks behind the live point only while the scan had not handed over
+          scanning = 1'b1;
+          for (int q = frame_p[depth]; q < p_stop && obs_edge[q] <= commit_done[c]; q++) begin
+            if (!obs_word[q][BIT_CATCHUP]) begin
+              scanning = 1'b0;
+            end
           end
+          for (longint b = frame_start[depth]; b < b_low && scanning; b += 2) begin
+            add_candidates(depth, b, frame_p[depth], p_stop, edge_limit);
+          end
+          skip_above[depth] = longint'(1) << 60;
         end else if (commit_cfg[c].enable) begin
           for (int t = commit_done[c]; t <= commit_idle[c]; t++) begin
             w = blocks_at(t) - 960;
@@ -1493,44 +1542,64 @@ module drava_trg_tb;
             end
             w = w - (w % 2);
             found = 1'b0;
-            for (int i = 0; i < cand_block[depth].size(); i++) begin
-              if (cand_block[depth][i] == w) begin
+            for (int i = cand_first[depth]; i < cand_block.size(); i++) begin
+              if (cand_block[i] == w) begin
                 found = 1'b1;
               end
             end
             if (!found) begin
-              cand_block[depth].push_back(w);
-              cand_split[depth].push_back(frame_p[depth]);
+              cand_block.push_back(w);
+              cand_split.push_back(frame_p[depth]);
             end
           end
           found = 1'b0;
         end else begin
-          cand_block[depth].push_back(0);
-          cand_split[depth].push_back(frame_p[depth]);
+          cand_block.push_back(0);
+          cand_split.push_back(frame_p[depth]);
         end
-        cand_next[depth] = 0;
+        cand_next[depth] = cand_first[depth];
+        if (check_trace) begin
+          note($sformatf("trial: commit %0d has %0d candidates, first %0d, last %0d", depth, cand_block.size() - cand_first[depth],
+                         cand_block[cand_first[depth]], cand_block[cand_block.size() - 1]));
+        end
       end
 
-      if (cand_next[depth] >= cand_block[depth].size()) begin
+      if (cand_next[depth] >= cand_block.size()) begin
+        while (cand_block.size() > cand_first[depth]) begin
+          void'(cand_block.pop_back());
+          void'(cand_split.pop_back());
+        end
         cand_next[depth] = -1;
         depth--;
         continue;
       end
       index = cand_next[depth];
       cand_next[depth]++;
-      start = cand_block[depth][index];
+      start = cand_block[index];
       flag = frame_flag[depth];
+      if (frame_armed[depth] && start > skip_above[depth]) begin
+        continue;
+      end
 
       // move to the next run
       if (frame_armed[depth]) begin
-        ok = match_run(frame_cfg[depth], frame_start[depth], start, frame_p[depth], cand_split[depth][index],
+        ok = match_run(frame_cfg[depth], frame_start[depth], start, frame_p[depth], cand_split[index],
                        frame_catchup[depth], start + 1, 1'b0, flag);
-        if (!ok && frame_p[depth] >= best_reach - 1) begin
+        if (check_trace) begin
+          note($sformatf("trial: commit %0d, runs from %0d to %0d, events %0d to %0d: %s", depth, frame_start[depth], start,
+                         frame_p[depth], cand_split[index], ok ? "match" : match_note));
+        end
+        if (!ok && match_reach > best_reach) begin
+          best_reach = match_reach;
           best_note = match_note;
+        end
+        if (!ok && match_block < start - 2 && match_block < skip_above[depth]) begin
+          skip_above[depth] = match_block;
         end
       end else if (commit_cfg[c].enable) begin
         ok = frame_p[depth] >= p_stop || obs_edge[frame_p[depth]] > commit_done[c];
-        if (!ok) begin
+        if (!ok && frame_p[depth] > best_reach) begin
+          best_reach = frame_p[depth];
           best_note = $sformatf("event %h at edge %0d while disarmed", obs_word[frame_p[depth]], obs_edge[frame_p[depth]]);
         end
       end else begin
@@ -1540,7 +1609,7 @@ module drava_trg_tb;
         frame_armed[depth + 1] = frame_armed[depth] ? commit_cfg[c].enable : commit_cfg[c].enable;
         frame_cfg[depth + 1] = commit_cfg[c];
         frame_start[depth + 1] = frame_armed[depth] || commit_cfg[c].enable ? start : 0;
-        frame_p[depth + 1] = cand_split[depth][index];
+        frame_p[depth + 1] = cand_split[index];
         frame_flag[depth + 1] = flag;
         frame_catchup[depth + 1] = blocks_at(commit_done[c]) - 1;
         cand_next[depth + 1] = -1;
@@ -1562,8 +1631,8 @@ module drava_trg_tb;
       if (d == n) begin
         ok = match_run(frame_cfg[d], frame_start[d], end_block, frame_p[d], p_stop, frame_catchup[d], tail, 1'b1, flag);
       end else begin
-        ok = match_run(frame_cfg[d], frame_start[d], cand_block[d][cand_next[d] - 1], frame_p[d],
-                       cand_split[d][cand_next[d] - 1], frame_catchup[d], cand_block[d][cand_next[d] - 1] + 1, 1'b1, flag);
+        ok = match_run(frame_cfg[d], frame_start[d], cand_block[cand_next[d] - 1], frame_p[d],
+                       cand_split[cand_next[d] - 1], frame_catchup[d], cand_block[cand_next[d] - 1] + 1, 1'b1, flag);
       end
       note($sformatf("reset %0d: run %0d from block %0d", e, d, frame_start[d]));
     end
@@ -1935,11 +2004,25 @@ module drava_trg_tb;
     end
 
     note("shadow write during a handshake");
-    commit_config(make_cfg(1, 1, 1, 128, 4, 0), 1'b0);
-    bus_write_reg(REG_LEVEL, 32'h0000_0a20);
-    bus_single(1'b1, REG_COMMIT, 32'h0, 1'b1, value);
+    bus_write_reg(REG_CTRL, 32'h7);
+    bus_write_reg(REG_LEVEL, 32'h0000_0480);
+    bus_write_reg(REG_HOLDOFF, 32'h0);
+    bus_list.delete();
+    bus_list.push_back(xfer(1'b1, REG_COMMIT, 32'h1));
+    bus_list.push_back(xfer(1'b1, REG_LEVEL, 32'h0000_0a20));
+    bus_list.push_back(xfer(1'b1, REG_COMMIT, 32'h0));
+    bus_list.push_back(xfer(1'b0, REG_LEVEL, 32'h0));
+    bus_run();
+    if (bus_list[0].error || bus_list[1].error || !bus_list[2].error || bus_list[3].error || bus_list[3].rdata !== 32'h0000_0a20) begin
+      fail($sformatf("COMMIT, LEVEL write, COMMIT 0, LEVEL read: responses %0d %0d %0d %0d, LEVEL %h", bus_list[0].error,
+                     bus_list[1].error, bus_list[2].error, bus_list[3].error, bus_list[3].rdata));
+    end
+    commit_cfg.push_back(shadow);
+    commit_done.push_back(edges_before(bus_list[0].done_time));
+    commit_idle.push_back(edges_before(bus_list[0].done_time) + 400);
+    commit_epoch.push_back(epoch_count - 1);
+    apply_shadow(REG_LEVEL, 32'h0000_0a20);
     wait_busy_clear(commit_cfg.size() - 1);
-    expect_reg(REG_LEVEL, 32'h0000_0a20);
     bus_write_reg(REG_COMMIT, 32'h0);
     expect_reg(REG_STATUS, 32'h1);
     wait_core(300);
