@@ -56,6 +56,7 @@ module drava_trg
   logic [7:0] wr_addr;
   logic [127:0] wr_data;
   logic [43:0] word_count;
+  logic excl_valid;
   logic [1:0] excl_pair;
   logic blk_valid;
   logic [31:0] blk_extrema;
@@ -172,6 +173,7 @@ module drava_trg
     .wr_addr(wr_addr),
     .wr_data(wr_data),
     .word_count(word_count),
+    .excl_valid(excl_valid),
     .excl_pair(excl_pair),
     .blk_valid(blk_valid),
     .blk_extrema(blk_extrema),
@@ -266,8 +268,9 @@ module drava_trg
     .head_valid(head_valid),
     .head_cand(head_cand),
     .remove(remove),
+    .excl_valid(excl_valid),
     .excl_pair(excl_pair),
-    .retire_seq(retire_seq),
+    .retire_credit(retire_seq),
     .gnt_valid(gnt_valid),
     .gnt_cand(gnt_cand)
   );

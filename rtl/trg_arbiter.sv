@@ -12,8 +12,9 @@ module trg_arbiter
   input  qcand_t [QUEUE_HEADS-1:0]      head_cand,
   output logic [QUEUE_HEADS-1:0]        remove,
 
+  input  logic                          excl_valid,
   input  logic [1:0]                    excl_pair,
-  input  logic [SEQ_W-1:0]              retire_seq,
+  input  logic [SEQ_W-1:0]              retire_credit,
 
   output logic [NUM_ENGINES-1:0]        gnt_valid,
   output qcand_t [NUM_ENGINES-1:0]      gnt_cand
@@ -27,8 +28,8 @@ module trg_arbiter
     for (int i = 0; i < QUEUE_HEADS; i++) begin
       logic [SEQ_W-1:0] distance;
       pair[i] = head_cand[i].block[1:0];
-      distance = head_cand[i].seq - retire_seq;
-      request[i] = head_valid[i] & (distance < SEQ_W'(ROB_DEPTH)) & (pair[i] != excl_pair);
+      distance = head_cand[i].seq - retire_credit;
+      request[i] = head_valid[i] & (distance < SEQ_W'(ROB_DEPTH)) & ~(excl_valid & (pair[i] == excl_pair));
     end
   end
 

@@ -14,6 +14,7 @@ module trg_ingest
   output logic [7:0]           wr_addr,
   output logic [127:0]         wr_data,
   output logic [43:0]          word_count,
+  output logic                 excl_valid,
   output logic [1:0]           excl_pair,
 
   output logic                 blk_valid,
@@ -77,10 +78,20 @@ module trg_ingest
   assign wr_addr = word_count[10:3];
   assign wr_data = in_data;
 
-  // The word now at the pins is written two cycles after it is registered,
-  // so its pair is excluded from grants whether or not it arrives valid.
-  // pin_word keeps the low bits of its index apart from the wide counter.
-  assign excl_pair = pin_word[2:1];
+  // flag the pair written at the next read
+  // The ring writes a word three cycles after the input register takes it,
+  // at the SRAM edge of a read granted now, so its pair is excluded only
+  // while that word is valid. Two flops of its own copy in_valid and
+  // word_count[2:1], to keep the arbiter's loop short.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      excl_valid <= 1'b0;
+      excl_pair <= '0;
+    end else begin
+      excl_valid <= smp_valid;
+      excl_pair <= pin_word[2:1];
+    end
+  end
 
   // flag the count origin
   always_ff @(posedge clk) begin

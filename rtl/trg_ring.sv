@@ -53,6 +53,29 @@ module trg_ring
     end
   end
 
+  // delay each write by one stage
+  // The extra stage puts the write of a word in the cycle after the grant
+  // decision that sees it in the input register, so the arbiter excludes
+  // its pair only when it is valid.
+  logic         stage_valid;
+  logic [2:0]   stage_bank;
+  logic [7:0]   stage_addr;
+  logic [127:0] stage_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= wr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_bank <= wr_bank;
+    stage_addr <= wr_addr;
+    stage_data <= wr_data;
+  end
+
   // register pair addresses, write data and enables
   logic [3:0][127:0] pair_wdata;
   logic [3:0][7:0]   pair_addr;
@@ -61,9 +84,9 @@ module trg_ring
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      pair_wdata[p] <= wr_data;
-      if (wr_valid && wr_bank[2:1] == 2'(p)) begin
-        pair_addr[p] <= wr_addr;
+      pair_wdata[p] <= stage_data;
+      if (stage_valid && stage_bank[2:1] == 2'(p)) begin
+        pair_addr[p] <= stage_addr;
       end else begin
         pair_addr[p] <= read_addr[p];
       end
@@ -76,8 +99,8 @@ module trg_ring
       bank_we <= '0;
     end else begin
       for (int b = 0; b < 8; b++) begin
-        bank_we[b] <= wr_valid & (wr_bank == 3'(b));
-        bank_ce[b] <= (wr_valid & (wr_bank == 3'(b))) | read_pair[b/2];
+        bank_we[b] <= stage_valid & (stage_bank == 3'(b));
+        bank_ce[b] <= (stage_valid & (stage_bank == 3'(b))) | read_pair[b/2];
       end
     end
   end
@@ -124,9 +147,11 @@ module trg_ring
   end
 
   // rebuild the full block number and mark overwritten blocks
-  // A block is lost once the word 2,048 after its first has been registered.
-  // Reads at a distance of 2,048 or 2,049 words never occur, because that
-  // pair is the one being written.
+  // A block counts as lost once the word 2,048 after its first is ahead of the
+  // input register's word at the grant. Every such word is written before the
+  // read, except the one in the write stage, whose write meets the read at one
+  // edge and would leave the old data readable. Its pair was excluded by the
+  // arbiter, so that case never reaches this test.
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       data_cand[e].block <= address_block - BLOCK_W'(address_age[e]);
