@@ -35,6 +35,7 @@ module drava_trg_tb;
   bit bus_trace = 1'b0;
   bit check_trace = 1'b0;
   bit loss_allowed = 1'b0;
+  bit loss_tolerant = 1'b0;
   int watchdog_cycles = 40000;
 
   // pins
@@ -1269,7 +1270,7 @@ module drava_trg_tb;
         word = obs_word[p];
         if (!relaxed && first_qualifying >= 0 && word[55:0] == model.fired_word[first_qualifying][55:0]) begin
           chosen = first_qualifying;
-        end else if (relaxed || (loss_allowed && word[BIT_LOSS])) begin
+        end else if (relaxed || (loss_tolerant && word[BIT_LOSS])) begin
           for (int f = 0; f < model.fired_at.size(); f++) begin
             if (chosen < 0 && word[55:0] == model.fired_word[f][55:0]
                 && (last_fire < 0 || model.fired_at[f] >= last_fire + longint'(cfg.holdoff))) begin
@@ -1327,7 +1328,7 @@ module drava_trg_tb;
           return 1'b0;
         end
         if (first_qualifying >= 0) begin
-          if (loss_allowed) begin
+          if (loss_tolerant) begin
             if (!relaxed) begin
               need_flag = 1'b1;
             end
@@ -1400,6 +1401,7 @@ module drava_trg_tb;
     bit flag;
     bit found;
     bit scanning;
+    longint b_sent;
     int edge_limit;
     int index;
     int words;
@@ -1448,6 +1450,14 @@ module drava_trg_tb;
       end
     end
     n = commit_list.size();
+
+    // Match exactly unless this reset shows a loss
+    loss_tolerant = 1'b0;
+    for (int q = p0; q < p_stop; q++) begin
+      if (obs_word[q][BIT_LOSS]) begin
+        loss_tolerant = loss_allowed;
+      end
+    end
     note($sformatf("checking reset %0d: %0d blocks, %0d events, %0d commits", e, end_block, p_stop - p0, n));
 
     // search the switch blocks depth first
@@ -1523,14 +1533,19 @@ module drava_trg_tb;
           for (longint b = b_low; b <= b_high; b += 2) begin
             add_candidates(depth, b, frame_p[depth], p_stop, edge_limit);
           end
-          // Try blocks behind the live point only while the scan had not handed over
+          // Try blocks behind the live point only while the scan had not
+          // handed over, and never at or below a block already sent
           scanning = 1'b1;
+          b_sent = frame_start[depth];
           for (int q = frame_p[depth]; q < p_stop && obs_edge[q] <= commit_done[c]; q++) begin
             if (!obs_word[q][BIT_CATCHUP]) begin
               scanning = 1'b0;
             end
+            if (block_low(q) + 1 > b_sent) begin
+              b_sent = block_low(q) + 1;
+            end
           end
-          for (longint b = frame_start[depth]; b < b_low && scanning; b += 2) begin
+          for (longint b = b_sent + (b_sent % 2); b < b_low && scanning; b += 2) begin
             add_candidates(depth, b, frame_p[depth], p_stop, edge_limit);
           end
           skip_above[depth] = longint'(1) << 60;
