@@ -36,7 +36,7 @@
     "top": "drava_trg_tb",
     "files": ["tb/trg_bench_pkg.sv", "tb/fakeram_256x128.sv", "tb/fakeram_256x64.sv", "tb/drava_trg_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
