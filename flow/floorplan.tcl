@@ -47,6 +47,13 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um"
 
+# Record the derivation, which the settings take over when the outline is frozen
+set record [open $out_dir/outline.tcl w]
+puts $record "# Netlist of $cell_count cells, [format %.1f $cell_area] um2, with [expr {round($scan_repair_margin * 100)}]% added and [format %.1f $macro_area] um2 of macros, at [expr {round($target_utilization * 100)}]% utilization"
+puts $record "set core_width [format %.3f $core_width]"
+puts $record "set core_height [format %.3f $core_height]"
+close $record
+
 # Make the die and rows
 set core_left [expr {round($core_margin / $site_width) * $site_width}]
 set core_bottom [expr {round($core_margin / $row_height) * $row_height}]

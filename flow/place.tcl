@@ -33,3 +33,7 @@ write_verilog $out_dir/placed.v
 # Report the functional mode
 set mode func
 source flow/report_mode.tcl
+
+# Estimate congestion with a global route that is not kept
+global_route -allow_congestion -verbose -congestion_report_file $out_dir/congestion.rpt
+puts "place: congestion estimated"
