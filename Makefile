@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 TOP := drava_trg
 BUILD_DIR ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -91,6 +93,8 @@ $(BUILD_DIR)/place/global.sig: $(FLOORPLAN_DB) FORCE
 $(GLOBAL_DB): $(BUILD_DIR)/place/global.sig
 	$(PNR_RUN) flow/global_place.tcl > $(BUILD_DIR)/place/global.log 2>&1 || { tail -20 $(BUILD_DIR)/place/global.log; exit 1; }
 	@grep "^global place:\|^scan stitch:\|^checks:" $(BUILD_DIR)/place/global.log
+
+$(BUILD_DIR)/place/global.def $(BUILD_DIR)/place/global.v: $(GLOBAL_DB)
 
 global: $(GLOBAL_DB)
 

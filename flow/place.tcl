@@ -18,6 +18,45 @@ repair_design -case_ports
 detailed_placement
 puts "place: design repaired"
 
+# Put the sample and event port registers in LVT
+# Their budgets count from the mean clock arrival, so they sit beside their pins in the fastest flavour.
+set block [ord::get_db_block]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match smp_* [$bterm getName]] && ![string match ts_* [$bterm getName]]} {
+    continue
+  }
+  set is_input [string match smp_* [$bterm getName]]
+  set pending [list [$bterm getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] != $is_input} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDFH* $master_name]} {
+        dict set port_registers [$inst getName] $inst
+      } elseif {[regexp {^(BUF|INV)} $master_name]} {
+        set next [[$inst findITerm [expr {$is_input ? "Y" : "A"}]] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+}
+set swapped 0
+dict for {name inst} $port_registers {
+  set lvt_name [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {_ASAP7_75t_L}]
+  if {$lvt_name ne [[$inst getMaster] getName]} {
+    $inst swapMaster [[ord::get_db] findMaster $lvt_name]
+    incr swapped
+  }
+}
+puts "place: [dict size $port_registers] port registers, $swapped moved to LVT"
+
 # Repair setup
 estimate_parasitics -placement
 repair_timing -setup
