@@ -28,11 +28,15 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set placed_area 0.0
 set cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
     incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_cells
+    }
   }
 }
-puts "report: $mode cells $cells, utilization [format %.1f [expr {100 * $placed_area / $core_area}]]%"
+puts "report: $mode cells $cells, utilization [format %.1f [expr {100 * $placed_area / $core_area}]]%, SLVT [format %.1f [expr {100.0 * $slvt_cells / $cells}]]%"
