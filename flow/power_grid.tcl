@@ -6,7 +6,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid
+# Build the core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macro grid
+# Strap each macro
 # The SRAMs have supply pins on M4 across their width, joined by M5 straps over each macro.
 define_pdn_grid -name macros -macro -cells [list $bank_master $extrema_master] -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
