@@ -72,6 +72,17 @@ module trg_retire
 
   localparam logic [255:0][21:0] RECIPROCAL = reciprocal_values();
 
+  // three times the reciprocal, so that each two bits of n select a multiple without an adder
+  function automatic logic [255:0][23:0] reciprocal_triples();
+    logic [255:0][23:0] values;
+    for (int d = 0; d < 256; d++) begin
+      values[d] = 24'(3 * RECIPROCAL[d]);
+    end
+    return values;
+  endfunction
+
+  localparam logic [255:0][23:0] RECIPROCAL_TRIPLE = reciprocal_triples();
+
   // lowest set bit, one-hot, by a log-depth prefix OR
   function automatic logic [31:0] first_set(input logic [31:0] bits);
     logic [31:0] below;
@@ -499,58 +510,86 @@ module trg_retire
     end
   end
 
-  // selection register, lane 0 takes the earlier event
-  logic [1:0] select_valid;
-  logic [1:0][ROB_DEPTH-1:0] select_slot;
-  logic [1:0][4:0] select_index;
-  logic [1:0] select_rise_armed;
-  logic [1:0] select_loss;
+  // selection register
+  // Both candidates are kept as resolved, and the next stage assigns the lanes, to keep the send
+  // decisions off the wide register inputs.
+  logic select_head_send;
+  logic select_second_send;
+  logic [ROB_DEPTH-1:0] select_head_slot;
+  logic [ROB_DEPTH-1:0] select_second_slot;
+  logic [4:0] select_head_index;
+  logic [4:0] select_second_index;
+  logic select_head_rise_armed;
+  logic select_second_rise_armed;
+  logic select_head_loss;
+  logic select_second_loss;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      select_valid <= '0;
+      select_head_send <= 1'b0;
+      select_second_send <= 1'b0;
       loss_ret0 <= 1'b0;
       loss_ret1 <= 1'b0;
     end else begin
-      select_valid[0] <= head_send | second_send;
-      select_valid[1] <= head_send & second_send;
+      select_head_send <= head_send;
+      select_second_send <= second_send;
       loss_ret0 <= head_present & head.lost;
       loss_ret1 <= retire_two & second.lost;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_send) begin
-      select_slot[0] <= head_select;
-      select_index[0] <= head_index;
-      select_rise_armed[0] <= head_entry[0];
-      select_loss[0] <= head_loss_flag;
-    end else begin
-      select_slot[0] <= next_select;
-      select_index[0] <= second_index;
-      select_rise_armed[0] <= second_entry[0];
-      select_loss[0] <= second_loss_flag;
-    end
-    select_slot[1] <= next_select;
-    select_index[1] <= second_index;
-    select_rise_armed[1] <= second_entry[0];
-    select_loss[1] <= second_loss_flag;
+    select_head_slot <= head_select;
+    select_second_slot <= next_select;
+    select_head_index <= head_index;
+    select_second_index <= second_index;
+    select_head_rise_armed <= head_entry[0];
+    select_second_rise_armed <= second_entry[0];
+    select_head_loss <= head_loss_flag;
+    select_second_loss <= second_loss_flag;
   end
 
-  // fetch the straddling pair
+  // assign the lanes, lane 0 takes the earlier event
+  logic [1:0] select_valid;
+  logic [1:0][ROB_DEPTH-1:0] select_slot;
+  logic [1:0][4:0] select_index;
+  logic [1:0] select_rise_armed;
+  logic [1:0] select_loss;
+
+  always_comb begin
+    select_valid[0] = select_head_send | select_second_send;
+    select_valid[1] = select_head_send & select_second_send;
+    if (select_head_send) begin
+      select_slot[0] = select_head_slot;
+      select_index[0] = select_head_index;
+      select_rise_armed[0] = select_head_rise_armed;
+      select_loss[0] = select_head_loss;
+    end else begin
+      select_slot[0] = select_second_slot;
+      select_index[0] = select_second_index;
+      select_rise_armed[0] = select_second_rise_armed;
+      select_loss[0] = select_second_loss;
+    end
+    select_slot[1] = select_second_slot;
+    select_index[1] = select_second_index;
+    select_rise_armed[1] = select_second_rise_armed;
+    select_loss[1] = select_second_loss;
+  end
+
+  // fetch the straddling pair and form n and d
   logic [1:0] straddle_valid;
   logic [1:0][BLOCK_W-1:0] straddle_block;
   logic [1:0][4:0] straddle_index;
   logic [1:0] straddle_rise;
   logic [1:0] straddle_catchup;
   logic [1:0] straddle_loss;
-  logic [1:0][7:0] straddle_prior;
-  logic [1:0][7:0] straddle_fired;
+  logic [1:0][7:0] straddle_numerator;
+  logic [1:0][7:0] straddle_difference;
   logic [1:0][BLOCK_W-1:0] fetch_block;
   logic [1:0] fetch_rise;
   logic [1:0] fetch_catchup;
-  logic [1:0][7:0] fetch_prior;
-  logic [1:0][7:0] fetch_fired;
+  logic [1:0][7:0] fetch_numerator;
+  logic [1:0][7:0] fetch_difference;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -564,6 +603,8 @@ module trg_retire
     for (int lane = 0; lane < 2; lane++) begin
       logic [32:0][7:0] samples;
       slot_t info;
+      logic [7:0] prior;
+      logic [7:0] fired;
 
       samples = '0;
       info = '0;
@@ -571,12 +612,21 @@ module trg_retire
         samples = samples | (slot_samples[s] & {264{select_slot[lane][s]}});
         info = info | (slot_info[s] & {SLOT_W{select_slot[lane][s]}});
       end
-      fetch_prior[lane] = samples[select_index[lane]];
-      fetch_fired[lane] = samples[6'(select_index[lane]) + 6'd1];
+      prior = samples[select_index[lane]];
+      fired = samples[6'(select_index[lane]) + 6'd1];
       fetch_rise[lane] = info.rise_fire[select_index[lane]]
                        | (select_rise_armed[lane] & info.rise_extra_valid & info.rise_extra_index == select_index[lane]);
       fetch_block[lane] = info.block;
       fetch_catchup[lane] = info.catchup;
+
+      // form n and d for the machine that fired
+      if (fetch_rise[lane]) begin
+        fetch_numerator[lane] = cfg_level - prior;
+        fetch_difference[lane] = fired - prior;
+      end else begin
+        fetch_numerator[lane] = prior - cfg_level;
+        fetch_difference[lane] = prior - fired;
+      end
     end
   end
 
@@ -586,34 +636,17 @@ module trg_retire
     straddle_rise <= fetch_rise;
     straddle_catchup <= fetch_catchup;
     straddle_loss <= select_loss;
-    straddle_prior <= fetch_prior;
-    straddle_fired <= fetch_fired;
+    straddle_numerator <= fetch_numerator;
+    straddle_difference <= fetch_difference;
   end
 
-  // form n and d, look up the reciprocal
+  // look up the reciprocal and select a multiple for each two bits of n
   logic [1:0] recip_valid;
-  logic [1:0][BLOCK_W-1:0] recip_block;
-  logic [1:0][4:0] recip_index;
+  logic [1:0][47:0] recip_count;
   logic [1:0] recip_rise;
   logic [1:0] recip_catchup;
   logic [1:0] recip_loss;
-  logic [1:0][7:0] recip_numerator;
-  logic [1:0][21:0] recip_value;
-  logic [1:0] recip_exact;
-  logic [1:0][7:0] numerator;
-  logic [1:0][7:0] difference;
-
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (straddle_rise[lane]) begin
-        numerator[lane] = cfg_level - straddle_prior[lane];
-        difference[lane] = straddle_fired[lane] - straddle_prior[lane];
-      end else begin
-        numerator[lane] = straddle_prior[lane] - cfg_level;
-        difference[lane] = straddle_prior[lane] - straddle_fired[lane];
-      end
-    end
-  end
+  logic [1:0][3:0][23:0] recip_part;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -625,18 +658,33 @@ module trg_retire
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      recip_value[lane] <= RECIPROCAL[difference[lane]];
-      recip_exact[lane] <= numerator[lane] == difference[lane];
+      logic [23:0] single;
+      logic [23:0] triple;
+
+      single = 24'(RECIPROCAL[straddle_difference[lane]]);
+      triple = RECIPROCAL_TRIPLE[straddle_difference[lane]];
+      for (int part = 0; part < 4; part++) begin
+        case (straddle_numerator[lane][2*part+:2])
+          2'd0: recip_part[lane][part] <= '0;
+          2'd1: recip_part[lane][part] <= single;
+          2'd2: recip_part[lane][part] <= single << 1;
+          default: recip_part[lane][part] <= triple;
+        endcase
+      end
+      if (straddle_numerator[lane] == straddle_difference[lane]) begin
+        recip_count[lane] <= {straddle_block[lane], straddle_index[lane]};
+      end else begin
+        recip_count[lane] <= {straddle_block[lane], straddle_index[lane]} - 48'd1;
+      end
     end
-    recip_block <= straddle_block;
-    recip_index <= straddle_index;
     recip_rise <= straddle_rise;
     recip_catchup <= straddle_catchup;
     recip_loss <= straddle_loss;
-    recip_numerator <= numerator;
   end
 
-  // multiply and assemble the event word
+  // add the parts and assemble the event word
+  // A crossing that lands on s(i) keeps the count of s(i). Its fraction comes out zero without a
+  // select, because d * R(d) lies in [2^22, 2^22 + 255] and R(1) is zero.
   logic [1:0] word_valid;
   logic [1:0][63:0] word;
   logic [1:0][63:0] word_next;
@@ -645,32 +693,26 @@ module trg_retire
     for (int lane = 0; lane < 2; lane++) begin
       logic [29:0] product;
       logic [5:0] fraction;
-      logic [47:0] count;
 
-      product = 30'(recip_numerator[lane]) * 30'(recip_value[lane]);
-      if (recip_exact[lane]) begin
-        fraction = '0;
-        count = {recip_block[lane], recip_index[lane]};
-      end else begin
-        fraction = 6'(product >> 16);
-        count = {recip_block[lane], recip_index[lane]} - 48'd1;
-      end
-      if (recip_valid[lane]) begin
-        word_next[lane] = {6'b000000, recip_loss[lane], recip_catchup[lane], ~recip_rise[lane], recip_rise[lane], fraction, count};
-      end else begin
-        word_next[lane] = '0;
-      end
+      product = 30'(recip_part[lane][0])
+              + {4'b0000, recip_part[lane][1], 2'b00}
+              + {2'b00, recip_part[lane][2], 4'b0000}
+              + {recip_part[lane][3], 6'b000000};
+      fraction = 6'(product >> 16);
+      word_next[lane] = {6'b000000, recip_loss[lane], recip_catchup[lane], ~recip_rise[lane], recip_rise[lane], fraction, recip_count[lane]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid <= '0;
-      word <= '0;
     end else begin
       word_valid <= recip_valid;
-      word <= word_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    word <= word_next;
   end
 
   // port registers
@@ -685,8 +727,8 @@ module trg_retire
     end else begin
       ts_valid0 <= word_valid[0];
       ts_valid1 <= word_valid[1];
-      ts_event0 <= word[0];
-      ts_event1 <= word[1];
+      ts_event0 <= word_valid[0] ? word[0] : '0;
+      ts_event1 <= word_valid[1] ? word[1] : '0;
       event0 <= word_valid[0];
       event1 <= word_valid[1];
     end
