@@ -103,6 +103,7 @@ module drava_trg
   cfg_t cfg;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [SEQ_W-1:0] retire_seq;
+  logic [SEQ_W-1:0] retire_credit;
   logic retire_empty;
   logic event0;
   logic event1;
@@ -270,7 +271,7 @@ module drava_trg
     .remove(remove),
     .excl_valid(excl_valid),
     .excl_pair(excl_pair),
-    .retire_credit(retire_seq),
+    .retire_credit(retire_credit),
     .gnt_valid(gnt_valid),
     .gnt_cand(gnt_cand)
   );
@@ -318,6 +319,7 @@ module drava_trg
     .res(res),
     .origin(origin),
     .retire_seq(retire_seq),
+    .retire_credit(retire_credit),
     .retire_empty(retire_empty),
     .event0(event0),
     .event1(event1),

@@ -17,6 +17,7 @@ module trg_retire
   input  result_t [NUM_ENGINES-1:0] res,
   input  logic origin,
   output logic [SEQ_W-1:0] retire_seq,
+  output logic [SEQ_W-1:0] retire_credit,
   output logic retire_empty,
   output logic event0,
   output logic event1,
@@ -507,6 +508,36 @@ module trg_retire
       slot_present <= '0;
     end else begin
       slot_present <= (slot_present & ~(head_present ? head_select : '0) & ~(retire_two ? next_select : '0)) | slot_write;
+    end
+  end
+
+  // credit the filled run at the head
+  // The run counts results present or written at this edge, up to six. They are all present when
+  // the arbiter uses the credit in the next cycle, and retirement takes at least the head in every
+  // cycle (holdoff, losses and start only change what is sent), so all six have left by the fifth
+  // cycle after that, before the slot write of a grant made then.
+  localparam int CREDIT_CAP = 6;
+
+  logic [ROB_DEPTH-1:0] slot_filled;
+  logic [SEQ_W-1:0] credit_run;
+
+  assign slot_filled = slot_present | slot_write;
+
+  always_comb begin
+    logic run_open;
+    run_open = 1'b1;
+    credit_run = '0;
+    for (int k = 0; k < CREDIT_CAP; k++) begin
+      run_open = run_open & slot_filled[retire_seq[3:0] + 4'(k)];
+      credit_run = credit_run + SEQ_W'(run_open);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_credit <= '0;
+    end else begin
+      retire_credit <= retire_seq + credit_run;
     end
   end
 
