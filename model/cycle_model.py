@@ -11,9 +11,15 @@ BLOCK_SAMPLES = 32
 
 # A grant decided in cycle t passes the grant register, pair address register,
 # SRAM, engine input register, two engine stages and the reorder write, so
-# retirement resolves it in cycle t + 7. The arbiter sees the retire pointer
-# one cycle after it moves.
+# retirement resolves it in cycle t + 7.
 RESULT_DELAY = 7
+
+# Retirement registers a credit of the retire pointer plus the run at its head
+# of results that are present or written at the next edge, capped here. Every
+# result of that run is present from cycle t, when the arbiter uses the credit,
+# and at least one retires per cycle, so a run of six has retired by the end of
+# cycle t + 5, before the slot write that a grant of cycle t makes.
+CREDIT_CAP = RESULT_DELAY - 1
 
 # The candidate test and queue entry add two cycles after a scan read.
 SEARCH_DELAY = 2
@@ -54,17 +60,23 @@ def pair_of_word(word):
     return (word // 2) % PAIRS
 
 
-def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_idle=True,
+def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_idle=False,
              live_edges=True, run_cycles=2000, result_delay=RESULT_DELAY,
-             reorder_depth=REORDER_DEPTH):
+             reorder_depth=REORDER_DEPTH, credit_cap=CREDIT_CAP):
     """Catch-up scan over a record with one crossing in every block.
 
     With `streaming` a word arrives in every cycle, so the write point moves
     half a block per cycle, the scan ends when it reaches it and the live
     search takes the blocks after that. Blocks written after the arming have a
-    crossing only with `live_edges`. Without it the write counter stands
-    still, and `exclude_idle` keeps the pair of the next word excluded anyway,
-    as the arbiter cannot see whether that word will come.
+    crossing only with `live_edges`. Without `streaming` the write counter
+    stands still.
+
+    The arbiter excludes the pair of the word in the input register, which is
+    written in the cycle of the read, only while that word is valid.
+    `exclude_idle` excludes the pair of the next word in sequence even while
+    no word comes, as the ring did when it wrote two cycles after the input
+    register. A `credit_cap` of None bounds grants by the retire pointer of
+    the cycle before instead of the credit.
     """
     next_word = 2 * written_blocks
     scan_block = max(0, written_blocks - CATCHUP_SPAN) & ~1
@@ -78,6 +90,7 @@ def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_i
     next_seq = 0
     retire_seq = 0
     retire_seen = 0
+    credit = 0
     scan_retire_cycles = []
     live_retired = 0
     max_span = 0
@@ -98,6 +111,17 @@ def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_i
             break
         progress = False
 
+        # check each slot write against the unretired results
+        for sequence, ready in results.items():
+            if ready == cycle + 1:
+                assert sequence - reorder_depth < retire_seq, "reorder slot overwritten"
+
+        # register the credit from the run at the head
+        run = 0
+        while run < (credit_cap or 0) and results.get(retire_seq + run, cycle + 2) <= cycle + 1:
+            run += 1
+        credit_next = retire_seq + run
+
         # retire in order, the second only when holdoff cannot reach it
         first_block = None
         for lane in range(2):
@@ -116,8 +140,14 @@ def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_i
                 scan_retire_cycles.append(cycle)
             progress = True
 
-        # grant from the oldest four against last cycle's retire pointer
-        excluded = pair_of_word(next_word) if (streaming or exclude_idle) else None
+        # grant from the oldest four against the credit
+        bound = retire_seen if credit_cap is None else credit
+        if exclude_idle:
+            excluded = pair_of_word(next_word)
+        elif streaming:
+            excluded = pair_of_word(next_word - 1)
+        else:
+            excluded = None
         used_pairs = set()
         grants = []
         for sequence, block in queue[:VISIBLE]:
@@ -127,13 +157,12 @@ def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_i
             if pair == excluded:
                 blocked_by_write += 1
                 continue
-            if pair in used_pairs or sequence - retire_seen >= reorder_depth:
+            if pair in used_pairs or sequence - bound >= reorder_depth:
                 continue
             grants.append((sequence, block))
             used_pairs.add(pair)
         for sequence, block in grants:
             queue.remove((sequence, block))
-            assert sequence - reorder_depth < retire_seq, "reorder slot overwritten"
             results[sequence] = cycle + result_delay
             progress = True
         if results:
@@ -182,6 +211,7 @@ def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_i
         if streaming:
             next_word += 1
         retire_seen = retire_seq
+        credit = credit_next
         waiting = queue or arriving or results or scanning
         stall = 0 if progress or not waiting else stall + 1
         cycle += 1

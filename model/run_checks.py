@@ -68,51 +68,55 @@ def check_cases(log):
     return not stale
 
 
-def check_throughput(result_delay, reorder_depth, exclude_idle, log):
+def check_throughput(result_delay, reorder_depth, exclude_idle, credit_cap, log):
     ok = True
 
     # scan a record with the stream running and stopped
-    log(f"  grant to retirement {result_delay} cycles, reorder bound {reorder_depth}")
+    bound_name = "retire pointer" if credit_cap is None else f"credit capped at {credit_cap}"
+    log(f"  grant to retirement {result_delay} cycles, reorder bound {reorder_depth} from the {bound_name}")
     log("  engines  stream  per_kcycle  first_to_last  reorder_span  deadlock")
     figures = {}
     for engines in (1, 2, 3):
         for streaming in (True, False):
             result = cycle_model.run_scan(engines, streaming=streaming, live_edges=False,
                                           exclude_idle=exclude_idle, result_delay=result_delay,
-                                          reorder_depth=reorder_depth)
+                                          reorder_depth=reorder_depth, credit_cap=credit_cap)
             figures[engines, streaming] = result
             log(f"  {engines:7d}  {'on' if streaming else 'off':6s}  {result.per_kcycle:10.0f}"
                 f"  {result.first_to_last:13.0f}  {result.max_reorder_span:12d}"
                 f"  {'yes' if result.deadlock else 'no'}")
             if result.deadlock:
-                log(f"  {engines} engine(s) stop for good with the stream stopped: the pair of the next word stays"
-                    f" excluded and holds the oldest candidate")
+                log(f"  {engines} engine(s) stop for good with the stream {'running' if streaming else 'stopped'}")
                 ok = False
 
     # count catch-up and live together
     for engines in (1, 2, 3):
         result = cycle_model.run_scan(engines, streaming=True, live_edges=True, exclude_idle=exclude_idle,
-                                      result_delay=result_delay, reorder_depth=reorder_depth)
+                                      result_delay=result_delay, reorder_depth=reorder_depth,
+                                      credit_cap=credit_cap)
         log(f"  {engines} engine(s), an edge in every block also after arming: catch-up "
             f"{result.scan_crossings} in {result.scan_cycles} cycles ({result.per_kcycle:.0f} per kcycle), "
             f"then {result.live_crossings} live, {result.total_per_kcycle:.0f} per kcycle over "
             f"{result.total_cycles} cycles")
 
-    # show what the round trip and the reorder bound cost
+    # show what the round trip, the credit and the reorder bound cost
     log("  two engines, stream running, first to last event per kcycle:")
-    log("  delay  bound 16  bound 24  bound 32")
+    log("  delay  pointer 16  credit 16  pointer 24")
     for delay in (5, 6, 7, 8):
         row = [cycle_model.run_scan(2, streaming=True, live_edges=False, result_delay=delay,
-                                    reorder_depth=depth).first_to_last for depth in (16, 24, 32)]
-        log(f"  {delay:5d}" + "".join(f"  {value:8.0f}" for value in row))
+                                    reorder_depth=depth, credit_cap=cap).first_to_last
+               for cap, depth in ((None, 16), (delay - 1, 16), (None, 24))]
+        log(f"  {delay:5d}" + "".join(f"  {value:{width}.0f}" for value, width in zip(row, (10, 9, 10))))
 
     # hold two engines to the specification
-    result = figures[2, True]
-    log(f"  two engines: {result.first_to_last:.0f} per kcycle first to last event, "
-        f"{result.per_kcycle:.0f} from the scan start (specification {SPEC_CROSSINGS_PER_KCYCLE})")
-    if result.first_to_last < SPEC_CROSSINGS_PER_KCYCLE:
-        log("  two engines miss the specification's crossing rate")
-        ok = False
+    for streaming in (True, False):
+        result = figures[2, streaming]
+        log(f"  two engines, stream {'running' if streaming else 'stopped'}: {result.first_to_last:.0f} per kcycle"
+            f" first to last event, {result.per_kcycle:.0f} from the scan start"
+            f" (specification {SPEC_CROSSINGS_PER_KCYCLE})")
+        if result.first_to_last < SPEC_CROSSINGS_PER_KCYCLE:
+            log("  two engines miss the specification's crossing rate")
+            ok = False
     return ok
 
 
@@ -123,10 +127,19 @@ def main():
     parser.add_argument("--result-delay", type=int, default=cycle_model.RESULT_DELAY,
                         help="cycles from a grant decision until retirement resolves the result")
     parser.add_argument("--reorder-bound", type=int, default=cycle_model.REORDER_DEPTH,
-                        help="largest distance from the retire pointer that the arbiter grants")
-    parser.add_argument("--no-idle-exclusion", action="store_true",
-                        help="grant the next word's pair while no word is coming")
+                        help="largest distance from the credit that the arbiter grants")
+    parser.add_argument("--idle-exclusion", action="store_true",
+                        help="exclude the next word's pair even while no word is coming")
+    parser.add_argument("--credit-cap",
+                        help="longest run of present or arriving results that retirement credits (default one"
+                             " less than the result delay), or 'none' to bound grants by the retire pointer")
     arguments = parser.parse_args()
+    if arguments.credit_cap is None:
+        credit_cap = arguments.result_delay - 1
+    elif arguments.credit_cap == "none":
+        credit_cap = None
+    else:
+        credit_cap = int(arguments.credit_cap)
 
     table = trg_model.reciprocal_table(22)
     if arguments.floor_reciprocal:
@@ -138,7 +151,7 @@ def main():
         ("event model", lambda: check_model(table, print)),
         ("directed cases", lambda: check_cases(print)),
         ("arbiter and reorder", lambda: check_throughput(arguments.result_delay, arguments.reorder_bound,
-                                                         not arguments.no_idle_exclusion, print)),
+                                                         arguments.idle_exclusion, credit_cap, print)),
     ]
     failed = []
     for name, step in steps:
