@@ -15,7 +15,9 @@ set aspect_ratio 1.5
 set scan_repair_margin 0.10
 set utilization_tolerance 0.02
 set core_margin 1.08
-# Frozen outline in um, empty until the outline is frozen
+# Frozen outline in um, empty until RTL freeze, when build/floorplan/outline.tcl gives the values.
+# At 770420c: 58,556 cells of 8,695.0 um2, plus 10%, plus 12,640.3 um2 of macros is 22,204.8 um2, which
+# at 53% less 0.43% of taps needs 42,240 um2 of core, or 251.748 x 167.940 um.
 set core_width ""
 set core_height ""
 
