@@ -5,6 +5,7 @@ SYNTH_THREADS ?= 8
 SYNTH_RUN = gatesyn tools/synth.tcl
 SYNTH_DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 SYNTH_VERSION = gatesyn --version
+SYNTH_SUMMARY = grep -h "^Note: \[FLOW-040\]"
 
 # Place and route
 PNR_THREADS ?= 8
