@@ -68,7 +68,7 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sig
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  SYNTH_SDC=$(FUNC_SDC) SDC_HELPER_DIR=/opt/signoff RTL_FILES="$(RTL_FILES)" \
 	  $(SYNTH_RUN) > $(BUILD_DIR)/synth/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth/synth.log; exit 1; }
-	@grep -h "^Note: \[FLOW-040\]" $(BUILD_DIR)/synth/synth.log || true
+	@$(SYNTH_SUMMARY) $(BUILD_DIR)/synth/synth.log || true
 
 synth: $(SYNTH_NETLIST)
 
