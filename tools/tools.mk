@@ -11,6 +11,8 @@ SYNTH_SUMMARY = grep -h "^Note: \[FLOW-040\]"
 PNR_THREADS ?= 8
 PNR_RUN = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_VERSION = laypnr -version
+# Repair the nets of ports under case analysis too, so that scan_en gets its buffer tree.
+REPAIR_DESIGN_OPTIONS = -case_ports
 
 # Pictures and DEF reading
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
