@@ -34,7 +34,7 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 # Inputs that the specification calls asynchronous, bounded without a clocked budget
 ASYNC_INPUTS := rst_core_n rst_ahb_n
 
-export TOP BUILD_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS ASYNC_INPUTS
+export TOP BUILD_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS ASYNC_INPUTS REPAIR_DESIGN_OPTIONS
 export FLOW_SDC := $(FUNC_SDC)
 
 # Stage outputs
@@ -99,7 +99,7 @@ $(BUILD_DIR)/place/global.def $(BUILD_DIR)/place/global.v: $(GLOBAL_DB)
 global: $(GLOBAL_DB)
 
 # Detailed placement and repair
-PLACE_SCRIPTS := flow/place.tcl flow/read_design.tcl flow/settings.tcl flow/report_mode.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/read_design.tcl flow/settings.tcl flow/report_mode.tcl tools/tools.mk
 
 $(BUILD_DIR)/place/placed.sig: $(GLOBAL_DB) FORCE
 	$(call signature,$(GLOBAL_DB) $(PLACE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))

@@ -11,10 +11,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, load and fanout
-# Bound the fanout and include the ports under case analysis, so that scan_en gets a buffer tree.
+# Bound the fanout so that scan_en, which func holds by case analysis, gets a buffer tree.
 buffer_ports
 set_max_fanout $max_fanout [current_design]
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
 detailed_placement
 puts "place: design repaired"
 
