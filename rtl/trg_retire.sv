@@ -785,10 +785,6 @@ module trg_retire
                      && word_valid == '0;
 
   // check that a slot is written only after its previous result has retired
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      slot_overwrite: assert ((slot_write & slot_present) == '0);
-    end
-  end
+  slot_overwrite: assert property (@(posedge clk) disable iff (rst) (slot_write & slot_present) == '0);
 
 endmodule
