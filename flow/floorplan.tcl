@@ -106,9 +106,24 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 
 # Place the extrema pair in the northwest corner
-set y [expr {$core_top - $extrema_height}]
-place_macro -macro_name [lindex $extrema 0] -location [list $core_left $y] -orientation R180
-place_macro -macro_name [lindex $extrema 1] -location [list [expr {$core_left + $extrema_width + $extrema_channel}] $y] -orientation MX
+# Lower each macro a track at a time while the snap of its pins onto the tracks lifts it past the core.
+proc place_below_top {name x top height orient} {
+  set block [ord::get_db_block]
+  set limit [expr {round($top * [$block getDbUnitsPerMicron])}]
+  set y [expr {$top - $height}]
+  set inst [$block findInst $name]
+  for {set try 0} {$try < 4} {incr try} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    if {[[$inst getBBox] yMax] <= $limit} {
+      return
+    }
+    set y [expr {$y - 0.048}]
+  }
+  error "floorplan: $name does not fit below the core top"
+}
+place_below_top [lindex $extrema 0] $core_left $core_top $extrema_height R180
+place_below_top [lindex $extrema 1] [expr {$core_left + $extrema_width + $extrema_channel}] $core_top $extrema_height MX
 set extrema_end [expr {$core_left + 2 * $extrema_width + $extrema_channel}]
 
 # Fix the macros and give them halos

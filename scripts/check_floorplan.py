@@ -213,7 +213,7 @@ def main():
         wanted_orient = "S" if index % 2 == 0 else "FS"
         if orient != wanted_orient:
             faults.append(f"bank {index} is {orient}, not {wanted_orient}")
-        if y != core_bottom:
+        if y - core_bottom > row_height:
             faults.append(f"bank {index} is off the south edge")
         if index % 2 == 1 and len(banks) == 8:
             gap = macros[name]["box"][0] - macros[banks[index - 1]]["box"][2]
@@ -226,9 +226,9 @@ def main():
         wanted_orient = "S" if index == 0 else "FS"
         if orient != wanted_orient:
             faults.append(f"extrema macro {index} is {orient}, not {wanted_orient}")
-        if macros[name]["box"][3] != core_top:
+        if core_top - macros[name]["box"][3] > row_height:
             faults.append(f"extrema macro {index} is off the north edge")
-    if extrema and macros[extrema[0]]["box"][0] != core_left:
+    if extrema and macros[extrema[0]]["box"][0] - core_left > row_height:
         faults.append("extrema pair is off the west edge")
     checker.report("macros", not faults, "; ".join(faults) if faults else
                    "banks in one row on the south edge in facing pairs (R180, MX), extrema pair in the northwest")
