@@ -519,17 +519,28 @@ module trg_retire
   localparam int CREDIT_CAP = 6;
 
   logic [ROB_DEPTH-1:0] slot_filled;
-  logic [SEQ_W-1:0] credit_run;
+  logic [CREDIT_CAP-1:0] run_open;
+  logic [SEQ_W-1:0] credit_next;
 
   assign slot_filled = slot_present | slot_write;
 
+  // walk the run with the one-hot head, and pick a precomputed sum
   always_comb begin
-    logic run_open;
-    run_open = 1'b1;
-    credit_run = '0;
+    logic [ROB_DEPTH-1:0] probe;
+    probe = head_select;
     for (int k = 0; k < CREDIT_CAP; k++) begin
-      run_open = run_open & slot_filled[retire_seq[3:0] + 4'(k)];
-      credit_run = credit_run + SEQ_W'(run_open);
+      if (k == 0) begin
+        run_open[k] = (slot_filled & probe) != '0;
+      end else begin
+        run_open[k] = run_open[k-1] && (slot_filled & probe) != '0;
+      end
+      probe = {probe[ROB_DEPTH-2:0], probe[ROB_DEPTH-1]};
+    end
+    credit_next = retire_seq;
+    for (int k = 0; k < CREDIT_CAP; k++) begin
+      if (run_open[k]) begin
+        credit_next = retire_seq + SEQ_W'(k + 1);
+      end
     end
   end
 
@@ -537,7 +548,7 @@ module trg_retire
     if (rst) begin
       retire_credit <= '0;
     end else begin
-      retire_credit <= retire_seq + credit_run;
+      retire_credit <= credit_next;
     end
   end
 
@@ -607,20 +618,20 @@ module trg_retire
     select_loss[1] = select_second_loss;
   end
 
-  // fetch the straddling pair and form n and d
+  // fetch the straddling pair
   logic [1:0] straddle_valid;
   logic [1:0][BLOCK_W-1:0] straddle_block;
   logic [1:0][4:0] straddle_index;
   logic [1:0] straddle_rise;
   logic [1:0] straddle_catchup;
   logic [1:0] straddle_loss;
-  logic [1:0][7:0] straddle_numerator;
-  logic [1:0][7:0] straddle_difference;
+  logic [1:0][7:0] straddle_prior;
+  logic [1:0][7:0] straddle_fired;
   logic [1:0][BLOCK_W-1:0] fetch_block;
   logic [1:0] fetch_rise;
   logic [1:0] fetch_catchup;
-  logic [1:0][7:0] fetch_numerator;
-  logic [1:0][7:0] fetch_difference;
+  logic [1:0][7:0] fetch_prior;
+  logic [1:0][7:0] fetch_fired;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -634,8 +645,6 @@ module trg_retire
     for (int lane = 0; lane < 2; lane++) begin
       logic [32:0][7:0] samples;
       slot_t info;
-      logic [7:0] prior;
-      logic [7:0] fired;
 
       samples = '0;
       info = '0;
@@ -643,21 +652,12 @@ module trg_retire
         samples = samples | (slot_samples[s] & {264{select_slot[lane][s]}});
         info = info | (slot_info[s] & {SLOT_W{select_slot[lane][s]}});
       end
-      prior = samples[select_index[lane]];
-      fired = samples[6'(select_index[lane]) + 6'd1];
+      fetch_prior[lane] = samples[select_index[lane]];
+      fetch_fired[lane] = samples[6'(select_index[lane]) + 6'd1];
       fetch_rise[lane] = info.rise_fire[select_index[lane]]
                        | (select_rise_armed[lane] & info.rise_extra_valid & info.rise_extra_index == select_index[lane]);
       fetch_block[lane] = info.block;
       fetch_catchup[lane] = info.catchup;
-
-      // form n and d for the machine that fired
-      if (fetch_rise[lane]) begin
-        fetch_numerator[lane] = cfg_level - prior;
-        fetch_difference[lane] = fired - prior;
-      end else begin
-        fetch_numerator[lane] = prior - cfg_level;
-        fetch_difference[lane] = prior - fired;
-      end
     end
   end
 
@@ -667,17 +667,33 @@ module trg_retire
     straddle_rise <= fetch_rise;
     straddle_catchup <= fetch_catchup;
     straddle_loss <= select_loss;
-    straddle_numerator <= fetch_numerator;
-    straddle_difference <= fetch_difference;
+    straddle_prior <= fetch_prior;
+    straddle_fired <= fetch_fired;
   end
 
-  // look up the reciprocal and select a multiple for each two bits of n
+  // form n and d, look up the reciprocal and its triple
   logic [1:0] recip_valid;
   logic [1:0][47:0] recip_count;
   logic [1:0] recip_rise;
   logic [1:0] recip_catchup;
   logic [1:0] recip_loss;
-  logic [1:0][3:0][23:0] recip_part;
+  logic [1:0][7:0] recip_numerator;
+  logic [1:0][21:0] recip_single;
+  logic [1:0][23:0] recip_triple;
+  logic [1:0][7:0] numerator;
+  logic [1:0][7:0] difference;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (straddle_rise[lane]) begin
+        numerator[lane] = cfg_level - straddle_prior[lane];
+        difference[lane] = straddle_fired[lane] - straddle_prior[lane];
+      end else begin
+        numerator[lane] = straddle_prior[lane] - cfg_level;
+        difference[lane] = straddle_prior[lane] - straddle_fired[lane];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -689,31 +705,21 @@ module trg_retire
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      logic [23:0] single;
-      logic [23:0] triple;
-
-      single = 24'(RECIPROCAL[straddle_difference[lane]]);
-      triple = RECIPROCAL_TRIPLE[straddle_difference[lane]];
-      for (int part = 0; part < 4; part++) begin
-        case (straddle_numerator[lane][2*part+:2])
-          2'd0: recip_part[lane][part] <= '0;
-          2'd1: recip_part[lane][part] <= single;
-          2'd2: recip_part[lane][part] <= single << 1;
-          default: recip_part[lane][part] <= triple;
-        endcase
-      end
-      if (straddle_numerator[lane] == straddle_difference[lane]) begin
+      recip_single[lane] <= RECIPROCAL[difference[lane]];
+      recip_triple[lane] <= RECIPROCAL_TRIPLE[difference[lane]];
+      if (numerator[lane] == difference[lane]) begin
         recip_count[lane] <= {straddle_block[lane], straddle_index[lane]};
       end else begin
         recip_count[lane] <= {straddle_block[lane], straddle_index[lane]} - 48'd1;
       end
     end
+    recip_numerator <= numerator;
     recip_rise <= straddle_rise;
     recip_catchup <= straddle_catchup;
     recip_loss <= straddle_loss;
   end
 
-  // add the parts and assemble the event word
+  // multiply by two bits of n at a time and assemble the event word
   // A crossing that lands on s(i) keeps the count of s(i). Its fraction comes out zero without a
   // select, because d * R(d) lies in [2^22, 2^22 + 255] and R(1) is zero.
   logic [1:0] word_valid;
@@ -722,13 +728,22 @@ module trg_retire
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
+      logic [3:0][23:0] part;
       logic [29:0] product;
       logic [5:0] fraction;
 
-      product = 30'(recip_part[lane][0])
-              + {4'b0000, recip_part[lane][1], 2'b00}
-              + {2'b00, recip_part[lane][2], 4'b0000}
-              + {recip_part[lane][3], 6'b000000};
+      for (int k = 0; k < 4; k++) begin
+        case (recip_numerator[lane][2*k+:2])
+          2'd0: part[k] = '0;
+          2'd1: part[k] = 24'(recip_single[lane]);
+          2'd2: part[k] = {1'b0, recip_single[lane], 1'b0};
+          default: part[k] = recip_triple[lane];
+        endcase
+      end
+      product = 30'(part[0])
+              + {4'b0000, part[1], 2'b00}
+              + {2'b00, part[2], 4'b0000}
+              + {part[3], 6'b000000};
       fraction = 6'(product >> 16);
       word_next[lane] = {6'b000000, recip_loss[lane], recip_catchup[lane], ~recip_rise[lane], recip_rise[lane], fraction, recip_count[lane]};
     end
