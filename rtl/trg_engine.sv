@@ -165,6 +165,7 @@ module trg_engine
     res.fall_exit_armed <= exit_armed[1] & cfg_fall_en;
   end
 
+  // Hold busy high in reset, so that the gated clock runs and the valid bits clear.
   assign busy = rst | in_valid | cmp_valid | res_valid;
 
 endmodule
