@@ -186,8 +186,13 @@ module trg_retire
       logic [3:0] distance;
       logic previous_known;
       logic [BLOCK_W-1:0] previous_block;
-      logic [BLOCK_W-1:0] own_difference;
-      logic [BLOCK_W-1:0] next_difference;
+      logic [BLOCK_W-1:0] next_block;
+      logic [BLOCK_W-GAP_W-1:0] high_less;
+      logic [BLOCK_W-GAP_W-1:0] high_more;
+      logic [GAP_W:0] own_low;
+      logic [GAP_W:0] next_low;
+      logic own_near;
+      logic next_near;
       logic [7:0] prev_sample;
 
       write_seq[e] = res[e].cand.seq;
@@ -215,16 +220,31 @@ module trg_retire
         end
       end
 
-      // Gap to the predecessor in blocks. A gap of 2^20 or more, or an unknown one, is only
-      // flagged as far, to keep the saturation out of this path.
-      own_difference = write_block[e] - previous_block;
-      own_gap[e] = own_difference[GAP_W-1:0];
-      own_far[e] = !previous_known || own_difference[BLOCK_W-1:GAP_W] != '0;
+      // Gap to the predecessor in blocks, modulo 2^43. A gap of 2^20 or more, or an unknown one,
+      // is only flagged as far. The flag compares the high parts for equality with the written
+      // block, or with it minus one when the low parts borrow, so that no 43-bit subtraction
+      // follows the predecessor select.
+      high_less = write_block[e][BLOCK_W-1:GAP_W] - 1'b1;
+      high_more = write_block[e][BLOCK_W-1:GAP_W] + 1'b1;
+      own_low = {1'b0, write_block[e][GAP_W-1:0]} - {1'b0, previous_block[GAP_W-1:0]};
+      if (own_low[GAP_W]) begin
+        own_near = previous_block[BLOCK_W-1:GAP_W] == high_less;
+      end else begin
+        own_near = previous_block[BLOCK_W-1:GAP_W] == write_block[e][BLOCK_W-1:GAP_W];
+      end
+      own_gap[e] = own_low[GAP_W-1:0];
+      own_far[e] = !previous_known || !own_near;
 
       // gap of a successor already waiting
-      next_difference = slot_info[next_slot].block - write_block[e];
-      successor_gap[e] = next_difference[GAP_W-1:0];
-      successor_far[e] = next_difference[BLOCK_W-1:GAP_W] != '0;
+      next_block = slot_info[next_slot].block;
+      next_low = {1'b0, next_block[GAP_W-1:0]} - {1'b0, write_block[e][GAP_W-1:0]};
+      if (next_low[GAP_W]) begin
+        next_near = next_block[BLOCK_W-1:GAP_W] == high_more;
+      end else begin
+        next_near = next_block[BLOCK_W-1:GAP_W] == write_block[e][BLOCK_W-1:GAP_W];
+      end
+      successor_gap[e] = next_low[GAP_W-1:0];
+      successor_far[e] = !next_near;
 
       // entry states fixed by the candidate itself
       prev_sample = res[e].samples[0];
