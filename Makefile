@@ -55,7 +55,7 @@ endef
 
 FORCE:
 
-.PHONY: all synth floorplan global place check-floorplan test-check-floorplan ci-flow ci eqcheck early picture clean-flow FORCE
+.PHONY: all synth floorplan global place check-floorplan test-check-floorplan test-check-log ci-flow ci eqcheck early picture clean-flow FORCE
 
 all: place check-floorplan
 
@@ -133,8 +133,11 @@ ci-flow: $(GLOBAL_DB)
 	MODE=shift MODE_SDC=$(SHIFT_SDC) MODE_DB=$(GLOBAL_DB) $(PNR_RUN) flow/report_mode.tcl > $(BUILD_DIR)/place/global_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/place/global_shift.log; exit 1; }
 	$(LOG_CHECK) $(BUILD_DIR)/synth/synth.log $(BUILD_DIR)/floorplan/floorplan.log $(BUILD_DIR)/place/global.log $(BUILD_DIR)/place/global_shift.log
 
+test-check-log: $(GLOBAL_DB)
+	PNR_RUN="$(PNR_RUN)" LOG_CHECK="$(LOG_CHECK)" tests/check_log/unmatched_constraint.sh
+
 # Checks of every landing
-ci: ci-flow eqcheck
+ci: ci-flow eqcheck test-check-log
 	$(MAKE) check-floorplan test-check-floorplan CHECK_DEF=$(BUILD_DIR)/place/global.def
 	$(MAKE) early EARLY_DEF=$(BUILD_DIR)/place/global.def
 	signoff run signoff/$(TOP).toml --only lock,design,bench
