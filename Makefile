@@ -55,7 +55,7 @@ endef
 
 FORCE:
 
-.PHONY: all synth floorplan global place check-floorplan test-check-floorplan test-check-log ci-flow ci eqcheck early picture clean-flow FORCE
+.PHONY: all synth floorplan global place check-floorplan test-check-floorplan test-check-log test-eqcheck ci-flow ci eqcheck early picture clean-flow FORCE
 
 all: place check-floorplan
 
@@ -146,6 +146,10 @@ ci: ci-flow eqcheck test-check-log
 eqcheck: $(GLOBAL_DB)
 	EQ_THREADS=$(EQ_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(RTL_FILES)" \
 	  $(EQ_RUN) $(BUILD_DIR)/synth $(BUILD_DIR)/place/global.v $(BUILD_DIR)/eqcheck
+
+test-eqcheck: $(GLOBAL_DB)
+	EQ_THREADS=$(EQ_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(RTL_FILES)" EQ_RUN="$(EQ_RUN)" \
+	  tests/eqcheck/changed_gate.sh $(BUILD_DIR)/place/global.v $(BUILD_DIR)/synth
 
 # Early sign-off on the placed layout
 EARLY_DEF ?= $(PLACED_DEF)
