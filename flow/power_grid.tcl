@@ -12,13 +12,16 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset
+# M6 and M8 both run east-west, so sparse M7 straps carry the top grid down to M6.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $top_pitch -offset $top_offset
 add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch -offset $top_offset
 add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset $top_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Space the stacked cuts from M6 up, because the default arrays break V6 and V8 spacing.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.114 0.114}
+# Space the cuts from M6 up, because the default arrays break V6 and V8 spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Strap each macro

@@ -46,6 +46,7 @@ set m5_offset 0.3
 set m6_width 0.288
 set m6_pitch 5.4
 set m6_offset 0.513
+set m7_width 0.544
 set top_width 1.6
 set top_pitch 20.0
 set top_offset 4.0
