@@ -58,8 +58,9 @@ dict for {name inst} $port_registers {
 puts "place: [dict size $port_registers] port registers, $swapped moved to LVT"
 
 # Repair setup
+# Aim past zero, because the clock tree's skew and the routed wires still take their share.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 puts "place: timing repaired"

@@ -63,6 +63,7 @@ set signal_top_layer M7
 # Placement
 set place_density 0.65
 set max_fanout 24
+set setup_margin 60
 
 # Scan
 set core_chains 15
