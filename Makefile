@@ -10,6 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SHELL := /bin/bash
+SIGNOFF_CORES ?= 8
 
 # Sources
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -55,7 +56,7 @@ endef
 
 FORCE:
 
-.PHONY: all synth floorplan global place check-floorplan test-check-floorplan test-check-log test-eqcheck ci-flow ci eqcheck early picture clean-flow FORCE
+.PHONY: model all synth floorplan global place check-floorplan test-check-floorplan test-check-log test-eqcheck ci-flow ci eqcheck early picture clean-flow FORCE
 
 all: place check-floorplan
 
@@ -137,10 +138,14 @@ test-check-log: $(GLOBAL_DB)
 	PNR_RUN="$(PNR_RUN)" LOG_CHECK="$(LOG_CHECK)" tests/check_log/unmatched_constraint.sh
 
 # Checks of every landing
-ci: ci-flow eqcheck test-check-log
+ci: model ci-flow eqcheck test-check-log
 	$(MAKE) check-floorplan test-check-floorplan CHECK_DEF=$(BUILD_DIR)/place/global.def
 	$(MAKE) early EARLY_DEF=$(BUILD_DIR)/place/global.def
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci
+
+# Reference model checks
+model:
+	python3 model/run_checks.py
 
 # Equivalence of the last CI netlist with the RTL
 eqcheck: $(GLOBAL_DB)
