@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+and 10% on the SRAMs. Until the clock tree exists, clocks are ideal and hold is not measured (n/m). Cell
+counts exclude the ten SRAM macros and the tap cells. A record of each run is in the file named in the
+first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS func (ps)
+     - TNS func (ps)
+     - WNS shift (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - `001-sizing`_
+     - 770420c
+     - synthesis
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - 42,640 / 58,556 / 63,684 (1/2/3 engines)
+     - 6,737 / 8,695 / 9,853
+   * - `002-first-placement`_
+     - f0e77f7
+     - detailed placement
+     - +45.9
+     - 0
+     - +542.7
+     - n/m
+     - none
+     - n/m
+     - 61,459
+     - n/m
+   * - `003-rate-and-stopped-stream`_
+     - 300855a
+     - cycle model, bench
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - 58,160 (synthesis)
+     - n/m
+   * - `004-placement-settings`_
+     - 8261bff
+     - detailed placement
+     - +50.4
+     - 0
+     - n/m
+     - n/m
+     - none
+     - n/m
+     - about 64,000
+     - n/m
+   * - `005-power-straps`_
+     - 80d6364
+     - detailed placement
+     - +32.7
+     - 0
+     - +632.5
+     - n/m
+     - none
+     - n/m
+     - 63,924
+     - n/m
+   * - `006-placement-repair-margin`_
+     - 3b2c576
+     - detailed placement
+     - +97.0
+     - 0
+     - +99.8
+     - n/m
+     - none
+     - n/m
+     - 63,741
+     - n/m
+
+.. _001-sizing: 001-sizing.rst
+.. _002-first-placement: 002-first-placement.rst
+.. _003-rate-and-stopped-stream: 003-rate-and-stopped-stream.rst
+.. _004-placement-settings: 004-placement-settings.rst
+.. _005-power-straps: 005-power-straps.rst
+.. _006-placement-repair-margin: 006-placement-repair-margin.rst
