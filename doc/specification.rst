@@ -16,11 +16,12 @@ leave on two 64-bit lanes toward the acquisition memory controller, up to two
 per cycle. Software configures the block and reads its counts over AHB-Lite on
 hclk.
 
-The block is one flat level, ``drava_trg``, in ASAP7 at 1.0 GHz, with about
-49,000 placed cells, eight ``fakeram_256x128`` and two ``fakeram_256x64``
-macros. The ports, registers and event word are given in *Drava-TRG
-interface*. This document gives the behaviour behind them, and the floorplan
-and clocking that carry it.
+The block is one flat level, ``drava_trg``, in ASAP7 at 1.0 GHz. With its two
+refinement engines it places about 64,000 cells around eight
+``fakeram_256x128`` and two ``fakeram_256x64`` macros. The ports, registers
+and event word are given in *Drava-TRG interface*, and what chip integration
+must provide is given in *Drava-TRG integration*. This document gives the
+behaviour behind the ports, and the floorplan and clocking that carry it.
 
 Samples and blocks
 ==================
@@ -125,8 +126,15 @@ n, a firing at sample j is not sent while j < n + HOLDOFF. The machines still
 run and a suppressed firing does not restart the holdoff. Retirement applies
 the holdoff as a sample threshold to the selected fire masks and sends the
 first firing in the block that is not suppressed. At most one event is sent per
-block. The holdoff starts afresh at every commit that leaves the core armed,
-so the first event after it is never suppressed.
+block.
+
+A start candidate clears the holdoff, so the first event of a run is never
+suppressed by an event of the run before it. A lost candidate sends nothing,
+but its block still counts for the holdoff distance. Retirement takes the
+distance between neighbouring candidates modulo 2^43 blocks, so the holdoff
+stays right when the sample count wraps. A gap of 2^20 blocks or more always
+ends the holdoff. This is exact, because HOLDOFF is below 2^24 samples, which
+is 2^19 blocks.
 
 Blocks are never processed twice. Because the engines return the fire masks
 for every entry state, a holdoff that ends inside a block still finds a later
@@ -167,8 +175,11 @@ increasing sample order, across lanes and cycles.
 
 The catch-up flag is set on an event whose block was found by the catch-up
 scan. The loss flag is set on the first event that retirement sends after it
-has passed a lost candidate. A pending loss flag survives a commit and goes
-out on the next event sent. A core reset clears it.
+has passed a lost candidate or a candidate with the after-loss flag. The
+after-loss flag is needed because retirement never sees a candidate that was
+dropped before it entered the queue. A pending loss flag survives a commit and
+a start candidate, and goes out on the next event sent. A core reset clears
+it.
 
 Runs, commits and catch-up
 ==========================
@@ -183,13 +194,16 @@ Commit at a block boundary
 
 A bundle takes effect at a block boundary B, the first even block (a whole
 extrema entry) that the search has not yet taken when the core receives the
-bundle. When the live search stands at an odd block, it first takes that
-block under the old values and waits for it to complete if need be. The search
-stops before B, the queue, engines and reorder buffer drain under the old
-values, and every event of the blocks before B is sent. The new values then
-load with both machines disarmed and the holdoff cleared. No candidate is ever
-refined under a level other than the one it was tested with. What follows
-depends on the old and new ENABLE:
+bundle. The search stops only at an even block, so when the live search
+stands at an odd block it first takes that block under the old values and
+waits for it to complete if need be. The search stops before B, and the queue,
+engines, reorder buffer and the interpolation stages of retirement drain under
+the old values. Every event of the blocks before B is sent. The drain waits
+for the interpolation stages as well, because they use L after the in-order
+resolution. The new values then load with both machines disarmed and the
+holdoff cleared. No candidate is refined or interpolated under a level other
+than the one it was tested with. What follows depends on the old and new
+ENABLE:
 
 .. list-table::
    :header-rows: 1
@@ -214,8 +228,9 @@ depends on the old and new ENABLE:
      - The values load and nothing else happens.
 
 When the core is disarmed there is nothing to drain and the bundle loads
-within a few cycles of its arrival. A bundle that arrives while an earlier one
-waits for its drain replaces it, and the later values load at the same
+within a few cycles of its arrival. BUSY falls when the handshake completes,
+before the drain, so you can send a second bundle while the first waits for
+its drain. The second replaces the first, and its values load at the same
 boundary. The first candidate of every run has the start flag.
 
 The cycle in which the core receives a bundle lies between the COMMIT write
@@ -251,7 +266,10 @@ A candidate is lost in two ways:
   is the case once word 2 b + 2,048 has been written.
 
 A lost candidate sends no event, adds one to LOSS_COUNT, sets the loss flag of
-the next event and gives the next candidate the after-loss entry rule. Events
+the next event and gives the next candidate the after-loss entry rule. A
+candidate dropped on a full queue passes the rule on through the after-loss
+flag of the next queued candidate. Retirement applies the rule itself after a
+block that it finds overwritten. Events
 before the lost candidate are exact. After it, every event sent is still a
 firing of the machines run over every sample, with the exact sample field,
 fraction and edge, in order and at most one per block, but an event of the
@@ -283,8 +301,9 @@ An extrema entry holds 32 bits per block, block 2 e in bits 31:0 and block
 bits 7:0. Each engine reads one pair through the crossbar, its even port
 taking banks 0, 2, 4 and 6 and its odd port banks 1, 3, 5 and 7.
 
-A word is written two cycles after the input register takes it, and one bank
-is written in every cycle with a valid word. An extrema entry is written once
+A word is written three cycles after the input register takes it, through a
+write stage register in the ring, and one bank is written for every valid
+word. An extrema entry is written once
 every four valid words. The writer may hold a finished entry for up to two
 cycles, so that it writes a macro in a cycle in which the scan reads the other
 one. The macros return old data on a read during a write. The design never
@@ -296,31 +315,44 @@ block 0 of the current reset, so data from before a core reset is never used.
 Arbitration and reordering
 ==========================
 
-Candidates enter a 32-entry queue in time order. The arbiter sees the oldest
-four and each cycle grants at most one to each engine under these rules:
+Candidates enter a 32-entry queue in time order. A queue entry holds only the
+low 16 bits of the block number, and the ring rebuilds the full 43-bit number
+from its write counter when it reads the block. This is exact because a
+queued candidate is lost once its block is 1,024 blocks old, far less than
+2^16. The arbiter sees the oldest four entries and each cycle grants at most
+one to each engine under these rules:
 
-1. A grant never goes to the excluded pair. This is the pair of the word that
-   is next in sequence at the write counter, which the ring writes in the
-   cycle the granted read reaches the banks. The pair is excluded whether or
-   not that word arrives valid.
+1. A grant never goes to the excluded pair. This is the pair of the word in
+   the input register, which the ring writes at the edge where the granted
+   read reaches the banks. The pair is excluded only while that word is
+   valid, so a stopped sample stream excludes nothing.
 2. No two grants of one cycle use the same pair.
 3. Among the entries that remain, the oldest is granted first.
 4. A candidate with sequence number s is granted only if
-   (s - r) mod 64 < 16, where r is the oldest sequence number not yet retired.
+   (s - c) mod 64 < 16, where c is the retirement credit.
+
+The credit c is registered by retirement. It is the oldest sequence number
+not yet retired plus the run of consecutive reorder slots from that one that
+hold a result or are written at that edge, counting at most six. Every result
+of the credited run is present in the cycle the arbiter uses the credit, and
+retirement takes at least the oldest result in every cycle, whatever holdoff,
+losses, start flags or drains do with it. The six credited results have
+therefore retired by the fifth cycle after the grant decision, and the granted
+result writes its slot only at the end of the sixth. A bound on the oldest
+unretired number alone would waste the seven cycles from grant to resolution
+and limit the catch-up rate to 1,697 crossings per 1,000 cycles.
 
 Grants may leave the queue out of order. The others stay in time order.
 Engines have one fixed latency, so results arrive in grant order. A result
 takes reorder slot (s mod 16) when it arrives, and rule 4 ensures that it
 never overwrites an unretired result, so the 16-entry buffer holds only the
-disorder of the grants.
+disorder of the grants. An assertion in retirement checks that no slot is
+written while it holds an unretired result.
 
 Retirement takes up to two results per cycle in sequence order. The second
 retires in the same cycle as the first only if 32 (b2 - b1) >= 31 + HOLDOFF,
 where b1 and b2 are their blocks, so the first event's holdoff cannot reach
 it. Otherwise the second waits one cycle.
-
-Assertions check that no bank is read and written in one cycle and that no
-reorder slot is written while it holds an unretired result.
 
 Pipeline, latency and rate
 ==========================
@@ -357,11 +389,35 @@ measured in a catch-up scan of 960 blocks, with one crossing in every
 block, HOLDOFF = 0 and the sample stream held still, as
 ``crossings_per_kcycle`` = 1,000 x events / cycles, counting clk_core cycles
 from the COMMIT write to the last event of the scan. The specification's
-minimum is 1,800 (``bench_crossings_per_kcycle`` at sign-off). The engine
-count is the parameter NUM_ENGINES, 2 in this design and 1 to 3 in range. It
-is set from the first synthesis to come nearest 49,000 placed cells. One
-engine halves the rate, and a third engine adds margin against pair conflicts
-but not rate, because there are two output lanes.
+minimum is 1,800 (``bench_crossings_per_kcycle`` at sign-off). While samples
+stream, one pair is excluded in every cycle and the rate is lower. The
+reference model gives 1,830 from the first to the last event with the stream
+running, and 1,794 counted from the start of the scan.
+
+A holdoff of two samples or more with a crossing in every block lets only one
+candidate retire per cycle, which halves the rate.
+
+Engine count
+------------
+
+The engine count is the parameter NUM_ENGINES, 2 in this design and 1 to 3 in
+range. Synthesis of the three counts gave:
+
+=======  ================  ===============  ====================  ============================
+Engines  Synthesis cells   Cell area (um2)  Placed cells          Catch-up rate, stream running
+=======  ================  ===============  ====================  ============================
+1        42,640            6,737            about 46,700          1,000
+2        58,556            8,695            63,741                1,830
+3        63,684            9,853            about 69,700          1,994
+=======  ================  ===============  ====================  ============================
+
+The placed counts for one and three engines are estimates, scaled from the
+placed two-engine design. The rates come from the reference model. One
+engine comes nearest the requirements' estimate of about 49,000 cells, but it
+retires at most one crossing per cycle and can never reach 1,800. Two engines
+are the smallest count that can, so two are built. Most of the size is the
+reorder buffer, whose 16 slots each keep a block's 33 samples for the
+interpolation that follows selection.
 
 Clocks, modes and crossings
 ===========================
@@ -433,27 +489,47 @@ one domain alone does the following:
      - hclk domain
    * - rst_core_n
      - Samples are discarded and no event is sent. The core leaves reset
-       disarmed with the reset values of CTRL, LEVEL and HOLDOFF, and counts
-       words from 0 again. A bundle whose handshake was in flight is taken
-       after the reset and loads.
+       disarmed with the reset values of CTRL, LEVEL and HOLDOFF, counts
+       words from 0 again and has no pending loss flag.
      - CORE_READY reads 0, the counts read 0 and a COMMIT write gets ERROR.
        The shadow registers keep their values. CORE_READY returns after the
        core has left reset.
    * - rst_ahb_n
      - The core keeps its configuration and goes on. A bundle in flight still
        loads.
-     - Shadow registers return to their reset values and the counts clear and
-       count from the end of the reset. A handshake in flight is not cut
-       short. A transfer that arrives before the reset ends waits with
+     - Shadow registers return to their reset values. A handshake in flight
+       is not cut short, and BUSY reads 1 after the reset until it
+       completes. A transfer that arrives before the reset ends waits with
        HREADYOUT low and is served when it ends.
 
-When both domains are in reset together, a handshake in flight is dropped and
-no bundle loads. The hclk side takes rst_core_n through its own reset
-synchronizer and holds its count copies at zero while it sees the core in
-reset, so the counters' jump to zero is never counted. The address-phase
-registers of the AHB slave have no reset, because AHB keeps the bus idle
-during reset. They load in every cycle with HREADY high, so the first
-transfer after the reset is captured even while the slave is still in reset.
+The hclk side takes rst_core_n through its own reset synchronizer, so
+CORE_READY falls at the second or third hclk edge after the pin falls and
+rises at the fourth or fifth hclk edge after the pin rises, after the core
+has left reset. From the cycle in which CORE_READY reads 0 the counts read 0,
+and the hclk copies are held at zero while the core is in reset, so the
+counters' jump to zero is never counted.
+
+While CORE_READY reads 0, BUSY shows only whether the configuration request is
+still raised. A request that is raised when CORE_READY falls stays raised
+through the core reset, and the core takes the bundle after it leaves reset.
+A handshake that completed just before that loaded a core that the reset then
+cleared. So a STATUS read with CORE_READY = 0 and BUSY = 1 means that the
+bundle will load, and with BUSY = 0 that the core will come out with the
+reset configuration. A load in the core that meets the core reset is dropped
+and taken again after it.
+
+When both domains are in reset together, the request is cleared at the first
+hclk edge at which both synchronized resets are asserted, so a handshake in
+flight is dropped and no bundle loads. At power-up you must hold both pins low
+together for at least four hclk cycles, with both clocks running.
+
+The address-phase registers of the AHB slave have no reset, because AHB keeps
+the bus idle during reset. They load in every cycle with HREADY high, so the
+first transfer after the reset is captured even while the slave is still in
+reset. For the same reason HREADY must be high at one hclk edge at least
+while rst_ahb_n is low, or the slave can start from a captured transfer that
+was never sent. HREADYOUT is high during the reset while no transfer is
+captured.
 
 Scan
 ====
@@ -461,8 +537,10 @@ Scan
 The design is full scan. SDFH flops are swapped in after the floorplan and
 stitched by location after global placement. They have only a QN output, so
 the chains invert. There are 16 chains on ``scan_in[15:0]`` and
-``scan_out[15:0]``, one for hclk and fifteen for clk_core. No chain mixes
-domains and none ends on the first stage of a synchronizer. The RTL leaves
+``scan_out[15:0]``, one for hclk and fifteen for clk_core. The placed design
+has 13,433 scan flops, 870 or 871 in each clk_core chain and 373 in the hclk
+chain. No chain mixes domains and none ends on the first stage of a
+synchronizer, whose stages keep their order in the chains. The RTL leaves
 ``scan_in`` unread and ties ``scan_out`` low until the chains are stitched.
 
 Floorplan
@@ -471,9 +549,9 @@ Floorplan
 Sizes
 -----
 
-Standard cells take about 0.115 um2 each, so 49,000 cells take about
-5,640 um2, and about 6,200 um2 with 10% added for scan and repair. The macros are 16.72 x 84 um (256x128) and
-16.72 x 42 um (256x64):
+The outline is derived from the synthesized cell area of the two-engine
+design, with 10% added for scan flops and repair buffers. The macros are
+16.72 x 84 um (256x128) and 16.72 x 42 um (256x64):
 
 ===================================  ===========================  ============
 Item                                 Count x size                 Area (um2)
@@ -481,27 +559,30 @@ Item                                 Count x size                 Area (um2)
 Ring banks                           8 x 1,404.48                 11,235.84
 Extrema macros                       2 x 702.24                   1,404.48
 Macros together                                                   12,640.32
-Standard cells with scan and repair  49,000 x 0.115, plus 10%     about 6,200
-Placed total                                                      about 18,840
+Standard cells, synthesized          58,556 cells                 8,695.0
+Standard cells with scan and repair  plus 10%                     9,564.5
+Placed total                                                      22,204.8
 ===================================  ===========================  ============
 
-Utilization (cells, taps and macros over the core) is 53%, so the core is
-about 35,550 um2. At 3:2, long side east-west, this gives 231 x 154 um
-(35,574 um2, 53.0%). The outline is recomputed from the first synthesis and
-frozen at RTL freeze.
+Utilization (cells, taps and macros over the core) is 53%. The taps take
+0.43% of the core, so the placed total must fill 52.57%, which needs about
+42,240 um2 of core. At 3:2, long side east-west, this gives 251.7 x 167.9 um.
+The outline is frozen from these figures at RTL freeze. The placed design has
+a utilization of 54.3%, within the 2% that the floorplan check allows.
 
-Two rows of 84 um banks would need 168 um of height, more than 154 um, so the
+Two rows of 84 um banks would need all of the 167.9 um of height, so the
 eight banks stand in one row along the south edge. They form four pairs, and
 the two banks of each pair face a channel of about 12 um. Bank 2p is placed in
 R180 (pins east) and bank 2p + 1 in MX (pins west). In these orientations the
 clock, address and enables come to the south end of the channel, write data
 to the middle and read data to the north end, next to the engines. The row is
-8 x 16.72 + 4 x 12 = 182 um wide and starts about 28 um from the west edge.
+8 x 16.72 + 4 x 12 = 182 um wide and starts 28 um from the west edge of the
+core.
 Each channel holds its pair's write data register, address register and the
 hold buffers of its banks. The macros need 50 ps of hold on every input in
-their typical view, so these buffers are expected. North of the row, 70 um
-of height remain for the logic. With the extrema macros there, the north strip
-offers about 14,700 um2 for 6,200 um2 of cells.
+their typical view, so these buffers are expected. North of the row, about
+82 um of height remain for the logic. With the extrema macros there, the north
+strip offers about 19,000 um2 for 9,600 um2 of cells.
 
 .. list-table::
    :header-rows: 1
@@ -545,11 +626,16 @@ Pins
    * - North
      - ``ahb_`` pins, ``hclk``, ``rst_ahb_n``
      - 88
-   * - South, outside the bank row
-     - ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - 35
+   * - South, west of the bank row
+     - ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in``
+     - 19
+   * - South, east of the bank row
+     - ``scan_out``
+     - 16
 
-The 131 pins of a half edge (77 um) are spaced about 0.59 um apart.
+The 131 pins of a half edge (84 um) are spaced about 0.6 um apart. The north
+pins lie between 48 um and 190 um from the west edge. East-west pins are on
+M4 and north-south pins on M5.
 
 Clock tree
 ----------
@@ -596,9 +682,11 @@ insertion delay does not enter them.
 Power grid
 ----------
 
-M1 and M2 carry the followpins, M5 and M6 the stripes, and M8 and M9 the top
-grid, fed from M9 block pins. The macros' M4 power pins join the grid through
-M5 straps over each macro. Signals stay on M7 and below.
+M1 and M2 carry the followpins, M5 and M6 the stripes at a 5.4 um pitch, and
+M8 and M9 the top grid, 1.6 um wide at a 20 um pitch, fed from M9 block pins.
+M6 and M8 both run east-west, so sparse M7 straps at the top grid's pitch join
+them. The macros' M4 power pins join the grid through M5 straps over each
+macro. Signals stay on M7 and below.
 
 The static IR drop must stay within 3% of the supply on each rail at SS,
 which is 18.9 mV at 0.63 V. The block is one level, so its own analysis takes
@@ -627,9 +715,9 @@ Timing targets
    * - Clock crossings
      - at most 0.7 ns, no hold check
    * - Hold buffers
-     - under 10% of standard-cell area (about 620 um2)
+     - under 10% of standard-cell area (about 870 um2)
    * - SLVT cells
-     - at most 35% of cells (about 17,150). LVT is free.
+     - at most 35% of cells (about 22,300). LVT is free.
    * - Routing layers
      - signals M1 to M7, M8 and M9 for power
 
