@@ -279,7 +279,10 @@ uncertainty.
      - 7.88 ns
      - BUFx2, 5 fF
 
-The reset pins are asynchronous and go only to reset synchronizers.
+The reset pins are asynchronous and go only to reset synchronizers. In shift
+mode every other functional port is timed on scan_clk with 2.0 ns each way.
+Clocks, resets and the scan controls are driven by BUFx2 and loaded with 5 fF
+in both modes.
 
 AHB transfers
 =============
@@ -403,7 +406,8 @@ Register map
      - BUSY
      - 0
      - a configuration handshake is in flight. A fabric reset does not clear
-       it while one is.
+       it while one is. While CORE_READY reads 0, BUSY shows only whether the
+       request is still raised.
    * - EVENT_COUNT
      - 31:0
      - EVENT_COUNT
@@ -430,9 +434,9 @@ reads 0.
 EVENT_COUNT and LOSS_COUNT count from the later of the core's reset and the
 end of the fabric's reset. A read includes every event sent and every loss
 more than four hclk cycles before the end of its data phase, and none after
-that end.
-Across the end of a fabric reset, the events of the last four hclk cycles
-before it may or may not be counted.
+that end. After a fabric reset, every event and loss after the release of
+rst_ahb_n is counted, and those of the last four hclk cycles before the
+release may or may not be.
 
 Resets at the ports
 ===================
@@ -456,14 +460,15 @@ is in reset no port accepts a transfer into it:
        that is ending may still leave, and each is correct. No event follows
        the reset until a COMMIT arms the core.
    * - AHB slave
-     - The bus must be IDLE while rst_ahb_n is low, and HREADYOUT is then
-       high. A transfer in the first cycle after rst_ahb_n rises, or in any
-       cycle before the slave leaves reset, is captured and its data phase
-       waits with HREADYOUT low until the slave leaves reset. It then completes
-       as usual.
+     - The bus must be IDLE while rst_ahb_n is low, with HREADY high at one
+       hclk edge at least, and HREADYOUT is then high. A transfer in the first
+       cycle after rst_ahb_n rises, or in any cycle before the slave leaves
+       reset, is captured and its data phase waits with HREADYOUT low until
+       the slave leaves reset. It then completes as usual.
    * - Configuration
      - During a core reset CORE_READY reads 0 and a COMMIT write gets ERROR.
        After it the first COMMIT is accepted once CORE_READY reads 1.
+       CORE_READY rises only after the core has left reset.
 
 Where requests meet
 ===================
@@ -482,15 +487,18 @@ Where requests meet
    * - COMMIT write while the core is in reset
      - ERROR, because CORE_READY reads 0.
    * - Core reset after a COMMIT was accepted
-     - The handshake completes after the core leaves reset and the bundle
-       loads then, arming the core if its ENABLE is 1. BUSY reads 1 until
-       then.
+     - Decided by STATUS during the reset. If it reads CORE_READY = 0 and
+       BUSY = 1, the handshake completes after the core leaves reset and the
+       bundle loads then, arming the core if its ENABLE is 1. If it reads
+       BUSY = 0, the bundle had loaded before the reset and the core comes
+       out with the reset configuration.
    * - Fabric reset during a handshake
      - The handshake completes and the bundle loads. The shadow registers
        return to their reset values, and BUSY reads 1 after the reset until
        the handshake completes.
    * - Both resets during a handshake
-     - The handshake is dropped and no bundle loads.
+     - The handshake is dropped, no bundle loads and BUSY reads 0 after the
+       resets.
    * - COMMIT while armed
      - The search stops at the next even block B and the blocks before B
        drain under the old values. The new values load with both machines
@@ -508,8 +516,11 @@ Where requests meet
    * - Candidate whose block was overwritten before its read
      - As a dropped candidate, counted when it retires.
    * - Read and write of one bank in one cycle
-     - Never happens. The arbiter withholds grants to the pair of the word
-       next in sequence, whether or not that word arrives valid.
+     - Never happens. The ring writes a word three cycles after the input
+       register takes it, and the arbiter withholds grants to the pair of the
+       word in the input register while that word is valid. With smp_valid
+       low no pair is withheld, so a catch-up scan or a drain goes on while
+       the stream stops.
    * - Two candidates of one bank pair in one cycle
      - Only the older is granted. The younger waits in the queue, and events
        still leave in time order.
