@@ -6,17 +6,21 @@ The plan of the block was reviewed before any design work, by reviewers who
 had only the requirements and the plan. They worked concrete cases through it
 and reported only faults that they could show with a failing case. Cases R1 to
 R14 come from that review and S1 to S6 from a second review of the corrected
-plan. The specification carries every fix below, and later changes to the
-architecture are reviewed the same way.
+plan. M1 and M2 are faults that the cycle model of the reference model found
+later, in the design as first built. The specification carries every fix
+below.
 
 Severity is serious when the case sends a wrong or missing event, breaks a
 target or loses a transfer, and minor when it costs margin or leaves a rule
-open. In the last column, planned means that the test or run is part of
-verification but has not run yet.
+open. The last column names what checks the case now: a testbench run
+(``test=NAME``), an assertion in the RTL, the reference model's checks
+(``make model``) or a check of the flow in CI. Planned means that the check
+does not exist or has not run yet. All twelve testbench runs pass on the
+committed design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 9 31 24
+   :widths: 5 31 9 30 25
 
    * - Case
      - Failing case
@@ -26,172 +30,167 @@ verification but has not run yet.
    * - R1
      - Catch-up scan with an edge in every block. A reorder slot held from
        grant to retirement (about 10 cycles) allows at most 1.6 grants per
-       cycle, and a cycle model gave 1.3 to 1.5 against the required two.
+       cycle against the required two.
      - serious
      - A result takes slot (sequence mod 16) only when it arrives, and grants
        are bounded so that no unretired result is overwritten. The scan
        stalls while the queue is full.
-     - ``test=workload`` (``crossings_per_kcycle``), assertion on reorder
-       slot overwrite, planned
+     - ``test=workload`` (``crossings_per_kcycle`` 1,920), model rate check,
+       assertion ``slot_overwrite``
    * - R2
      - Holdoff 40, rising crossings every 24 samples from sample 8. The
-       firing at 32 is suppressed and the one at 56 in the same block is
-       never looked at, so the output is 8, 80, 128 instead of 8, 56, 104.
+       firing at 56 is never looked at, so the output is 8, 80, 128 instead
+       of 8, 56, 104.
      - serious
      - Engines return the fire masks of every entry state. Retirement applies
-       the holdoff as a sample threshold and takes the first firing after it,
-       so 56 is found without processing the block again (see S1).
-     - ``test=holdoff``, planned
+       the holdoff as a sample threshold and takes the first firing after it.
+     - ``test=holdoff`` with the cases holdoff_24 and holdoff_8, model
+       self-check
    * - R3
      - The armed entry fires at sample 0 and the disarmed entry at sample 20.
-       Both times are needed, so one interpolation path per engine takes two
-       or three cycles per candidate and halves the rate.
+       One interpolation path per engine halves the rate.
      - serious
-     - Engines only compare and return fire masks. Retirement interpolates
-       the one selected crossing, with one reciprocal and multiplier per
-       output lane.
-     - ``test=both_edges``, ``test=workload``, planned
+     - Engines only compare. Retirement interpolates the one selected
+       crossing, with one reciprocal and multiplier per lane.
+     - ``test=both_edges`` with the case both_edges, ``test=workload``
    * - R4
-     - The input register holds word 8n+3 while word 8n+4 (pair 2) is at the
-       pins. Pair 1 is excluded, and a pair 2 read reaches the banks in the
-       cycle word 8n+4 is written. A read takes three register stages, not
+     - With word 8n+4 at the pins, a pair 2 read reaches the banks in the
+       cycle that word is written. A read takes three register stages, not
        two.
      - serious
-     - The arbiter excludes the pair of the word next in sequence, whether or
-       not it arrives valid. The latency is 17 cycles.
-     - assertion that no bank is read and written in one cycle,
-       ``test=latency`` (``latency_cycles``), planned
+     - The arbiter excludes the pair of the word being written. The latency
+       is 17 cycles. M1 changed the rule.
+     - ``test=latency`` (``latency_cycles`` 17), event comparison in every
+       run. An assertion on a bank read and written in one cycle is planned.
    * - R5
-     - Re-arm while block 200 is still in the extrema writer's register. The
-       scan finishes at entry 99, the live search has moved on to block 201,
-       and block 200 is never tested.
+     - Re-arm while block 200 is still in the extrema writer's register.
+       Block 200 is never tested.
      - serious
      - The scan ends by taking the writer's held entry, and the live search
        starts at the first block after it.
-     - ``test=rearm`` at each of the four write phases and while the writer
-       holds an entry, planned
+     - ``test=rearm``, ten arms at four word phases, with and without valid
+       gaps
    * - R6
-     - L = 128 and the window 100, 120, 128, 128. The rising machine fires at
-       the first 128, but no sample is above L, so a max > L test misses it.
-       The falling case mirrors it, and at L = 0 or 255 one edge is never
-       found.
+     - L = 128 and the window 100, 120, 128, 128. A max > L test misses the
+       rising crossing, and at L = 0 or 255 one edge is never found.
      - serious
-     - Each machine has its own test over the window that includes the
-       previous block's last sample: min < L <= max for rising, min <= L <
-       max for falling.
-     - ``test=levels``, planned
+     - Each machine has its own window test: min < L <= max for rising,
+       min <= L < max for falling.
+     - ``test=levels`` with the cases level_equal, level_zero and level_max
    * - R7
-     - L changes from 105 to 120 between an engine's compare and the
-       interpolation. The numerator is 20 with d = 10, and the fraction
-       wraps. Up to 48 candidates in flight were tested under the old L.
+     - L changes from 105 to 120 between compare and interpolation. The
+       numerator is 20 with d = 10, and the fraction wraps.
      - serious
-     - A commit takes effect at a block boundary. The pipeline drains, the
-       new values load with both machines disarmed, and the search resumes
-       at that block through the catch-up scan.
-     - ``test=commit``, live and during catch-up, planned
+     - A commit takes effect at a block boundary after a drain, which also
+       waits for the interpolation stages.
+     - ``test=commit``, live and during catch-up, with the case commit_mid
    * - R8
-     - rst_ahb_n pulses while the core runs at L = 128. The hclk copy of the
-       core's ready rises again and resends the reset values, or a reset in
-       mid-handshake lets the core load a mix of old and reset bits.
+     - rst_ahb_n pulses while the core runs. The core reloads the reset
+       values, or loads a mix of old and reset bits.
      - serious
-     - Configuration is sent only by a COMMIT write. A fabric reset alone
-       clears neither the bundle nor the request, and the core keeps its
-       configuration.
-     - ``test=reset_ahb``, in mid-traffic and during a handshake, planned
+     - Only a COMMIT write sends configuration. A fabric reset alone clears
+       neither the bundle nor the request.
+     - ``test=reset_ahb``, in mid-traffic and during a handshake
    * - R9
-     - A lane count at 10 (Gray 1111) when rst_core_n asserts clears in one
-       edge, and hclk can capture 1001 (14) before it sees the core reset.
-       A 1.0 ns bound on a counter that steps every 1.0 ns also lets the bits
-       of two steps arrive out of order.
+     - A lane count at 10 (Gray 1111) clears at a core reset, and hclk can
+       capture 14. A 1.0 ns bound also lets the bits of two steps arrive out
+       of order.
      - serious
-     - The hclk side takes rst_core_n through its own synchronizer and holds
-       its count copies at zero while the core is in reset. Crossings are
-       bounded at 0.7 ns.
-     - ``test=reset_core`` with counts read throughout, timing report of the
-       crossing bounds, planned
+     - hclk holds its count copies at zero while it sees the core in reset.
+       Crossings are bounded at 0.7 ns.
+     - ``test=reset_core`` with counts read throughout. The bound is met at
+       placement with ideal clocks. Routed timing is planned.
    * - R10
-     - The targets hold at SS, 0.63 V, where 3% is 18.9 mV. A bank row at
-       2.5% when analysed at 0.7 V draws 11% more current at 0.63 V and
-       reaches 3.1%.
+     - 3% at SS, 0.63 V is 18.9 mV. A bank row at 2.5% when analysed at
+       0.7 V reaches 3.1%.
      - serious
-     - Static drop is analysed at SS with the stated macro powers. The block
-       is one level and takes the whole 3%.
-     - sign-off IR check, planned
+     - Static drop is analysed at SS with the stated macro powers.
+     - CI checks that every cell reaches both supplies. The IR check of
+       sign-off is planned.
    * - R11
-     - An SRAM pin 30 ps above its group mean, a flop 30 ps below its own,
-       and an offset realized 20 ps off give exactly 80 ps of skew.
+     - An SRAM pin 30 ps above its group mean, a flop 30 ps below and an
+       offset 20 ps off give exactly 80 ps of skew.
      - minor
-     - The skew target is 45 ps in each group and between related groups,
-       with offsets taken out.
-     - skew and offset script on the routed tree, planned
+     - The skew target is 45 ps.
+     - planned, the clock tree is not built yet
    * - R12
-     - An event at the first sample of block b needs s(32b-1), which lies in
-       another bank pair.
+     - An event at the first sample of block b needs s(32b-1) from another
+       bank pair.
      - minor
      - The queue entry carries the previous block's last sample.
-     - ``test=both_edges`` (crossing between blocks), planned
+     - ``test=both_edges`` with the case block_edge
    * - R13
-     - A NONSEQ write in the first hclk cycle after rst_ahb_n rises is taken
-       while the slave is still in its synchronized reset, and is lost.
+     - A write in the first hclk cycle after rst_ahb_n rises is taken during
+       the synchronized reset and lost.
      - minor
-     - HREADYOUT is held low from the pin's release until the synchronized
-       reset ends (completed by S3).
-     - ``test=reset_ahb``, ``test=ahb``, access in the first cycle after
-       each reset, planned
+     - The transfer waits with HREADYOUT low until the reset ends (see S3).
+     - ``test=reset_ahb``, a write and a read in the first cycle after a bus
+       reset
    * - R14
-     - The event outputs were taken to have 420 ps after the clock edge at
-       the entry pin, less 300 ps of insertion.
+     - Event outputs were taken to have 420 ps after the entry pin's edge,
+       less 300 ps of insertion.
      - not a fault
-     - Port budgets count from the mean clock arrival at the port registers,
-       which sit beside their pins in LVT, so insertion does not enter them.
-     - sign-off constraint and clock checks, planned
+     - Port budgets count from the mean clock arrival at the port registers.
+     - sign-off early run in CI (constraint checks). The clocks check is
+       planned.
    * - S1
-     - Holdoff replay, which sent a block back to an engine, took longer than
-       the 20-cycle limit, could not keep up with live data and overran the
-       reorder buffer.
+     - Holdoff replay sent blocks back to an engine, broke the 20-cycle limit
+       and overran the reorder buffer.
      - serious
-     - No replay. Engines return fire masks for every entry state, and
-       retirement selects and then interpolates only the chosen crossing, so
-       the latency is fixed.
-     - ``test=holdoff``, ``test=latency``, planned
+     - No replay. The latency is fixed.
+     - ``test=holdoff``, ``test=latency`` (minimum equals maximum)
    * - S2
-     - After a lost candidate, retirement entered the next one with a stale
-       armed state and could send a false event with d = 0.
+     - After a lost candidate, the next one entered with a stale armed state
+       and could send a false event with d = 0.
      - serious
-     - The next candidate enters with its hint, else with the machine that
-       the carried previous sample arms by itself, else disarmed. The loss
-       flag marks the gap.
-     - ``test=loss``, planned. Loss check of the reference model, passes.
+     - The next candidate enters with its hint, else the state its previous
+       sample arms, else disarmed. The loss flag marks the gap.
+     - Model loss check. ``test=loss`` runs but no run produces a loss yet,
+       so the rule is not reached on the RTL.
    * - S3
      - A transfer in the first cycle after reset was acknowledged but lost
-       behind an AHB multiplexer, because the address phase was not captured
-       while the slave was in reset.
+       behind an AHB multiplexer.
      - serious
      - The address-phase registers have no reset and load whenever HREADY is
-       high. A transfer captured during the synchronized reset waits with
-       HREADYOUT low and is served when the reset ends.
-     - ``test=reset_ahb``, ``test=ahb``, planned
+       high. A captured transfer waits for the end of the reset.
+     - ``test=reset_ahb``, ``test=ahb``
    * - S4
-     - Reset assertion reached synchronous data inputs asynchronously and
-       could send a corrupt event.
+     - Reset assertion reached synchronous data inputs asynchronously.
      - serious
-     - The reset synchronizer has two stages with an asynchronous clear and
-       two without, so assertion and release are both synchronous. In scan
-       mode the pin drives the reset directly.
-     - ``test=reset_core`` in mid-traffic, sign-off clock-domain crossing
-       check, planned
+     - Two stages with an asynchronous clear, two without. In scan mode the
+       pin drives the reset.
+     - ``test=reset_core`` in mid-traffic. The crossings check of sign-off
+       is planned.
    * - S5
-     - The origin of the sample count was uncertain by one cycle, which is
-       16 samples, and unknown to the memory controller.
+     - The origin of the sample count was uncertain by 16 samples.
      - serious
-     - ``ts_origin`` pulses exactly 4 cycles after the edge that registers
-       word 0.
-     - every bench run takes its sample numbers from ``ts_origin``,
-       ``test=reset_core``, planned
+     - ``ts_origin`` pulses 4 cycles after the edge that registers word 0.
+     - every run takes its sample numbers from ``ts_origin`` and checks the
+       delay
    * - S6
      - The start of the catch-up scan after arming could be read two ways.
      - minor
-     - Arming starts the scan at max(0, W - 960), rounded down to an even
-       block, W being the block being written. A commit while armed resumes
-       at the block where the search stopped.
-     - ``test=rearm``, ``test=workload``, planned
+     - max(0, W - 960), rounded down to an even block. A commit while armed
+       resumes where the search stopped.
+     - ``test=rearm``, ``test=workload``
+   * - M1
+     - Stream stopped during a catch-up scan. The pair of the next word stays
+       excluded, its oldest candidate is never granted, and in-order
+       retirement then stops every grant. Catch-up and drains stop for good.
+     - serious
+     - The ring writes three cycles after the input register, so the word
+       being written is registered with its valid. Its pair is excluded only
+       while it is valid.
+     - ``test=workload`` (catch-up with the stream stopped), model rate check
+       with the stream stopped. The bench does not run the case
+       rearm_stopped yet.
+   * - M2
+     - 16 reorder slots with seven cycles from grant to resolution give 1,697
+       crossings per 1,000 cycles against 1,800.
+     - serious
+     - Grants are bounded by a retirement credit, the oldest unretired number
+       plus the filled run at the reorder head, at most 6. The model gives
+       1,830 with the stream running.
+     - ``test=workload``, model rate check, assertion ``slot_overwrite``.
+       The assertion cannot see a result that lands in an empty slot too
+       early.
