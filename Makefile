@@ -162,5 +162,25 @@ EARLY_DEF ?= $(PLACED_DEF)
 early: $(EARLY_DEF)
 	signoff run signoff/$(TOP).toml --early $(EARLY_DEF)
 
+# Own sign-off checks on the final layout
+OWN_DEF ?= $(BUILD_DIR)/final/$(TOP).def
+OWN_LEFS := --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: own-checks check-hold-buffers test-check-hold-buffers check-slvt test-check-slvt
+
+check-hold-buffers: $(OWN_DEF)
+	python3 scripts/check_hold_buffers.py --def $(OWN_DEF) $(OWN_LEFS)
+
+test-check-hold-buffers: $(OWN_DEF)
+	tests/check_hold_buffers/added_buffers.sh $(OWN_DEF) $(OWN_LEFS)
+
+check-slvt: $(OWN_DEF)
+	python3 scripts/check_slvt.py --def $(OWN_DEF) $(OWN_LEFS)
+
+test-check-slvt: $(OWN_DEF)
+	tests/check_slvt/all_slvt.sh $(OWN_DEF) $(OWN_LEFS)
+
+own-checks: check-hold-buffers check-slvt
+
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/eqcheck
