@@ -633,9 +633,11 @@ Pins
      - ``scan_out``
      - 16
 
-The 131 pins of a half edge (84 um) are spaced about 0.6 um apart. The north
-pins lie between 48 um and 190 um from the west edge. East-west pins are on
-M4 and north-south pins on M5.
+The sample pins and the event pins are each placed as one group in bit
+order, packed at a 0.096 um pitch, within their half edge. The north pins
+lie between 48 um and 190 um from the west edge. East-west pins are on M4 and
+north-south pins on M5. The positions as placed are given in *Drava-TRG
+integration*.
 
 Clock tree
 ----------
