@@ -450,7 +450,11 @@ shift  1        1          scan_clk at both clock roots, through the clock mux
 
 Capture runs on the functional clocks. The tester stops both clocks while
 scan_en changes. Each engine has its own clock gate, enabled while a
-candidate enters it or is in its pipeline, with scan_en as the test enable.
+candidate enters it or is in its pipeline, and also during reset, so that its
+valid registers clear. Each of the 16 reorder slots loads through its own
+clock gate, enabled in the cycle the slot is written, so its flops (about
+420) need no hold multiplexer. Every clock gate has scan_en as its test
+enable.
 
 Configuration crosses from hclk to clk_core as bundled data under a
 four-phase request and acknowledge, never per bit ("n Ways to Fool Your
@@ -674,8 +678,9 @@ off. Offsets are chosen from placed slack. The candidates are the ring group
 (early, for the read path and the SRAM hold) and the port registers. Every
 offset on the ring group moves the hold margin of the short write paths from
 ingest into the pair registers and banks, which must be checked at FF. Each
-offset is listed in the offset table with the paths it serves. The engines'
-clock gates are balanced with the rest of the tree.
+offset is listed in the offset table with the paths it serves. The clock
+gates of the engines and reorder slots are balanced with the rest of the
+tree.
 
 The port registers of the sample and event ports sit beside their pins at the
 mean clock arrival and use LVT. Port budgets count from that mean arrival, so
