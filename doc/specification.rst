@@ -379,7 +379,7 @@ Total                                                         17
 The specification's limit is 20 cycles without contention, so 3 cycles are
 margin. The memory controller aligns the record with a fixed delay line, so
 the latency must not vary. Contention means an older candidate in the queue,
-the block's pair being excluded or already granted, the reorder bound, or the
+the block's pair being excluded or already granted, the retirement credit, or the
 holdoff rule of retirement. The testbench reports the figure as
 ``latency_cycles`` in its latency run (``bench_latency_cycles`` at sign-off).
 
