@@ -78,7 +78,7 @@ run each step are listed in ``tools/README.rst``.
      - to come with the clock tree
 
 The SDC files take the mean clock arrival at the port registers from the
-sign-off installation's SDC helpers, which must be readable where you load
+sign-off installation's SDC procedures, which must be readable where you load
 them. Before the clock tree exists, that arrival is the ideal clock.
 
 Outline and pins
