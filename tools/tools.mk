@@ -19,6 +19,7 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -ex
 
 # Simulator
 SIM_VERSION = poppy --version
+SIM_RUN = tools/simulate.sh
 
 # Equivalence
 EQ_THREADS ?= 8
