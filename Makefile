@@ -180,7 +180,20 @@ check-slvt: $(OWN_DEF)
 test-check-slvt: $(OWN_DEF)
 	tests/check_slvt/all_slvt.sh $(OWN_DEF) $(OWN_LEFS)
 
-own-checks: check-hold-buffers check-slvt
+OWN_NETLIST ?= $(BUILD_DIR)/final/$(TOP).v
+SCAN_CHAINS ?= $(BUILD_DIR)/place/scan_chains.txt
+SIM_MODELS := --cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models tb/fakeram_256x128.sv tb/fakeram_256x64.sv
+
+.PHONY: check-scan-shift test-check-scan-shift
+
+check-scan-shift: $(OWN_NETLIST) $(SCAN_CHAINS)
+	SIM_RUN="$(SIM_RUN)" python3 -u scripts/check_scan_shift.py --netlist $(OWN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --work $(BUILD_DIR)/checks/scan_shift $(SIM_MODELS)
+
+test-check-scan-shift: $(OWN_NETLIST) $(SCAN_CHAINS)
+	SIM_RUN="$(SIM_RUN)" tests/check_scan_shift/unselected_flop.sh $(OWN_NETLIST) $(SCAN_CHAINS) $(SIM_MODELS)
+
+own-checks: check-hold-buffers check-slvt check-scan-shift
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/eqcheck
