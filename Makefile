@@ -193,7 +193,16 @@ check-scan-shift: $(OWN_NETLIST) $(SCAN_CHAINS)
 test-check-scan-shift: $(OWN_NETLIST) $(SCAN_CHAINS)
 	SIM_RUN="$(SIM_RUN)" tests/check_scan_shift/unselected_flop.sh $(OWN_NETLIST) $(SCAN_CHAINS) $(SIM_MODELS)
 
-own-checks: check-hold-buffers check-slvt check-scan-shift
+.PHONY: check-reset-x test-check-reset-x
+
+check-reset-x: $(OWN_NETLIST)
+	SIM_RUN="$(SIM_RUN)" python3 -u scripts/check_reset_x.py --netlist $(OWN_NETLIST) \
+	  --work $(BUILD_DIR)/checks/reset_x $(SIM_MODELS)
+
+test-check-reset-x: $(OWN_NETLIST)
+	SIM_RUN="$(SIM_RUN)" tests/check_reset_x/unreset_valid.sh $(OWN_NETLIST) $(SIM_MODELS)
+
+own-checks: check-hold-buffers check-slvt check-scan-shift check-reset-x
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/eqcheck

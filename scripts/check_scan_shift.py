@@ -2,13 +2,12 @@
 # Scan shift simulation of every chain
 
 import argparse
-import glob
 import os
 import re
-import shlex
-import subprocess
 import sys
 from collections import defaultdict
+
+from netlist_simulation import read_ports, simulate, write_cell_models
 
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -23,8 +22,8 @@ parser.add_argument("--macro-models", nargs="+", required=True)
 parser.add_argument("--work", required=True, help="build folder for the testbench and its run")
 parser.add_argument("--top", default="drava_trg")
 args = parser.parse_args()
-simulate = os.environ.get("SIM_RUN")
-if not simulate:
+simulator = os.environ.get("SIM_RUN")
+if not simulator:
     sys.exit("check scan shift: FAIL, SIM_RUN names no simulator")
 
 
@@ -40,21 +39,14 @@ def clean(name):
 # Read the netlist's ports and instances
 print(f"check scan shift: reading {args.netlist}", flush=True)
 text = open(args.netlist).read()
-module = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\b(.*?)\bendmodule", text, re.S)
-if not module:
+body, ports = read_ports(text, args.top)
+if body is None:
     fail(f"no module {args.top} in {args.netlist}")
-ports = []
 instances = {}
 loads = defaultdict(list)
-for statement in module.group(1).split(";"):
-    statement = statement.strip()
-    declaration = re.match(r"^(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\S+)$", statement)
-    if declaration:
-        width = int(declaration.group(3)) + 1 if declaration.group(2) else 0
-        ports.append((declaration.group(1), width, declaration.group(5)))
-        continue
-    instance = re.match(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
-    if not instance or instance.group(1) in ("wire", "assign"):
+for statement in body.split(";"):
+    instance = re.match(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", statement, re.S)
+    if not instance or instance.group(1) in ("wire", "input", "output", "assign"):
         continue
     cell = instance.group(1)
     name = clean(instance.group(2))
@@ -121,18 +113,11 @@ for chain in range(16):
     chains.append((len(flops), inversions % 2))
     print(f"check scan shift: chain {chain:2d} {domain:8s} {len(flops):4d} flops, {inversions} inversions")
 
-# Make the cell models, one copy for each threshold flavour
+# Make the cell models
 os.makedirs(args.work, exist_ok=True)
-kit_files = sorted(glob.glob(os.path.join(args.cell_models, "asap7sc7p5t_*.v")))
-kit_files.append(os.path.join(args.cell_models, "empty.v"))
-if len(kit_files) < 6 or not all(os.path.exists(path) for path in kit_files):
-    fail(f"no cell models in {args.cell_models}")
 models = os.path.join(args.work, "cells.v")
-with open(models, "w") as output:
-    for flavour in ("R", "L", "SL"):
-        for path in kit_files:
-            output.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", open(path).read()))
-            output.write("\n")
+if not write_cell_models(args.cell_models, models):
+    fail(f"no cell models in {args.cell_models}")
 
 # Stand empty modules in for the macros
 # Shifting drives the macros' pins with scan data, which their models refuse, and no chain passes through them.
@@ -231,20 +216,10 @@ endmodule
 """)
 
 # Run the simulation
-files = [bench, args.netlist, models, stubs]
-command = shlex.split(simulate) + [args.work, "scan_shift_tb"] + files
-print(f"check scan shift: simulating {cycles} shift cycles")
-log_path = os.path.join(args.work, "simulation.log")
-lines = []
-with open(log_path, "w") as log:
-    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    for line in process.stdout:
-        log.write(line)
-        lines.append(line.rstrip("\n"))
-        if line.startswith("check scan shift:"):
-            print(line, end="", flush=True)
-    returncode = process.wait()
+print(f"check scan shift: simulating {cycles} shift cycles", flush=True)
+returncode, lines, others, log_path = simulate(simulator, args.work, "scan_shift_tb",
+                                               [bench, args.netlist, models, stubs], "check scan shift:")
 if returncode != 0 or "check scan shift: every chain shifted" not in lines:
-    print("\n".join([line for line in lines if not line.startswith("check scan shift:")][-15:]))
+    print("\n".join(others[-15:]))
     fail(f"the simulation did not pass (exit {returncode}, log {log_path})")
 print("check scan shift: PASS")
