@@ -202,7 +202,21 @@ check-reset-x: $(OWN_NETLIST)
 test-check-reset-x: $(OWN_NETLIST)
 	SIM_RUN="$(SIM_RUN)" tests/check_reset_x/unreset_valid.sh $(OWN_NETLIST) $(SIM_MODELS)
 
-own-checks: check-hold-buffers check-slvt check-scan-shift check-reset-x
+CLOCK_DB ?= $(BUILD_DIR)/final/$(TOP).odb
+CLOCK_SPEF ?= $(BUILD_DIR)/final/$(TOP).spef
+CLOCK_OFFSETS ?= flow/clock_offsets.txt
+
+.PHONY: check-clock-tree test-check-clock-tree
+
+check-clock-tree: $(CLOCK_DB)
+	@mkdir -p $(BUILD_DIR)/checks
+	set -o pipefail; CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_OFFSETS=$(CLOCK_OFFSETS) \
+	  $(PNR_RUN) scripts/check_clock_tree.tcl 2>&1 | tee $(BUILD_DIR)/checks/clock_tree.log | grep --line-buffered "^check clock tree"
+
+test-check-clock-tree: $(CLOCK_DB)
+	PNR_RUN="$(PNR_RUN)" tests/check_clock_tree/shifted_offsets.sh $(CLOCK_DB) $(CLOCK_OFFSETS)
+
+own-checks: check-hold-buffers check-slvt check-scan-shift check-reset-x check-clock-tree
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/eqcheck
