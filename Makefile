@@ -216,7 +216,16 @@ check-clock-tree: $(CLOCK_DB)
 test-check-clock-tree: $(CLOCK_DB)
 	PNR_RUN="$(PNR_RUN)" tests/check_clock_tree/shifted_offsets.sh $(CLOCK_DB) $(CLOCK_OFFSETS)
 
-own-checks: check-hold-buffers check-slvt check-scan-shift check-reset-x check-clock-tree
+# Run every own check, and fail at the end if any failed
+OWN_CHECKS := check-hold-buffers check-slvt check-scan-shift check-reset-x check-clock-tree
+
+.PHONY: test-own-checks
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks: FAIL$$failed"; exit 1; fi; echo "own checks: PASS"
+
+test-own-checks: $(addprefix test-,$(OWN_CHECKS))
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/eqcheck
