@@ -13,6 +13,8 @@ PNR_RUN = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_VERSION = laypnr -version
 # Repair the nets of ports under case analysis too, so that scan_en gets its buffer tree.
 REPAIR_DESIGN_OPTIONS = -case_ports
+# Bound the clock tree's skew with the value from the settings, since the tree builder otherwise spends skew on timing.
+CTS_SKEW_OPTION = -max_skew
 
 # Pictures and DEF reading
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
