@@ -57,6 +57,7 @@ endef
 FORCE:
 
 .PHONY: model all synth floorplan global place check-floorplan test-check-floorplan test-check-log test-eqcheck ci-flow ci eqcheck early picture clean-flow FORCE
+.PHONY: cts route final gds signoff
 
 all: place check-floorplan
 
@@ -226,6 +227,73 @@ own-checks:
 	  if [ -n "$$failed" ]; then echo "own checks: FAIL$$failed"; exit 1; fi; echo "own checks: PASS"
 
 test-own-checks: $(addprefix test-,$(OWN_CHECKS))
+
+# Clock tree, routing and final layout
+FAST_LIBS := $(foreach vt,$(VT_NAMES),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CTS_DB := $(BUILD_DIR)/cts/cts.odb
+ROUTED_DB := $(BUILD_DIR)/route/routed.odb
+FINAL_DB := $(BUILD_DIR)/final/$(TOP).odb
+FINAL_DEF := $(BUILD_DIR)/final/$(TOP).def
+FINAL_GDS := $(BUILD_DIR)/final/$(TOP).gds
+ROUTED_PNG := $(BUILD_DIR)/final/routed.png
+STAGE_SCRIPTS := flow/read_corners.tcl flow/settings.tcl flow/report_stage.tcl tools/tools.mk
+export FAST_LIBS CTS_SKEW_OPTION
+
+$(BUILD_DIR)/cts/inputs.sig: $(PLACED_DB) FORCE
+	$(call signature,$(PLACED_DB) flow/cts.tcl flow/cts_shift.tcl $(STAGE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+
+$(CTS_DB): $(BUILD_DIR)/cts/inputs.sig
+	$(PNR_RUN) flow/cts.tcl > $(BUILD_DIR)/cts/cts.log 2>&1 || { tail -20 $(BUILD_DIR)/cts/cts.log; exit 1; }
+	SHIFT_SDC=$(SHIFT_SDC) $(PNR_RUN) flow/cts_shift.tcl > $(BUILD_DIR)/cts/cts_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/cts/cts_shift.log; exit 1; }
+	@grep -h "^cts:\|^report:" $(BUILD_DIR)/cts/cts.log $(BUILD_DIR)/cts/cts_shift.log
+
+cts: $(CTS_DB)
+
+$(BUILD_DIR)/route/inputs.sig: $(CTS_DB) FORCE
+	$(call signature,$(CTS_DB) flow/route.tcl flow/route_eco.tcl $(STAGE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+
+$(ROUTED_DB): $(BUILD_DIR)/route/inputs.sig
+	$(PNR_RUN) flow/route.tcl > $(BUILD_DIR)/route/route.log 2>&1 || { tail -20 $(BUILD_DIR)/route/route.log; exit 1; }
+	@grep -h "^route:\|^report:\|GRT-9011\|Number of violations" $(BUILD_DIR)/route/route.log | tail -12
+	MODE=shift MODE_SDC=$(SHIFT_SDC) ECO_INPUT=detailed ECO_OUTPUT=eco_shift \
+	  $(PNR_RUN) flow/route_eco.tcl > $(BUILD_DIR)/route/eco_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/route/eco_shift.log; exit 1; }
+	MODE=func MODE_SDC=$(FUNC_SDC) ECO_INPUT=eco_shift ECO_OUTPUT=routed ECO_DEF=1 \
+	  $(PNR_RUN) flow/route_eco.tcl > $(BUILD_DIR)/route/eco_func.log 2>&1 || { tail -20 $(BUILD_DIR)/route/eco_func.log; exit 1; }
+	@grep -h "^route:\|^report:" $(BUILD_DIR)/route/eco_shift.log $(BUILD_DIR)/route/eco_func.log
+
+route: $(ROUTED_DB)
+
+$(BUILD_DIR)/final/inputs.sig: $(ROUTED_DB) FORCE
+	$(call signature,$(ROUTED_DB) flow/finish.tcl flow/report_final.tcl $(STAGE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+
+$(FINAL_DB): $(BUILD_DIR)/final/inputs.sig
+	$(PNR_RUN) flow/finish.tcl > $(BUILD_DIR)/final/finish.log 2>&1 || { tail -20 $(BUILD_DIR)/final/finish.log; exit 1; }
+	MODE=shift MODE_SDC=$(SHIFT_SDC) $(PNR_RUN) flow/report_final.tcl > $(BUILD_DIR)/final/shift.log 2>&1 || { tail -20 $(BUILD_DIR)/final/shift.log; exit 1; }
+	@grep -h "^finish:\|^report:" $(BUILD_DIR)/final/finish.log $(BUILD_DIR)/final/shift.log
+
+$(FINAL_DEF): $(FINAL_DB)
+
+final: $(FINAL_DB)
+
+# GDS and routed picture
+$(FINAL_GDS): $(FINAL_DEF) flow/stream.py
+	STREAM_DEF=$(FINAL_DEF) STREAM_GDS=$@ CELL_GDS="$(CELL_GDS)" klayout -zz -r flow/stream.py > $(BUILD_DIR)/final/stream.log 2>&1 || { tail -20 $(BUILD_DIR)/final/stream.log; exit 1; }
+	@grep "^stream:" $(BUILD_DIR)/final/stream.log
+
+$(ROUTED_PNG): $(FINAL_DEF) flow/picture_routed.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(VIEW_RUN) flow/picture_routed.tcl > $(BUILD_DIR)/final/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/final/picture.log; exit 1; }
+
+gds: $(FINAL_GDS) $(ROUTED_PNG)
+
+# Whole sign-off of the routed block
+signoff: $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/eqcheck

@@ -68,3 +68,28 @@ set setup_margin 60
 # Scan
 set core_chains 15
 set ahb_chains 1
+
+# Clock tree
+# Clock wires are estimated on M5, which the trunks use, instead of the platform's average of all layers.
+set clock_wire_layer M5
+# SLVT buffers keep the insertion under 300 ps at SS, where LVT ones gave about 345 ps.
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_skew_limit 40
+set sram_clock_pin clk
+
+# Repair after the clock tree
+# The HB delay cells are freed for hold repair into the SRAMs, whose inputs need 50 ps of hold.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set cts_setup_margin 30
+set hold_margin 15
+
+# Routing stage
+set route_setup_margin 20
+set route_hold_margin 15
+set drc_iterations 64
+set eco_hold_margin 10
+
+# Finishing
+# Each flavour has its own implant, so every flavour of fill is listed.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,107 @@
+# Clock tree and functional repair
+
+source flow/settings.tcl
+source flow/read_corners.tcl
+set out_dir $::env(BUILD_DIR)/cts
+file mkdir $out_dir
+
+# Read the placement
+read_db $::env(BUILD_DIR)/place/placed.odb
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Detach the SRAM clock pins
+# Left on the net, the macros get a tree of their own that is clocked well apart from their pair registers.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm $sram_clock_pin]
+    dict set srams [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+puts "cts: [dict size $srams] SRAM clock pins detached"
+
+# Build the trees
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  {*}[list $::env(CTS_SKEW_OPTION) $clock_skew_limit]
+puts "cts: trees built"
+
+# Find the leaf nets of a tree
+# A leaf net drives flop clock pins. The walk passes buffers and inverters, and stops at clock gates.
+proc leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master_name]} {
+        set is_leaf 1
+      }
+    }
+    if {$is_leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Hang each SRAM on the nearest leaf of its register tree
+foreach {name root_name} $srams {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm $sram_clock_pin]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach net [leaf_nets [$block findNet $root_name]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  $pin connect $best
+  puts "cts: $name on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from its driver"
+}
+
+# Time the built tree
+# The port budgets count from the mean clock arrival, which the SDC finds once the tree is marked built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set stage cts_built
+set mode func
+source flow/report_stage.tcl
+
+# Repair setup and hold at both corners
+unset_dont_use $hold_cells
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+puts "cts: functional timing repaired"
+
+# Write the checkpoint
+write_db $out_dir/cts_func.odb
+set stage cts
+source flow/report_stage.tcl
