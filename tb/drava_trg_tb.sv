@@ -9,6 +9,7 @@ module drava_trg_tb;
   localparam int MAX_EPOCHS = 32;
   localparam int LIVE_BOUND = 64;
   localparam int LATENCY_LIMIT = 20;
+  localparam int RATE_MINIMUM = 1800;
   localparam int ORIGIN_DELAY = 4;
   localparam int SEARCH_LIMIT = 20000;
 
@@ -24,6 +25,9 @@ module drava_trg_tb;
   localparam int GEN_TRIANGLE = 4;
   localparam int GEN_RANDOM = 5;
   localparam int GEN_LEVELS = 6;
+  localparam int GEN_HINT = 7;
+  localparam int GEN_SHELF = 8;
+  localparam int GEN_CARRY = 9;
 
   // run options
   string test_name = "workload";
@@ -334,6 +338,16 @@ module drava_trg_tb;
     return core_range(bottom, 255);
   endfunction
 
+  // Pick a sample that neither arms nor fires the rising machine
+  function automatic int gen_band();
+    int bottom;
+    bottom = gen_level - gen_hyst;
+    if (bottom < 0) begin
+      bottom = 0;
+    end
+    return core_range(bottom, gen_level - 1);
+  endfunction
+
   // Fill the next block of the waveform
   function automatic void make_block();
     int first_high;
@@ -409,6 +423,70 @@ module drava_trg_tb;
             gen_last = special[core_range(0, 8)];
           end
           gen_block[k] = byte'(gen_last);
+        end
+      end
+
+      // Two edges, a block that only arms, and an edge at sample 0 that
+      // needs the arming hint, because each edge block ends inside the band.
+      GEN_HINT: begin
+        phase = gen_blocks % 4;
+        first_high = core_range(1, 24);
+        last_high = core_range(first_high + 1, 30);
+        for (int k = 0; k < 32; k++) begin
+          if (phase == 2) begin
+            value = gen_low();
+          end else if (phase == 3) begin
+            value = (k < last_high) ? gen_high(1'b0) : gen_band();
+          end else if (k < first_high) begin
+            value = gen_low();
+          end else begin
+            value = (k < last_high) ? gen_high(1'b0) : gen_band();
+          end
+          gen_block[k] = byte'(value);
+        end
+      end
+
+      // A shelf just above the level that never arms the falling machine,
+      // then a drop at sample 0. With L = 128 and H = 8 the shelf values
+      // have bit 3 clear, so a maximum read with bit 3 set looks above L + H.
+      GEN_SHELF: begin
+        phase = gen_blocks % 4;
+        inverted = phase == 2 && core_range(0, 2) == 0;
+        first_high = core_range(4, 20);
+        for (int k = 0; k < 32; k++) begin
+          if (phase == 0) begin
+            value = core_range(gen_level - 40, gen_level - 1);
+          end else if (inverted && k >= first_high && k < first_high + 4) begin
+            value = core_range(gen_level + gen_hyst + 1, 255);
+          end else begin
+            value = core_range(gen_level + 1, gen_level + gen_hyst - 1);
+          end
+          gen_block[k] = byte'(clip(value));
+        end
+      end
+
+      // An edge late in a block whose holdoff carries into the next block,
+      // which fires early (suppressed) and again late (sent)
+      GEN_CARRY: begin
+        phase = gen_blocks % 4;
+        first_high = core_range(1, 31);
+        last_high = core_range(1, 8);
+        special[0] = core_range(26, 30);
+        special[1] = core_range(24, 30);
+        for (int k = 0; k < 32; k++) begin
+          case (phase)
+            0: value = (k < first_high) ? gen_low() : gen_high(1'b0);
+            1: value = gen_high(1'b0);
+            2: value = (k == special[0]) ? gen_high(1'b0) : gen_low();
+            default: begin
+              if (k < last_high || (k >= 12 && k < special[1])) begin
+                value = gen_low();
+              end else begin
+                value = gen_high(1'b0);
+              end
+            end
+          endcase
+          gen_block[k] = byte'(value);
         end
       end
 
@@ -1754,6 +1832,29 @@ module drava_trg_tb;
     source = SRC_GEN;
   endtask
 
+  // Record a waveform from word 0 and arm with the stream running
+  task automatic arm_after_record(int kind, int blocks, bench_cfg_t cfg, int after);
+    int events;
+    full_reset();
+    start_stream(kind);
+    while (gen_blocks < blocks) begin
+      @(negedge clk_core);
+    end
+    commit_config(cfg, 1'b1);
+
+    // wait for the scan to hand over
+    events = obs_word.size();
+    for (int t = 0; t < 4000; t++) begin
+      @(negedge clk_core);
+      if (obs_word.size() > events && !obs_word[obs_word.size() - 1][BIT_CATCHUP]) begin
+        break;
+      end
+    end
+    wait_core(after);
+    drain(200);
+    check_counts_final();
+  endtask
+
   // Catch-up rate and live traffic
   task automatic test_workload();
     int first_event;
@@ -1768,22 +1869,32 @@ module drava_trg_tb;
     gen_hyst = 4;
     start_stream(GEN_EVERY);
     wait_core(2160);
-    stream_stop();
-    wait_core(20);
     workload_epoch = epoch_count - 1;
     first_event = obs_word.size();
     commit_config(make_cfg(1, 1, 0, 128, 4, 0), 1'b1);
     workload_commit = commit_done.size() - 1;
-    drain(200);
-    last_event = obs_word.size();
-    if (last_event > first_event) begin
-      figure_rate = (1000 * (last_event - first_event)) / (obs_edge[last_event - 1] - commit_done[workload_commit]);
-      note($sformatf("catch-up scan sent %0d events in %0d cycles", last_event - first_event,
-                     obs_edge[last_event - 1] - commit_done[workload_commit]));
+
+    // Measure the rate from the first to the last catch-up event. The
+    // stream keeps running, so the scan starts 960 blocks behind the write
+    // point and chases it while one word is written in every cycle.
+    for (int t = 0; t < 4000; t++) begin
+      @(negedge clk_core);
+      if (obs_word.size() > first_event && !obs_word[obs_word.size() - 1][BIT_CATCHUP]) begin
+        break;
+      end
+    end
+    last_event = first_event;
+    while (last_event < obs_word.size() && obs_word[last_event][BIT_CATCHUP]) begin
+      last_event++;
+    end
+    if (last_event - first_event > 1) begin
+      figure_rate = (1000 * (last_event - first_event - 1)) / (obs_edge[last_event - 1] - obs_edge[first_event]);
+      note($sformatf("catch-up scan sent %0d events from edge %0d to edge %0d", last_event - first_event,
+                     obs_edge[first_event], obs_edge[last_event - 1]));
     end
 
     note("live traffic");
-    start_stream(GEN_TRIANGLE);
+    gen_kind = GEN_TRIANGLE;
     gen_period = 90;
     wait_core(1200);
     gen_kind = GEN_EVERY;
@@ -2106,6 +2217,12 @@ module drava_trg_tb;
     gap_percent = 0;
     drain(200);
     check_counts_final();
+
+    note("catch-up over edges that need the arming hint");
+    gen_level = 128;
+    gen_hyst = 4;
+    arm_after_record(GEN_HINT, 600, make_cfg(1, 1, 0, 128, 4, 0), 200);
+    run_case("rearm_stopped");
   endtask
 
   // Holdoff ending inside blocks
@@ -2126,6 +2243,11 @@ module drava_trg_tb;
     end
     drain(200);
     check_counts_final();
+
+    note("catch-up with holdoff carried across paired blocks");
+    gen_level = 128;
+    gen_hyst = 4;
+    arm_after_record(GEN_CARRY, 600, make_cfg(1, 1, 0, 128, 4, 24), 200);
     run_case("holdoff_24");
     run_case("holdoff_8");
   endtask
@@ -2146,14 +2268,17 @@ module drava_trg_tb;
     wait_core(1000);
     drain(200);
     check_counts_final();
+
+    note("catch-up over a shelf inside the falling band");
+    gen_level = 128;
+    gen_hyst = 8;
+    arm_after_record(GEN_SHELF, 600, make_cfg(1, 0, 1, 128, 8, 0), 200);
     run_case("both_edges");
     run_case("block_edge");
   endtask
 
-  // Losses from a scan pushed back by commits
+  // Commits that hold the catch-up scan back
   task automatic test_loss();
-    logic [31:0] value;
-    int flagged;
     loss_allowed = 1'b1;
     watchdog_cycles = 20000;
     power_up();
@@ -2168,9 +2293,32 @@ module drava_trg_tb;
     end
     wait_core(1500);
     drain(200);
+    check_loss_flags();
+    check_counts_final();
+
+    // Holdoff keeps retirement to one result per cycle, so each drain is
+    // as long as it can be made.
+    note("arm over a full ring and commit again as soon as BUSY falls");
+    full_reset();
+    start_stream(GEN_EVERY);
+    wait_core(2150);
+    commit_config(make_cfg(1, 1, 0, 128, 4, 40), 1'b1);
+    for (int i = 0; i < 3; i++) begin
+      commit_burst(40, i);
+    end
+    wait_core(1500);
+    drain(200);
+    check_loss_flags();
+    check_counts_final();
+  endtask
+
+  // Compare LOSS_COUNT with the loss flags of this reset
+  task automatic check_loss_flags();
+    logic [31:0] value;
+    int flagged;
     bus_read_reg(REG_LOSS_COUNT, value);
     flagged = 0;
-    for (int p = 0; p < obs_word.size(); p++) begin
+    for (int p = epoch_first_obs[epoch_count - 1]; p < obs_word.size(); p++) begin
       if (obs_word[p][BIT_LOSS]) begin
         flagged++;
       end
@@ -2179,7 +2327,41 @@ module drava_trg_tb;
     if ((value == 0) != (flagged == 0)) begin
       fail($sformatf("LOSS_COUNT %0d does not agree with %0d flagged events", value, flagged));
     end
-    check_counts_final();
+  endtask
+
+  // Offer a COMMIT in every cycle of the handshake and keep the accepted ones
+  // BUSY must hold for at least three hclk cycles after an accepted COMMIT,
+  // because the acknowledge has to be registered on hclk once high and once
+  // low. The idle cycles shift the offers against the handshake.
+  task automatic commit_burst(int writes, int round);
+    int accepted;
+    bus_list.delete();
+    for (int i = 0; i < writes; i++) begin
+      bus_list.push_back(xfer(1'b1, REG_COMMIT, 32'h1));
+      bus_list[i].idle_before = ((i + round) % 3 == 0) ? 1 : 0;
+    end
+    bus_run();
+    if (bus_list[0].error) begin
+      fail("first COMMIT of a burst refused");
+    end
+
+    // check the spacing and note the commits
+    accepted = -1;
+    for (int i = 0; i < writes; i++) begin
+      if (bus_list[i].error) begin
+        continue;
+      end
+      if (accepted >= 0 && bus_list[i].done_time - bus_list[accepted].done_time < 8.0 * hclk_half - 0.01) begin
+        fail($sformatf("COMMIT %0d of a burst accepted %0.1f ns after COMMIT %0d", i,
+                       bus_list[i].done_time - bus_list[accepted].done_time, accepted));
+      end
+      commit_cfg.push_back(shadow);
+      commit_done.push_back(edges_before(bus_list[i].done_time));
+      commit_idle.push_back(edges_before(bus_list[i].done_time) + 400);
+      commit_epoch.push_back(epoch_count - 1);
+      accepted = i;
+    end
+    wait_busy_clear(commit_cfg.size() - 1);
   endtask
 
   // Levels at the limits and samples equal to L
@@ -2298,6 +2480,12 @@ module drava_trg_tb;
                          bus_list[i].rdata, shadow_value(bus_list[i].addr)));
         end
       end
+    end
+
+    note("COMMIT bursts against BUSY");
+    bus_write_reg(REG_CTRL, 32'h2);
+    for (int round = 0; round < 6; round++) begin
+      commit_burst(16, round);
     end
 
     note("COMMIT while BUSY and while the core is in reset");
@@ -2445,6 +2633,9 @@ module drava_trg_tb;
         fail("no catch-up events for the rate figure");
       end else begin
         $display("FIGURE crossings_per_kcycle %0d", figure_rate);
+        if (figure_rate < RATE_MINIMUM) begin
+          fail($sformatf("catch-up rate %0d crossings per kcycle is below %0d", figure_rate, RATE_MINIMUM));
+        end
       end
     end
     if (test_name == "latency") begin
