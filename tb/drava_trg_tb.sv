@@ -6,7 +6,7 @@ module drava_trg_tb;
   import trg_bench_pkg::*;
 
   localparam int MAX_EDGES = 65536;
-  localparam int MAX_EPOCHS = 32;
+  localparam int MAX_EPOCHS = 64;
   localparam int LIVE_BOUND = 64;
   localparam int LATENCY_LIMIT = 20;
   localparam int RATE_MINIMUM = 1800;
@@ -2113,7 +2113,7 @@ module drava_trg_tb;
     logic [31:0] value;
     bench_cfg_t cfg;
     loss_allowed = 1'b1;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 60000;
     power_up();
     gen_level = 128;
     gen_hyst = 4;
@@ -2183,6 +2183,25 @@ module drava_trg_tb;
     wait_core(1200);
     drain(200);
     check_counts_final();
+
+    // Lengthen the record by one entry per trial, so that the scan's end
+    // moves one cycle against the commits that follow the arming. Every
+    // other trial keeps the stream running, which varies the drains.
+    note("commits across the hand-over and the end of a drain");
+    for (int trial = 0; trial < 56; trial++) begin
+      full_reset();
+      start_stream(GEN_EVERY);
+      while (gen_blocks < 40 + 2 * trial + (trial % 2) * 120) begin
+        @(negedge clk_core);
+      end
+      if (trial % 2 == 0) begin
+        stream_stop();
+      end
+      commit_config(make_cfg(1, 1, 0, 128, 4, (trial % 2) * 40), 1'b1);
+      commit_burst(12, trial);
+      drain(100);
+      check_counts_final();
+    end
   endtask
 
   // Arming at every write phase
