@@ -253,6 +253,9 @@ module drava_trg_tb;
   int workload_epoch = -1;
   int workload_commit = -1;
   int latency_epoch = -1;
+  int scan_epoch = -1;
+  int scan_commit = -1;
+  longint scan_from = 0;
 
   // model
   trigger_model model = new();
@@ -1911,7 +1914,7 @@ module drava_trg_tb;
   // Uncontended latency
   task automatic test_latency();
     loss_allowed = 1'b0;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 20000;
     power_up();
     gen_level = 128;
     gen_hyst = 4;
@@ -1924,7 +1927,52 @@ module drava_trg_tb;
     wait_core(40 * 37 * 2);
     drain(100);
     check_counts_final();
+
+    note("catch-up over isolated edges with the stream running");
+    full_reset();
+    start_stream(GEN_SPARSE);
+    wait_core(2200);
+    stream_stop();
+    scan_epoch = epoch_count - 1;
+    scan_from = longint'(epoch_words / 2) - 960;
+    commit_config(make_cfg(1, 1, 0, 128, 4, 0), 1'b1);
+    scan_commit = commit_cfg.size() - 1;
+    start_stream(GEN_SPARSE);
+    wait_core(1000);
+    drain(100);
+    check_counts_final();
   endtask
+
+  // Check that the scan read one entry per cycle
+  // With isolated edges the queue never holds the scan back, and the
+  // writer must not either. Block b is read (b - S) / 2 cycles after the
+  // scan starts at S, which is before BUSY reads 0, and its event then
+  // takes no more than the 20 cycles of the latency limit.
+  function automatic void check_scan_rate();
+    int allowed;
+    int margin;
+    int events;
+    margin = 1 << 30;
+    events = 0;
+    for (int p = epoch_first_obs[scan_epoch]; p < obs_word.size() && obs_epoch[p] == scan_epoch; p++) begin
+      if (!obs_word[p][BIT_CATCHUP] || obs_block[p] < 0) begin
+        continue;
+      end
+      allowed = commit_idle[scan_commit] + int'((obs_block[p] - scan_from) / 2) + LATENCY_LIMIT;
+      if (allowed - obs_edge[p] < margin) begin
+        margin = allowed - obs_edge[p];
+      end
+      if (obs_edge[p] > allowed) begin
+        fail($sformatf("catch-up event %h of block %0d left at edge %0d, after edge %0d", obs_word[p], obs_block[p],
+                       obs_edge[p], allowed));
+      end
+      events++;
+    end
+    note($sformatf("scan rate: %0d catch-up events, least margin %0d cycles", events, margin));
+    if (events == 0) begin
+      fail("no catch-up events for the scan rate");
+    end
+  endfunction
 
   // Read the counts until told to stop
   bit reader_stop = 1'b0;
@@ -2658,6 +2706,7 @@ module drava_trg_tb;
       end
     end
     if (test_name == "latency") begin
+      check_scan_rate();
       low = 1 << 30;
       high = -1;
       for (int p = 0; p < obs_word.size(); p++) begin
