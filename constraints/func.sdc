@@ -58,7 +58,9 @@ set_max_delay -ignore_clock_latency 700 -from [get_ports {rst_core_n rst_ahb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
 
 # Scan outputs
-set_output_delay {*}$core_clock 0 [get_ports scan_out*]
+# The last chain is the hclk chain, so its output is referred to hclk and no crossing is made at the port.
+set_output_delay {*}$core_clock 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$ahb_clock 0 [get_ports {scan_out[15]}]
 # The chain outputs carry no data while scan_en is low, and shift mode times them against scan_clk.
 set_false_path -to [get_ports scan_out*]
 

@@ -63,3 +63,26 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "SEQ and NONSEQ transfers are served alike, and no register has bits 31 to 24"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ahb_n"]
+modes = ["func"]
+reason = "each reset pin asserts asynchronously into the two asynchronous stages of its domain's reset synchronizer, and rst_core_n also into the hclk copy that gives CORE_READY"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.request", "u_cfg_sync.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration bundle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_sync.gray_core"]
+reason = "event and loss counts cross in Gray code, one bit changing per core cycle, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.bundle"]
+to = ["u_cfg_sync.cfg_bundle"]
+reason = "the bundle is held from the commit write until the acknowledge returns, and the core loads it on the synchronized request"
