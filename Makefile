@@ -242,7 +242,7 @@ FINAL_DB := $(BUILD_DIR)/final/$(TOP).odb
 FINAL_DEF := $(BUILD_DIR)/final/$(TOP).def
 FINAL_GDS := $(BUILD_DIR)/final/$(TOP).gds
 ROUTED_PNG := $(BUILD_DIR)/final/routed.png
-STAGE_SCRIPTS := flow/read_corners.tcl flow/settings.tcl flow/report_stage.tcl tools/tools.mk
+STAGE_SCRIPTS := flow/read_corners.tcl flow/settings.tcl flow/report_stage.tcl flow/mux_select.tcl tools/tools.mk
 export FAST_LIBS CTS_SKEW_OPTION
 
 $(BUILD_DIR)/cts/inputs.sig: $(PLACED_DB) FORCE

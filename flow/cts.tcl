@@ -96,6 +96,7 @@ source flow/report_stage.tcl
 unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+source flow/mux_select.tcl
 detailed_placement
 check_placement
 estimate_parasitics -placement

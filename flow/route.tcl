@@ -26,6 +26,7 @@ repair_design
 # Keep the buffers that the shift hold repair added, which look idle under the functional constraints.
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $route_hold_margin
+source flow/mux_select.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
