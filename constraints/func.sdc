@@ -67,6 +67,7 @@ set_false_path -to [get_ports scan_out*]
 # Crossings between clk_core and hclk
 # The clocks are asynchronous. Each crossing is bounded below one clk_core period so that Gray count bits arrive in order.
 set_max_delay -ignore_clock_latency 700 -from [get_clocks clk_core] -to [get_clocks hclk]
+# The configuration request and bundle cross the other way under the same bound.
 set_max_delay -ignore_clock_latency 700 -from [get_clocks hclk] -to [get_clocks clk_core]
 # Hold across the crossings has no meaning, because the synchronizers and the handshake absorb any arrival.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

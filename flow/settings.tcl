@@ -15,11 +15,11 @@ set aspect_ratio 1.5
 set scan_repair_margin 0.10
 set utilization_tolerance 0.02
 set core_margin 1.08
-# Frozen outline in um, empty until RTL freeze, when build/floorplan/outline.tcl gives the values.
-# At 770420c: 58,556 cells of 8,695.0 um2, plus 10%, plus 12,640.3 um2 of macros is 22,204.8 um2, which
-# at 53% less 0.43% of taps needs 42,240 um2 of core, or 251.748 x 167.940 um.
-set core_width ""
-set core_height ""
+# Outline frozen at RTL freeze (ba3a9fb), from build/floorplan/outline.tcl of that netlist: 58,049 cells of
+# 8,702.0 um2, plus 10%, plus 12,640.3 um2 of macros is 22,212.5 um2, which at 53% less 0.43% of taps needs
+# about 42,260 um2 of core, or 251.802 x 167.940 um on the site and row grid. The die adds 1.08 um each side.
+set core_width 251.802
+set core_height 167.940
 
 # Macros
 # Banks stand in one row on the south core edge, in pairs that face a channel of their own.
