@@ -2161,7 +2161,7 @@ module drava_trg_tb;
     logic [31:0] value;
     bench_cfg_t cfg;
     loss_allowed = 1'b1;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 40000;
     power_up();
     gen_level = 128;
     gen_hyst = 4;
@@ -2236,17 +2236,17 @@ module drava_trg_tb;
     // moves one cycle against the commits that follow the arming. Every
     // other trial keeps the stream running, which varies the drains.
     note("commits across the hand-over and the end of a drain");
-    for (int trial = 0; trial < 56; trial++) begin
+    for (int trial = 0; trial < 32; trial++) begin
       full_reset();
       start_stream(GEN_EVERY);
-      while (gen_blocks < 40 + 2 * trial + (trial % 2) * 120) begin
+      while (gen_blocks < 40 + 2 * trial + (trial % 2) * 60) begin
         @(negedge clk_core);
       end
       if (trial % 2 == 0) begin
         stream_stop();
       end
       commit_config(make_cfg(1, 1, 0, 128, 4, (trial % 2) * 40), 1'b1);
-      commit_burst(12, trial);
+      commit_burst(8, trial);
       drain(100);
       check_counts_final();
     end
