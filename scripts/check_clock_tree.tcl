@@ -29,7 +29,7 @@ if {$spef_file ne "" && [file exists $spef_file]} {
   read_spef $spef_file
 } elseif {[$clock_net getWire] ne "NULL"} {
   puts "check clock tree: parasitics extracted from the routed wires"
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   # An unrouted layout can only show that the script runs, since its tree, if any, has no wires yet.
   puts "check clock tree: no routed wires, parasitics estimated from placement"
