@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
-and 10% on the SRAMs. Until the clock tree exists, clocks are ideal and hold is not measured (n/m). Cell
+and 10% on the SRAMs. Until the clock tree exists, clocks are ideal and hold is not measured (n/m). After it, slack is read on
+extracted wires, setup at SS and hold at FF. Cell
 counts exclude the ten SRAM macros and the tap cells. A record of each run is in the file named in the
 first column.
 
@@ -86,6 +87,28 @@ first column.
      - n/m
      - 63,741
      - n/m
+   * - `007-first-route`_
+     - 1de35f2
+     - GDS
+     - +78.2
+     - 0
+     - +253.0
+     - +15.0 (FF)
+     - none
+     - 0
+     - 72,517
+     - 10,780
+   * - `008-first-signoff`_
+     - 1de35f2
+     - whole sign-off (FAIL)
+     - +87.1
+     - 0
+     - +289.1
+     - +14.7 (FF)
+     - none
+     - 0
+     - 72,539
+     - 10,781
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -93,3 +116,5 @@ first column.
 .. _004-placement-settings: 004-placement-settings.rst
 .. _005-power-straps: 005-power-straps.rst
 .. _006-placement-repair-margin: 006-placement-repair-margin.rst
+.. _007-first-route: 007-first-route.rst
+.. _008-first-signoff: 008-first-signoff.rst
