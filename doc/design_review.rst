@@ -35,7 +35,7 @@ committed design.
      - A result takes slot (sequence mod 16) only when it arrives, and grants
        are bounded so that no unretired result is overwritten. The scan
        stalls while the queue is full.
-     - ``test=workload`` (``crossings_per_kcycle`` 1,920), model rate check,
+     - ``test=workload`` (``crossings_per_kcycle`` 1,831), model rate check,
        assertion ``slot_overwrite``
    * - R2
      - Holdoff 40, rising crossings every 24 samples from sample 8. The

@@ -276,6 +276,17 @@ fraction and edge, in order and at most one per block, but an event of the
 full run may be missing and the holdoff windows may then differ. Exact
 comparison with the full run resumes at the next commit.
 
+Note that neither loss can be produced at the ports with the rates of this
+design. The catch-up scan issues a read only while the queue holds at most 24
+entries, with at most three reads in flight, so the queue holds at most 30
+when the live search takes over, and it then drains at one or more entries per
+cycle while live candidates arrive at most once per two cycles. The scan
+gains on the write point at one block per cycle or more (one retirement per
+cycle at the least, against half a block per cycle written), so a block is
+never overwritten before its read. Both paths are kept, because the
+specification requires the flag, and they are checked in the reference model
+and in unit simulation only.
+
 Memories and addressing
 =======================
 
@@ -385,14 +396,15 @@ holdoff rule of retirement. The testbench reports the figure as
 
 With two engines the block sends two events per cycle, provided the
 candidates use distinct bank pairs that are not being written. The rate is
-measured in a catch-up scan of 960 blocks, with one crossing in every
-block, HOLDOFF = 0 and the sample stream held still, as
-``crossings_per_kcycle`` = 1,000 x events / cycles, counting clk_core cycles
-from the COMMIT write to the last event of the scan. The specification's
-minimum is 1,800 (``bench_crossings_per_kcycle`` at sign-off). While samples
-stream, one pair is excluded in every cycle and the rate is lower. The
-reference model gives 1,830 from the first to the last event with the stream
-running, and 1,794 counted from the start of the scan.
+measured in a catch-up scan that starts 960 blocks behind the write point,
+over a record with one crossing in every block, HOLDOFF = 0 and the sample
+stream running, as ``crossings_per_kcycle`` = 1,000 x (N - 1) / cycles, where
+N is the number of catch-up events and the cycles are counted from the first
+catch-up event to the last. The specification's minimum is 1,800
+(``bench_crossings_per_kcycle`` at sign-off). While samples stream, one pair
+is excluded in every cycle. The reference model gives 1,830 in this window and
+1,794 counted from the start of the scan, and the stream held still gives
+2,002.
 
 A holdoff of two samples or more with a crossing in every block lets only one
 candidate retire per cycle, which halves the rate.
