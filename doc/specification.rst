@@ -281,9 +281,10 @@ design. The catch-up scan issues a read only while the queue holds at most 24
 entries, with at most three reads in flight, so the queue holds at most 30
 when the live search takes over, and it then drains at one or more entries per
 cycle while live candidates arrive at most once per two cycles. The scan
-gains on the write point at one block per cycle or more (one retirement per
-cycle at the least, against half a block per cycle written), so a block is
-never overwritten before its read. Both paths are kept, because the
+advances at one block per cycle or more (retirement takes at least one
+candidate per cycle) while the write point advances half a block per cycle,
+so it starts 960 blocks behind and only gains, and a block is never
+overwritten before its read. Both paths are kept, because the
 specification requires the flag, and they are checked in the reference model
 and in unit simulation only.
 
