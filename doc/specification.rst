@@ -280,13 +280,17 @@ Note that neither loss can be produced at the ports with the rates of this
 design. The catch-up scan issues a read only while the queue holds at most 24
 entries, with at most three reads in flight, so the queue holds at most 30
 when the live search takes over, and it then drains at one or more entries per
-cycle while live candidates arrive at most once per two cycles. The scan
-advances at one block per cycle or more (retirement takes at least one
-candidate per cycle) while the write point advances half a block per cycle,
-so it starts 960 blocks behind and only gains, and a block is never
-overwritten before its read. Both paths are kept, because the
-specification requires the flag, and they are checked in the reference model
-and in unit simulation only.
+cycle while live candidates arrive at most once per two cycles. While it
+runs, the scan advances at one block per cycle or more (retirement takes at
+least one candidate per cycle) and the write point half a block per cycle, so
+the scan gains. Commits stop it for a drain each time, and no rule of the
+design bounds how far behind a resume may lie. In the testbench, COMMIT
+offered in every cycle with holdoff 40 still let the scan gain about 0.16
+blocks per cycle, and no block was overwritten before its read. Both loss
+paths are kept, because the specification requires the flag, and they are
+checked in the reference model and in unit simulation only. A resume more
+than 1,024 blocks behind would read overwritten extrema without a loss being
+counted, which is an open weakness.
 
 Memories and addressing
 =======================
