@@ -142,7 +142,7 @@ test-check-log: $(GLOBAL_DB)
 ci: model ci-flow eqcheck test-check-log
 	$(MAKE) check-floorplan test-check-floorplan CHECK_DEF=$(BUILD_DIR)/place/global.def
 	$(MAKE) early EARLY_DEF=$(BUILD_DIR)/place/global.def
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci
 
 # Reference model checks
 model:
@@ -292,8 +292,13 @@ $(ROUTED_PNG): $(FINAL_DEF) flow/picture_routed.tcl
 gds: $(FINAL_GDS) $(ROUTED_PNG)
 
 # Whole sign-off of the routed block
+# The own checks run even when the sign-off fails, and the target fails if either did.
 signoff: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full
+	@status=0; \
+	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
+	  exit $$status
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/eqcheck
