@@ -297,7 +297,7 @@ signoff: $(FINAL_GDS)
 	@status=0; \
 	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan || status=1; \
 	  exit $$status
 
 clean-flow:
