@@ -109,6 +109,17 @@ first column.
      - 0
      - 72,539
      - 10,781
+   * - `009-rtl-freeze`_
+     - ba3a9fb
+     - RTL freeze, outline
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - 58,049 (synthesis)
+     - 8,702
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -118,3 +129,4 @@ first column.
 .. _006-placement-repair-margin: 006-placement-repair-margin.rst
 .. _007-first-route: 007-first-route.rst
 .. _008-first-signoff: 008-first-signoff.rst
+.. _009-rtl-freeze: 009-rtl-freeze.rst
