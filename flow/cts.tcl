@@ -59,12 +59,18 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# Hang each SRAM on the nearest leaf of its register tree
+# Give each SRAM a leaf buffer of its own
+# Two SRAM clock pins (about 25 fF each) on one register leaf slowed its edges past the clock slew limit.
+# The buffer is fed by the net above the nearest register leaf, so the SRAM stays at the leaf level.
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
 foreach {name root_name} $srams {
   set inst [$block findInst $name]
   set pin [$inst findITerm $sram_clock_pin]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
+
+  # Find the nearest leaf driver
+  set leaf_driver ""
   set best_distance 1e30
   foreach net [leaf_nets [$block findNet $root_name]] {
     foreach iterm [$net getITerms] {
@@ -72,15 +78,48 @@ foreach {name root_name} $srams {
         lassign [[$iterm getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-          set best $net
+          set leaf_driver [$iterm getInst]
           set best_distance $distance
         }
       }
     }
   }
-  $pin connect $best
-  puts "cts: $name on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from its driver"
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set feed [$iterm getNet]
+    }
+  }
+
+  # Place the buffer outside the macro, level with its clock pin
+  set box [$inst getBBox]
+  set gap [expr {round(($macro_halo + 1.0) * $dbu)}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $gap - [$sram_buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$index]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+
+  # Connect it between the feed and the SRAM
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $pin connect $net
+  puts "cts: $name on clkbuf_sram_$index, fed by [$feed getName] beside [$leaf_driver getName]"
+  incr index
 }
+
+# Legalize the SRAM buffers
+detailed_placement
+check_placement
 
 # Time the built tree
 # The port budgets count from the mean clock arrival, which the SDC finds once the tree is marked built.

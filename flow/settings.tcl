@@ -77,6 +77,7 @@ set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_skew_limit 40
 set sram_clock_pin clk
+set sram_clock_buffer BUFx12_ASAP7_75t_SL
 
 # Repair after the clock tree
 # The HB delay cells are freed for hold repair into the SRAMs, whose inputs need 50 ps of hold.
