@@ -117,7 +117,19 @@ foreach {name root_name} $srams {
   incr index
 }
 
-# Legalize the SRAM buffers
+# Delay scan_clk into the hclk tree
+# In shift mode both trees run on scan_clk, and the hclk tree is about 100 ps shorter than the clk_core tree.
+# A short chain ahead of the hclk mux brings the two groups together and leaves the functional clocks alone.
+set mux_pin [get_pins $hclk_mux_scan_pin]
+lassign [[[$block findITerm [get_full_name $mux_pin]] getInst] getLocation] x y
+foreach cell $scan_clock_delay_cells {
+  insert_buffer -buffer_cell $cell -load_pins $mux_pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_clk_delay -net_name scan_clk_delay
+}
+puts "cts: scan_clk delayed by [llength $scan_clock_delay_cells] buffers ahead of $hclk_mux_scan_pin"
+
+# Legalize the new buffers
 detailed_placement
 check_placement
 
