@@ -282,11 +282,12 @@ $(FINAL_DEF): $(FINAL_DB)
 final: $(FINAL_DB)
 
 # GDS and routed picture
-$(FINAL_GDS): $(FINAL_DEF) flow/stream.py
+# Depend on the database as well, since the DEF is written beside it and carries no rule of its own.
+$(FINAL_GDS): $(FINAL_DB) $(FINAL_DEF) flow/stream.py
 	STREAM_DEF=$(FINAL_DEF) STREAM_GDS=$@ CELL_GDS="$(CELL_GDS)" klayout -zz -r flow/stream.py > $(BUILD_DIR)/final/stream.log 2>&1 || { tail -20 $(BUILD_DIR)/final/stream.log; exit 1; }
 	@grep "^stream:" $(BUILD_DIR)/final/stream.log
 
-$(ROUTED_PNG): $(FINAL_DEF) flow/picture_routed.tcl
+$(ROUTED_PNG): $(FINAL_DB) $(FINAL_DEF) flow/picture_routed.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(VIEW_RUN) flow/picture_routed.tcl > $(BUILD_DIR)/final/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/final/picture.log; exit 1; }
 
 gds: $(FINAL_GDS) $(ROUTED_PNG)
