@@ -98,21 +98,22 @@ committed design.
      - serious
      - hclk holds its count copies at zero while it sees the core in reset.
        Crossings are bounded at 0.7 ns.
-     - ``test=reset_core`` with counts read throughout. The bound is met at
-       placement with ideal clocks. Routed timing is planned.
+     - ``test=reset_core`` with counts read throughout. The 0.7 ns bounds
+       are met in the sign-off slack check on the routed layout (runs/010).
    * - R10
      - 3% at SS, 0.63 V is 18.9 mV. A bank row at 2.5% when analysed at
        0.7 V reaches 3.1%.
      - serious
      - Static drop is analysed at SS with the stated macro powers.
-     - CI checks that every cell reaches both supplies. The IR check of
-       sign-off is planned.
+     - The sign-off ir check at SS on the routed layout: 1.84% in the first
+       whole run (runs/008, runs/010).
    * - R11
      - An SRAM pin 30 ps above its group mean, a flop 30 ps below and an
        offset 20 ps off give exactly 80 ps of skew.
      - minor
      - The skew target is 45 ps.
-     - planned, the clock tree is not built yet
+     - The own clock check (``make check-clock-tree``) on the routed layout:
+       22.0 ps of skew across clk_core's sinks, no offsets (runs/010)
    * - R12
      - An event at the first sample of block b needs s(32b-1) from another
        bank pair.
@@ -131,8 +132,8 @@ committed design.
        less 300 ps of insertion.
      - not a fault
      - Port budgets count from the mean clock arrival at the port registers.
-     - sign-off early run in CI (constraint checks). The clocks check is
-       planned.
+     - sign-off early run in CI (constraint checks), and the sign-off
+       clocks check on the routed layout (runs/010)
    * - S1
      - Holdoff replay sent blocks back to an engine, broke the 20-cycle limit
        and overran the reorder buffer.
@@ -159,8 +160,8 @@ committed design.
      - serious
      - Two stages with an asynchronous clear, two without. In scan mode the
        pin drives the reset.
-     - ``test=reset_core`` in mid-traffic. The crossings check of sign-off
-       is planned.
+     - ``test=reset_core`` in mid-traffic, and the sign-off crossings check
+       (reset scheme) on the routed layout (runs/010)
    * - S5
      - The origin of the sample count was uncertain by 16 samples.
      - serious
@@ -181,9 +182,8 @@ committed design.
      - The ring writes three cycles after the input register, so the word
        being written is registered with its valid. Its pair is excluded only
        while it is valid.
-     - ``test=workload`` (catch-up with the stream stopped), model rate check
-       with the stream stopped. The bench does not run the case
-       rearm_stopped yet.
+     - ``test=rearm`` (plays the case rearm_stopped, a catch-up scan with the
+       stream stopped), model rate check with the stream stopped
    * - M2
      - 16 reorder slots with seven cycles from grant to resolution give 1,697
        crossings per 1,000 cycles against 1,800.

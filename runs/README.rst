@@ -120,6 +120,17 @@ first column.
      - n/m
      - 58,049 (synthesis)
      - 8,702
+   * - `010-signoff-pass`_
+     - 2b8314d
+     - whole sign-off (PASS)
+     - +53.9
+     - 0
+     - +281.6
+     - +13.6 (FF)
+     - none
+     - 0
+     - 71,495
+     - 10,704
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -130,3 +141,4 @@ first column.
 .. _007-first-route: 007-first-route.rst
 .. _008-first-signoff: 008-first-signoff.rst
 .. _009-rtl-freeze: 009-rtl-freeze.rst
+.. _010-signoff-pass: 010-signoff-pass.rst
