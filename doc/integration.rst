@@ -10,10 +10,10 @@ north edge. This guide gives what you receive for chip integration and what
 the chip must provide. The ports and registers are specified in *Drava-TRG
 interface* and the behaviour in *Drava-TRG specification*.
 
-The block is not signed off yet. It has been taken through placement, and
-the clock tree and routing are still to come, so some views below do not
-exist yet. Figures that rest on the typical-only SRAM timing view are
-estimates.
+The routed block passed a whole sign-off run, but the LEF abstract, the
+Liberty timing model and the SPEF are not yet built by ``make``, so those
+views below do not exist yet. Figures that rest on the typical-only SRAM
+timing view are estimates.
 
 Views
 =====
@@ -56,30 +56,34 @@ run each step are listed in ``tools/README.rst``.
      - none, source file
      - ``constraints/shift.sdc``
      - available
+   * - Routed layout (ODB, DEF) and netlist
+     - ``make final``
+     - ``build/final/drava_trg.def``, ``build/final/drava_trg.v``
+     - available
    * - GDS
-     - none yet
+     - ``make gds``
      - ``build/final/drava_trg.gds``
-     - to come after routing
+     - available
    * - LEF abstract
      - none yet
      -
-     - to come after routing
+     - to come
    * - Liberty timing model
      - none yet
      -
-     - to come after routing
+     - to come, one corner for each run
    * - SPEF
      - none yet
      -
-     - to come after routing
+     - to come (the sign-off run extracts its own)
    * - Clock offset table
-     - none yet
-     -
-     - to come with the clock tree
+     - none, source file
+     - ``doc/clock_offsets.rst``
+     - available, no offset scheduled
 
 The SDC files take the mean clock arrival at the port registers from the
 sign-off installation's SDC procedures, which must be readable where you load
-them. Before the clock tree exists, that arrival is the ideal clock.
+them. Before the clock tree is built, that arrival is the ideal clock.
 
 Outline and pins
 ================
