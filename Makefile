@@ -56,7 +56,7 @@ endef
 
 FORCE:
 
-.PHONY: model all synth floorplan global place check-floorplan test-check-floorplan test-check-log test-eqcheck ci-flow ci eqcheck early picture clean-flow FORCE
+.PHONY: model all synth floorplan global place check-floorplan test-check-floorplan test-check-log test-equivalence ci-flow ci equivalence early picture clean-flow FORCE
 .PHONY: cts route final gds signoff
 
 all: place check-floorplan
@@ -139,7 +139,7 @@ test-check-log: $(GLOBAL_DB)
 	PNR_RUN="$(PNR_RUN)" LOG_CHECK="$(LOG_CHECK)" tests/check_log/unmatched_constraint.sh
 
 # Checks of every landing
-ci: model ci-flow eqcheck test-check-log
+ci: model ci-flow equivalence test-check-log
 	$(MAKE) check-floorplan test-check-floorplan CHECK_DEF=$(BUILD_DIR)/place/global.def
 	$(MAKE) early EARLY_DEF=$(BUILD_DIR)/place/global.def
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci
@@ -149,13 +149,13 @@ model:
 	python3 model/run_checks.py
 
 # Equivalence of the last CI netlist with the RTL
-eqcheck: $(GLOBAL_DB)
+equivalence: $(GLOBAL_DB)
 	EQ_THREADS=$(EQ_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(RTL_FILES)" \
-	  $(EQ_RUN) $(BUILD_DIR)/synth $(BUILD_DIR)/place/global.v $(BUILD_DIR)/eqcheck
+	  $(EQ_RUN) $(BUILD_DIR)/synth $(BUILD_DIR)/place/global.v $(BUILD_DIR)/equivalence
 
-test-eqcheck: $(GLOBAL_DB)
+test-equivalence: $(GLOBAL_DB)
 	EQ_THREADS=$(EQ_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(RTL_FILES)" EQ_RUN="$(EQ_RUN)" \
-	  tests/eqcheck/changed_gate.sh $(BUILD_DIR)/place/global.v $(BUILD_DIR)/synth
+	  tests/equivalence/changed_gate.sh $(BUILD_DIR)/place/global.v $(BUILD_DIR)/synth
 
 # Early sign-off on the placed layout
 EARLY_DEF ?= $(PLACED_DEF)
@@ -302,4 +302,4 @@ signoff: $(FINAL_GDS)
 	  exit $$status
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/eqcheck
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/equivalence

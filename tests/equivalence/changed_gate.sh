@@ -4,7 +4,7 @@ set -euo pipefail
 
 netlist=$1
 synth_dir=$2
-work_dir=$(dirname "$netlist")/eqcheck_test
+work_dir=$(dirname "$netlist")/equivalence_test
 mkdir -p "$work_dir"
 
 # Swap the inverter or buffer that drives ts_valid0 for its opposite, so that the output flips
