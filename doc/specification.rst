@@ -436,6 +436,13 @@ are the smallest count that can, so two are built. Most of the size is the
 reorder buffer, whose 16 slots each keep a block's 33 samples for the
 interpolation that follows selection.
 
+The planned size is therefore the measured one, not the requirements'
+estimate: about 58,000 cells after synthesis and about 63,700 after
+placement, before the clock tree, at two engines (the sizing record, run 001,
+and the freeze record, run 009). The ``cells`` figure of the limits, 98,000, is
+a ceiling at twice the estimate, because synthesis settings alone move the
+count by half. Nothing misses it, so it stands in no pending list.
+
 Clocks, modes and crossings
 ===========================
 
