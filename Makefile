@@ -217,6 +217,30 @@ check-clock-tree: $(CLOCK_DB)
 test-check-clock-tree: $(CLOCK_DB)
 	PNR_RUN="$(PNR_RUN)" tests/check_clock_tree/shifted_offsets.sh $(CLOCK_DB) $(CLOCK_OFFSETS)
 
+# Offset table of the final layout
+# The reports take their parasitics from a whole sign-off run of the same layout.
+SIGNOFF_RUN ?= $(BUILD_DIR)/signoff/full
+REPORT_DB ?= $(BUILD_DIR)/final/$(TOP).odb
+REPORT_DIR := $(BUILD_DIR)/reports
+REPORT_INPUTS = REPORT_DB=$(REPORT_DB) SIGNOFF_RUN=$(SIGNOFF_RUN)
+RUN_NAMES = --build $(BUILD_DIR) --signoff-run $(SIGNOFF_RUN)
+
+.PHONY: offsets test-offsets
+
+offsets:
+	@mkdir -p $(REPORT_DIR)
+	@for corner in SS FF; do \
+	  log=$(REPORT_DIR)/offsets_$$corner.log; \
+	  REPORT_MODE=func REPORT_CORNER=$$corner $(REPORT_INPUTS) $(PNR_RUN) scripts/report_offsets.tcl > $$log 2>&1 \
+	    || { grep "^report offsets" $$log; tail -5 $$log; exit 1; }; \
+	  grep "^report offsets: \(corner\|block\|class\)" $$log; \
+	done
+	python3 scripts/offset_table.py --slow $(REPORT_DIR)/offsets_SS.log --fast $(REPORT_DIR)/offsets_FF.log $(RUN_NAMES) \
+	  --offsets $(CLOCK_OFFSETS) --clock-log $(BUILD_DIR)/checks/clock_tree.log --out doc/clock_offsets.rst
+
+test-offsets:
+	PNR_RUN="$(PNR_RUN)" REPORT_DIR=$(REPORT_DIR) $(REPORT_INPUTS) tests/offsets/bad_inputs.sh
+
 # Run every own check, and fail at the end if any failed
 OWN_CHECKS := check-hold-buffers check-slvt check-scan-shift check-reset-x check-clock-tree
 
