@@ -217,7 +217,7 @@ check-clock-tree: $(CLOCK_DB)
 test-check-clock-tree: $(CLOCK_DB)
 	PNR_RUN="$(PNR_RUN)" tests/check_clock_tree/shifted_offsets.sh $(CLOCK_DB) $(CLOCK_OFFSETS)
 
-# Offset table of the final layout
+# Offset table and hold classes of the final layout
 # The reports take their parasitics from a whole sign-off run of the same layout.
 SIGNOFF_RUN ?= $(BUILD_DIR)/signoff/full
 REPORT_DB ?= $(BUILD_DIR)/final/$(TOP).odb
@@ -225,7 +225,7 @@ REPORT_DIR := $(BUILD_DIR)/reports
 REPORT_INPUTS = REPORT_DB=$(REPORT_DB) SIGNOFF_RUN=$(SIGNOFF_RUN)
 RUN_NAMES = --build $(BUILD_DIR) --signoff-run $(SIGNOFF_RUN)
 
-.PHONY: offsets test-offsets
+.PHONY: offsets test-offsets hold-classes test-hold-classes
 
 offsets:
 	@mkdir -p $(REPORT_DIR)
@@ -240,6 +240,19 @@ offsets:
 
 test-offsets:
 	PNR_RUN="$(PNR_RUN)" REPORT_DIR=$(REPORT_DIR) $(REPORT_INPUTS) tests/offsets/bad_inputs.sh
+
+hold-classes:
+	@mkdir -p $(REPORT_DIR)
+	@for mode in func shift; do \
+	  log=$(REPORT_DIR)/hold_$$mode.log; \
+	  REPORT_MODE=$$mode REPORT_CORNER=FF REPORT_TABLE=$(REPORT_DIR)/hold_$$mode.tsv $(REPORT_INPUTS) \
+	    $(PNR_RUN) scripts/report_hold_classes.tcl > $$log 2>&1 || { grep "^report hold classes" $$log; tail -5 $$log; exit 1; }; \
+	  grep "^report hold classes" $$log; \
+	done
+	python3 scripts/hold_classes.py --func $(REPORT_DIR)/hold_func.tsv --shift $(REPORT_DIR)/hold_shift.tsv $(RUN_NAMES)
+
+test-hold-classes:
+	PNR_RUN="$(PNR_RUN)" REPORT_DIR=$(REPORT_DIR) $(REPORT_INPUTS) tests/hold_classes/bad_inputs.sh
 
 # Run every own check, and fail at the end if any failed
 OWN_CHECKS := check-hold-buffers check-slvt check-scan-shift check-reset-x check-clock-tree
