@@ -36,6 +36,12 @@ if {![dict size $hold_buffers]} {
   puts "report hold classes: FAIL no hold buffers found"
   exit 1
 }
+dict for {name origin} $hold_buffers {
+  if {[$block findInst $name] eq "NULL"} {
+    puts "report hold classes: FAIL hold buffer $name of $origin is not in the layout"
+    exit 1
+  }
+}
 
 # Sum the standard-cell area, without taps, fill and decap
 set dbu [$block getDbUnitsPerMicron]
@@ -121,10 +127,6 @@ dict for {class figures} $worst {
 set untimed 0
 dict for {name origin} $hold_buffers {
   set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    puts "report hold classes: FAIL hold buffer $name of $origin is not in the layout"
-    exit 1
-  }
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set output ""

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Hold class report and table on a missing database and a table without buffers
+# Hold class report and table on a missing database, a wrong hold list and a table without buffers
 set -euo pipefail
 
 work_dir=$REPORT_DIR/tests/hold_classes
@@ -28,13 +28,24 @@ expect_failure no_database "FAIL no database" \
   env REPORT_MODE=func REPORT_CORNER=FF REPORT_DB="$work_dir/missing.odb" REPORT_TABLE="$work_dir/hold_func.tsv" \
     $PNR_RUN scripts/report_hold_classes.tcl
 
-# Run the table on a shift table whose buffer rows are lost
+# Take buffer names and tables from the last run
 for mode in func shift; do
   if [ ! -f "$REPORT_DIR/hold_$mode.tsv" ]; then
     echo "bad inputs: FAIL, no table $REPORT_DIR/hold_$mode.tsv (run make hold-classes first)"
     exit 1
   fi
 done
+
+# Run the report with a hold list of the repair that names a missing instance
+echo "bad inputs: report with a hold list that names a missing buffer"
+mkdir -p "$work_dir/listed_build/cts"
+listed=$(awk -F'\t' '$1 == "buffer" {print $2; exit}' "$REPORT_DIR/hold_func.tsv")
+printf "%s\nhold_missing_0\n" "$listed" > "$work_dir/listed_build/cts/hold_added_repair.txt"
+expect_failure missing_buffer "FAIL hold buffer hold_missing_0 of .* is not in the layout" \
+  env BUILD_DIR="$work_dir/listed_build" REPORT_MODE=func REPORT_CORNER=FF REPORT_TABLE="$work_dir/hold_func.tsv" \
+    $PNR_RUN scripts/report_hold_classes.tcl
+
+# Run the table on a shift table whose buffer rows are lost
 echo "bad inputs: table without the buffer rows of shift mode"
 grep -v "^buffer" "$REPORT_DIR/hold_shift.tsv" > "$work_dir/hold_shift.tsv"
 expect_failure no_buffers "FAIL .* has no buffer rows" \
