@@ -217,7 +217,7 @@ check-clock-tree: $(CLOCK_DB)
 test-check-clock-tree: $(CLOCK_DB)
 	PNR_RUN="$(PNR_RUN)" tests/check_clock_tree/shifted_offsets.sh $(CLOCK_DB) $(CLOCK_OFFSETS)
 
-# Offset table and hold classes of the final layout
+# Offset table, hold classes and shift-mode clock groups of the final layout
 # The reports take their parasitics from a whole sign-off run of the same layout.
 SIGNOFF_RUN ?= $(BUILD_DIR)/signoff/full
 REPORT_DB ?= $(BUILD_DIR)/final/$(TOP).odb
@@ -225,7 +225,7 @@ REPORT_DIR := $(BUILD_DIR)/reports
 REPORT_INPUTS = REPORT_DB=$(REPORT_DB) SIGNOFF_RUN=$(SIGNOFF_RUN)
 RUN_NAMES = --build $(BUILD_DIR) --signoff-run $(SIGNOFF_RUN)
 
-.PHONY: offsets test-offsets hold-classes test-hold-classes
+.PHONY: offsets test-offsets hold-classes test-hold-classes shift-spread test-shift-spread
 
 offsets:
 	@mkdir -p $(REPORT_DIR)
@@ -253,6 +253,19 @@ hold-classes:
 
 test-hold-classes:
 	PNR_RUN="$(PNR_RUN)" REPORT_DIR=$(REPORT_DIR) $(REPORT_INPUTS) tests/hold_classes/bad_inputs.sh
+
+shift-spread:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/layout_run.py $(RUN_NAMES)
+	@for corner in SS FF; do \
+	  log=$(REPORT_DIR)/shift_spread_$$corner.log; \
+	  REPORT_MODE=shift REPORT_CORNER=$$corner $(REPORT_INPUTS) $(PNR_RUN) scripts/report_shift_spread.tcl > $$log 2>&1 \
+	    || { grep "^report shift spread" $$log; tail -5 $$log; exit 1; }; \
+	  grep "^report shift spread" $$log; \
+	done
+
+test-shift-spread:
+	PNR_RUN="$(PNR_RUN)" REPORT_DIR=$(REPORT_DIR) $(REPORT_INPUTS) tests/shift_spread/cut_parasitics.sh
 
 # Run every own check, and fail at the end if any failed
 OWN_CHECKS := check-hold-buffers check-slvt check-scan-shift check-reset-x check-clock-tree
