@@ -25,6 +25,7 @@ CLASSES = [
     ("c", "stage_pair", "Write stage to the pair registers"),
     ("c", "bank_write", "Pair registers to the bank write data and enable pins"),
     ("d", "extrema_read", "Extrema read data to the search registers"),
+    ("d", "extrema_address", "Search registers to the extrema read address and enables"),
     ("d", "extrema_write", "Ingest to the extrema memory pins"),
 ]
 GROUPS = {

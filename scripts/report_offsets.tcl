@@ -28,6 +28,7 @@ set classes {
   c stage_pair {u_ring.stage_*} {u_ring.pair_wdata*/D u_ring.pair_addr*/D u_ring.bank_we*/D u_ring.bank_ce*/D}
   c bank_write {u_ring.pair_wdata* u_ring.bank_we*} {u_ring.g_bank*/wd_in* u_ring.g_bank*/we_in}
   d extrema_read {u_xmem.g_macro*} {u_search.*/D}
+  d extrema_address {u_search.*} {u_xmem.g_macro*/addr_in* u_xmem.g_macro*/ce_in}
   d extrema_write {u_ingest.*} {u_xmem.g_macro*/*_in*}
 }
 
