@@ -217,6 +217,56 @@ check-clock-tree: $(CLOCK_DB)
 test-check-clock-tree: $(CLOCK_DB)
 	PNR_RUN="$(PNR_RUN)" tests/check_clock_tree/shifted_offsets.sh $(CLOCK_DB) $(CLOCK_OFFSETS)
 
+# Offset table, hold classes and shift-mode clock groups of the final layout
+# The reports take their parasitics from a whole sign-off run of the same layout.
+SIGNOFF_RUN ?= $(BUILD_DIR)/signoff/full
+REPORT_DB ?= $(BUILD_DIR)/final/$(TOP).odb
+REPORT_DIR := $(BUILD_DIR)/reports
+REPORT_INPUTS = REPORT_DB=$(REPORT_DB) SIGNOFF_RUN=$(SIGNOFF_RUN)
+RUN_NAMES = --build $(BUILD_DIR) --signoff-run $(SIGNOFF_RUN)
+
+.PHONY: offsets test-offsets hold-classes test-hold-classes shift-spread test-shift-spread
+
+offsets:
+	@mkdir -p $(REPORT_DIR)
+	@for corner in SS FF; do \
+	  log=$(REPORT_DIR)/offsets_$$corner.log; \
+	  REPORT_MODE=func REPORT_CORNER=$$corner $(REPORT_INPUTS) $(PNR_RUN) scripts/report_offsets.tcl > $$log 2>&1 \
+	    || { grep "^report offsets" $$log; tail -5 $$log; exit 1; }; \
+	  grep "^report offsets: \(corner\|block\|class\)" $$log; \
+	done
+	python3 scripts/offset_table.py --slow $(REPORT_DIR)/offsets_SS.log --fast $(REPORT_DIR)/offsets_FF.log $(RUN_NAMES) \
+	  --offsets $(CLOCK_OFFSETS) --clock-log $(BUILD_DIR)/checks/clock_tree.log --out doc/clock_offsets.rst
+
+test-offsets:
+	PNR_RUN="$(PNR_RUN)" REPORT_DIR=$(REPORT_DIR) $(REPORT_INPUTS) tests/offsets/bad_inputs.sh
+
+hold-classes:
+	@mkdir -p $(REPORT_DIR)
+	@for mode in func shift; do \
+	  log=$(REPORT_DIR)/hold_$$mode.log; \
+	  REPORT_MODE=$$mode REPORT_CORNER=FF REPORT_TABLE=$(REPORT_DIR)/hold_$$mode.tsv $(REPORT_INPUTS) \
+	    $(PNR_RUN) scripts/report_hold_classes.tcl > $$log 2>&1 || { grep "^report hold classes" $$log; tail -5 $$log; exit 1; }; \
+	  grep "^report hold classes" $$log; \
+	done
+	python3 scripts/hold_classes.py --func $(REPORT_DIR)/hold_func.tsv --shift $(REPORT_DIR)/hold_shift.tsv $(RUN_NAMES)
+
+test-hold-classes:
+	PNR_RUN="$(PNR_RUN)" REPORT_DIR=$(REPORT_DIR) $(REPORT_INPUTS) tests/hold_classes/bad_inputs.sh
+
+shift-spread:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/layout_run.py $(RUN_NAMES)
+	@for corner in SS FF; do \
+	  log=$(REPORT_DIR)/shift_spread_$$corner.log; \
+	  REPORT_MODE=shift REPORT_CORNER=$$corner $(REPORT_INPUTS) $(PNR_RUN) scripts/report_shift_spread.tcl > $$log 2>&1 \
+	    || { grep "^report shift spread" $$log; tail -5 $$log; exit 1; }; \
+	  grep "^report shift spread" $$log; \
+	done
+
+test-shift-spread:
+	PNR_RUN="$(PNR_RUN)" REPORT_DIR=$(REPORT_DIR) $(REPORT_INPUTS) tests/shift_spread/cut_parasitics.sh
+
 # Run every own check, and fail at the end if any failed
 OWN_CHECKS := check-hold-buffers check-slvt check-scan-shift check-reset-x check-clock-tree
 
