@@ -57,7 +57,7 @@ endef
 FORCE:
 
 .PHONY: model all synth floorplan global place check-floorplan test-check-floorplan test-check-log test-equivalence ci-flow ci equivalence early picture clean-flow FORCE
-.PHONY: cts route final gds signoff
+.PHONY: cts route final gds floorplan-picture signoff
 
 all: place check-floorplan
 
@@ -291,6 +291,15 @@ $(ROUTED_PNG): $(FINAL_DB) $(FINAL_DEF) flow/picture_routed.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(VIEW_RUN) flow/picture_routed.tcl > $(BUILD_DIR)/final/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/final/picture.log; exit 1; }
 
 gds: $(FINAL_GDS) $(ROUTED_PNG)
+
+# Floorplan picture of the final layout, units in colour
+FLOORPLAN_PNG := $(BUILD_DIR)/final/floorplan.png
+
+$(FLOORPLAN_PNG): $(FINAL_DB) $(FINAL_DEF) flow/picture_floorplan.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(VIEW_RUN) flow/picture_floorplan.tcl > $(BUILD_DIR)/final/floorplan.log 2>&1 || { tail -20 $(BUILD_DIR)/final/floorplan.log; exit 1; }
+	@grep "^picture:" $(BUILD_DIR)/final/floorplan.log
+
+floorplan-picture: $(FLOORPLAN_PNG)
 
 # Whole sign-off of the routed block
 # The own checks run even when the sign-off fails, and the target fails if either did.
