@@ -2,137 +2,178 @@
 Drava-TRG integration
 =====================
 
-Drava-TRG is hardened as one block, ``drava_trg``, and the chip carries four
-of them, one per input channel. Each takes its channel's sample bus from the
-deserializer on the west edge, sends time-stamp events to the acquisition
+Drava-TRG is hardened as one flat block, ``drava_trg``, and the chip places
+four of them, one per input channel. Each takes its channel's sample bus from
+the deserializer on the west edge, sends time-stamp events to the acquisition
 memory controller from the east edge and is configured over AHB-Lite from the
 north edge. This guide gives what you receive for chip integration and what
 the chip must provide. The ports and registers are specified in *Drava-TRG
 interface* and the behaviour in *Drava-TRG specification*.
 
-The routed block passed a whole sign-off run, but the LEF abstract, the
-Liberty timing model and the SPEF are not yet built by ``make``, so those
-views below do not exist yet. Figures that rest on the typical-only SRAM
-timing view are estimates.
+The hand-off layout is that of run 010 (flow at 2b8314d), which passed the
+whole sign-off run with the out folder ``full2``. Every figure measured on it
+stands once in this guide, in a table that names its source, so that a later
+run only has to replace those tables. Figures that rest on the typical-only
+SRAM timing view are estimates.
 
 Views
 =====
 
-``make`` (or ``make all``) runs synthesis, the floorplan, global placement
-with scan stitching, repair at placement, the layout picture and the
-floorplan check, in about two and a half minutes. Every output lands in
-``build/`` and each stage reruns only when its inputs change. The tools that
-run each step are listed in ``tools/README.rst``.
+``make views`` writes the hand-off views of the final layout into
+``build/views/``, after ``make gds`` has built that layout. The table below
+lists what the target is to write. The files were not yet built when this
+guide was written, so no figure in it rests on them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 34 22
+   :widths: 34 30 36
 
    * - View
-     - Target
      - File
-     - State
-   * - Netlist, synthesized
-     - ``make synth``
-     - ``build/synth/drava_trg.v``
-     - available
-   * - Netlist, placed, scan stitched
-     - ``make place``
-     - ``build/place/placed.v``
-     - available
-   * - Placed layout (DEF)
-     - ``make place``
-     - ``build/place/placed.def``
-     - available, no clock tree, not routed
-   * - Scan chain order
-     - ``make place``
-     - ``build/place/scan_chains.txt``
-     - available
-   * - SDC, functional mode
-     - none, source file
-     - ``constraints/func.sdc``
-     - available
-   * - SDC, shift mode
-     - none, source file
-     - ``constraints/shift.sdc``
-     - available
-   * - Routed layout (ODB, DEF) and netlist
-     - ``make final``
-     - ``build/final/drava_trg.def``, ``build/final/drava_trg.v``
-     - available
-   * - GDS
-     - ``make gds``
-     - ``build/final/drava_trg.gds``
-     - available
-   * - LEF abstract
-     - none yet
-     -
-     - to come
-   * - Liberty timing model
-     - none yet
-     -
-     - to come, one corner for each run
-   * - SPEF
-     - none yet
-     -
-     - to come (the sign-off run extracts its own)
+     - Notes
+   * - Routed database
+     - ``build/views/drava_trg.odb``
+     - for the place and route tool named in ``tools/README.rst``. Other
+       tools take the DEF.
+   * - Routed layout
+     - ``build/views/drava_trg.def``
+     - the layout that the sign-off run judged
+   * - Layout, merged with the cells
+     - ``build/views/drava_trg.gds``
+     - The ten SRAM macros are references without layout, because the kit's
+       macros have none. Merge their layout at chip level.
+   * - Abstract
+     - ``build/views/drava_trg.lef``
+     - pins, obstructions and the M9 power pins
+   * - Timing model, one per corner
+     - ``build/views/drava_trg.ss.lib``, ``.tt.lib``, ``.ff.lib``
+     - SS is 0.63 V, 100 C and FF 0.77 V, 0 C
+   * - Netlist
+     - ``build/views/drava_trg.v``
+     - without physical-only cells (fill, taps), for simulation and timing
+   * - Netlist with physical cells
+     - ``build/views/drava_trg.physical.v``
+     - with fill and tap cells, for LVS
+   * - Parasitics, one per RC corner
+     - ``build/views/drava_trg.<rc corner>.spef``
+     - The sign-off run used one set of RC rules for all three corners.
+   * - Constraints, one per mode
+     - ``build/views/drava_trg.func.sdc``, ``drava_trg.shift.sdc``
+     - self-contained, with the mean clock arrival at the port registers
+       written in as numbers
    * - Clock offset table
-     - none, source file
      - ``doc/clock_offsets.rst``
-     - available, no offset scheduled
+     - no offset is scheduled
+   * - Scan chain order
+     - ``build/place/scan_chains.txt``
+     - chain, clock, length, first and last flop
 
-The SDC files take the mean clock arrival at the port registers from the
-sign-off installation's SDC procedures, which must be readable where you load
-them. Before the clock tree is built, that arrival is the ideal clock.
+The SDC files in ``constraints/`` are the block's own. They compute the mean
+clock arrival with a procedure of the sign-off installation, which must then
+be readable where you load them, and before the clock tree is built that
+arrival is the ideal clock. Use the SDC of the views at chip level.
 
 Outline and pins
 ================
 
-The die is 253.96 x 170.10 um, with a core of 251.8 x 167.9 um inside a
-margin of 1.08 um. The outline is derived from the synthesized cell area at
-every run and is frozen at RTL freeze. Pins are placed inside fixed regions,
-and their positions within a region can move until then. The positions below
-are those of the present placement, from the die's southwest corner.
+The die is 253.962 x 170.100 um, with a core of 251.802 x 167.940 um inside a
+margin of 1.08 um. The outline was frozen at RTL freeze. Pins lie on the die
+edge, on M4 on the west and east edges (0.084 um deep, 0.024 um wide) and on
+M5 on the north and south edges (0.024 um wide, 0.084 um deep). Within a
+group the pitch is 0.096 um. Positions below are pin centres in um from the
+die's southwest corner, read from the final DEF of run 010.
 
-.. list-table::
+.. list-table:: West edge (x = 0), M4
    :header-rows: 1
-   :widths: 36 12 34 18
+   :widths: 40 25 35
 
    * - Pins
-     - Side
-     - Position (um)
-     - Layer
-   * - ``clk_core``, ``rst_core_n``
-     - west
-     - 4.9 and 5.0 up
-     - M4
-   * - ``smp_valid``, ``smp_data``
-     - west
-     - 25.5 to 37.7 up, in bit order
-     - M4
-   * - ``ts_origin``, ``ts_valid0``, ``ts_valid1``, ``ts_event0``,
-       ``ts_event1``
-     - east
-     - 131.9 to 144.4 up, in bit order
-     - M4
-   * - ``hclk``, ``rst_ahb_n``, ``ahb_`` pins
-     - north
-     - 48.0 to 135.8 across
-     - M5
-   * - ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in``
-     - south
-     - 0.8 to 28.0 across
-     - M5
-   * - ``scan_out``
-     - south
-     - 213.8 to 215.2 across
-     - M5
+     - y (um)
+     - Order
+   * - ``clk_core``
+     - 4.908
+     -
+   * - ``rst_core_n``
+     - 5.004
+     -
+   * - ``smp_valid``
+     - 25.452
+     -
+   * - ``smp_data[127:0]``
+     - 25.548 to 37.740
+     - bit 127 southmost
 
-The regions are the west edge below half height for the sample bus, the east
-edge above half height for the event port, the north edge from 48 um to
-190 um for the AHB slave, and the south edge west and east of the bank row
-for the scan inputs and outputs. The block routes signals on M2 to M7 and
-uses M8 and M9 for power, so you must not route over it.
+.. list-table:: East edge (x = 253.962), M4
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Pins
+     - y (um)
+     - Order
+   * - ``ts_origin``
+     - 131.916
+     -
+   * - ``ts_valid0``, ``ts_valid1``
+     - 132.012, 132.108
+     -
+   * - ``ts_event0[63:0]``
+     - 132.204 to 138.252
+     - bit 63 southmost
+   * - ``ts_event1[63:0]``
+     - 138.348 to 144.396
+     - bit 63 southmost
+
+.. list-table:: North edge (y = 170.100), M5
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Pins
+     - x (um)
+     - Order
+   * - ``ahb_hwdata[31:24]``, ``hclk``, ``ahb_htrans[0]``
+     - 48.012 to 48.876
+     - ``hclk`` at 48.588
+   * - ``rst_ahb_n``
+     - 106.188
+     -
+   * - the other 77 ``ahb_`` pins
+     - 117.516 to 135.756
+     - not in bit order
+
+.. list-table:: South edge (y = 0), M5
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Pins
+     - x (um)
+     - Order
+   * - ``scan_in[15:0]``
+     - 0.780 to 27.756
+     - not in bit order
+   * - ``scan_en``, ``scan_clk``, ``scan_mode``
+     - 27.852, 27.948, 28.044
+     -
+   * - ``scan_out[15:0]``
+     - 213.804 to 215.244
+     - bit 15 westmost
+
+The placer keeps each pin within a fixed region: the west edge below half
+height for the sample bus, the east edge above half height for the event
+port, the north edge from 48 um to 190 um for the AHB slave, and the south
+edge west and east of the bank row for the scan inputs and outputs. A new
+placement can move pins within their region, so take the positions from the
+views of the run you integrate.
+
+Layers and keep-outs
+--------------------
+
+The block routes its signals on M2 to M7 over its whole area and uses M8 and
+M9 for its power grid, with stripes of each net every 20 um on both layers.
+You must not route chip signals over the block on any layer. Your power grid
+connects to the M9 pins (see Power). The sign-off run found every cell of the
+block inside its die, and no keep-out outside the die has been derived for
+it. Leave routing access to the pin groups on M4 from the west and east and
+on M5 from the north and south.
 
 Clocks
 ======
@@ -156,12 +197,74 @@ Clocks
      - Shift clock only. Hold it low in functional mode.
 
 The clk_core tree inside the block may take at most 350 ps from the
-``clk_core`` pin to its latest sink, scheduled offsets included, with at
-most 80 ps of skew apart from those offsets. The block's own target is
-300 ps. The limit lets you balance the four channels and their neighbours on
-one figure. Until the routed tree and the timing model exist, assume 350 ps
-for each channel. The offset table will list every scheduled offset, within
-+/-100 ps, with the paths it serves.
+``clk_core`` pin to its latest sink at SS, with at most 80 ps of skew. The
+block is built without scheduled offsets, so every register and SRAM clock
+pin is balanced to one arrival. Because the four channels are the same block,
+their trees are alike. You balance the chip's clk_core tree so that the clock
+reaches each block's pin earlier than the deserializer and memory controller
+flops by the block's mean arrival below. The figures for each corner are
+these:
+
+.. list-table:: Clock arrival from the block's clock pin
+   :header-rows: 1
+   :widths: 46 9 9 9 27
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+     - Source
+   * - clk_core, mean arrival at the port registers
+     - 267.8
+     - 210.6
+     - 180.6
+     - run 010, sign-off out full2, clocks
+   * - clk_core, earliest and latest of 13,062 register clock pins
+     - 256.8, 276.2
+     - 201.8, 217.5
+     - 172.5, 187.1
+     - run 010, sign-off out full2, timing
+   * - clk_core, largest distance of a port register from the mean
+     - 6.4
+     - 5.9
+     - 5.8
+     - run 010, sign-off out full2, clocks
+   * - clk_core, insertion to the latest of 13,072 sinks (SRAMs included),
+       late derate
+     - 296.2
+     - not run
+     - not run
+     - run 010, own clock check
+   * - clk_core, skew over the same sinks
+     - 22.0
+     - not run
+     - not run
+     - run 010, own clock check
+   * - hclk, mean arrival at the port registers
+     - 149.2
+     - 116.2
+     - 99.1
+     - run 010, sign-off out full2, clocks
+   * - hclk, spread of 377 register clock pins
+     - 4.9
+     - 5.8
+     - 6.0
+     - run 010, sign-off out full2, timing
+   * - scan_clk in shift mode, mean arrival at the port registers
+     - 306.3
+     - 227.8
+     - 186.3
+     - run 010, sign-off out full2, clocks
+   * - scan_clk in shift mode, spread of all 13,439 register clock pins
+     - 30.4
+     - 28.6
+     - 30.3
+     - run 010, sign-off out full2, timing
+
+The own clock check extracts the wires with the flow's tools and applies the
+5% late derate, so its figures lie above the sign-off run's. The mean arrival
+at the port registers is the figure that the port budgets count from, and the
+one written into the SDC of the views.
 
 Port budgets
 ============
@@ -170,7 +273,8 @@ Every external delay is counted from the mean clock arrival at the block's
 port registers, not from its clock pin. The sample and event port registers
 are LVT and sit beside their pins. The chip must therefore launch the sample
 bus and capture the events on clocks balanced with the arrival inside the
-block, which is the clock pin's arrival plus the block's insertion delay.
+block, which is the clock pin's arrival plus the mean arrival in the table
+above.
 
 .. list-table::
    :header-rows: 1
@@ -201,72 +305,84 @@ block, which is the clock pin's arrival plus the block's insertion delay.
      - 2.0 ns out
      - 1.88 ns
      - 5 fF
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out`` (shift mode)
      - scan_clk
      - 2.0 ns each way
      - 7.88 ns
      - BUFx2, 5 fF
 
-Every minimum external delay is zero. The chip must therefore not change the
-sample bus before the mean clock arrival inside the block, and the memory
-controller must not need an event held after it. The internal figure is the period less the external delay
-and the setup uncertainty (30 ps on clk_core, 120 ps on hclk and scan_clk).
+The internal figure is the period less the external delay and the setup
+uncertainty (30 ps on clk_core, 120 ps on hclk and scan_clk). Every minimum
+external delay is zero. The chip must therefore not change the sample bus
+before the mean clock arrival inside the block, and the memory controller
+must not need an event held after it. The reset pins are asynchronous and go
+only to reset synchronizers, bounded at 0.7 ns from the pin. The block met
+all of these budgets in the sign-off run (see Figures).
 
 Resets
 ======
 
-``rst_core_n`` and ``rst_ahb_n`` are active low and asynchronous. Each
-enters a reset synchronizer in its own domain, and ``rst_core_n`` also
-enters one on hclk that drives CORE_READY. A domain enters reset at the
-second or third edge of its clock after its pin falls and leaves it at the
-fourth or fifth edge after the pin rises. The clocks must run during reset,
-because every register behind the synchronizers resets synchronously.
+``rst_core_n`` and ``rst_ahb_n`` are active low and asynchronous. Each enters
+a reset synchronizer in its own domain, and ``rst_core_n`` also enters one on
+hclk that drives CORE_READY. A domain enters reset at the second or third edge
+of its clock after its pin falls and leaves it at the fourth or fifth edge
+after the pin rises. The clocks must run during reset, because every register
+behind the synchronizers resets synchronously.
+
+At power-up you must hold both pins low together for at least four hclk
+cycles (16 clk_core cycles) with both clocks running. While ``rst_ahb_n`` is
+low, keep the bus IDLE with ``ahb_hready`` high at one hclk edge at least. The
+address-phase registers have no reset, so a bus that loops HREADYOUT straight
+back to HREADY without a default slave can start from a transfer that was
+never sent.
+
+A reset of one domain alone does the following at the ports:
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 16 42 42
 
-   * - Case
-     - What the chip must do
-   * - Power-up
-     - Hold both pins low together for at least four hclk cycles (16
-       clk_core cycles) with both clocks running. This also clears a
-       configuration handshake left from before.
-   * - Core reset alone
-     - Pulse rst_core_n. The testbench uses pulses of 30 to 40 clk_core
-       cycles. Software must wait for STATUS.CORE_READY to read 1 before it
-       writes COMMIT.
-   * - Fabric reset alone
-     - Pulse rst_ahb_n. The testbench uses pulses of 3 to 6 hclk cycles.
-   * - AHB during rst_ahb_n
-     - Keep the bus IDLE, with ``ahb_hready`` high at one hclk edge at
-       least. The address-phase registers have no reset, so a bus that
-       loops HREADYOUT straight back to HREADY without a default slave can
-       start from a transfer that was never sent.
+   * - Reset
+     - Sample bus and event port
+     - AHB slave
+   * - ``rst_core_n``
+     - Words are discarded. ``ts_valid0``, ``ts_valid1``, ``ts_origin`` and
+       both event words are 0 from the edge after the core enters reset.
+       Before that edge, events of the run that is ending may still leave,
+       and each is correct. The core leaves reset disarmed with the reset
+       configuration, and no event follows until a COMMIT arms it.
+     - CORE_READY reads 0, the counts read 0 and a COMMIT write gets ERROR.
+       The shadow registers keep their values. CORE_READY returns after the
+       core has left reset, and software must commit a configuration again.
+   * - ``rst_ahb_n``
+     - The core keeps its configuration and goes on. A bundle in flight still
+       loads.
+     - The shadow registers return to their reset values. HREADYOUT is high
+       while nothing is captured. A transfer in the first cycle after the pin
+       rises, or at any time before the slave leaves reset, waits with
+       HREADYOUT low and is then served. BUSY reads 1 until a handshake in
+       flight completes.
 
-While nothing is captured, HREADYOUT is high during the reset. A transfer
-that arrives in the first cycle after rst_ahb_n rises, or at any time before
-the slave leaves reset, is held with HREADYOUT low and then served. After a
-core reset, the core is disarmed with the reset configuration, ``ts_origin``
-marks the first valid word and software must commit a configuration again.
-Pulses shorter than those of the testbench have not been verified.
+When both domains are in reset together, a configuration handshake in flight
+is dropped and no bundle loads. The testbench uses core reset pulses of 30 to
+40 clk_core cycles and fabric reset pulses of 3 to 6 hclk cycles. Shorter
+pulses have not been verified.
 
 Count origin
 ============
 
 ``ts_origin`` is high for exactly one clk_core cycle, four cycles after the
-edge at which the input register takes word 0, the first valid word after
-the core reset. It pulses once after each core reset. The sample field of
-every event counts valid samples from word 0, so the memory controller takes
-each channel's pulse as that channel's count origin. Channels released from
-reset by one pin edge can still take word 0 at different clk_core edges,
-because each release passes its own synchronizer, so you must align on each
-channel's own pulse.
+edge at which the input register takes word 0, the first valid word after the
+core reset. It pulses once after each core reset. The sample field of every
+event counts valid samples from word 0, so the memory controller takes each
+channel's pulse as that channel's count origin. Channels released from reset
+by one pin edge can still take word 0 at different clk_core edges, because
+each release passes its own synchronizer, so you must align on each channel's
+own pulse.
 
-An event leaves 17 clk_core cycles after the edge that registers the last
-word of its block, counting both edges, when nothing contends for it. This
-latency is fixed, and the memory controller can align its record with a fixed
-delay line.
+The latency from the edge that registers the last word of a block to its
+event at the east pins is fixed (see Figures), so the memory controller can
+align its record with a fixed delay line.
 
 Scan
 ====
@@ -288,27 +404,111 @@ Scan
      - 1
      - scan_clk at both clock roots, clk_core and hclk held low
 
-There are 16 chains. Fifteen on clk_core hold 870 or 871 flops each and one on
-hclk holds 373, so a load takes 871 scan_clk cycles (8.7 us). The flops have
-only a QN output, so every stage inverts. The six asynchronous stages of the
-reset synchronizers are not in the chains. In scan_mode each reset pin drives
-its domain's reset directly. Capture runs on the functional clocks, and the
-tester stops both while scan_en changes.
+In shift mode the clock muxes at both roots take scan_clk, so the chains on
+clk_core flops shift through the clk_core tree and the hclk chain through the
+hclk tree. Capture runs on the functional clocks, and the tester stops both
+while scan_en changes. In scan_mode each reset pin drives its domain's reset
+directly. The flops have only a QN output, so every stage inverts. The six
+asynchronous stages of the reset synchronizers are not in the chains.
+
+.. list-table:: Chains of run 010 (placed scan chain order)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Chains
+     - Domain
+     - Flops
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+     - clk_core
+     - 871 each
+   * - 2, 5, 8, 11, 14
+     - clk_core
+     - 870 each
+   * - 15
+     - hclk
+     - 373
+
+A load takes as many scan_clk cycles as the longest chain has flops, 8.71 us
+at 100 MHz with these lengths.
 
 Power
 =====
 
-VDD and VSS are block pins on M9, as vertical stripes 1.6 um wide over the
-full core height. VSS stripes lie at 5.08 um and every 20 um after it, to
-245.08 um (13 stripes), and VDD stripes at 15.08 um and every 20 um after it,
-to 235.08 um (12 stripes), measured from the west edge of the die. The
-block's grid carries the supply down through M8, M7 straps, M6 and M5 to the
-followpins on M1 and M2, and to the M4 pins of the ten SRAMs. Your grid
-connects to the M9 stripes.
+VDD and VSS are block pins on M9, as vertical stripes 1.6 um wide from
+y = 1.071 um to 169.029 um. Measured from the die's west edge, the VSS
+stripes are centred at 5.08 um and every 20 um after it to 245.08 um (13
+stripes), and the VDD stripes at 15.08 um and every 20 um after it to
+235.08 um (12 stripes). The block's own M8 stripes run east-west under them
+at the same pitch and are not pins. The grid carries the supply down through
+M7 straps, M6 and M5 to the followpins on M1 and M2, and to the M4 pins of
+the ten SRAMs. Your grid connects to the M9 stripes.
 
-The static IR drop is held to 3% of the supply on each rail at SS (18.9 mV at
-0.63 V), with 3.0 mW for each 256x128 macro and 1.5 mW for each 256x64 macro,
-27 mW together. The block's analysis takes the whole 3% from ideal supplies
-at its M9 pins. The chip grid's drop to those pins adds to it, so the share
-of each level has still to be agreed. The logic power will come from the
-activity of the testbench's workload run and is not measured yet.
+The requirements allow a static drop of 3% of the supply on each rail at SS
+(18.9 mV at 0.63 V). The block is one level, so its own analysis took the
+whole 3%, from ideal supplies at its M9 pins. On the chip, the drop of your
+grid up to those pins adds to the block's own, so the 3% must be shared. The
+chip's share on each rail is what the block leaves of the 3% (see Figures),
+carried with the block's current at each of the four channels. If the chip
+needs more, the split must be agreed and the block's grid checked again
+against its smaller share.
+
+The current is the average over the testbench's workload run, with activity
+taken without cell delays (so glitch power is left out) and SRAM power from
+their Liberty views. Peak current and dynamic drop have not been analysed.
+
+Figures
+=======
+
+Every figure below is from run 010 and the whole sign-off run of its layout
+(out folder ``full2``), unless the source says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Power on the workload, func, SS
+     - 70.2 mW, 55.8 mW of it in the SRAMs
+     - sign-off out full2, power
+   * - Current at 0.63 V on the workload, SS
+     - 111 mA (70.2 mW / 0.63 V)
+     - derived from the power
+   * - Static drop, VDD, SS, ideal supplies at the M9 pins
+     - 1.95% (12.3 mV)
+     - sign-off out full2, ir
+   * - Static drop, VSS, SS, ideal supplies at the M9 pins
+     - 1.54% (9.7 mV)
+     - sign-off out full2, ir
+   * - Chip's share of the 3%, VDD
+     - 1.05% (6.6 mV)
+     - 3% less the VDD drop
+   * - Chip's share of the 3%, VSS
+     - 1.46% (9.2 mV)
+     - 3% less the VSS drop
+   * - Setup slack, func, SS
+     - +53.9 ps
+     - sign-off out full2, slack
+   * - Output setup slack, ``ts_`` ports, func, SS
+     - +155.1 ps
+     - sign-off out full2, slack
+   * - Hold slack, both modes, FF
+     - +13.6 ps
+     - sign-off out full2, slack
+   * - Setup slack, shift, SS
+     - +281.6 ps
+     - sign-off out full2, slack
+   * - Clock-pin slew, TT
+     - 35.2 ps (limit 60)
+     - sign-off out full2, clocks
+   * - Latency from the edge that registers the last word of a block to its
+       event at the east pins, both edges counted, without contention
+     - 17 clk_core cycles
+     - sign-off out full2, bench
+   * - Cells placed, cell area, utilization
+     - 71,495, 10,704 um2, 55.6%
+     - sign-off out full2, placement
+   * - Signal wire per layer
+     - M2 to M7 only, none on M1, M8, M9
+     - sign-off out full2, routing
