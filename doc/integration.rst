@@ -59,8 +59,7 @@ guide was written, so no figure in it rests on them.
      - The sign-off run used one set of RC rules for all three corners.
    * - Constraints, one per mode
      - ``build/views/drava_trg.func.sdc``, ``drava_trg.shift.sdc``
-     - self-contained, with the mean clock arrival at the port registers
-       written in as numbers
+     - self-contained, with the mean clock arrival written in as numbers
    * - Clock offset table
      - ``doc/clock_offsets.rst``
      - no offset is scheduled
@@ -214,7 +213,7 @@ these:
      - TT
      - FF
      - Source
-   * - clk_core, mean arrival at the port registers
+   * - clk_core, mean arrival over the register clock pins
      - 267.8
      - 210.6
      - 180.6
@@ -224,7 +223,8 @@ these:
      - 201.8, 217.5
      - 172.5, 187.1
      - run 010, sign-off out full2, timing
-   * - clk_core, largest distance of a port register from the mean
+   * - clk_core, largest distance of one of the 266 port registers from
+       that mean
      - 6.4
      - 5.9
      - 5.8
@@ -240,7 +240,7 @@ these:
      - not run
      - not run
      - run 010, own clock check
-   * - hclk, mean arrival at the port registers
+   * - hclk, mean arrival over the register clock pins
      - 149.2
      - 116.2
      - 99.1
@@ -250,7 +250,7 @@ these:
      - 5.8
      - 6.0
      - run 010, sign-off out full2, timing
-   * - scan_clk in shift mode, mean arrival at the port registers
+   * - scan_clk in shift mode, mean arrival over the register clock pins
      - 306.3
      - 227.8
      - 186.3
@@ -263,14 +263,14 @@ these:
 
 The own clock check extracts the wires with the flow's tools and applies the
 5% late derate, so its figures lie above the sign-off run's. The mean arrival
-at the port registers is the figure that the port budgets count from, and the
-one written into the SDC of the views.
+is the figure that the port budgets count from, and the one written into the
+SDC of the views. The port registers lie within a few picoseconds of it.
 
 Port budgets
 ============
 
-Every external delay is counted from the mean clock arrival at the block's
-port registers, not from its clock pin. The sample and event port registers
+Every external delay is counted from the block's mean clock arrival, not from
+its clock pin. The sample and event port registers
 are LVT and sit beside their pins. The chip must therefore launch the sample
 bus and capture the events on clocks balanced with the arrival inside the
 block, which is the clock pin's arrival plus the mean arrival in the table
