@@ -1,6 +1,7 @@
 # Drava-TRG build
 
 include tools/tools.mk
+include tools/views.mk
 
 .DEFAULT_GOAL := all
 
@@ -292,9 +293,87 @@ $(ROUTED_PNG): $(FINAL_DB) $(FINAL_DEF) flow/picture_routed.tcl
 
 gds: $(FINAL_GDS) $(ROUTED_PNG)
 
+# Hand-off views
+# Each timing corner gets its SDC and its Liberty model in a session of its own, with one corner's libraries loaded.
+TYPICAL_LIBS := $(foreach vt,$(VT_NAMES),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+CORNER_LIBS_SS := $(SLOW_LIBS)
+CORNER_LIBS_TT := $(TYPICAL_LIBS)
+CORNER_LIBS_FF := $(FAST_LIBS)
+MODE_SDC_func := $(FUNC_SDC)
+MODE_SDC_shift := $(SHIFT_SDC)
+export TYPICAL_LIBS
+
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_LEF := $(VIEWS_DIR)/$(TOP).lef
+VIEW_SPEF := $(VIEWS_DIR)/$(TOP).spef
+VIEW_NETLISTS := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_logic.v
+VIEW_LINKS := $(VIEWS_DIR)/$(TOP).odb $(VIEWS_DIR)/$(TOP).def $(VIEWS_DIR)/$(TOP).gds
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+VIEW_MODELS := $(VIEW_SDCS:.sdc=.lib)
+VIEWS := $(VIEW_LINKS) $(VIEW_LEF) $(VIEW_SPEF) $(VIEW_NETLISTS) $(VIEW_SDCS) $(VIEW_MODELS)
+VIEW_CORNER_SCRIPTS := flow/read_view_corner.tcl tools/views.mk
+export VIEWS_DIR
+
+.PHONY: views
+
+$(VIEW_LEF) $(VIEW_SPEF) $(VIEW_NETLISTS) &: $(FINAL_DB) flow/views.tcl flow/read_design.tcl flow/settings.tcl tools/views.mk
+	@mkdir -p $(VIEWS_DIR)
+	$(VIEWS_RUN) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
+	@grep "^views:" $(VIEWS_DIR)/views.log
+
+# Link the routed layout and the GDS that sign-off reads
+$(VIEW_LINKS): $(VIEWS_DIR)/%: $(BUILD_DIR)/final/%
+	@mkdir -p $(VIEWS_DIR)
+	ln -sfn ../final/$* $@
+
+# Name a view's mode and corner from its stem, such as func_SS
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) $(VIEW_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/write_sdc.tcl $(VIEW_CORNER_SCRIPTS)
+	@echo "views: writing $@"
+	@MODE=$(call view_mode,$*) MODE_SDC=$(MODE_SDC_$(call view_mode,$*)) VIEW_CORNER=$(call view_corner,$*) \
+	  VIEW_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" VIEW_SDC=$@ \
+	  $(VIEWS_RUN) flow/write_sdc.tcl > $(VIEWS_DIR)/$(TOP)_$*.sdc.log 2>&1 || { tail -20 $(VIEWS_DIR)/$(TOP)_$*.sdc.log; exit 1; }
+	@grep "^write sdc:" $(VIEWS_DIR)/$(TOP)_$*.sdc.log
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.sdc flow/views_timing.tcl $(VIEW_CORNER_SCRIPTS)
+	@echo "views: writing $@"
+	@MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" \
+	  VIEW_SDC=$< VIEW_LIB=$@ \
+	  $(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_DIR)/$(TOP)_$*.lib.log 2>&1 || { tail -20 $(VIEWS_DIR)/$(TOP)_$*.lib.log; exit 1; }
+	@grep "^views timing:" $(VIEWS_DIR)/$(TOP)_$*.lib.log
+
+views: $(VIEWS)
+	@ls -lL $(VIEWS) | awk '{printf "views: %12d  %s\n", $$5, $$NF}'
+
+# Checks of the views
+.PHONY: check-abstract test-check-abstract check-timing-model test-check-timing-model
+
+check-abstract: $(VIEW_LEF) $(FINAL_DEF)
+	VIEWS_RUN="$(VIEWS_RUN)" python3 -u scripts/check_abstract.py --lef $(VIEW_LEF) --def $(FINAL_DEF) \
+	  --tech-lef $(TECH_LEF) --work $(VIEWS_DIR)/check_abstract
+
+test-check-abstract: $(VIEW_LEF) $(FINAL_DEF)
+	VIEWS_RUN="$(VIEWS_RUN)" tests/check_abstract/moved_pin.sh $(VIEW_LEF) $(FINAL_DEF) $(TECH_LEF)
+
+check-timing-model: $(VIEWS)
+	PNR_RUN="$(VIEWS_RUN)" python3 -u scripts/compare_timing_model.py --views $(VIEWS_DIR) --top $(TOP) \
+	  --table $(VIEWS_DIR)/compare/table.txt
+
+test-check-timing-model: $(VIEWS)
+	PNR_RUN="$(VIEWS_RUN)" tests/check_timing_model/slow_arcs.sh $(VIEWS_DIR) $(TOP)
+
 # Whole sign-off of the routed block
 # The own checks run even when the sign-off fails, and the target fails if either did.
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(VIEWS)
 	@status=0; \
 	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
