@@ -312,3 +312,118 @@ The static IR drop is held to 3% of the supply on each rail at SS (18.9 mV at
 at its M9 pins. The chip grid's drop to those pins adds to it, so the share
 of each level has still to be agreed. The logic power will come from the
 activity of the testbench's workload run and is not measured yet.
+
+Hand-off views
+==============
+
+``make views`` builds the views of the routed block in ``build/views/`` from
+the final database. It takes about a minute and a half on four threads once
+the layout exists, and ``make signoff`` builds them first. The figures in
+this section come from run 012 on the layout of run 010.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - View
+     - File
+     - Contents
+   * - Routed layout
+     - ``drava_trg.odb``, ``drava_trg.def``
+     - links to the final database and its DEF
+   * - GDS
+     - ``drava_trg.gds``
+     - link to the merged GDS that sign-off checks
+   * - Abstract
+     - ``drava_trg.lef``
+     - outline, 385 signal pins on M4 and M5, VDD and VSS on M9 with their
+       use, and obstructions over the whole outline on M1 to M9
+   * - Timing models
+     - ``drava_trg_MODE_CORNER.lib``
+     - one for each mode (func, shift) and corner (SS, TT, FF), each
+       written with one corner loaded
+   * - Netlists
+     - ``drava_trg.v``, ``drava_trg_logic.v``
+     - the final netlist with and without taps and fill (the block has no
+       decap cells)
+   * - Parasitics
+     - ``drava_trg.spef``
+     - the final extraction, one file for all three corners
+   * - Constraints
+     - ``drava_trg_MODE_CORNER.sdc``
+     - the committed SDC with the measured clock arrivals written in, one for
+       each mode and corner
+
+The kit's extraction rules hold one density model and no corners, so one
+SPEF serves SS, TT and FF. The SDC files read in any timer without the
+sign-off procedures. They contain the clocks, uncertainties, derates, case
+analysis, loads, drivers and every exception with its reason, and each port
+delay is the budget plus or minus the clock arrival inside the block as a
+number. An output delay gives up the timer's credit for the clock path
+shared with the reference register, so outputs time up to about 20 ps more
+pessimistically there than under the committed SDC.
+
+You must time the model's cell with the block's 5% cell derate, early and
+late. Its setup and hold arcs already carry the block's derates, and its
+delay arcs (clock to output and the clock tree paths) carry none. Read the
+early delays from the arc groups that have an ``sdf_cond``. The functional
+model keeps arcs to ``scan_out``, which you can declare false as the block
+does. The reset pins appear as setup checks against their clocks rather
+than as the 700 ps bound of the block's SDC.
+
+Clock arrivals
+--------------
+
+Port budgets count from the mean clock arrival at the registers. The table
+gives that mean and the insertion of the model's clock pins (minimum and
+maximum clock tree path at an ideal input edge, without derates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 48
+
+   * - Clock
+     - Corner
+     - Mean arrival (ps)
+     - Insertion, earliest to latest sink (ps)
+   * - clk_core
+     - SS
+     - 266.1
+     - 236.7 to 267.2
+   * - clk_core
+     - TT
+     - 209.2
+     - 187.9 to 211.9
+   * - clk_core
+     - FF
+     - 179.4
+     - 162.0 to 183.0
+   * - hclk
+     - SS
+     - 148.0
+     - 127.8 to 138.1
+   * - hclk
+     - TT
+     - 115.3
+     - 101.4 to 109.1
+   * - hclk
+     - FF
+     - 98.2
+     - 87.7 to 95.1
+   * - scan_clk (shift)
+     - SS, TT, FF
+     - 305.0, 226.4, 185.0
+     -
+
+The mean arrival includes the BUFx2 that drives the clock pin, and the
+insertion does not. The clk_core figures stay within the 350 ps that the
+chip may assume.
+
+Model accuracy
+--------------
+
+``make check-timing-model`` times each model in a one-instance wrapper under
+the same constraints and compares it with flat timing of the routed netlist
+and SPEF, one corner a session. Every port class agreed within 3 ps at SS
+and FF in run 012, in setup and hold. ``make check-abstract`` compares the
+abstract with the final DEF and reads it in the router.
