@@ -360,7 +360,7 @@ sign-off procedures. They contain the clocks, uncertainties, derates, case
 analysis, loads, drivers and every exception with its reason, and each port
 delay is the budget plus or minus the clock arrival inside the block as a
 number. An output delay gives up the timer's credit for the clock path
-shared with the reference register, so outputs time up to about 20 ps more
+shared with the reference register, so outputs time up to about 25 ps more
 pessimistically there than under the committed SDC.
 
 You must time the model's cell with the block's 5% cell derate, early and

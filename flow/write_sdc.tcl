@@ -75,7 +75,7 @@ foreach line $lines {
     puts $out "# The budgets count from each clock's mean arrival at the registers, measured on the routed layout at $corner."
     puts $out "# An input delay adds the arrival of the register nearest that mean, late for -max and early for -min."
     puts $out "# An output delay subtracts it, early for -max and late for -min. The timer's credit for the clock path"
-    puts $out "# that the launching register shares with that register is not kept, which makes outputs up to about 20 ps"
+    puts $out "# that the launching register shares with that register is not kept, which makes outputs up to about 25 ps"
     puts $out "# more pessimistic than the committed constraints. The clocks are propagated, and the delays count from"
     puts $out "# the clock edge at the port."
     dict for {name arrival} $arrivals {
