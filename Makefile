@@ -431,12 +431,13 @@ test-check-timing-model: $(VIEWS)
 	PNR_RUN="$(VIEWS_RUN)" tests/check_timing_model/slow_arcs.sh $(VIEWS_DIR) $(TOP)
 
 # Whole sign-off of the routed block
-# The own checks run even when the sign-off fails, and the target fails if either did.
+# The own checks and the checks of the views run even when the sign-off fails, and the target fails if any did.
 signoff: $(FINAL_GDS) $(VIEWS)
 	@status=0; \
 	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan || status=1; \
+	  $(MAKE) --no-print-directory check-abstract check-timing-model || status=1; \
 	  exit $$status
 
 clean-flow:
