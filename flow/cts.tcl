@@ -117,21 +117,102 @@ foreach {name root_name} $srams {
   incr index
 }
 
-# Delay scan_clk into the hclk tree
-# In shift mode both trees run on scan_clk, and the hclk tree is about 100 ps shorter than the clk_core tree.
-# A short chain ahead of the hclk mux brings the two groups together and leaves the functional clocks alone.
-set mux_pin [get_pins $hclk_mux_scan_pin]
-lassign [[[$block findITerm [get_full_name $mux_pin]] getInst] getLocation] x y
-foreach cell $scan_clock_delay_cells {
-  insert_buffer -buffer_cell $cell -load_pins $mux_pin \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name scan_clk_delay -net_name scan_clk_delay
+# Balance the two groups on scan_clk
+# In shift mode both trees run on scan_clk, and the hclk tree is the shorter one. Delay cells ahead of the hclk
+# mux's scan input are chosen from the measured gap. Functional mode holds scan_clk at 0, so they never act there.
+proc mean_arrival {pins {property arrival_max_rise}} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin $property]}]
+  }
+  expr {$total / [llength $pins]}
 }
-puts "cts: scan_clk delayed by [llength $scan_clock_delay_cells] buffers ahead of $hclk_mux_scan_pin"
 
-# Legalize the new buffers
+proc flop_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc functional_mode {} {
+  delete_clock [get_clocks scan_clk]
+  unset_case_analysis [get_ports {scan_en scan_mode clk_core hclk}]
+  set_case_analysis 0 [get_ports {scan_en scan_mode scan_clk}]
+}
+
+proc shift_mode {} {
+  unset_case_analysis [get_ports {scan_en scan_mode scan_clk}]
+  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 [get_ports {clk_core hclk}]
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_clk]
+}
+
+# Estimate the wires in functional mode, where scan_clk is no clock and is routed as a signal.
+# The late arrival is taken at SS, the early one at FF.
+proc shift_gap {core_pins ahb_pins {property arrival_max_rise}} {
+  estimate_parasitics -placement
+  shift_mode
+  set gap [expr {[mean_arrival $core_pins $property] - [mean_arrival $ahb_pins $property]}]
+  functional_mode
+  return $gap
+}
+
+# Take the groups from the functional clocks
+set core_pins [flop_clock_pins clk_core]
+set ahb_pins [flop_clock_pins hclk]
+
+# Measure the gap in shift mode
+set gap [shift_gap $core_pins $ahb_pins]
+puts "cts: shift gap before [format %.1f $gap] ps at SS, [format %.1f [shift_gap $core_pins $ahb_pins arrival_min_rise]] ps at FF,\
+ between the mean arrivals of [llength $core_pins] clk_core and [llength $ahb_pins] hclk flops"
+
+# Add one cell at a time, of the size that leaves the least gap
+set mux_pin [get_pins $hclk_mux_scan_pin]
+set mux_iterm [$block findITerm [get_full_name $mux_pin]]
+lassign [[$mux_iterm getInst] getLocation] x y
+set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+set delay_cells {}
+while {[llength $delay_cells] < $scan_clock_delay_limit} {
+  insert_buffer -buffer_cell [lindex $scan_clock_delay_choices 0] -load_pins $mux_pin -location $location \
+    -buffer_name scan_clk_delay -net_name scan_clk_delay
+  set buffer [[$mux_iterm getNet] getFirstDriverInst]
+  set best_cell ""
+  set best_gap $gap
+  foreach cell $scan_clock_delay_choices {
+    replace_cell [$buffer getName] $cell
+    set trial [shift_gap $core_pins $ahb_pins]
+    puts "cts: [format %-20s $cell] as cell [expr {[llength $delay_cells] + 1}] leaves [format %.1f $trial] ps"
+    if {abs($trial) < abs($best_gap)} {
+      set best_cell $cell
+      set best_gap $trial
+    }
+  }
+
+  # Take the cell out again if none narrows the gap
+  if {$best_cell eq ""} {
+    set feed [[$buffer findITerm A] getNet]
+    set delay_net [$mux_iterm getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delay_net
+    $mux_iterm connect $feed
+    break
+  }
+  replace_cell [$buffer getName] $best_cell
+  lappend delay_cells $best_cell
+  set gap $best_gap
+}
+
+# Legalize the new buffers and measure again
 detailed_placement
 check_placement
+set gap [shift_gap $core_pins $ahb_pins]
+puts "cts: shift gap after [format %.1f $gap] ps at SS, [format %.1f [shift_gap $core_pins $ahb_pins arrival_min_rise]] ps at FF, with [llength $delay_cells] cells ahead of $hclk_mux_scan_pin:\
+ [expr {[llength $delay_cells] ? [join $delay_cells {, }] : {none}}]"
 
 # Time the built tree
 # The port budgets count from the mean clock arrival, which the SDC finds once the tree is marked built.

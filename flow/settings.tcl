@@ -78,10 +78,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_skew_limit 40
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12_ASAP7_75t_SL
-# Two RVT BUFx2 (about 70 ps at SS on routed wires) ahead of the hclk mux match the hclk tree to the longer clk_core
-# tree in shift mode. One gave 41 ps and left 60 ps between the groups.
+# Scan clock balance
 set hclk_mux_scan_pin u_clock_mux_ahb.u_mux/B1
-set scan_clock_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set scan_clock_delay_choices {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set scan_clock_delay_limit 6
 
 # Repair after the clock tree
 # The HB delay cells are freed for hold repair into the SRAMs, whose inputs need 50 ps of hold.
