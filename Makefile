@@ -87,7 +87,7 @@ $(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sig
 floorplan: $(FLOORPLAN_DB)
 
 # Global placement and scan stitching
-GLOBAL_SCRIPTS := flow/global_place.tcl flow/read_design.tcl flow/settings.tcl flow/scan_stitch.tcl flow/checks.tcl
+GLOBAL_SCRIPTS := flow/global_place.tcl flow/read_design.tcl flow/settings.tcl flow/scan_stitch.tcl flow/checks.tcl flow/spares.tcl
 
 $(BUILD_DIR)/place/global.sig: $(FLOORPLAN_DB) FORCE
 	$(call signature,$(FLOORPLAN_DB) $(GLOBAL_SCRIPTS) $(FUNC_SDC))
@@ -129,6 +129,7 @@ check-floorplan: $(CHECK_DEF)
 
 test-check-floorplan: $(CHECK_DEF)
 	tests/check_floorplan/flipped_bank.sh $(CHECK_DEF) $(CHECK_VIEWS)
+	tests/check_floorplan/no_spares.sh $(CHECK_DEF) $(CHECK_VIEWS)
 
 # Flow through global placement for CI
 ci-flow: $(GLOBAL_DB)

@@ -17,6 +17,9 @@ puts "global place: done"
 # Stitch the chains where the flops now stand
 source flow/scan_stitch.tcl
 
+# Add the spare cells, outside the chains
+source flow/spares.tcl
+
 # Legalize
 detailed_placement
 source flow/checks.tcl

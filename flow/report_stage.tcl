@@ -32,6 +32,7 @@ set cells 0
 set slvt_cells 0
 set clock_cells 0
 set hold_cells_placed 0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -50,11 +51,14 @@ foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
     incr clock_cells
   }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_cells
+  }
   if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
     incr hold_cells_placed
     set hold_area [expr {$hold_area + $area}]
   }
 }
 puts "report: $stage $mode cells $cells, cell area [format %.1f $cell_area] um2, utilization [format %.1f [expr {100 * $placed_area / $core_area}]]%,\
- SLVT [format %.1f [expr {100.0 * $slvt_cells / $cells}]]%, clock cells $clock_cells,\
+ SLVT [format %.1f [expr {100.0 * $slvt_cells / $cells}]]%, clock cells $clock_cells, spares $spare_cells,\
  hold cells $hold_cells_placed of [format %.1f [expr {100 * $hold_area / $cell_area}]]% of the cell area"

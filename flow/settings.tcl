@@ -69,6 +69,29 @@ set setup_margin 60
 set core_chains 15
 set ahb_chains 1
 
+# Spare cells
+# Each unit gets groups by its share of the named cells, one per slice along x. Only the group by the AHB slave
+# has hclk flops, since the hclk tree reaches no further.
+set spare_prefix spare_
+set spare_share 0.01
+set spare_units {
+  ingest u_ingest. clk_core
+  ring u_ring. clk_core
+  search u_search. clk_core
+  queue u_queue. clk_core
+  arbiter u_arbiter. clk_core
+  engine0 g_engine[0]. clk_core
+  engine1 g_engine[1]. clk_core
+  retire u_retire. clk_core
+  ahb {u_ahb. u_regs.} {clk_core hclk}
+}
+set spare_gates {INVx2_ASAP7_75t_R 8 NAND2x1_ASAP7_75t_R 8 NOR2x1_ASAP7_75t_R 8 AO22x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 4 BUFx4_ASAP7_75t_R 2}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flops {clk_core 4 hclk 4}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 8
+set spare_cluster_width 6.0
+
 # Clock tree
 # Clock wires are estimated on M5, which the trunks use, instead of the platform's average of all layers.
 set clock_wire_layer M5

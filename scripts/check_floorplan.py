@@ -320,9 +320,12 @@ def main():
         domain_of_net[net] = found
         return found
 
-    flops = [name for name, item in components.items() if SCAN_FLOP.match(item["master"])]
+    spare_prefix = settings.get("spare_prefix", "")
+    spare_flops = [name for name, item in components.items()
+                   if SCAN_FLOP.match(item["master"]) and spare_prefix and unescape(name).startswith(spare_prefix)]
+    flops = [name for name, item in components.items() if SCAN_FLOP.match(item["master"]) and name not in spare_flops]
     domain = {}
-    for flop in flops:
+    for flop in flops + spare_flops:
         sources = clock_sources(pin_net.get((flop, "CLK"), ""))
         domain[flop] = next(iter(sources)) if len(sources) == 1 else None
 
@@ -411,6 +414,20 @@ def main():
     if chain_faults:
         detail += "; " + "; ".join(chain_faults[:5])
     checker.report("scan chains", passed, detail)
+
+    # Count the spare cells against their share of the standard cells
+    standard = [name for name, item in components.items()
+                if kinds.get(item["master"], "").startswith("CORE") and kinds[item["master"]] not in ("CORE WELLTAP", "CORE SPACER")]
+    spares = [name for name in standard if spare_prefix and unescape(name).startswith(spare_prefix)]
+    share = len(spares) / len(standard) if standard else 0.0
+    wanted = float(settings.get("spare_share", "0"))
+    flop_domains = defaultdict(int)
+    for flop in spare_flops:
+        flop_domains[str(domain[flop])] += 1
+    checker.report("spares", bool(spares) and 0.5 * wanted <= share <= 1.5 * wanted,
+                   f"{len(spares)} cells named {spare_prefix or '(no prefix set)'}*, {100 * share:.2f}% of {len(standard)} standard cells, "
+                   f"aim {100 * wanted:.1f}% within half either way; flops "
+                   + (", ".join(f"{count} {name}" for name, count in sorted(flop_domains.items())) or "none"))
 
     # Give the verdict
     if checker.misses:
