@@ -717,6 +717,20 @@ which is 18.9 mV at 0.63 V. The block is one level, so its own analysis takes
 the whole 3%. The analysis takes 3.0 mW for each 256x128 macro and 1.5 mW for
 each 256x64 macro, 27 mW together.
 
+Spare cells
+-----------
+
+Spare cells let you mend a logic fault found after the masks are made by a
+change of the metal layers alone, which costs a fraction of a new base layer
+set. About 1% of the standard cells are spares, named ``spare_``, in groups
+placed after global placement near each main unit and spread along x over the
+larger ones. A group holds inverters, NAND2 and NOR2 gates, buffers, one AO22
+that makes a 2:1 mux with a spare inverter, and four clk_core scan flops. The
+group beside the AHB slave also holds four hclk flops. All inputs are tied
+low, outputs are left open, and the gates are kept from repair. The flops are
+clocked by the trees but are in no scan chain. The floorplan check fails
+unless spares make up between 0.5% and 1.5% of the standard cells.
+
 Timing targets
 ==============
 
