@@ -170,11 +170,16 @@ OWN_LEFS := --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: own-checks check-hold-buffers test-check-hold-buffers check-slvt test-check-slvt
 
+# Records of the cells that each hold repair added, in the stage folders
+HOLD_RECORDS ?= $(BUILD_DIR)/cts/hold_added_func.txt $(BUILD_DIR)/cts/hold_added_shift.txt $(BUILD_DIR)/route/hold_added_global.txt \
+  $(BUILD_DIR)/route/hold_added_eco_shift.txt $(BUILD_DIR)/route/hold_added_eco_func.txt
+
 check-hold-buffers: $(OWN_DEF)
-	python3 scripts/check_hold_buffers.py --def $(OWN_DEF) $(OWN_LEFS)
+	python3 scripts/check_hold_buffers.py --def $(OWN_DEF) --records $(HOLD_RECORDS) $(OWN_LEFS)
 
 test-check-hold-buffers: $(OWN_DEF)
-	tests/check_hold_buffers/added_buffers.sh $(OWN_DEF) $(OWN_LEFS)
+	tests/check_hold_buffers/added_buffers.sh $(OWN_DEF) --records $(HOLD_RECORDS) $(OWN_LEFS)
+	tests/check_hold_buffers/renamed_buffers.sh $(OWN_DEF) --records $(HOLD_RECORDS) $(OWN_LEFS)
 
 check-slvt: $(OWN_DEF)
 	python3 scripts/check_slvt.py --def $(OWN_DEF) $(OWN_LEFS)
@@ -243,7 +248,7 @@ FINAL_DB := $(BUILD_DIR)/final/$(TOP).odb
 FINAL_DEF := $(BUILD_DIR)/final/$(TOP).def
 FINAL_GDS := $(BUILD_DIR)/final/$(TOP).gds
 ROUTED_PNG := $(BUILD_DIR)/final/routed.png
-STAGE_SCRIPTS := flow/read_corners.tcl flow/settings.tcl flow/report_stage.tcl flow/mux_select.tcl tools/tools.mk
+STAGE_SCRIPTS := flow/read_corners.tcl flow/settings.tcl flow/report_stage.tcl flow/mux_select.tcl flow/hold_record.tcl tools/tools.mk
 export FAST_LIBS CTS_SKEW_OPTION
 
 $(BUILD_DIR)/cts/inputs.sig: $(PLACED_DB) FORCE

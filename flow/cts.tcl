@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/read_corners.tcl
+source flow/hold_record.tcl
 set out_dir $::env(BUILD_DIR)/cts
 file mkdir $out_dir
 
@@ -227,7 +228,9 @@ source flow/report_stage.tcl
 # Repair setup and hold at both corners
 unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $cts_setup_margin
+set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
+record_added_cells $before $out_dir/hold_added_func.txt
 source flow/mux_select.tcl
 detailed_placement
 check_placement

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/read_corners.tcl
+source flow/hold_record.tcl
 set out_dir $::env(BUILD_DIR)/cts
 
 # Read the functional result under the shift constraints
@@ -19,7 +20,9 @@ source flow/report_stage.tcl
 # Repair hold on the chains
 # Setup is left alone, because the shift clock has nine times the functional period.
 unset_dont_use $hold_cells
+set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
+record_added_cells $before $out_dir/hold_added_shift.txt
 detailed_placement
 check_placement
 estimate_parasitics -placement

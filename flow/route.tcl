@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/read_corners.tcl
+source flow/hold_record.tcl
 set out_dir $::env(BUILD_DIR)/route
 file mkdir $out_dir
 
@@ -25,7 +26,9 @@ global_route -start_incremental
 repair_design
 # Keep the buffers that the shift hold repair added, which look idle under the functional constraints.
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
+set before [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin
+record_added_cells $before $out_dir/hold_added_global.txt
 source flow/mux_select.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt

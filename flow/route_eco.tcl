@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/read_corners.tcl
+source flow/hold_record.tcl
 set out_dir $::env(BUILD_DIR)/route
 set mode $::env(MODE)
 
@@ -22,7 +23,9 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 set stage routed
 source flow/report_stage.tcl
+set before [instance_names]
 repair_timing -hold -hold_margin $eco_hold_margin
+record_added_cells $before $out_dir/hold_added_eco_$mode.txt
 detailed_placement
 check_placement
 global_route -end_incremental
