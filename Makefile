@@ -88,7 +88,7 @@ $(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sig
 floorplan: $(FLOORPLAN_DB)
 
 # Global placement and scan stitching
-GLOBAL_SCRIPTS := flow/global_place.tcl flow/read_design.tcl flow/settings.tcl flow/scan_stitch.tcl flow/checks.tcl
+GLOBAL_SCRIPTS := flow/global_place.tcl flow/read_design.tcl flow/settings.tcl flow/scan_stitch.tcl flow/checks.tcl flow/spares.tcl
 
 $(BUILD_DIR)/place/global.sig: $(FLOORPLAN_DB) FORCE
 	$(call signature,$(FLOORPLAN_DB) $(GLOBAL_SCRIPTS) $(FUNC_SDC))
@@ -130,6 +130,7 @@ check-floorplan: $(CHECK_DEF)
 
 test-check-floorplan: $(CHECK_DEF)
 	tests/check_floorplan/flipped_bank.sh $(CHECK_DEF) $(CHECK_VIEWS)
+	tests/check_floorplan/no_spares.sh $(CHECK_DEF) $(CHECK_VIEWS)
 
 # Flow through global placement for CI
 ci-flow: $(GLOBAL_DB)
@@ -170,11 +171,16 @@ OWN_LEFS := --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: own-checks check-hold-buffers test-check-hold-buffers check-slvt test-check-slvt
 
+# Records of the cells that each hold repair added, in the stage folders
+HOLD_RECORDS ?= $(BUILD_DIR)/cts/hold_added_func.txt $(BUILD_DIR)/cts/hold_added_shift.txt $(BUILD_DIR)/route/hold_added_global.txt \
+  $(BUILD_DIR)/route/hold_added_eco_shift.txt $(BUILD_DIR)/route/hold_added_eco_func.txt
+
 check-hold-buffers: $(OWN_DEF)
-	python3 scripts/check_hold_buffers.py --def $(OWN_DEF) $(OWN_LEFS)
+	python3 scripts/check_hold_buffers.py --def $(OWN_DEF) --records $(HOLD_RECORDS) $(OWN_LEFS)
 
 test-check-hold-buffers: $(OWN_DEF)
-	tests/check_hold_buffers/added_buffers.sh $(OWN_DEF) $(OWN_LEFS)
+	tests/check_hold_buffers/added_buffers.sh $(OWN_DEF) --records $(HOLD_RECORDS) $(OWN_LEFS)
+	tests/check_hold_buffers/renamed_buffers.sh $(OWN_DEF) --records $(HOLD_RECORDS) $(OWN_LEFS)
 
 check-slvt: $(OWN_DEF)
 	python3 scripts/check_slvt.py --def $(OWN_DEF) $(OWN_LEFS)
@@ -293,7 +299,7 @@ FINAL_DB := $(BUILD_DIR)/final/$(TOP).odb
 FINAL_DEF := $(BUILD_DIR)/final/$(TOP).def
 FINAL_GDS := $(BUILD_DIR)/final/$(TOP).gds
 ROUTED_PNG := $(BUILD_DIR)/final/routed.png
-STAGE_SCRIPTS := flow/read_corners.tcl flow/settings.tcl flow/report_stage.tcl flow/mux_select.tcl tools/tools.mk
+STAGE_SCRIPTS := flow/read_corners.tcl flow/settings.tcl flow/report_stage.tcl flow/mux_select.tcl flow/hold_record.tcl tools/tools.mk
 export FAST_LIBS CTS_SKEW_OPTION
 
 $(BUILD_DIR)/cts/inputs.sig: $(PLACED_DB) FORCE
