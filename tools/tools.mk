@@ -15,6 +15,9 @@ PNR_VERSION = laypnr -version
 REPAIR_DESIGN_OPTIONS = -case_ports
 # Bound the clock tree's skew with the value from the settings, since the tree builder otherwise spends skew on timing.
 CTS_SKEW_OPTION = -max_skew
+# Keep the tree builder from copying the clock muxes, whose copies put a long scan_clk signal net into the tree
+# and leave the mux select driving a large buffer with a slow edge.
+CTS_CLONE_OPTION = -no_gate_clones
 
 # Pictures and DEF reading
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
