@@ -300,7 +300,7 @@ FINAL_DEF := $(BUILD_DIR)/final/$(TOP).def
 FINAL_GDS := $(BUILD_DIR)/final/$(TOP).gds
 ROUTED_PNG := $(BUILD_DIR)/final/routed.png
 STAGE_SCRIPTS := flow/read_corners.tcl flow/settings.tcl flow/report_stage.tcl flow/mux_select.tcl flow/hold_record.tcl tools/tools.mk
-export FAST_LIBS CTS_SKEW_OPTION
+export FAST_LIBS CTS_SKEW_OPTION CTS_CLONE_OPTION
 
 $(BUILD_DIR)/cts/inputs.sig: $(PLACED_DB) FORCE
 	$(call signature,$(PLACED_DB) flow/cts.tcl flow/cts_shift.tcl $(STAGE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))

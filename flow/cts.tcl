@@ -28,7 +28,7 @@ puts "cts: [dict size $srams] SRAM clock pins detached"
 
 # Build the trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  {*}[list $::env(CTS_SKEW_OPTION) $clock_skew_limit]
+  {*}[list $::env(CTS_SKEW_OPTION) $clock_skew_limit] {*}$::env(CTS_CLONE_OPTION)
 puts "cts: trees built"
 
 # Find the leaf nets of a tree
