@@ -131,6 +131,50 @@ first column.
      - 0
      - 71,495
      - 10,704
+   * - `011-spares-and-scan-balance`_
+     - 9773ae7
+     - route, slack and electrical (FAIL)
+     - +68.3
+     - 0
+     - +383.4
+     - +12.3 (FF)
+     - none
+     - 0
+     - 74,245
+     - n/m
+   * - `012-views`_
+     - f787d4f
+     - hand-off views of run 010's layout
+     - +53.9
+     - 0
+     - +281.6
+     - +13.6 (FF)
+     - none
+     - 0
+     - 71,495
+     - 10,704
+   * - `013-hold-and-offsets`_
+     - c551b97
+     - reports on run 010's layout
+     - +50.0
+     - 0
+     - n/m
+     - +13.6 (FF)
+     - n/m
+     - n/m
+     - 71,495
+     - 10,704
+   * - `014-clean-rebuild`_
+     - 8c929c6
+     - clean make signoff (PASS)
+     - +53.9
+     - 0
+     - +281.6
+     - +13.6 (FF)
+     - none
+     - 0
+     - 71,495
+     - 10,704
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -142,3 +186,7 @@ first column.
 .. _008-first-signoff: 008-first-signoff.rst
 .. _009-rtl-freeze: 009-rtl-freeze.rst
 .. _010-signoff-pass: 010-signoff-pass.rst
+.. _011-spares-and-scan-balance: 011-spares-and-scan-balance.rst
+.. _012-views: 012-views.rst
+.. _013-hold-and-offsets: 013-hold-and-offsets.rst
+.. _014-clean-rebuild: 014-clean-rebuild.rst
