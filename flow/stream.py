@@ -54,5 +54,8 @@ for name in missing[:20]:
     print(f"stream: no layout for {name}")
 
 # Write the GDS
-layout.write(gds_file)
+# Leave the dates out of the structure headers, so that two builds of one commit give the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"stream: wrote {gds_file}")
