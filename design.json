@@ -48,7 +48,7 @@
       "+test=rearm",
       "+test=holdoff",
       "+test=both_edges",
-      "+test=loss",
+      "+test=commit_burst",
       "+test=levels",
       "+test=ahb",
       "+test=random +seed=1"

@@ -39,7 +39,6 @@ module drava_trg_tb;
   bit bus_trace = 1'b0;
   bit check_trace = 1'b0;
   bit loss_allowed = 1'b0;
-  bit loss_tolerant = 1'b0;
   int watchdog_cycles = 40000;
 
   // pins
@@ -191,6 +190,7 @@ module drava_trg_tb;
   int epoch_assert [MAX_EPOCHS];
   int epoch_word0 [MAX_EPOCHS];
   int epoch_first_obs [MAX_EPOCHS];
+  int epoch_loss [MAX_EPOCHS];
   bit epoch_is_case [MAX_EPOCHS];
   int epoch_case_index [MAX_EPOCHS];
   int epoch_words = 0;
@@ -1132,11 +1132,13 @@ module drava_trg_tb;
     logic [31:0] value;
     int expected;
     int slack;
+    bit bus_reset;
     wait_hclk(8);
     bus_read_reg(REG_EVENT_COUNT, value);
     expected = obs_word.size() - epoch_first_obs[epoch_count - 1];
     slack = 0;
-    if (ahb_release_edge.size() > 0 && ahb_release_edge[ahb_release_edge.size() - 1] > epoch_release[epoch_count - 1]) begin
+    bus_reset = ahb_release_edge.size() > 0 && ahb_release_edge[ahb_release_edge.size() - 1] > epoch_release[epoch_count - 1];
+    if (bus_reset) begin
       expected = obs_word.size() - obs_cum[ahb_release_edge[ahb_release_edge.size() - 1]];
       slack = obs_cum[ahb_release_edge[ahb_release_edge.size() - 1]]
               - obs_cum[edges_before(ahb_release_time[ahb_release_time.size() - 1] - 8.0 * hclk_half) - 1];
@@ -1145,6 +1147,9 @@ module drava_trg_tb;
       fail($sformatf("EVENT_COUNT reads %0d, %0d events were sent", value, expected));
     end
     bus_read_reg(REG_LOSS_COUNT, value);
+    if (!bus_reset) begin
+      epoch_loss[epoch_count - 1] = int'(value);
+    end
     note($sformatf("EVENT_COUNT %0d, LOSS_COUNT %0d", expected, value));
     if (!loss_allowed && value != 0) begin
       fail($sformatf("LOSS_COUNT reads %0d in a run without losses", value));
@@ -1320,7 +1325,6 @@ module drava_trg_tb;
     int first_qualifying;
     bit seen_live;
     bit tail_missing;
-    bit relaxed;
     longint previous_block;
     logic [63:0] word;
 
@@ -1328,7 +1332,6 @@ module drava_trg_tb;
     p = p_begin;
     seen_live = 1'b0;
     tail_missing = 1'b0;
-    relaxed = 1'b0;
     previous_block = -1;
     model.disarm();
     search_calls++;
@@ -1349,18 +1352,8 @@ module drava_trg_tb;
       word = '0;
       if (p < p_end) begin
         word = obs_word[p];
-        if (!relaxed && first_qualifying >= 0 && word[55:0] == model.fired_word[first_qualifying][55:0]) begin
+        if (first_qualifying >= 0 && word[55:0] == model.fired_word[first_qualifying][55:0]) begin
           chosen = first_qualifying;
-        end else if (relaxed || (loss_tolerant && word[BIT_LOSS])) begin
-          for (int f = 0; f < model.fired_at.size(); f++) begin
-            if (chosen < 0 && word[55:0] == model.fired_word[f][55:0]
-                && (last_fire < 0 || model.fired_at[f] >= last_fire + longint'(cfg.holdoff))) begin
-              chosen = f;
-            end
-          end
-          if (chosen >= 0) begin
-            relaxed = 1'b1;
-          end
         end
       end
 
@@ -1371,7 +1364,12 @@ module drava_trg_tb;
           return 1'b0;
         end
         if (need_flag && !word[BIT_LOSS]) begin
-          match_note = $sformatf("event %h at edge %0d follows a missing event but has no loss flag", word, obs_edge[p]);
+          match_note = $sformatf("event %h at edge %0d follows a skip but has no loss flag", word, obs_edge[p]);
+          match_reach = p;
+          return 1'b0;
+        end
+        if (!need_flag && word[BIT_LOSS]) begin
+          match_note = $sformatf("event %h at edge %0d has the loss flag, but no skip comes before it", word, obs_edge[p]);
           match_reach = p;
           return 1'b0;
         end
@@ -1409,12 +1407,7 @@ module drava_trg_tb;
           return 1'b0;
         end
         if (first_qualifying >= 0) begin
-          if (loss_tolerant) begin
-            if (!relaxed) begin
-              need_flag = 1'b1;
-            end
-            relaxed = 1'b1;
-          end else if (b >= tail_from || (b < catchup_below && !seen_live && tail_from < end_block)) begin
+          if (b >= tail_from || (b < catchup_below && !seen_live && tail_from < end_block)) begin
             tail_missing = 1'b1;
           end else begin
             match_note = $sformatf("block %0d: event %h missing", b, model.fired_word[first_qualifying][55:0]);
@@ -1442,10 +1435,71 @@ module drava_trg_tb;
   int frame_p [65];
   bit frame_flag [65];
   longint frame_catchup [65];
+  int frame_skips [65];
+  bit frame_merged [65];
   longint cand_block[$];
+  longint cand_resume[$];
   int cand_split[$];
+  bit cand_merge[$];
   int cand_first [65];
   int cand_next [65];
+  longint stop_block[$];
+  int stop_split[$];
+
+  // Block at which a run stopped at b resumes under the write point w
+  function automatic longint resume_block(longint b, longint w);
+    longint first;
+    first = w - 960;
+    if (first < 0) begin
+      first = 0;
+    end
+    first = first - (first % 2);
+    return (b >= first) ? b : first;
+  endfunction
+
+  // List the resumes of a run that commit c stops at block b
+  // The write point counts when the drain ends, which lies after the bundle
+  // arrives and after the last event of the stopped run, and before the first
+  // event of the next run. The lower bound allows five edges for the ingest
+  // pipeline. A commit that arrives during the drain of the one before loads
+  // at the same boundary, so that one may also end in an empty merged run.
+  function automatic void add_resumes(int c, longint b, int split, int p0, int p_stop, longint end_block, bit may_merge);
+    int from_edge;
+    longint w_low;
+    longint w_high;
+    longint resume;
+    longint last;
+    if (commit_cfg[c].enable) begin
+      from_edge = commit_done[c];
+      if (split > p0 && obs_edge[split - 1] > from_edge) begin
+        from_edge = obs_edge[split - 1];
+      end
+      w_low = blocks_at(from_edge - 5);
+      w_high = (split < p_stop) ? blocks_at(obs_edge[split]) : end_block;
+      last = -1;
+      for (longint w = w_low; w <= w_high; w++) begin
+        resume = resume_block(b, w);
+        if (resume != last) begin
+          cand_block.push_back(b);
+          cand_resume.push_back(resume);
+          cand_split.push_back(split);
+          cand_merge.push_back(1'b0);
+          last = resume;
+        end
+      end
+    end else begin
+      cand_block.push_back(b);
+      cand_resume.push_back(b);
+      cand_split.push_back(split);
+      cand_merge.push_back(1'b0);
+    end
+    if (may_merge) begin
+      cand_block.push_back(b);
+      cand_resume.push_back(b);
+      cand_split.push_back(split);
+      cand_merge.push_back(1'b1);
+    end
+  endfunction
 
   // A run that a commit stops ends at block b, and its events come out
   // before the next run's, which may go back to block 0 after a disarm.
@@ -1461,8 +1515,8 @@ module drava_trg_tb;
       split_high++;
     end
     for (int s = split_low; s <= split_high; s++) begin
-      cand_block.push_back(b);
-      cand_split.push_back(s);
+      stop_block.push_back(b);
+      stop_split.push_back(s);
     end
   endfunction
 
@@ -1532,13 +1586,6 @@ module drava_trg_tb;
     end
     n = commit_list.size();
 
-    // Match exactly unless this reset shows a loss
-    loss_tolerant = 1'b0;
-    for (int q = p0; q < p_stop; q++) begin
-      if (obs_word[q][BIT_LOSS]) begin
-        loss_tolerant = loss_allowed;
-      end
-    end
     note($sformatf("checking reset %0d: %0d blocks, %0d events, %0d commits", e, end_block, p_stop - p0, n));
 
     // search the switch blocks depth first
@@ -1552,9 +1599,13 @@ module drava_trg_tb;
     frame_p[0] = p0;
     frame_flag[0] = 1'b0;
     frame_catchup[0] = 0;
+    frame_skips[0] = 0;
+    frame_merged[0] = 1'b0;
     cand_next[0] = -1;
     cand_block.delete();
+    cand_resume.delete();
     cand_split.delete();
+    cand_merge.delete();
     for (int d = 0; d < 65; d++) begin
       cand_first[d] = -1;
     end
@@ -1581,6 +1632,12 @@ module drava_trg_tb;
         if (check_trace) begin
           note($sformatf("trial: last run from %0d, events from %0d: %s", frame_start[depth], frame_p[depth], ok ? "match" : match_note));
         end
+        if (ok && epoch_loss[e] >= 0 && frame_skips[depth] != epoch_loss[e]) begin
+          ok = 1'b0;
+          match_note = $sformatf("LOSS_COUNT reads %0d, but the runs that match the events skip %0d times", epoch_loss[e],
+                                 frame_skips[depth]);
+          match_reach = p_stop;
+        end
         if (ok) begin
           found = 1'b1;
         end else begin
@@ -1597,7 +1654,13 @@ module drava_trg_tb;
       c = commit_list[depth];
       if (cand_next[depth] < 0) begin
         cand_first[depth] = cand_block.size();
-        if (frame_armed[depth]) begin
+        stop_block.delete();
+        stop_split.delete();
+        if (frame_armed[depth] && frame_merged[depth]) begin
+          stop_block.push_back(frame_start[depth]);
+          stop_split.push_back(frame_p[depth]);
+          skip_above[depth] = longint'(1) << 60;
+        end else if (frame_armed[depth]) begin
           edge_limit = 1 << 30;
           if (!commit_cfg[c].enable && depth + 1 < n) begin
             edge_limit = commit_done[commit_list[depth + 1]];
@@ -1645,13 +1708,20 @@ module drava_trg_tb;
             end
             if (!found) begin
               cand_block.push_back(w);
+              cand_resume.push_back(w);
               cand_split.push_back(frame_p[depth]);
+              cand_merge.push_back(1'b0);
             end
           end
           found = 1'b0;
         end else begin
           cand_block.push_back(0);
+          cand_resume.push_back(0);
           cand_split.push_back(frame_p[depth]);
+          cand_merge.push_back(1'b0);
+        end
+        for (int i = 0; i < stop_block.size(); i++) begin
+          add_resumes(c, stop_block[i], stop_split[i], p0, p_stop, end_block, depth + 1 < n);
         end
         cand_next[depth] = cand_first[depth];
         if (check_trace) begin
@@ -1663,7 +1733,9 @@ module drava_trg_tb;
       if (cand_next[depth] >= cand_block.size()) begin
         while (cand_block.size() > cand_first[depth]) begin
           void'(cand_block.pop_back());
+          void'(cand_resume.pop_back());
           void'(cand_split.pop_back());
+          void'(cand_merge.pop_back());
         end
         cand_next[depth] = -1;
         depth--;
@@ -1702,11 +1774,13 @@ module drava_trg_tb;
         ok = 1'b1;
       end
       if (ok) begin
-        frame_armed[depth + 1] = frame_armed[depth] ? commit_cfg[c].enable : commit_cfg[c].enable;
+        frame_armed[depth + 1] = commit_cfg[c].enable || cand_merge[index];
         frame_cfg[depth + 1] = commit_cfg[c];
-        frame_start[depth + 1] = frame_armed[depth] || commit_cfg[c].enable ? start : 0;
+        frame_start[depth + 1] = frame_armed[depth] || commit_cfg[c].enable ? cand_resume[index] : 0;
         frame_p[depth + 1] = cand_split[index];
-        frame_flag[depth + 1] = flag;
+        frame_flag[depth + 1] = flag || cand_resume[index] > start;
+        frame_skips[depth + 1] = frame_skips[depth] + int'(cand_resume[index] > start);
+        frame_merged[depth + 1] = cand_merge[index];
         frame_catchup[depth + 1] = blocks_at(commit_done[c]) - 1;
         cand_next[depth + 1] = -1;
         depth++;
@@ -2246,7 +2320,7 @@ module drava_trg_tb;
         stream_stop();
       end
       commit_config(make_cfg(1, 1, 0, 128, 4, (trial % 2) * 40), 1'b1);
-      commit_burst(8, trial);
+      commit_burst(8, trial, 1'b0);
       drain(100);
       check_counts_final();
     end
@@ -2345,15 +2419,45 @@ module drava_trg_tb;
   endtask
 
   // Commits that hold the catch-up scan back
-  task automatic test_loss();
+  // Each round fills the ring with an edge in every block, arms, and offers
+  // COMMIT in every cycle from then on, so the first resume comes while the
+  // scan is still about 960 blocks behind with a full queue. Holdoff keeps
+  // retirement to one result per cycle, which makes each drain as long as it
+  // can be. The commits that follow come one drain apart.
+  task automatic test_commit_burst();
+    int holdoffs [3];
+    int arm;
     loss_allowed = 1'b1;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
+    holdoffs = '{40, 0, 24};
     power_up();
     gen_level = 128;
     gen_hyst = 4;
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0) begin
+        full_reset();
+      end
+      start_stream(round == 2 ? GEN_BOTH : GEN_EVERY);
+      wait_core(2150);
+      note($sformatf("round %0d: arm over a full ring and commit at once, holdoff %0d", round, holdoffs[round]));
+      commit_config(make_cfg(1, 1, round == 2, 128, 4, holdoffs[round]), 1'b0);
+      arm = commit_cfg.size() - 1;
+      commit_burst(16, round, 1'b1);
+      commit_idle[arm] = commit_done[arm + 1];
+      for (int i = 0; i < 4; i++) begin
+        wait_core(core_range(0, 40));
+        commit_shadow();
+      end
+      wait_core(1500);
+      drain(200);
+      check_loss_flags();
+      check_counts_final();
+    end
+
+    note("arm over a full ring and keep committing");
+    full_reset();
     start_stream(GEN_EVERY);
     wait_core(2150);
-    note("arm over a full ring and keep committing");
     commit_config(make_cfg(1, 1, 0, 128, 4, 40), 1'b1);
     for (int i = 0; i < 24; i++) begin
       commit_config(make_cfg(1, 1, 0, 128, 4, 40 + i), 1'b1);
@@ -2363,20 +2467,28 @@ module drava_trg_tb;
     check_loss_flags();
     check_counts_final();
 
-    // Holdoff keeps retirement to one result per cycle, so each drain is
-    // as long as it can be made.
     note("arm over a full ring and commit again as soon as BUSY falls");
     full_reset();
     start_stream(GEN_EVERY);
     wait_core(2150);
     commit_config(make_cfg(1, 1, 0, 128, 4, 40), 1'b1);
     for (int i = 0; i < 3; i++) begin
-      commit_burst(40, i);
+      commit_burst(40, i, 1'b0);
     end
     wait_core(1500);
     drain(200);
     check_loss_flags();
     check_counts_final();
+  endtask
+
+  // Commit the shadow registers as they stand
+  task automatic commit_shadow();
+    bus_write_reg(REG_COMMIT, 32'h1);
+    commit_cfg.push_back(shadow);
+    commit_done.push_back(edges_before(bus_list[0].done_time));
+    commit_idle.push_back(edges_before(bus_list[0].done_time) + 400);
+    commit_epoch.push_back(epoch_count - 1);
+    wait_busy_clear(commit_cfg.size() - 1);
   endtask
 
   // Compare LOSS_COUNT with the loss flags of this reset
@@ -2400,7 +2512,7 @@ module drava_trg_tb;
   // BUSY must hold for at least three hclk cycles after an accepted COMMIT,
   // because the acknowledge has to be registered on hclk once high and once
   // low. The idle cycles shift the offers against the handshake.
-  task automatic commit_burst(int writes, int round);
+  task automatic commit_burst(int writes, int round, bit after_commit);
     int accepted;
     bus_list.delete();
     for (int i = 0; i < writes; i++) begin
@@ -2408,7 +2520,7 @@ module drava_trg_tb;
       bus_list[i].idle_before = ((i + round) % 3 == 0) ? 1 : 0;
     end
     bus_run();
-    if (bus_list[0].error) begin
+    if (bus_list[0].error && !after_commit) begin
       fail("first COMMIT of a burst refused");
     end
 
@@ -2552,7 +2664,7 @@ module drava_trg_tb;
     note("COMMIT bursts against BUSY");
     bus_write_reg(REG_CTRL, 32'h2);
     for (int round = 0; round < 6; round++) begin
-      commit_burst(16, round);
+      commit_burst(16, round, 1'b0);
     end
 
     note("COMMIT while BUSY and while the core is in reset");
@@ -2655,6 +2767,7 @@ module drava_trg_tb;
       epoch_assert[e] = -1;
       epoch_word0[e] = -1;
       epoch_first_obs[e] = 0;
+      epoch_loss[e] = -1;
       epoch_is_case[e] = 1'b0;
       epoch_case_index[e] = -1;
     end
@@ -2668,7 +2781,7 @@ module drava_trg_tb;
       "rearm": test_rearm();
       "holdoff": test_holdoff();
       "both_edges": test_both_edges();
-      "loss": test_loss();
+      "commit_burst": test_commit_burst();
       "levels": test_levels();
       "ahb": test_ahb();
       "random": test_random();
