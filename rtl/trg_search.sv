@@ -90,6 +90,8 @@ module trg_search
   logic                 drained;
   logic [ENTRY_W-1:0]   written_entries;
   logic [ENTRY_W-1:0]   first_entry;
+  logic                 resume_far;
+  logic                 resume_skip;
 
   // locate the scan against the write point
   // The scan ends only while the next block is not yet complete, so the live
@@ -272,9 +274,9 @@ module trg_search
       seq_next <= '0;
       loss_queue <= 1'b0;
     end else begin
-      loss_queue <= drop;
+      loss_queue <= drop | resume_skip;
       seq_next <= next_seq;
-      loss_pending <= next_loss_pending;
+      loss_pending <= next_loss_pending | resume_skip;
       if (state == STOP && drained) begin
         hint_valid <= 1'b0;
         start_pending <= 1'b1;
@@ -291,6 +293,14 @@ module trg_search
                  & (retire_seq == seq_next) & retire_empty;
   assign written_entries = blk_next[BLOCK_W-1:1];
   assign first_entry = (written_entries >= ENTRY_W'(CATCHUP_SPAN / 2)) ? written_entries - ENTRY_W'(CATCHUP_SPAN / 2) : '0;
+
+  // clamp a resume that lies too far behind
+  // A resume below first_entry would read extrema that are about to be
+  // overwritten, so the scan starts at first_entry instead and the skipped
+  // blocks count as one loss. Drops and skips never share a cycle, because a
+  // drop needs a test result and a drain needs none.
+  assign resume_far = stop_entry < first_entry;
+  assign resume_skip = (state == STOP) & drained & cfg.enable & pend.enable & resume_far;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -356,7 +366,7 @@ module trg_search
             end
             if (pend.enable) begin
               state <= SCAN;
-              scan_entry <= cfg.enable ? stop_entry : first_entry;
+              scan_entry <= (cfg.enable & ~resume_far) ? stop_entry : first_entry;
             end else begin
               state <= IDLE;
             end
