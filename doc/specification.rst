@@ -220,6 +220,9 @@ ENABLE:
    * - armed
      - 1
      - The search resumes at B through the catch-up scan, under the new values.
+       If B lies below the arming start max(0, W - 960), rounded down to an
+       even block, the scan resumes at that start instead and the skipped
+       blocks count as one loss (see "Resume distance").
    * - armed
      - 0
      - The search stays stopped at B and the core is disarmed.
@@ -256,6 +259,50 @@ block is skipped or tested twice at the hand-over. Within a run every event
 with the catch-up flag comes before every event without it. With the sample
 stream held still, the hand-over block is W.
 
+Resume distance
+---------------
+
+While the search stands stopped for a drain, the write point moves on by half
+a block per cycle with the stream running. The drain is longest when the
+queue is full and its 32 candidates all use one bank pair, so that at most one
+is granted per cycle and the word being written excludes that pair in two
+cycles of every eight. Counted from the cycle in which the core receives the
+bundle:
+
+==================================================  ======
+Drain step, worst case                              Cycles
+==================================================  ======
+Grant 32 candidates of one pair, six in eight        44
+Last grant register to the output register           11
+See the empty pipeline and load the new values       1
+Total                                                56
+==================================================  ======
+
+Candidates that were granted before the bundle arrived are older and retire
+first, at one or more per cycle, so they do not lengthen the drain. In 56
+cycles the write point moves 28 blocks. The next bundle can reach the core
+about 35 cycles after the one before at the hclk period of 4 ns, because
+BUSY falls only after the four-phase handshake and a COMMIT written while BUSY
+reads 1 gets ERROR.
+
+Without a limit, a resume lies behind W by the distance at the stop plus up
+to 28 blocks. A commit that reaches the core soon after arming stops the scan
+while it is still close to 960 blocks behind, so the resume lies up to 988
+blocks behind, less what the scan gained before the stop. Each further commit
+that lands soon after a resume can add to the distance again, and nothing in
+the design kept the sum below 1,024 blocks, beyond which the scan would test
+overwritten extrema and count no loss.
+
+The start of the scan is therefore bounded. In the cycle in which the scan
+starts or resumes, its first block is never below max(0, W - 960) rounded
+down to an even block, so it lies at most 960 blocks behind W rounded down
+to an even block (the first extrema entry not yet complete). On a commit while
+armed the scan resumes at B when B is at or above that start, and at the
+start otherwise. A skip counts as one loss, however many blocks it covers.
+LOSS_COUNT goes up by one, the next event sent carries the loss flag, and the
+first candidate after the resume is still a start candidate, with both
+machines disarmed and the holdoff cleared.
+
 Losses
 ======
 
@@ -269,28 +316,35 @@ A lost candidate sends no event, adds one to LOSS_COUNT, sets the loss flag of
 the next event and gives the next candidate the after-loss entry rule. A
 candidate dropped on a full queue passes the rule on through the after-loss
 flag of the next queued candidate. Retirement applies the rule itself after a
-block that it finds overwritten. Events
-before the lost candidate are exact. After it, every event sent is still a
-firing of the machines run over every sample, with the exact sample field,
-fraction and edge, in order and at most one per block, but an event of the
-full run may be missing and the holdoff windows may then differ. Exact
-comparison with the full run resumes at the next commit.
+block that it finds overwritten. Events before the lost candidate are exact.
+After it, every event sent is still a firing of the machines run over every
+sample, with the exact sample field, fraction and edge, in order and at most
+one per block, but an event of the full run may be missing and the holdoff
+windows may then differ. Exact comparison with the full run resumes at the
+next commit.
 
-Note that neither loss can be produced at the ports with the rates of this
-design. The catch-up scan issues a read only while the queue holds at most 24
-entries, with at most three reads in flight, so the queue holds at most 30
-when the live search takes over, and it then drains at one or more entries per
-cycle while live candidates arrive at most once per two cycles. While it
-runs, the scan advances at one block per cycle or more (retirement takes at
-least one candidate per cycle) and the write point half a block per cycle, so
-the scan gains. Commits stop it for a drain each time, and no rule of the
-design bounds how far behind a resume may lie. In the testbench, COMMIT
-offered in every cycle with holdoff 40 still let the scan gain about 0.16
-blocks per cycle, and no block was overwritten before its read. Both loss
-paths are kept, because the specification requires the flag, and they are
-checked in the reference model and in unit simulation only. A resume more
-than 1,024 blocks behind would read overwritten extrema without a loss being
-counted, which is an open weakness.
+A commit while armed can also skip blocks, when its resume lies more than 960
+blocks behind the write point (see "Resume distance"). The skip adds one to
+LOSS_COUNT and sets the loss flag of the next event sent. The first candidate
+after it carries both the start and the after-loss flag, and the start rule
+decides its entry state, because the machines start disarmed after every
+commit. An event that the skipped blocks would have given is missing, and
+every event sent after the resume is exact for the blocks searched.
+
+The skip is the only loss that you can produce at the ports. The two
+candidate losses are not reachable with the rates of this design. The
+catch-up scan issues a read only while the queue holds at most 24 entries,
+with at most three reads in flight, so the queue holds at most 30 when the
+live search takes over, and it then drains at one or more entries per cycle
+while live candidates arrive at most once per two cycles. While it runs, the
+scan advances at one block per cycle or more (retirement takes at least one
+candidate per cycle) and the write point half a block per cycle, so the scan
+gains. Every start or resume lies at most 960 blocks behind, so a block is
+never overwritten before its read. In the testbench, COMMIT offered in every
+cycle with holdoff 40 still let the scan gain about 0.16 blocks per cycle.
+Both candidate loss paths are kept, because the specification requires the
+flag, and they are checked in the reference model and in unit simulation
+only.
 
 Memories and addressing
 =======================
