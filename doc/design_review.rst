@@ -7,7 +7,8 @@ had only the requirements and the plan. They worked concrete cases through it
 and reported only faults that they could show with a failing case. Cases R1 to
 R14 come from that review and S1 to S6 from a second review of the corrected
 plan. M1 and M2 are faults that the cycle model of the reference model found
-later, in the design as first built. The specification carries every fix
+later, in the design as first built, and F1 comes from a review of the frozen
+RTL. The specification carries every fix
 below.
 
 Severity is serious when the case sends a wrong or missing event, breaks a
@@ -172,7 +173,7 @@ committed design.
      - The start of the catch-up scan after arming could be read two ways.
      - minor
      - max(0, W - 960), rounded down to an even block. A commit while armed
-       resumes where the search stopped.
+       resumes where the search stopped, within the limit of F1.
      - ``test=rearm``, ``test=workload``
    * - M1
      - Stream stopped during a catch-up scan. The pair of the next word stays
@@ -194,3 +195,15 @@ committed design.
      - ``test=workload``, model rate check, assertion ``slot_overwrite``.
        The assertion cannot see a result that lands in an empty slot too
        early.
+   * - F1
+     - A commit right after arming, or commits back to back, resume the
+       catch-up scan where it stopped, more than 960 blocks behind W after a
+       drain of up to 56 cycles. Nothing kept the distance below 1,024 blocks,
+       beyond which the scan tests overwritten extrema and counts no loss.
+     - serious
+     - The scan resumes at the arming start max(0, W - 960), rounded down to
+       an even block, when the stop block lies below it. The skip adds one to
+       LOSS_COUNT and flags the next event, and the next candidate is still a
+       start candidate.
+     - ``test=commit_burst``, and the testbench's assertion on the resume
+       distance in every run
