@@ -57,7 +57,9 @@ def check_model(table, log):
     log(f"  candidate model against per-sample machines: {failures} mismatches, {events} events")
     loss_failures, loss_events = trg_model.loss_check(log=log)
     log(f"  loss rule: {loss_failures} broken, {loss_events} events after losses checked")
-    return failures == 0 and loss_failures == 0
+    skip_failures, skip_events = trg_model.skip_check(log=log)
+    log(f"  clamped resume: {skip_failures} broken, {skip_events} events checked")
+    return failures == 0 and loss_failures == 0 and skip_failures == 0
 
 
 def check_cases(log):

@@ -48,6 +48,7 @@ class Segment:
     end_block: int
     config: Config
     live_from: int
+    after_skip: bool = False
 
 
 @dataclass(frozen=True)
@@ -105,31 +106,49 @@ def arm_start_block(written_blocks):
     return max(0, written_blocks - CATCHUP_SPAN) & ~1
 
 
+def resume_block(stop_block, written_blocks):
+    """First block of a commit while armed, and whether blocks are skipped.
+
+    The scan resumes where the search stopped, but never below the arming
+    start at the write point of the resume.
+    """
+    first = arm_start_block(written_blocks)
+    if stop_block < first:
+        return first, True
+    return stop_block, False
+
+
 def segments_from_commits(commits, block_count):
     """Turn (block W, Config) commits, in order, into searched segments.
 
     W is the first block not yet complete when the commit takes effect, and the
     stream is taken to be paused there, so the live search takes over at W.
     An armed search stops only at an even block, so the old values also cover
-    block W when W is odd.
+    block W when W is odd. A commit may name a third value, the write point
+    when the scan resumes after the drain, which the stream has reached by
+    then. A resume more than 960 blocks behind it starts at the arming start,
+    and the skip sets the loss flag of the next event.
     """
     segments = []
     armed_from = None
     armed_config = None
-    for block, config in commits:
+    for block, config, *resume in commits:
         if armed_from is not None:
             block += block % 2
-            segments.append(Segment(armed_from[0], block, armed_config, armed_from[1]))
+            segments.append(Segment(armed_from[0], block, armed_config, armed_from[1], armed_from[2]))
             armed_from = None
+        written = resume[0] if resume else block
         if not config.enable:
             armed_config = None
             continue
-        was_armed = armed_config is not None
-        first = block if was_armed else arm_start_block(block)
-        armed_from = (first, block)
+        if armed_config is not None:
+            first, skipped = resume_block(block, written)
+        else:
+            first, skipped = arm_start_block(written), False
+        armed_from = (first, written, skipped)
         armed_config = config
     if armed_from is not None:
-        segments.append(Segment(armed_from[0], block_count, armed_config, armed_from[1]))
+        segments.append(Segment(armed_from[0], block_count, armed_config, armed_from[1], armed_from[2]))
     return segments
 
 
@@ -310,6 +329,8 @@ def model_events(samples, segments, lost=(), table=RECIPROCAL):
         hint = None
         exit_state = DISARMED
         last_sent = None
+        if segment.after_skip:
+            loss_pending = True
         for block in range(segment.first_block, min(segment.end_block, block_count)):
             base = block * BLOCK_SAMPLES
             window = block_window(samples, block)
@@ -531,6 +552,38 @@ def loss_check(trials=300, seed=2, log=print):
             checked += 1
             if problem:
                 break
+        if problem:
+            failures += 1
+            if failures <= 3:
+                log(f"  trial {trial}: {problem}")
+    return failures, checked
+
+
+def skip_check(trials=20, seed=3, log=print):
+    """A resume clamped to the arming start flags the next event and changes no other bit."""
+    generator = random.Random(seed)
+    failures = 0
+    checked = 0
+    for trial in range(trials):
+        config = random_config(generator)
+        stop = 2 * generator.randrange(30)
+        written = stop + CATCHUP_SPAN + 1 + generator.randrange(60)
+        block_count = written + generator.randrange(1, 20)
+        samples = random_stream(generator, block_count, config)
+        segments = segments_from_commits([(0, config), (stop, random_config(generator), written)], block_count)
+        resumed = segments[-1]
+        problem = None
+        if not resumed.after_skip or resumed.first_block != arm_start_block(written):
+            problem = f"resume at {resumed.first_block} for a stop at {stop} and write point {written}"
+        else:
+            expected = [event.word() for event in reference_events(samples, segments)]
+            actual = [event.word() for event in model_events(samples, segments)]
+            before = len([event for event in reference_events(samples, segments[:1])])
+            if before < len(expected):
+                expected[before] |= 1 << 57
+            if actual != expected:
+                problem = f"events differ ({len(actual)} against {len(expected)})"
+            checked += len(expected)
         if problem:
             failures += 1
             if failures <= 3:
