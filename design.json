@@ -48,7 +48,7 @@
       "+test=rearm",
       "+test=holdoff",
       "+test=both_edges",
-      "+test=commit_burst",
+      "+test=commit_burst +core_ns=4",
       "+test=levels",
       "+test=ahb",
       "+test=random +seed=1"

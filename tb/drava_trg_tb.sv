@@ -119,6 +119,13 @@ module drava_trg_tb;
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
     end
+
+    // Take a slower core clock where a run asks for one. At 4 ns the bundles
+    // of back-to-back commits reach the core some ten core cycles apart
+    // instead of 35, which is the only way to drive a resume past 960 blocks.
+    if ($value$plusargs("core_ns=%f", period)) begin
+      core_period = period;
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2423,7 +2430,8 @@ module drava_trg_tb;
   // COMMIT in every cycle from then on, so the first resume comes while the
   // scan is still about 960 blocks behind with a full queue. Holdoff keeps
   // retirement to one result per cycle, which makes each drain as long as it
-  // can be. The commits that follow come one drain apart.
+  // can be. The commits that follow come one drain apart. Run it with a core
+  // period of 4 ns, so that the resumes fall behind and the clamp acts.
   task automatic test_commit_burst();
     int holdoffs [3];
     int arm;
