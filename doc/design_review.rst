@@ -147,8 +147,9 @@ committed design.
      - serious
      - The next candidate enters with its hint, else the state its previous
        sample arms, else disarmed. The loss flag marks the gap.
-     - Model loss check. ``test=loss`` runs but no run produces a loss yet,
-       so the rule is not reached on the RTL.
+     - Model loss check. The rule is not reached on the RTL, because the
+       only loss at the ports, the skip of F1, is followed by a start
+       candidate.
    * - S3
      - A transfer in the first cycle after reset was acknowledged but lost
        behind an AHB multiplexer.
@@ -205,5 +206,8 @@ committed design.
        an even block, when the stop block lies below it. The skip adds one to
        LOSS_COUNT and flags the next event, and the next candidate is still a
        start candidate.
-     - ``test=commit_burst``, and the testbench's assertion on the resume
-       distance in every run
+     - ``test=commit_burst`` with clk_core at 4 ns (LOSS_COUNT 2, 2 and 4 in
+       its last three rounds, every event as the model gives). The assertion
+       ``resume_distance`` (``tb/trg_search_checks.sv``) held at every start
+       in the runs commit_burst, commit, rearm and workload, simulated with it
+       outside sign-off. The bench's file list does not compile it yet.

@@ -331,8 +331,12 @@ decides its entry state, because the machines start disarmed after every
 commit. An event that the skipped blocks would have given is missing, and
 every event sent after the resume is exact for the blocks searched.
 
-The skip is the only loss that you can produce at the ports. The two
-candidate losses are not reachable with the rates of this design. The
+The skip is the only loss that you can produce at the ports. At the stated
+clocks the scan gains enough between two commits that no resume in the
+testbench went beyond 960 blocks. With clk_core slowed to 4 ns, so that
+bundles arrive about ten core cycles apart, ``test=commit_burst`` reaches the
+skip (LOSS_COUNT 2, 2 and 4 in its last three rounds). The two candidate
+losses are not reachable with the rates of this design. The
 catch-up scan issues a read only while the queue holds at most 24 entries,
 with at most three reads in flight, so the queue holds at most 30 when the
 live search takes over, and it then drains at one or more entries per cycle
