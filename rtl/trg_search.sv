@@ -380,4 +380,15 @@ module trg_search
     end
   end
 
+  // check that a scan never starts or resumes more than 960 blocks behind the write point
+  // The distance counts from the write point of the deciding cycle, rounded down to an even block as the start rule rounds.
+  resume_distance: assert property (@(posedge clk) disable iff (rst)
+    (state == SCAN && $past(state) == STOP) |->
+      ({$past(blk_next[BLOCK_W-1:1]), 1'b0} - {scan_entry, 1'b0}) <= BLOCK_W'(CATCHUP_SPAN));
+
+  // check that an empty pipeline with every sequence retired leaves the queue empty
+  // This makes the queue term of drained redundant, which is why removing it changes nothing at the ports.
+  drained_queue: assert property (@(posedge clk) disable iff (rst)
+    (~sd_valid && s1_valid == 2'b00 && retire_seq == seq_next && retire_empty) |-> q_count == 6'd0);
+
 endmodule
