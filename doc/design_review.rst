@@ -7,8 +7,8 @@ had only the requirements and the plan. They worked concrete cases through it
 and reported only faults that they could show with a failing case. Cases R1 to
 R14 come from that review and S1 to S6 from a second review of the corrected
 plan. M1 and M2 are faults that the cycle model of the reference model found
-later, in the design as first built, and F1 comes from a review of the frozen
-RTL. The specification carries every fix
+later, in the design as first built, F1 comes from a review of the frozen
+RTL, and F2 from the sign-off's mutants. The specification carries every fix
 below.
 
 Severity is serious when the case sends a wrong or missing event, breaks a
@@ -207,7 +207,19 @@ committed design.
        LOSS_COUNT and flags the next event, and the next candidate is still a
        start candidate.
      - ``test=commit_burst`` with clk_core at 4 ns (LOSS_COUNT 2, 2 and 4 in
-       its last three rounds, every event as the model gives). The assertion
-       ``resume_distance`` (``tb/trg_search_checks.sv``) held at every start
-       in the runs commit_burst, commit, rearm and workload, simulated with it
-       outside sign-off. The bench's file list does not compile it yet.
+       its last three rounds, every event as the model gives), and the
+       assertion ``resume_distance`` in the search, which every bench run
+       checks. With the clamp taken out, sign-off's bench failed on that
+       assertion in commit_burst. At 1 GHz the bench's sequences resumed at
+       most 946 blocks behind, so the skip is reached only with the slower
+       core clock.
+   * - F2
+     - The term ``q_count == 0`` of the search's drain condition can be
+       removed with no change at the ports (the one mutant that survives).
+     - minor
+     - None needed. Every queued candidate holds a sequence number from
+       the oldest unretired one up to ``seq_next``, so an empty search
+       pipeline, an empty reorder buffer and ``retire_seq == seq_next``
+       leave the queue empty. The term is redundant, and the mutant is
+       equivalent.
+     - assertion ``drained_queue`` in the search, checked in every bench run
