@@ -629,6 +629,16 @@ chain. No chain mixes domains and none ends on the first stage of a
 synchronizer, whose stages keep their order in the chains. The RTL leaves
 ``scan_in`` unread and ties ``scan_out`` low until the chains are stitched.
 
+In shift mode both clock roots take scan_clk, and the hclk tree is about
+100 ps shorter than the clk_core tree. Once the trees are built, the clock
+tree stage times shift mode, takes the gap between the mean arrivals of the
+two groups and puts delay cells ahead of the scan input of the hclk clock
+mux, one at a time, each of the size that leaves the least gap. The cells act
+in shift mode only, because functional mode holds scan_clk at 0. The stage
+estimates the wires, so the routed gap differs from its figure by some tens
+of picoseconds (run 015), which is far inside the port-register skew bar of
+500 ps in shift mode.
+
 Floorplan
 =========
 
