@@ -12,6 +12,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SHELL := /bin/bash
 SIGNOFF_CORES ?= 8
+# Add --release for a release run, which also bars any open item
+SIGNOFF_FLAGS ?=
 
 # Sources
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -440,7 +442,7 @@ test-check-timing-model: $(VIEWS)
 # The own checks and the checks of the views run even when the sign-off fails, and the target fails if any did.
 signoff: $(FINAL_GDS) $(VIEWS)
 	@status=0; \
-	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full || status=1; \
+	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory check-abstract check-timing-model || status=1; \
