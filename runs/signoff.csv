@@ -1,16 +1,16 @@
 name,figure,value
 drava_trg,bench_crossings_per_kcycle,1831
 drava_trg,bench_latency_cycles,17
-drava_trg,cell_area_um2,10704.2
+drava_trg,cell_area_um2,10869.8
 drava_trg,core_area_um2,42287.6
 drava_trg,die_area_um2,43198.9
 drava_trg,excepted_endpoints,210
 drava_trg,exceptions,17
-drava_trg,hold_slack_ns,0.013624
+drava_trg,hold_slack_ns,0.01383
 drava_trg,max_delays_ns,0.7
 drava_trg,period_ns,1
-drava_trg,power_mw,70.152
-drava_trg,setup_slack_ns,0.05388
-drava_trg,synth_cells,58049
+drava_trg,power_mw,70.4168
+drava_trg,setup_slack_ns,0.060757
+drava_trg,synth_cells,58178
 drava_trg,timed_endpoints,56588
-drava_trg,wire_length_um,597577
+drava_trg,wire_length_um,600159
