@@ -10,8 +10,8 @@ north edge. This guide gives what you receive for chip integration and what
 the chip must provide. The ports and registers are specified in *Drava-TRG
 interface* and the behaviour in *Drava-TRG specification*.
 
-The hand-off layout is that of run 010 (flow at 2b8314d), which passed the
-whole sign-off run with the out folder ``full2``. Every figure measured on it
+The hand-off layout is that of release 1.0, built from 8f1302b, which passed
+the whole sign-off run of run 016 with the out folder ``full``. Every figure measured on it
 stands once in this guide, in a table that names its source, so that a later
 run only has to replace those tables. Figures that rest on the typical-only
 SRAM timing view are estimates.
@@ -23,7 +23,7 @@ Views
 ``make views`` builds the views of the routed block in ``build/views/`` from
 the final database. It takes about a minute and a half on four threads once
 the layout exists, and ``make signoff`` builds them first. The figures in
-this section come from run 012 on the layout of run 010.
+this section come from the views of run 016.
 
 .. list-table::
    :header-rows: 1
@@ -98,31 +98,31 @@ maximum clock tree path at an ideal input edge, without derates).
      - Insertion, earliest to latest sink (ps)
    * - clk_core
      - SS
-     - 266.1
-     - 236.7 to 267.2
+     - 280.9
+     - 251.3 to 282.9
    * - clk_core
      - TT
-     - 209.2
-     - 187.9 to 211.9
+     - 220.9
+     - 200.5 to 226.1
    * - clk_core
      - FF
-     - 179.4
-     - 162.0 to 183.0
+     - 189.2
+     - 172.1 to 196.4
    * - hclk
      - SS
-     - 148.0
-     - 127.8 to 138.1
+     - 149.4
+     - 130.6 to 140.6
    * - hclk
      - TT
-     - 115.3
-     - 101.4 to 109.1
+     - 116.2
+     - 102.9 to 110.8
    * - hclk
      - FF
-     - 98.2
-     - 87.7 to 95.1
+     - 98.7
+     - 88.4 to 95.4
    * - scan_clk (shift)
      - SS, TT, FF
-     - 305.0, 226.4, 185.0
+     - 303.9, 229.3, 189.4
      -
 
 The mean arrival includes the BUFx2 that drives the clock pin, and the
@@ -135,7 +135,7 @@ Model accuracy
 ``make check-timing-model`` times each model in a one-instance wrapper under
 the same constraints and compares it with flat timing of the routed netlist
 and SPEF, one corner a session. Every port class agreed within 3 ps at SS
-and FF in run 012, in setup and hold. ``make check-abstract`` compares the
+and FF in run 016, in setup and hold. ``make check-abstract`` compares the
 abstract with the final DEF and reads it in the router.
 
 
@@ -147,7 +147,7 @@ margin of 1.08 um. The outline was frozen at RTL freeze. Pins lie on the die
 edge, on M4 on the west and east edges (0.084 um deep, 0.024 um wide) and on
 M5 on the north and south edges (0.024 um wide, 0.084 um deep). Within a
 group the pitch is 0.096 um. Positions below are pin centres in um from the
-die's southwest corner, read from the final DEF of run 010.
+die's southwest corner, read from the final DEF of run 016.
 
 .. list-table:: West edge (x = 0), M4
    :header-rows: 1
@@ -281,52 +281,52 @@ these:
      - FF
      - Source
    * - clk_core, mean arrival over the register clock pins
-     - 267.8
-     - 210.6
-     - 180.6
-     - run 010, sign-off out full2, clocks
-   * - clk_core, earliest and latest of 13,062 register clock pins
-     - 256.8, 276.2
-     - 201.8, 217.5
-     - 172.5, 187.1
-     - run 010, sign-off out full2, timing
+     - 284.3
+     - 223.9
+     - 192.2
+     - run 016, sign-off out full, clocks
+   * - clk_core, earliest and latest of 13,126 register clock pins
+     - 273.3, 293.4
+     - 216.6, 233.5
+     - 184.0, 202.2
+     - run 016, sign-off out full, timing
    * - clk_core, largest distance of one of the 266 port registers from
        that mean
-     - 6.4
+     - 6.7
+     - 5.1
      - 5.9
-     - 5.8
-     - run 010, sign-off out full2, clocks
-   * - clk_core, insertion to the latest of 13,072 sinks (SRAMs included),
+     - run 016, sign-off out full, clocks
+   * - clk_core, insertion to the latest of 13,136 sinks (SRAMs included),
        late derate
-     - 296.2
+     - 312.4
      - not run
      - not run
-     - run 010, own clock check
+     - run 016, own clock check
    * - clk_core, skew over the same sinks
-     - 22.0
+     - 22.9
      - not run
      - not run
-     - run 010, own clock check
+     - run 016, own clock check
    * - hclk, mean arrival over the register clock pins
-     - 149.2
-     - 116.2
-     - 99.1
-     - run 010, sign-off out full2, clocks
-   * - hclk, spread of 377 register clock pins
-     - 4.9
-     - 5.8
-     - 6.0
-     - run 010, sign-off out full2, timing
+     - 150.0
+     - 116.7
+     - 99.2
+     - run 016, sign-off out full, clocks
+   * - hclk, spread of 381 register clock pins
+     - 3.4
+     - 2.7
+     - 3.2
+     - run 016, sign-off out full, timing
    * - scan_clk in shift mode, mean arrival over the register clock pins
-     - 306.3
-     - 227.8
-     - 186.3
-     - run 010, sign-off out full2, clocks
-   * - scan_clk in shift mode, spread of all 13,439 register clock pins
-     - 30.4
-     - 28.6
-     - 30.3
-     - run 010, sign-off out full2, timing
+     - 305.0
+     - 230.6
+     - 191.1
+     - run 016, sign-off out full, clocks
+   * - scan_clk in shift mode, spread of all 13,507 register clock pins
+     - 53.5
+     - 30.7
+     - 18.2
+     - run 016, sign-off out full, timing
 
 The own clock check extracts the wires with the flow's tools and applies the
 5% late derate, so its figures lie above the sign-off run's. The mean arrival
@@ -478,7 +478,7 @@ while scan_en changes. In scan_mode each reset pin drives its domain's reset
 directly. The flops have only a QN output, so every stage inverts. The six
 asynchronous stages of the reset synchronizers are not in the chains.
 
-.. list-table:: Chains of run 010 (placed scan chain order)
+.. list-table:: Chains of run 016 (placed scan chain order)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -497,6 +497,16 @@ asynchronous stages of the reset synchronizers are not in the chains.
 
 A load takes as many scan_clk cycles as the longest chain has flops, 8.71 us
 at 100 MHz with these lengths.
+
+Spare cells
+===========
+
+The layout carries 694 spare cells (``spare_*``) in 16 groups near the main
+units, for changes in metal only. Each group has inverters, NAND2, NOR2, an
+AO22 that serves as a 2:1 multiplexer, buffers, tie cells and four clk_core
+scan flops on the clk_core tree, and the group beside the AHB slave also has
+four hclk flops. Their inputs are tied and their outputs open, and no chain
+includes them.
 
 Power
 =====
@@ -526,8 +536,8 @@ their Liberty views. Peak current and dynamic drop have not been analysed.
 Figures
 =======
 
-Every figure below is from run 010 and the whole sign-off run of its layout
-(out folder ``full2``), unless the source says otherwise.
+Every figure below is from run 016 and the whole sign-off run of its layout
+(out folder ``full``), unless the source says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -537,45 +547,45 @@ Every figure below is from run 010 and the whole sign-off run of its layout
      - Value
      - Source
    * - Power on the workload, func, SS
-     - 70.2 mW, 55.8 mW of it in the SRAMs
-     - sign-off out full2, power
+     - 70.4 mW, 55.8 mW of it in the SRAMs
+     - sign-off out full, power
    * - Current at 0.63 V on the workload, SS
-     - 111 mA (70.2 mW / 0.63 V)
+     - 112 mA (70.4 mW / 0.63 V)
      - derived from the power
    * - Static drop, VDD, SS, ideal supplies at the M9 pins
-     - 1.95% (12.3 mV)
-     - sign-off out full2, ir
+     - 2.15% (13.6 mV)
+     - sign-off out full, ir
    * - Static drop, VSS, SS, ideal supplies at the M9 pins
-     - 1.54% (9.7 mV)
-     - sign-off out full2, ir
+     - 1.59% (10.0 mV)
+     - sign-off out full, ir
    * - Chip's share of the 3%, VDD
-     - 1.05% (6.6 mV)
+     - 0.85% (5.3 mV)
      - 3% less the VDD drop
    * - Chip's share of the 3%, VSS
-     - 1.46% (9.2 mV)
+     - 1.41% (8.9 mV)
      - 3% less the VSS drop
    * - Setup slack, func, SS
-     - +53.9 ps
-     - sign-off out full2, slack
+     - +60.8 ps
+     - sign-off out full, slack
    * - Output setup slack, ``ts_`` ports, func, SS
-     - +155.1 ps
-     - sign-off out full2, slack
+     - +211.3 ps
+     - sign-off out full, slack
    * - Hold slack, both modes, FF
-     - +13.6 ps
-     - sign-off out full2, slack
+     - +13.8 ps
+     - sign-off out full, slack
    * - Setup slack, shift, SS
-     - +281.6 ps
-     - sign-off out full2, slack
+     - +625.1 ps
+     - sign-off out full, slack
    * - Clock-pin slew, TT
-     - 35.2 ps (limit 60)
-     - sign-off out full2, clocks
+     - 34.6 ps (limit 60)
+     - sign-off out full, clocks
    * - Latency from the edge that registers the last word of a block to its
        event at the east pins, both edges counted, without contention
      - 17 clk_core cycles
-     - sign-off out full2, bench
+     - sign-off out full, bench
    * - Cells placed, cell area, utilization
-     - 71,495, 10,704 um2, 55.6%
-     - sign-off out full2, placement
+     - 73,656 (694 spares), 10,870 um2, 56.0%
+     - sign-off out full, placement
    * - Signal wire per layer
      - M2 to M7 only, none on M1, M8, M9
-     - sign-off out full2, routing
+     - sign-off out full, routing

@@ -175,6 +175,28 @@ first column.
      - 0
      - 71,495
      - 10,704
+   * - `015-resume-clamp-spares-and-mux-copies`_
+     - 8e2ce63
+     - route; slack, electrical, clocks
+     - +60.8
+     - 0
+     - +625.1
+     - +13.8 (FF)
+     - none
+     - 0
+     - 73,656
+     - 10,870
+   * - `016-release-layout-signoff`_
+     - 8f1302b
+     - whole sign-off (PASS), recorded
+     - +60.8
+     - 0
+     - +625.1
+     - +13.8 (FF)
+     - none
+     - 0
+     - 73,656
+     - 10,870
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -190,3 +212,5 @@ first column.
 .. _012-views: 012-views.rst
 .. _013-hold-and-offsets: 013-hold-and-offsets.rst
 .. _014-clean-rebuild: 014-clean-rebuild.rst
+.. _015-resume-clamp-spares-and-mux-copies: 015-resume-clamp-spares-and-mux-copies.rst
+.. _016-release-layout-signoff: 016-release-layout-signoff.rst
