@@ -37,10 +37,11 @@ Add ``SIGNOFF_FLAGS=--release`` to ``make signoff`` for the release bars.
 Figures
 =======
 
-The figures come from run 016, the whole sign-off run of the release layout
-(built from 8f1302b), with its own checks. The layout does not depend on the
-build folder: two builds of one commit gave the same DEF, byte for byte
-(run 014).
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the
+release commit 4897450 gave SIGNOFF PASS under the release bars, and the own
+checks, the floorplan check and the checks of the views passed (run 017). Its
+layout and GDS are byte for byte those of run 016, the whole sign-off run of
+the release layout built from 8f1302b, and so are its figures:
 
 ==========================================  ==================================
 Figure                                      Release 1.0

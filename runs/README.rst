@@ -197,6 +197,17 @@ first column.
      - 0
      - 73,656
      - 10,870
+   * - `017-release`_
+     - 4897450
+     - clean make signoff, release (PASS)
+     - +60.8
+     - 0
+     - +625.1
+     - +13.8 (FF)
+     - none
+     - 0
+     - 73,656
+     - 10,870
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -214,3 +225,4 @@ first column.
 .. _014-clean-rebuild: 014-clean-rebuild.rst
 .. _015-resume-clamp-spares-and-mux-copies: 015-resume-clamp-spares-and-mux-copies.rst
 .. _016-release-layout-signoff: 016-release-layout-signoff.rst
+.. _017-release: 017-release.rst
