@@ -351,6 +351,11 @@ Register map
      - RO
      - 0x0000_0000
      - candidates lost
+   * - 0x01C
+     - REVISION
+     - RO
+     - 0x0000_0101
+     - block revision (from release 1.1)
 
 .. list-table:: Fields
    :header-rows: 1
@@ -418,9 +423,20 @@ Register map
      - LOSS_COUNT
      - 0
      - candidates lost, modulo 2^32
+   * - REVISION
+     - 15:8
+     - MAJOR
+     - 0x01
+     - major revision of the block
+   * - REVISION
+     - 7:0
+     - MINOR
+     - 0x01
+     - minor revision of the block
 
-Bits not listed read 0 and ignore writes. Writes to STATUS, EVENT_COUNT and
-LOSS_COUNT are ignored with OKAY. A write of 0 to COMMIT has no effect.
+Bits not listed read 0 and ignore writes. Writes to STATUS, EVENT_COUNT,
+LOSS_COUNT and REVISION are ignored with OKAY. A write of 0 to COMMIT has no
+effect.
 
 CTRL, LEVEL and HOLDOFF are shadow registers on hclk. Nothing changes in the
 core until you write 1 to COMMIT, and a read returns the shadow value, not the
@@ -437,6 +453,34 @@ more than four hclk cycles before the end of its data phase, and none after
 that end. After a fabric reset, every event and loss after the release of
 rst_ahb_n is counted, and those of the last four hclk cycles before the
 release may or may not be.
+
+Revisions
+=========
+
+REVISION tells software which release of the block it is talking to. It is a
+constant, so it reads the same during and after either reset. Release 1.0 has
+no REVISION register, and a word read of 0x01C gets the two-cycle ERROR
+response there like any other unmapped offset. Read 0x01C once and take an
+ERROR response as release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Release
+     - Word read of 0x01C
+     - Differences at the ports
+   * - 1.0
+     - ERROR
+     - first release
+   * - 1.1
+     - OKAY, 0x0000_0101
+     - REVISION is mapped. Everything else is as in 1.0, including the ERROR
+       response to a non-word access of 0x01C and to every unmapped offset
+       from 0x020 up.
+
+Release 1.1 was made by a change in the metal layers only, on the layout of
+release 1.0, so both releases have the same outline, pins and abstract.
 
 Resets at the ports
 ===================

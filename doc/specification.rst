@@ -851,6 +851,67 @@ Crossbar, about 150 um with its select, and engine setup (estimate)  about -230
 Slack without a clock offset                                         about 500
 ===================================================================  ==========
 
+Release 1.1
+===========
+
+Release 1.1 adds the read-only REVISION register at 0x01C, value 0x0000_0101,
+so that software can tell the block's release (*Drava-TRG interface*, sections
+Register map and Revisions). Nothing else changes. The change is made in the
+metal layers alone, on the layout of release 1.0, so that the 1.0 base masks
+stay in use.
+
+Function
+--------
+
+The slave registers the whole 12-bit address in its data phase, so the
+change is combinational. The decode of 0x01C joins the mapped set, which
+reaches the error response, both ERROR cycles, HREADYOUT and the write
+enables, and the two set bits of the value are ORed into read data bits 0 and
+8 under the same qualifier as the other registers' data, an OKAY read in its
+data phase. The value therefore never shows in an IDLE cycle with the address
+left at 0x01C, in an ERROR cycle, or in a data phase that waits out the fabric
+reset. A word write to 0x01C is accepted and changes nothing. No register,
+clock or crossing changes.
+
+The value has two set bits so that the patch fits the one spare group beside
+the AHB slave, which holds 8 inverters, 8 NAND2 and 8 NOR2 gates and one AO22.
+Counted on the 1.0 netlist, the patch takes ten gates:
+
+==========================  =============  ================================================
+Function                    Gates          Inputs
+==========================  =============  ================================================
+Address bits 3:2 both 1     NOR2           the address register's inverted outputs
+Address bits 11:4           NAND2          the existing decodes of bits 11:8 zero and of
+                                           bit 4 with bits 7:5 zero
+Address bits 3:0            NAND2          the existing decode of bits 1:0 zero, and the
+                                           gate above
+Select 0x01C                NOR2           the two NAND2 gates
+Mapped set                  NOR2           the existing mapped term and the select, in
+                                           place of the inverter that fed the error logic
+Read qualifier              NAND2          the existing OKAY-read qualifier and the select
+Read data bits 0 and 8      INV and NAND2  the existing read data of the bit, and the
+                            for each       qualifier above
+Total                       10             3 NOR2, 5 NAND2, 2 INV
+==========================  =============  ================================================
+
+Layout
+------
+
+The patch uses only the spare cells already placed, their tie connections
+and new metal and vias. No cell is added, removed, moved or resized, so the
+base layers, pins, outline and clock tree stay as they are. Every net that
+the patch does not touch keeps its wires, because the hold margin at FF is
+thin and no cell is left to mend a hold miss. The patch nets and the tie nets
+that lose a pin are routed with all other wiring held, on the lowest layers
+that reach, and every other metal layer is unchanged.
+
+The 1.1 RTL is the 1.0 RTL with a patch. It is synthesized only to give the
+reference that the patched netlist is proved equal to, and the testbench runs
+on both. The new decode lies between the slave's data-phase address register
+and the AHB outputs on hclk, with a 2.0 ns output budget and more than 1 ns of
+setup slack in 1.0, so no repair is expected and every other path keeps its
+slack within a picosecond or two.
+
 References
 ==========
 

@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cycle_model
 import gen_cases
+import register_map
 import trg_model
 
 SPEC_CROSSINGS_PER_KCYCLE = 1800
@@ -122,6 +123,37 @@ def check_throughput(result_delay, reorder_depth, exclude_idle, credit_cap, log)
     return ok
 
 
+def check_register_map(revision_value, log):
+    ok = True
+
+    # compare the two releases over every word offset, size and direction
+    differences = []
+    for address in range(0, 0x1000):
+        for size in range(8):
+            for write in (False, True):
+                old = register_map.response("1.0", address, size, write)
+                new = register_map.response("1.1", address, size, write)
+                if old != new:
+                    differences.append((address, size, write, old, new))
+    expected = [(0x01C, 2, False, ("ERROR", 0), ("OKAY", revision_value)),
+                (0x01C, 2, True, ("ERROR", 0), ("OKAY", 0))]
+    log(f"  1.0 against 1.1: {len(differences)} transfers differ")
+    for difference in differences:
+        log(f"    offset 0x{difference[0]:03X} size {difference[1]} write {int(difference[2])}:"
+            f" {difference[3]} -> {difference[4]}")
+    if differences != expected:
+        log("  the releases must differ only in word accesses of 0x01C")
+        ok = False
+
+    # tell the release from one read
+    for release in register_map.RELEASES:
+        seen = register_map.release_of(register_map.response(release, 0x01C, 2, False))
+        log(f"  release {release} reads as {seen}")
+        if seen != release:
+            ok = False
+    return ok
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floor-reciprocal", action="store_true",
@@ -135,6 +167,8 @@ def main():
     parser.add_argument("--credit-cap",
                         help="longest run of present or arriving results that retirement credits (default one"
                              " less than the result delay), or 'none' to bound grants by the retire pointer")
+    parser.add_argument("--revision-value", type=lambda text: int(text, 0), default=register_map.REVISION_VALUE,
+                        help="REVISION value that the 1.1 read must return, to see the map check fail")
     arguments = parser.parse_args()
     if arguments.credit_cap is None:
         credit_cap = arguments.result_delay - 1
@@ -152,6 +186,7 @@ def main():
         ("interpolation", lambda: check_interpolation(table, print)),
         ("event model", lambda: check_model(table, print)),
         ("directed cases", lambda: check_cases(print)),
+        ("register map", lambda: check_register_map(arguments.revision_value, print)),
         ("arbiter and reorder", lambda: check_throughput(arguments.result_delay, arguments.reorder_bound,
                                                          arguments.idle_exclusion, credit_cap, print)),
     ]
