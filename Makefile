@@ -15,8 +15,31 @@ SIGNOFF_CORES ?= 8
 # Add --release for a release run, which also bars any open item
 SIGNOFF_FLAGS ?=
 
+# Release that the own checks, views and sign-off read: 1.1, the ECO layout, or 1.0, the base layout
+RELEASE ?= 1.1
+REV11_DIR := $(BUILD_DIR)/rev1.1
+ifeq ($(RELEASE),1.0)
+RELEASE_DIR := $(BUILD_DIR)/final
+RELEASE_CONFIG := signoff/$(TOP).toml
+RELEASE_VIEWS := $(BUILD_DIR)/views
+RELEASE_SIGNOFF := $(BUILD_DIR)/signoff/full
+else ifeq ($(RELEASE),1.1)
+RELEASE_DIR := $(REV11_DIR)/layout
+RELEASE_CONFIG := signoff/$(TOP)-1.1.toml
+RELEASE_VIEWS := $(REV11_DIR)/views
+RELEASE_SIGNOFF := $(BUILD_DIR)/signoff/full-1.1
+else
+$(error RELEASE must be 1.0 or 1.1)
+endif
+RELEASE_DB := $(RELEASE_DIR)/$(TOP).odb
+RELEASE_DEF := $(RELEASE_DIR)/$(TOP).def
+RELEASE_GDS := $(RELEASE_DIR)/$(TOP).gds
+RELEASE_NETLIST := $(RELEASE_DIR)/$(TOP).v
+
 # Sources
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The base layout is built from design.json, and release 1.1 is synthesized from its own description.
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SYNTH_PARAMETERS ?=
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -127,10 +150,12 @@ picture: $(BUILD_DIR)/place/placed.png
 CHECK_DEF ?= $(PLACED_DEF)
 CHECK_VIEWS := --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-check-floorplan: $(CHECK_DEF)
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) $(CHECK_VIEWS)
+# A later stage's DEF gives PLACED_CHECK=1, so that utilization is judged on the placed DEF.
+PLACED_CHECK ?=
+check-floorplan: $(CHECK_DEF) $(if $(PLACED_CHECK),$(PLACED_DEF))
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) $(CHECK_VIEWS) $(if $(PLACED_CHECK),--placed-def $(PLACED_DEF))
 
-test-check-floorplan: $(CHECK_DEF)
+test-check-floorplan: $(CHECK_DEF) $(if $(PLACED_CHECK),$(PLACED_DEF))
 	tests/check_floorplan/flipped_bank.sh $(CHECK_DEF) $(CHECK_VIEWS)
 	tests/check_floorplan/no_spares.sh $(CHECK_DEF) $(CHECK_VIEWS)
 
@@ -143,10 +168,12 @@ test-check-log: $(GLOBAL_DB)
 	PNR_RUN="$(PNR_RUN)" LOG_CHECK="$(LOG_CHECK)" tests/check_log/unmatched_constraint.sh
 
 # Checks of every landing
-ci: model ci-flow equivalence test-check-log
+# The flow is that of the 1.0 base layout. The function checks run on the 1.1 sources, and the 1.0 bench on the 1.0 sources.
+ci: model ci-flow equivalence test-check-log rev1.1-sources
 	$(MAKE) check-floorplan test-check-floorplan CHECK_DEF=$(BUILD_DIR)/place/global.def
 	$(MAKE) early EARLY_DEF=$(BUILD_DIR)/place/global.def
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.0
+	signoff run signoff/$(TOP)-1.1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci
 
 # Reference model checks
 model:
@@ -168,7 +195,7 @@ early: $(EARLY_DEF)
 	signoff run signoff/$(TOP).toml --early $(EARLY_DEF)
 
 # Own sign-off checks on the final layout
-OWN_DEF ?= $(BUILD_DIR)/final/$(TOP).def
+OWN_DEF ?= $(RELEASE_DEF)
 OWN_LEFS := --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: own-checks check-hold-buffers test-check-hold-buffers check-slvt test-check-slvt
@@ -190,7 +217,7 @@ check-slvt: $(OWN_DEF)
 test-check-slvt: $(OWN_DEF)
 	tests/check_slvt/all_slvt.sh $(OWN_DEF) $(OWN_LEFS)
 
-OWN_NETLIST ?= $(BUILD_DIR)/final/$(TOP).v
+OWN_NETLIST ?= $(RELEASE_NETLIST)
 SCAN_CHAINS ?= $(BUILD_DIR)/place/scan_chains.txt
 SIM_MODELS := --cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models tb/fakeram_256x128.sv tb/fakeram_256x64.sv
 
@@ -212,8 +239,8 @@ check-reset-x: $(OWN_NETLIST)
 test-check-reset-x: $(OWN_NETLIST)
 	SIM_RUN="$(SIM_RUN)" tests/check_reset_x/unreset_valid.sh $(OWN_NETLIST) $(SIM_MODELS)
 
-CLOCK_DB ?= $(BUILD_DIR)/final/$(TOP).odb
-CLOCK_SPEF ?= $(BUILD_DIR)/final/$(TOP).spef
+CLOCK_DB ?= $(RELEASE_DB)
+CLOCK_SPEF ?= $(RELEASE_DIR)/$(TOP).spef
 CLOCK_OFFSETS ?= flow/clock_offsets.txt
 
 .PHONY: check-clock-tree test-check-clock-tree
@@ -228,8 +255,8 @@ test-check-clock-tree: $(CLOCK_DB)
 
 # Offset table, hold classes and shift-mode clock groups of the final layout
 # The reports take their parasitics from a whole sign-off run of the same layout.
-SIGNOFF_RUN ?= $(BUILD_DIR)/signoff/full
-REPORT_DB ?= $(BUILD_DIR)/final/$(TOP).odb
+SIGNOFF_RUN ?= $(RELEASE_SIGNOFF)
+REPORT_DB ?= $(RELEASE_DB)
 REPORT_DIR := $(BUILD_DIR)/reports
 REPORT_INPUTS = REPORT_DB=$(REPORT_DB) SIGNOFF_RUN=$(SIGNOFF_RUN)
 RUN_NAMES = --build $(BUILD_DIR) --signoff-run $(SIGNOFF_RUN)
@@ -375,7 +402,7 @@ MODE_SDC_func := $(FUNC_SDC)
 MODE_SDC_shift := $(SHIFT_SDC)
 export TYPICAL_LIBS
 
-VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_DIR := $(RELEASE_VIEWS)
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_LEF := $(VIEWS_DIR)/$(TOP).lef
@@ -386,25 +413,26 @@ VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIE
 VIEW_MODELS := $(VIEW_SDCS:.sdc=.lib)
 VIEWS := $(VIEW_LINKS) $(VIEW_LEF) $(VIEW_SPEF) $(VIEW_NETLISTS) $(VIEW_SDCS) $(VIEW_MODELS)
 VIEW_CORNER_SCRIPTS := flow/read_view_corner.tcl tools/views.mk
-export VIEWS_DIR
+VIEW_DB := $(RELEASE_DB)
+export VIEWS_DIR VIEW_DB
 
 .PHONY: views
 
-$(VIEW_LEF) $(VIEW_SPEF) $(VIEW_NETLISTS) &: $(FINAL_DB) flow/views.tcl flow/read_design.tcl flow/settings.tcl tools/views.mk
+$(VIEW_LEF) $(VIEW_SPEF) $(VIEW_NETLISTS) &: $(RELEASE_DB) flow/views.tcl flow/read_design.tcl flow/settings.tcl tools/views.mk
 	@mkdir -p $(VIEWS_DIR)
 	$(VIEWS_RUN) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
 	@grep "^views:" $(VIEWS_DIR)/views.log
 
 # Link the routed layout and the GDS that sign-off reads
-$(VIEW_LINKS): $(VIEWS_DIR)/%: $(BUILD_DIR)/final/%
+$(VIEW_LINKS): $(VIEWS_DIR)/%: $(RELEASE_DIR)/%
 	@mkdir -p $(VIEWS_DIR)
-	ln -sfn ../final/$* $@
+	ln -sfn $$(realpath -s --relative-to=$(VIEWS_DIR) $<) $@
 
 # Name a view's mode and corner from its stem, such as func_SS
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) $(VIEW_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/write_sdc.tcl $(VIEW_CORNER_SCRIPTS)
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(RELEASE_DB) $(VIEW_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/write_sdc.tcl $(VIEW_CORNER_SCRIPTS)
 	@echo "views: writing $@"
 	@MODE=$(call view_mode,$*) MODE_SDC=$(MODE_SDC_$(call view_mode,$*)) VIEW_CORNER=$(call view_corner,$*) \
 	  VIEW_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" VIEW_SDC=$@ \
@@ -424,12 +452,12 @@ views: $(VIEWS)
 # Checks of the views
 .PHONY: check-abstract test-check-abstract check-timing-model test-check-timing-model
 
-check-abstract: $(VIEW_LEF) $(FINAL_DEF)
-	VIEWS_RUN="$(VIEWS_RUN)" python3 -u scripts/check_abstract.py --lef $(VIEW_LEF) --def $(FINAL_DEF) \
+check-abstract: $(VIEW_LEF) $(RELEASE_DEF)
+	VIEWS_RUN="$(VIEWS_RUN)" python3 -u scripts/check_abstract.py --lef $(VIEW_LEF) --def $(RELEASE_DEF) \
 	  --tech-lef $(TECH_LEF) --work $(VIEWS_DIR)/check_abstract
 
-test-check-abstract: $(VIEW_LEF) $(FINAL_DEF)
-	VIEWS_RUN="$(VIEWS_RUN)" tests/check_abstract/moved_pin.sh $(VIEW_LEF) $(FINAL_DEF) $(TECH_LEF)
+test-check-abstract: $(VIEW_LEF) $(RELEASE_DEF)
+	VIEWS_RUN="$(VIEWS_RUN)" tests/check_abstract/moved_pin.sh $(VIEW_LEF) $(RELEASE_DEF) $(TECH_LEF)
 
 check-timing-model: $(VIEWS)
 	PNR_RUN="$(VIEWS_RUN)" python3 -u scripts/compare_timing_model.py --views $(VIEWS_DIR) --top $(TOP) \
@@ -438,15 +466,71 @@ check-timing-model: $(VIEWS)
 test-check-timing-model: $(VIEWS)
 	PNR_RUN="$(VIEWS_RUN)" tests/check_timing_model/slow_arcs.sh $(VIEWS_DIR) $(TOP)
 
-# Whole sign-off of the routed block
+# Whole sign-off of one release's routed block
 # The own checks and the checks of the views run even when the sign-off fails, and the target fails if any did.
-signoff: $(FINAL_GDS) $(VIEWS)
+signoff: $(RELEASE_GDS) $(VIEWS)
 	@status=0; \
-	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full || status=1; \
+	  signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(RELEASE_SIGNOFF) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory check-floorplan || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(RELEASE_DEF) PLACED_CHECK=1 || status=1; \
 	  $(MAKE) --no-print-directory check-abstract check-timing-model || status=1; \
 	  exit $$status
+
+# Base layout of release 1.0
+# The final DEF and GDS must be byte for byte those that the 1.0 sign-off judged.
+BASE_HASHES := eco/base-1.0.sha256
+
+$(BUILD_DIR)/final/base.ok: $(FINAL_DEF) $(FINAL_GDS) $(BASE_HASHES)
+	@cd $(BUILD_DIR)/final && sed 's|  .*/|  |' $(CURDIR)/$(BASE_HASHES) | sha256sum --strict -c - | sed 's/^/base 1.0: /'
+	@touch $@
+
+.PHONY: base check-base rev1.1-sources rev1.1-synth
+
+base: $(BUILD_DIR)/final/base.ok
+check-base: base
+
+# Sources of release 1.1
+# A copy of rtl/ and tb/ with the patches of eco/rev1.1 applied, so that rtl/ and tb/ stay those of 1.0.
+REV11_PATCHES := eco/rev1.1/rtl.patch eco/rev1.1/bench.patch
+REV11_SOURCES := $(REV11_DIR)/src/applied
+
+$(REV11_DIR)/src/inputs.sig: FORCE
+	$(call signature,$(wildcard rtl/*.sv tb/*.sv) $(REV11_PATCHES))
+
+$(REV11_SOURCES): $(REV11_DIR)/src/inputs.sig
+	rm -rf $(REV11_DIR)/src/rtl $(REV11_DIR)/src/tb
+	cp -r rtl tb $(REV11_DIR)/src/
+	@for patch in $(REV11_PATCHES); do echo "rev1.1: applying $$patch"; patch -p1 -s -d $(REV11_DIR)/src < $$patch || exit 1; done
+	@touch $@
+
+rev1.1-sources: $(REV11_SOURCES)
+
+# The 1.1 netlist from synthesis is only the reference that the patched layout is proved equal to.
+rev1.1-synth: $(REV11_SOURCES)
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(REV11_DIR) DESIGN_JSON=eco/rev1.1/design.json
+
+# Slack before and after the ECO, both modes, setup at SS and hold at FF
+# Each side reads the parasitics of its own whole sign-off run.
+ECO_TIMING_DIR := $(REV11_DIR)/timing
+BASE_SIGNOFF ?= $(BUILD_DIR)/signoff/full
+ECO_SIGNOFF ?= $(BUILD_DIR)/signoff/full-1.1
+ECO_TIMING_TABLES := $(foreach side,before after,$(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_TIMING_DIR)/$(side)_$(mode)_$(corner).tsv)))
+eco_side = $(word 1,$(subst _, ,$(1)))
+eco_db = $(if $(filter before,$(call eco_side,$(1))),$(FINAL_DB),$(REV11_DIR)/layout/$(TOP).odb)
+eco_run = $(if $(filter before,$(call eco_side,$(1))),$(BASE_SIGNOFF),$(ECO_SIGNOFF))
+
+.PHONY: eco-timing
+
+$(ECO_TIMING_DIR)/%.tsv: FORCE
+	@mkdir -p $(ECO_TIMING_DIR)
+	@REPORT_MODE=$(word 2,$(subst _, ,$*)) REPORT_CORNER=$(word 3,$(subst _, ,$*)) REPORT_TABLE=$@ \
+	  REPORT_DB=$(call eco_db,$*) SIGNOFF_RUN=$(call eco_run,$*) \
+	  $(PNR_RUN) scripts/report_eco_timing.tcl > $(ECO_TIMING_DIR)/$*.log 2>&1 \
+	  || { grep "^report eco timing" $(ECO_TIMING_DIR)/$*.log; tail -5 $(ECO_TIMING_DIR)/$*.log; exit 1; }
+	@grep "^report eco timing" $(ECO_TIMING_DIR)/$*.log | sed 's/^/$*: /'
+
+eco-timing: $(ECO_TIMING_TABLES)
+	python3 scripts/compare_eco_timing.py --tables $(ECO_TIMING_DIR)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/equivalence

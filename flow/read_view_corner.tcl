@@ -9,7 +9,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/final/$::env(TOP).odb
+read_db $::env(VIEW_DB)
 
 # Read the extracted wires
 read_spef $::env(VIEWS_DIR)/$::env(TOP).spef

@@ -7,7 +7,7 @@ file mkdir $views_dir
 set top $::env(TOP)
 
 # Read the final database
-read_db $::env(BUILD_DIR)/final/$top.odb
+read_db $::env(VIEW_DB)
 
 # Write the abstract
 # Every layer in use is blocked over the whole die, since the block routes signals up to M7 and power on M8 and M9

@@ -136,6 +136,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--placed-def",
+                        help="placed DEF that utilization is judged on, when --def is a later stage with tree and hold cells")
     args = parser.parse_args()
 
     # Read the inputs
@@ -169,17 +171,28 @@ def main():
     core_height = (core_top - core_bottom) / units
 
     # Check utilization
-    placed_area = 0.0
-    for item in components.values():
-        width, height = sizes[item["master"]]
-        if kinds.get(item["master"], "").startswith("CORE SPACER"):
-            continue
-        placed_area += width * height
-    utilization = placed_area / (core_width * core_height)
+    # The target sizes the core at placement, so a later stage is judged on its placed DEF.
+    def cell_area(items):
+        area = 0.0
+        for item in items:
+            width, height = sizes[item["master"]]
+            if kinds.get(item["master"], "").startswith("CORE SPACER"):
+                continue
+            area += width * height
+        return area
+
+    utilization = cell_area(components.values()) / (core_width * core_height)
+    stage = ""
+    if args.placed_def:
+        print(f"check floorplan: {100 * utilization:.1f}% of the core in {args.def_file}, judged at placement")
+        print(f"check floorplan: reading {args.placed_def}")
+        placed = read_def(args.placed_def)
+        utilization = cell_area(placed["components"].values()) / (core_width * core_height)
+        stage = " at placement"
     target = float(settings["target_utilization"])
     tolerance = float(settings["utilization_tolerance"])
     checker.report("utilization", abs(utilization - target) <= tolerance,
-                   f"{100 * utilization:.1f}% of a {core_width:.2f} x {core_height:.2f} um core, target {100 * target:.0f}% +/- {100 * tolerance:.0f}")
+                   f"{100 * utilization:.1f}%{stage} of a {core_width:.2f} x {core_height:.2f} um core, target {100 * target:.0f}% +/- {100 * tolerance:.0f}")
 
     # Check the aspect ratio
     aspect = core_width / core_height
