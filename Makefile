@@ -23,11 +23,13 @@ RELEASE_DIR := $(BUILD_DIR)/final
 RELEASE_CONFIG := signoff/$(TOP).toml
 RELEASE_VIEWS := $(BUILD_DIR)/views
 RELEASE_SIGNOFF := $(BUILD_DIR)/signoff/full
+RELEASE_SYNTH := synth
 else ifeq ($(RELEASE),1.1)
 RELEASE_DIR := $(REV11_DIR)/layout
 RELEASE_CONFIG := signoff/$(TOP)-1.1.toml
 RELEASE_VIEWS := $(REV11_DIR)/views
 RELEASE_SIGNOFF := $(BUILD_DIR)/signoff/full-1.1
+RELEASE_SYNTH := rev1.1-synth
 else
 $(error RELEASE must be 1.0 or 1.1)
 endif
@@ -468,7 +470,7 @@ test-check-timing-model: $(VIEWS)
 
 # Whole sign-off of one release's routed block
 # The own checks and the checks of the views run even when the sign-off fails, and the target fails if any did.
-signoff: $(RELEASE_GDS) $(VIEWS)
+signoff: $(RELEASE_SYNTH) $(RELEASE_GDS) $(VIEWS)
 	@status=0; \
 	  signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(RELEASE_SIGNOFF) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
@@ -531,6 +533,73 @@ $(ECO_TIMING_DIR)/%.tsv: FORCE
 
 eco-timing: $(ECO_TIMING_TABLES)
 	python3 scripts/compare_eco_timing.py --tables $(ECO_TIMING_DIR)
+
+# Release 1.1 metal-only ECO
+include tools/eco.mk
+
+ECO_PATCH := eco/rev1.1/patch.tcl
+ECO_DIR := $(REV11_DIR)/layout
+ECO_START := $(BUILD_DIR)/final/$(TOP).odb
+ECO_START_DEF := $(BUILD_DIR)/final/$(TOP).def
+ECO_EDITED := $(ECO_DIR)/edited.def
+ECO_NETS := $(ECO_DIR)/nets.txt
+ECO_ROUTED := $(ECO_DIR)/routed_nets.def
+ECO_DEF := $(ECO_DIR)/$(TOP).def
+ECO_DB := $(ECO_DIR)/$(TOP).odb
+ECO_GDS := $(ECO_DIR)/$(TOP).gds
+export ECO_DIR ECO_PATCH ECO_START WIRING_CHECK
+
+.PHONY: eco check-eco-layout test-check-eco-layout test-eco-edit
+
+# Give the router 8 threads and the other sessions 4
+$(ECO_EDITED) $(ECO_DB) test-eco-edit: private PNR_THREADS = 4
+
+# Start from the 1.0 final layout, once it is shown byte for byte that of the 1.0 sign-off
+$(ECO_DIR)/inputs.sig: $(BUILD_DIR)/final/base.ok FORCE
+	$(call signature,$(ECO_START) $(ECO_PATCH) flow/eco_edit.tcl flow/eco_wires.tcl flow/settings.tcl)
+
+$(ECO_EDITED): $(ECO_DIR)/inputs.sig
+	$(PNR_RUN) flow/eco_edit.tcl > $(ECO_DIR)/edit.log 2>&1 || { tail -20 $(ECO_DIR)/edit.log; exit 1; }
+	@grep "^eco:" $(ECO_DIR)/edit.log
+
+$(ECO_NETS) $(ECO_DIR)/dont_touch.txt: $(ECO_EDITED)
+
+$(ECO_DIR)/route.sig: $(ECO_EDITED) FORCE
+	$(call signature,$(ECO_EDITED) $(ECO_NETS) flow/eco_route.tcl flow/eco_settings.tcl flow/settings.tcl)
+
+$(ECO_ROUTED): $(ECO_DIR)/route.sig
+	$(PNR_RUN) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 || { tail -20 $(ECO_DIR)/route.log; exit 1; }
+	@grep -h "^eco route:\|Number of violations" $(ECO_DIR)/route.log | tail -4
+
+$(ECO_DEF): $(ECO_ROUTED) scripts/eco_splice.py scripts/def_statements.py
+	python3 scripts/eco_splice.py --edited $(ECO_EDITED) --routed $(ECO_ROUTED) --nets $(ECO_NETS) --out $@
+
+$(ECO_DIR)/finish.sig: $(ECO_DEF) FORCE
+	$(call signature,$(ECO_DEF) $(ECO_DIR)/dont_touch.txt flow/eco_finish.tcl flow/eco_wires.tcl flow/eco_report.tcl tools/eco.mk $(STAGE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+
+$(ECO_DB): $(ECO_DIR)/finish.sig
+	$(PNR_RUN) flow/eco_finish.tcl > $(ECO_DIR)/finish.log 2>&1 || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
+	@grep "^eco:" $(ECO_DIR)/finish.log
+	MODE=func MODE_SDC=$(FUNC_SDC) $(PNR_RUN) flow/eco_report.tcl > $(ECO_DIR)/report_func.log 2>&1 || { tail -20 $(ECO_DIR)/report_func.log; exit 1; }
+	MODE=shift MODE_SDC=$(SHIFT_SDC) $(PNR_RUN) flow/eco_report.tcl > $(ECO_DIR)/report_shift.log 2>&1 || { tail -20 $(ECO_DIR)/report_shift.log; exit 1; }
+	@grep -h "^report: eco [a-z]* \(setup\|cells\)" $(ECO_DIR)/report_func.log $(ECO_DIR)/report_shift.log
+
+$(ECO_GDS): $(ECO_DEF) flow/stream.py
+	STREAM_DEF=$(ECO_DEF) STREAM_GDS=$@ CELL_GDS="$(CELL_GDS)" klayout -zz -r flow/stream.py > $(ECO_DIR)/stream.log 2>&1 || { tail -20 $(ECO_DIR)/stream.log; exit 1; }
+	@grep "^stream:" $(ECO_DIR)/stream.log
+
+# Every net but the rerouted ones, every cell and every pin as in the start
+check-eco-layout: $(ECO_DEF)
+	python3 scripts/check_eco_layout.py --start $(ECO_START_DEF) --eco $(ECO_DEF) --nets $(ECO_NETS) --tech-lef $(TECH_LEF)
+
+test-check-eco-layout: $(ECO_DEF)
+	tests/check_eco_layout/moved_wire.sh $(ECO_START_DEF) $(ECO_DEF) $(ECO_NETS) $(TECH_LEF)
+	tests/check_eco_layout/moved_cell.sh $(ECO_START_DEF) $(ECO_DEF) $(ECO_NETS) $(TECH_LEF)
+
+test-eco-edit:
+	PNR_RUN="$(PNR_RUN)" tests/eco_edit/wrong_driver.sh $(ECO_PATCH) $(ECO_DIR)/test
+
+eco: $(ECO_DB) $(ECO_GDS) check-eco-layout
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/equivalence

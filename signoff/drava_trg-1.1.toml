@@ -13,5 +13,5 @@ gds = "build/rev1.1/layout/drava_trg.gds"
 [frozen]
 start = "build/final/drava_trg.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.1 reuses the 1.0 base masks; the patch wires spare cells on the lowest metal layers and every other net keeps its wires"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.1 reuses the 1.0 base masks and every layer from V5 up; the patch wires spare cells on M2 and M3, and the nets it reroutes lose their old wires on M1 to M5, while every other net keeps its wires"
