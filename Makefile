@@ -521,7 +521,7 @@ eco_side = $(word 1,$(subst _, ,$(1)))
 eco_db = $(if $(filter before,$(call eco_side,$(1))),$(FINAL_DB),$(REV11_DIR)/layout/$(TOP).odb)
 eco_run = $(if $(filter before,$(call eco_side,$(1))),$(BASE_SIGNOFF),$(ECO_SIGNOFF))
 
-.PHONY: eco-timing
+.PHONY: eco-timing test-eco-timing
 
 $(ECO_TIMING_DIR)/%.tsv: FORCE
 	@mkdir -p $(ECO_TIMING_DIR)
@@ -533,6 +533,9 @@ $(ECO_TIMING_DIR)/%.tsv: FORCE
 
 eco-timing: $(ECO_TIMING_TABLES)
 	python3 scripts/compare_eco_timing.py --tables $(ECO_TIMING_DIR)
+
+test-eco-timing:
+	tests/eco_timing/moved_slack.sh $(ECO_TIMING_DIR)
 
 # Release 1.1 metal-only ECO
 include tools/eco.mk

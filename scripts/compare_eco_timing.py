@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+# Endpoint slack before and after the ECO
+
+import argparse
+import sys
+
+AHB_ENDPOINTS = ["ahb_hrdata[0]", "ahb_hrdata[8]", "ahb_hresp", "ahb_hreadyout", "u_ahb.error_second$_SDFF_PP0_/D"]
+
+
+def read_table(path):
+    slacks = {}
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 3:
+                    sys.exit(f"compare eco timing: FAIL {path} line {number} is not endpoint, slack, startpoint")
+                slacks[fields[0].replace("\\", "")] = (float(fields[1]), fields[2])
+    except OSError as error:
+        sys.exit(f"compare eco timing: FAIL {error}")
+    if not slacks:
+        sys.exit(f"compare eco timing: FAIL {path} holds no endpoint")
+    return slacks
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tables", required=True, help="folder with before_MODE_CORNER.tsv and after_MODE_CORNER.tsv")
+    parser.add_argument("--limit", type=float, default=2.0, help="largest slack change allowed on other endpoints, ps")
+    args = parser.parse_args()
+
+    failed = False
+    for mode in ("func", "shift"):
+        for corner, check in (("SS", "setup"), ("FF", "hold")):
+            before = read_table(f"{args.tables}/before_{mode}_{corner}.tsv")
+            after = read_table(f"{args.tables}/after_{mode}_{corner}.tsv")
+            print(f"compare eco timing: {mode} {check} at {corner}, {len(before)} endpoints before, {len(after)} after")
+
+            # AHB endpoints behind the new logic
+            for endpoint in AHB_ENDPOINTS:
+                old = before.get(endpoint)
+                new = after.get(endpoint)
+                old_text = f"{old[0]:+9.1f}" if old else "     none"
+                new_text = f"{new[0]:+9.1f}" if new else "     none"
+                print(f"compare eco timing:   {endpoint:34s} {old_text} -> {new_text} ps")
+                if new and new[0] < 0:
+                    print(f"compare eco timing:   FAIL {endpoint} has negative slack")
+                    failed = True
+
+            # Largest change elsewhere
+            missing = sorted(set(before) ^ set(after))
+            if missing:
+                print(f"compare eco timing:   FAIL {len(missing)} endpoints are in one table only, first {missing[0]}")
+                failed = True
+            changes = sorted(((abs(after[end][0] - before[end][0]), end) for end in set(before) & set(after)
+                              if end not in AHB_ENDPOINTS), reverse=True)
+            change, endpoint = changes[0]
+            print(f"compare eco timing:   largest change elsewhere {after[endpoint][0] - before[endpoint][0]:+.1f} ps at"
+                  f" {endpoint} ({before[endpoint][0]:+.1f} -> {after[endpoint][0]:+.1f})")
+            worst_before = min(value[0] for value in before.values())
+            worst_after = min(value[0] for value in after.values())
+            print(f"compare eco timing:   worst slack {worst_before:+.1f} -> {worst_after:+.1f} ps")
+            if change > args.limit:
+                print(f"compare eco timing:   FAIL a slack moved by more than {args.limit} ps")
+                failed = True
+            if worst_after < 0:
+                failed = True
+
+    print("compare eco timing: " + ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
