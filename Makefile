@@ -525,7 +525,7 @@ eco_run = $(if $(filter before,$(call eco_side,$(1))),$(BASE_SIGNOFF),$(ECO_SIGN
 
 $(ECO_TIMING_DIR)/%.tsv: FORCE
 	@mkdir -p $(ECO_TIMING_DIR)
-	@REPORT_MODE=$(word 2,$(subst _, ,$*)) REPORT_CORNER=$(word 3,$(subst _, ,$*)) REPORT_TABLE=$@ \
+	@REPORT_MODE=$(word 2,$(subst _, ,$*)) REPORT_CORNER=$(word 3,$(subst _, ,$*)) REPORT_TABLE=$@ ECO_NETS=$(ECO_NETS) \
 	  REPORT_DB=$(call eco_db,$*) SIGNOFF_RUN=$(call eco_run,$*) \
 	  $(PNR_RUN) scripts/report_eco_timing.tcl > $(ECO_TIMING_DIR)/$*.log 2>&1 \
 	  || { grep "^report eco timing" $(ECO_TIMING_DIR)/$*.log; tail -5 $(ECO_TIMING_DIR)/$*.log; exit 1; }

@@ -23,10 +23,26 @@ def read_table(path):
     return slacks
 
 
+def read_touched(path):
+    touched = {}
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 2:
+                    sys.exit(f"compare eco timing: FAIL {path} line {number} is not endpoint, net")
+                touched.setdefault(fields[0].replace("\\", ""), set()).add(fields[1])
+    except OSError as error:
+        sys.exit(f"compare eco timing: FAIL {error}")
+    return touched
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tables", required=True, help="folder with before_MODE_CORNER.tsv and after_MODE_CORNER.tsv")
-    parser.add_argument("--limit", type=float, default=2.0, help="largest slack change allowed on other endpoints, ps")
+    # The new wires couple to held nets beside them and move those nets' delays by a few ps. A larger change
+    # on an endpoint that no rerouted net reaches means that a held wire or cell moved.
+    parser.add_argument("--limit", type=float, default=5.0, help="largest slack change allowed on other endpoints, ps")
     args = parser.parse_args()
 
     failed = False
@@ -34,7 +50,13 @@ def main():
         for corner, check in (("SS", "setup"), ("FF", "hold")):
             before = read_table(f"{args.tables}/before_{mode}_{corner}.tsv")
             after = read_table(f"{args.tables}/after_{mode}_{corner}.tsv")
-            print(f"compare eco timing: {mode} {check} at {corner}, {len(before)} endpoints before, {len(after)} after")
+            touched = read_touched(f"{args.tables}/before_{mode}_{corner}.tsv.touched")
+            for endpoint, nets in read_touched(f"{args.tables}/after_{mode}_{corner}.tsv.touched").items():
+                touched.setdefault(endpoint, set()).update(nets)
+            if not touched:
+                sys.exit("compare eco timing: FAIL no endpoint lies behind a rerouted net")
+            print(f"compare eco timing: {mode} {check} at {corner}, {len(before)} endpoints before, {len(after)} after,"
+                  f" {len(touched)} behind rerouted nets")
 
             # AHB endpoints behind the new logic
             for endpoint in AHB_ENDPOINTS:
@@ -52,11 +74,18 @@ def main():
             if missing:
                 print(f"compare eco timing:   FAIL {len(missing)} endpoints are in one table only, first {missing[0]}")
                 failed = True
+            behind = sorted(((after[end][0] - before[end][0], end) for end in set(before) & set(after)
+                             if end in touched and end not in AHB_ENDPOINTS))
+            if behind:
+                for change, endpoint in (behind[0], behind[-1]):
+                    print(f"compare eco timing:   behind rerouted nets {change:+.1f} ps at {endpoint}"
+                          f" ({before[endpoint][0]:+.1f} -> {after[endpoint][0]:+.1f}, through"
+                          f" {' '.join(sorted(touched[endpoint]))})")
             changes = sorted(((abs(after[end][0] - before[end][0]), end) for end in set(before) & set(after)
-                              if end not in AHB_ENDPOINTS), reverse=True)
+                              if end not in touched and end not in AHB_ENDPOINTS), reverse=True)
             change, endpoint = changes[0]
             print(f"compare eco timing:   largest change elsewhere {after[endpoint][0] - before[endpoint][0]:+.1f} ps at"
-                  f" {endpoint} ({before[endpoint][0]:+.1f} -> {after[endpoint][0]:+.1f})")
+                  f" {endpoint} ({before[endpoint][0]:+.1f} -> {after[endpoint][0]:+.1f}), {len(changes)} endpoints")
             worst_before = min(value[0] for value in before.values())
             worst_after = min(value[0] for value in after.values())
             print(f"compare eco timing:   worst slack {worst_before:+.1f} -> {worst_after:+.1f} ps")

@@ -21,13 +21,37 @@ if {!$endpoints} {
 }
 puts "$report_prefix: $endpoints endpoints written to $table_file"
 
+# List the endpoints behind the rerouted nets
+# Their paths change with the patch, so the comparison holds only the other endpoints to the old slack.
+set touched [open $table_file.touched w]
+set channel [open $::env(ECO_NETS)]
+set rerouted [split [string trim [read $channel]] \n]
+close $channel
+set touched_count 0
+foreach name $rerouted {
+  set net [get_nets -quiet $name]
+  if {![llength $net]} {
+    continue
+  }
+  foreach path [find_timing_paths -path_delay $check -through $net -group_path_count 1000000 -endpoint_path_count 1] {
+    puts $touched [join [list [get_full_name [get_property $path endpoint]] $name] \t]
+    incr touched_count
+  }
+}
+close $touched
+puts "$report_prefix: $touched_count endpoints behind [llength $rerouted] rerouted nets written to $table_file.touched"
+
 # Show the worst path through each patch net
 set patch_nets [get_nets -quiet rev_*]
 if {![llength $patch_nets]} {
   puts "$report_prefix: no patch nets in this layout"
   exit 0
 }
-foreach net [lsort [get_full_name $patch_nets]] {
+set names {}
+foreach net $patch_nets {
+  lappend names [get_full_name $net]
+}
+foreach net [lsort $names] {
   set paths [find_timing_paths -path_delay $check -through [get_nets $net]]
   if {[llength $paths]} {
     set path [lindex $paths 0]
