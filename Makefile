@@ -546,13 +546,19 @@ ECO_START := $(BUILD_DIR)/final/$(TOP).odb
 ECO_START_DEF := $(BUILD_DIR)/final/$(TOP).def
 ECO_EDITED := $(ECO_DIR)/edited.def
 ECO_NETS := $(ECO_DIR)/nets.txt
+ECO_MOVES := $(ECO_DIR)/moves.txt
+ECO_TRIMMED := $(ECO_DIR)/trimmed.def
+ECO_BRANCHES := $(ECO_DIR)/branches.txt
+ECO_ROUTE_NETS := $(ECO_DIR)/route_nets.txt
+# Layers whose masks the ECO must leave as they are
+ECO_FROZEN_LAYERS := V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
 ECO_ROUTED := $(ECO_DIR)/routed_nets.def
 ECO_DEF := $(ECO_DIR)/$(TOP).def
 ECO_DB := $(ECO_DIR)/$(TOP).odb
 ECO_GDS := $(ECO_DIR)/$(TOP).gds
 export ECO_DIR ECO_PATCH ECO_START WIRING_CHECK
 
-.PHONY: eco check-eco-layout test-check-eco-layout test-eco-edit
+.PHONY: eco check-eco-layout test-check-eco-layout test-eco-edit test-eco-trim test-eco-splice
 
 # Give the router 8 threads and the other sessions 4
 $(ECO_EDITED) $(ECO_DB) test-eco-edit: private PNR_THREADS = 4
@@ -565,17 +571,26 @@ $(ECO_EDITED): $(ECO_DIR)/inputs.sig
 	$(PNR_RUN) flow/eco_edit.tcl > $(ECO_DIR)/edit.log 2>&1 || { tail -20 $(ECO_DIR)/edit.log; exit 1; }
 	@grep "^eco:" $(ECO_DIR)/edit.log
 
-$(ECO_NETS) $(ECO_DIR)/dont_touch.txt: $(ECO_EDITED)
+$(ECO_NETS) $(ECO_MOVES) $(ECO_DIR)/dont_touch.txt: $(ECO_EDITED)
 
-$(ECO_DIR)/route.sig: $(ECO_EDITED) FORCE
-	$(call signature,$(ECO_EDITED) $(ECO_NETS) flow/eco_route.tcl flow/eco_settings.tcl flow/settings.tcl)
+# Cut the branches to lost pins, and pick where each gained pin joins its net
+$(ECO_TRIMMED): $(ECO_EDITED) $(ECO_MOVES) scripts/eco_trim.py scripts/def_wiring.py scripts/def_statements.py
+	python3 scripts/eco_trim.py --edited $(ECO_EDITED) --moves $(ECO_MOVES) --nets $(ECO_NETS) --tech-lef $(TECH_LEF) \
+	  --lef $(CELL_LEFS) --frozen $(ECO_FROZEN_LAYERS) --out $(ECO_TRIMMED) --trimmed $(ECO_DIR)/trimmed.txt \
+	  --handed $(ECO_DIR)/handed.txt --branches $(ECO_BRANCHES) --route-nets $(ECO_ROUTE_NETS)
+
+$(ECO_BRANCHES) $(ECO_ROUTE_NETS) $(ECO_DIR)/trimmed.txt $(ECO_DIR)/handed.txt: $(ECO_TRIMMED)
+
+$(ECO_DIR)/route.sig: $(ECO_TRIMMED) FORCE
+	$(call signature,$(ECO_TRIMMED) $(ECO_ROUTE_NETS) $(ECO_BRANCHES) flow/eco_route.tcl flow/eco_settings.tcl flow/settings.tcl)
 
 $(ECO_ROUTED): $(ECO_DIR)/route.sig
 	$(PNR_RUN) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 || { tail -20 $(ECO_DIR)/route.log; exit 1; }
 	@grep -h "^eco route:\|Number of violations" $(ECO_DIR)/route.log | tail -4
 
-$(ECO_DEF): $(ECO_ROUTED) scripts/eco_splice.py scripts/def_statements.py
-	python3 scripts/eco_splice.py --edited $(ECO_EDITED) --routed $(ECO_ROUTED) --nets $(ECO_NETS) --out $@
+$(ECO_DEF): $(ECO_ROUTED) scripts/eco_splice.py scripts/def_statements.py scripts/def_wiring.py
+	python3 scripts/eco_splice.py --edited $(ECO_TRIMMED) --routed $(ECO_ROUTED) --nets $(ECO_ROUTE_NETS) \
+	  --branches $(ECO_BRANCHES) --out $@
 
 $(ECO_DIR)/finish.sig: $(ECO_DEF) FORCE
 	$(call signature,$(ECO_DEF) $(ECO_DIR)/dont_touch.txt flow/eco_finish.tcl flow/eco_wires.tcl flow/eco_report.tcl tools/eco.mk $(STAGE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
@@ -591,16 +606,28 @@ $(ECO_GDS): $(ECO_DEF) flow/stream.py
 	STREAM_DEF=$(ECO_DEF) STREAM_GDS=$@ CELL_GDS="$(CELL_GDS)" klayout -zz -r flow/stream.py > $(ECO_DIR)/stream.log 2>&1 || { tail -20 $(ECO_DIR)/stream.log; exit 1; }
 	@grep "^stream:" $(ECO_DIR)/stream.log
 
-# Every net but the rerouted ones, every cell and every pin as in the start
+# Every net but the new and edited ones, every cell and every pin as in the start, and the frozen layers unchanged
+ECO_CHECK_INPUTS = $(ECO_START_DEF) $(ECO_DEF) $(ECO_NETS) $(ECO_MOVES) $(ECO_DIR)/trimmed.txt $(ECO_DIR)/handed.txt \
+  $(TECH_LEF) "$(ECO_FROZEN_LAYERS)"
+
 check-eco-layout: $(ECO_DEF)
-	python3 scripts/check_eco_layout.py --start $(ECO_START_DEF) --eco $(ECO_DEF) --nets $(ECO_NETS) --tech-lef $(TECH_LEF)
+	python3 scripts/check_eco_layout.py --start $(ECO_START_DEF) --eco $(ECO_DEF) --nets $(ECO_NETS) --moves $(ECO_MOVES) \
+	  --trimmed $(ECO_DIR)/trimmed.txt --handed $(ECO_DIR)/handed.txt --tech-lef $(TECH_LEF) --frozen $(ECO_FROZEN_LAYERS)
 
 test-check-eco-layout: $(ECO_DEF)
-	tests/check_eco_layout/moved_wire.sh $(ECO_START_DEF) $(ECO_DEF) $(ECO_NETS) $(TECH_LEF)
-	tests/check_eco_layout/moved_cell.sh $(ECO_START_DEF) $(ECO_DEF) $(ECO_NETS) $(TECH_LEF)
+	tests/check_eco_layout/moved_wire.sh $(ECO_CHECK_INPUTS)
+	tests/check_eco_layout/moved_cell.sh $(ECO_CHECK_INPUTS)
+	tests/check_eco_layout/frozen_wire.sh $(ECO_CHECK_INPUTS)
+	tests/check_eco_layout/untrimmed_wire.sh $(ECO_CHECK_INPUTS)
 
 test-eco-edit:
 	PNR_RUN="$(PNR_RUN)" tests/eco_edit/wrong_driver.sh $(ECO_PATCH) $(ECO_DIR)/test
+
+test-eco-trim: $(ECO_EDITED)
+	tests/eco_trim/orphan_branch.sh $(ECO_EDITED) $(ECO_MOVES) $(ECO_NETS) $(TECH_LEF) "$(ECO_FROZEN_LAYERS)" $(CELL_LEFS)
+
+test-eco-splice: $(ECO_ROUTED)
+	tests/eco_splice/wrong_branch.sh $(ECO_TRIMMED) $(ECO_ROUTED) $(ECO_ROUTE_NETS) $(ECO_BRANCHES)
 
 eco: $(ECO_DB) $(ECO_GDS) check-eco-layout
 

@@ -901,9 +901,13 @@ The patch uses only the spare cells already placed, their tie connections
 and new metal and vias. No cell is added, removed, moved or resized, so the
 base layers, pins, outline and clock tree stay as they are. Every net that
 the patch does not touch keeps its wires, because the hold margin at FF is
-thin and no cell is left to mend a hold miss. The patch nets and the tie nets
-that lose a pin are routed with all other wiring held, on the lowest layers
-that reach, and every other metal layer is unchanged.
+thin and no cell is left to mend a hold miss. The 1.0 nets that lose or gain
+a pin keep their wiring as well. A branch that led only to a lost pin is
+removed back to the wiring that stays, except where it climbs to M4. Such a
+branch is kept whole and handed, with its pin, to the new net that drives that
+pin. The new nets and a branch to each gained pin are routed on M2 and M3 with
+all other wiring held, so only M1, V1, M2, V2 and M3 change and every layer
+from V3 up is that of 1.0.
 
 The 1.1 RTL is the 1.0 RTL with a patch. It is synthesized only to give the
 reference that the patched netlist is proved equal to, and the testbench runs

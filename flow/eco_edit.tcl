@@ -235,6 +235,7 @@ foreach gate $gates {
 # Move a pin to a net, and note both nets
 # The tie nets are dont_touch, which bars their pins from moving, so the flag is lifted for the move alone.
 set changed [dict create]
+set pin_moves {}
 proc move_pin {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
@@ -243,9 +244,11 @@ proc move_pin {iterm net} {
     $iterm disconnect
     $old setDoNotTouch $held
     dict lappend ::changed [$old getName] removed
+    lappend ::pin_moves [list removed [$old getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
   }
   $iterm connect $net
   dict lappend ::changed [$net getName] added
+  lappend ::pin_moves [list added [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
 
 # Wire the spares
@@ -317,35 +320,28 @@ foreach master_name [lsort [dict keys $left]] {
 }
 puts "eco: spares left in group $chosen: [join $summary {, }]"
 
-# Remove the wires of every changed net
-# A net that gained or lost a pin is routed anew as a whole, and one left with its driver alone keeps no wire.
+# List the nets to route and the nets to trim or extend
+# Nets of the start keep their wiring here. The trim step cuts the branches to lost pins,
+# and the routing session adds a branch to each gained pin, so that no wire above M3 moves.
 set route_list $patch_nets
-set route_nets {}
+set kept_nets {}
 foreach net_name [lsort [dict keys $changed]] {
   if {$net_name ni $patch_nets} {
-    lappend route_list $net_name
-    lappend route_nets [$block findNet $net_name]
+    lappend kept_nets [$block findNet $net_name]
+    puts "eco: edit $net_name in place (pins [join [lsort -unique [dict get $changed $net_name]] { and }])"
   }
 }
-puts "eco: wiring removed [describe_wires [measure_wires $route_nets]]"
-foreach net_name $route_list {
-  set net [$block findNet $net_name]
-  set reason "pins [join [lsort -unique [dict get $changed $net_name]] { and }]"
-  if {$net_name in $patch_nets} {
-    set reason new
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: reroute $net_name ($reason)"
-}
-puts "eco: [llength $route_list] nets rerouted, [llength $patch_nets] of them new"
+puts "eco: wiring of the edited nets [describe_wires [measure_wires $kept_nets]]"
+puts "eco: [llength $route_list] new nets to route, [llength $kept_nets] nets of the start edited in place"
 
 # Write the edited layout, the nets to route and the dont_touch flags, which DEF does not carry
 write_db $out_dir/edited.odb
 write_def $out_dir/edited.def
 set channel [open $out_dir/nets.txt w]
 puts $channel [join $route_list \n]
+close $channel
+set channel [open $out_dir/moves.txt w]
+puts $channel [join $pin_moves \n]
 close $channel
 set channel [open $out_dir/dont_touch.txt w]
 foreach inst [$block getInsts] {
@@ -359,4 +355,4 @@ foreach net [$block getNets] {
   }
 }
 close $channel
-puts "eco: wrote $out_dir/edited.def and [llength $route_list] nets to route"
+puts "eco: wrote $out_dir/edited.def, [llength $route_list] nets to route and [llength $pin_moves] pin moves"

@@ -50,16 +50,15 @@ if {$violations > 0 || $antenna_lines > 0 || $opens > 0} {
   error "eco finish: the spliced wiring fails its checks"
 }
 
-# Measure the wiring of the rerouted nets
+# Measure the wiring of the new nets
+# A new net can hold wiring taken over from a net of the start, which the layout check tells apart.
 set channel [open $out_dir/nets.txt]
-set route_nets {}
+set new_nets {}
 foreach name [split [string trim [read $channel]] \n] {
-  lappend route_nets [$block findNet $name]
+  lappend new_nets [$block findNet $name]
 }
 close $channel
-set measure [measure_wires $route_nets]
-puts "eco: [llength $route_nets] nets rerouted, new wiring [describe_wires $measure]"
-puts "eco: layers of the new wiring [join [lsort [dict keys [lindex $measure 0]]] { }]"
+puts "eco: [llength $new_nets] new nets, wiring [describe_wires [measure_wires $new_nets]]"
 
 # Write the database and the netlist
 write_db $out_dir/$::env(TOP).odb

@@ -16,9 +16,17 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 set stage eco
 source flow/report_stage.tcl
 
-# Report the paths through each rerouted net
+# Report the paths through each new and edited net
 set channel [open $out_dir/nets.txt]
 set route_nets [split [string trim [read $channel]] \n]
+close $channel
+set channel [open $out_dir/moves.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  set net_name [lindex $line 1]
+  if {$net_name ni $route_nets} {
+    lappend route_nets $net_name
+  }
+}
 close $channel
 set report_file $out_dir/timing_eco_nets_$mode.rpt
 report_checks -through [get_nets $route_nets] -path_delay max -group_path_count 20 -format end > $report_file

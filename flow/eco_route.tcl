@@ -4,17 +4,18 @@ source flow/settings.tcl
 source flow/eco_settings.tcl
 set out_dir $::env(ECO_DIR)
 
-# Read the edited layout from its DEF
-# Only the listed nets' wiring leaves this session, by a splice of DEF text, so its database is never written.
+# Read the trimmed layout from its DEF
+# Only the wiring of the new nets and branches leaves this session, by a splice of DEF text,
+# so its database is never written.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-read_def $out_dir/edited.def
+read_def $out_dir/trimmed.def
 set block [ord::get_db_block]
 
 # Read the nets to route
-set channel [open $out_dir/nets.txt]
+set channel [open $out_dir/route_nets.txt]
 set route_nets [dict create]
 foreach name [split [string trim [read $channel]] \n] {
   if {[$block findNet $name] eq "NULL"} {
@@ -23,6 +24,47 @@ foreach name [split [string trim [read $channel]] \n] {
   dict set route_nets $name 1
 }
 close $channel
+
+# Move the gained pins of each net onto a branch net
+# The branch joins its net on one kept wire, or at the cut end of a wire that a new net took over. That wire,
+# or the end, becomes a pin of the branch, and a whole wire leaves the held wiring. The rest stays on the net,
+# because special wiring of an ordinary net counts as its routing and would clash with the net's other pins.
+set channel [open $out_dir/branches.txt]
+set branch_of [dict create]
+set join_of [dict create]
+foreach line [split [string trim [read $channel]] \n] {
+  set words [regexp -all -inline {\S+} $line]
+  if {$words eq ""} {
+    continue
+  }
+  lassign $words net_name branch_name layer_name x1 y1 x2 y2
+  set net [$block findNet $net_name]
+  set branch [odb::dbNet_create $block $branch_name]
+  foreach {cell pin} [lrange $words 7 end] {
+    set found ""
+    foreach iterm [$net getITerms] {
+      if {[string map {\\ {}} [[$iterm getInst] getName]] eq $cell && [[$iterm getMTerm] getName] eq $pin} {
+        set found $iterm
+      }
+    }
+    if {$found eq ""} {
+      error "eco route: no pin $cell/$pin on $net_name"
+    }
+    $found disconnect
+    $found connect $branch
+  }
+
+  # Make the joined wire a pin of the branch
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set join_pin [odb::dbBPin_create [odb::dbBTerm_create $branch ${branch_name}_join]]
+  odb::dbBox_create $join_pin $layer $x1 $y1 $x2 $y2
+  $join_pin setPlacementStatus FIRM
+  dict set branch_of $net_name $branch
+  dict set join_of $net_name [list $layer_name $x1 $y1 $x2 $y2]
+  dict set route_nets $branch_name 1
+}
+close $channel
+puts "eco route: [dict size $branch_of] branches to route"
 
 # Hold every other net as special wiring
 # The router moves the wires of ordinary nets to make way, FIXED ones and dont_touch nets too,
@@ -36,10 +78,18 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
+  set join {}
+  if {[dict exists $join_of [$net getName]]} {
+    set join [dict get $join_of [$net getName]]
+  }
   if {$wire ne "NULL"} {
     set special_wire [odb::dbSWire_create $net ROUTED]
     $shapes begin $wire
     while {[$shapes next $shape]} {
+      if {![$shape isVia] && \
+          [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] eq $join} {
+        continue
+      }
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
@@ -68,13 +118,56 @@ detailed_route -output_drc $out_dir/route_drc.rpt \
   -top_routing_layer [lindex $layers 1] \
   -droute_end_iter $drc_iterations
 
-# Count the violations left
+# Count the violations left, apart from those of the joins
+# A join pin and the held wiring of its own net are one net after the splice, and the pin lacks the via
+# enclosures at the ends of the wire it stands for. Violations between the two, or on the pin's outline,
+# are left to the check of the spliced layout, and every other one stops the ECO.
+proc is_join_violation {sources box} {
+  set families {}
+  foreach source $sources {
+    lappend families [regsub {__eco$} [regsub {^net:} $source {}] {}]
+  }
+  set families [lsort -unique $families]
+  if {[llength $families] == 1 && [dict exists $::branch_of [lindex $families 0]]} {
+    return 1
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $box x1 y1 x2 y2 layer_name
+  foreach join [dict values $::join_of] {
+    lassign $join join_layer u1 v1 u2 v2
+    if {$join_layer eq $layer_name && $x1 * $dbu <= $u2 && $u1 <= $x2 * $dbu \
+        && $y1 * $dbu <= $v2 && $v1 <= $y2 * $dbu} {
+      return 1
+    }
+  }
+  return 0
+}
 set channel [open $out_dir/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $channel]]
+set report [read $channel]
 close $channel
-puts "eco route: $violations violations after detailed route"
+set violations 0
+set join_violations 0
+foreach {match sources x1 y1 x2 y2 layer_name} [regexp -all -inline -line \
+    {srcs:\s*(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
+  if {[is_join_violation [regexp -all -inline {\S+} $sources] [list $x1 $y1 $x2 $y2 $layer_name]]} {
+    incr join_violations
+  } else {
+    incr violations
+  }
+}
+if {$violations + $join_violations != [regexp -all -line {^\s*violation type} $report]} {
+  error "eco route: $out_dir/route_drc.rpt has violations that cannot be read"
+}
+puts "eco route: $violations violations after detailed route, and $join_violations at the joins"
 if {$violations > 0} {
   error "eco route: $violations violations, see $out_dir/route_drc.rpt"
+}
+
+# Drop the join pins, so that only the branch wiring leaves the session
+foreach branch [dict values $branch_of] {
+  foreach bterm [$branch getBTerms] {
+    odb::dbBTerm_destroy $bterm
+  }
 }
 
 # Write the routed nets

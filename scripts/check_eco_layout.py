@@ -2,43 +2,45 @@
 # ECO layout against its start
 
 import argparse
+import re
 import sys
 
-from def_statements import digest, split_net, statements, units, wire_layers, wire_lengths
+from def_statements import digest, normal, split_net, statements, units, wire_layers, wire_lengths
+from def_wiring import connections, pieces, read_def_vias, read_tech
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True, help="DEF of the released layout")
 parser.add_argument("--eco", required=True, help="DEF of the ECO layout")
-parser.add_argument("--nets", required=True, help="file of the nets that the ECO rerouted")
+parser.add_argument("--nets", required=True, help="file of the new nets")
+parser.add_argument("--moves", required=True, help="pins that the edit moved, one per line")
+parser.add_argument("--trimmed", required=True, help="paths that the trim removed, one per line after the net")
+parser.add_argument("--handed", required=True, help="paths that the trim handed to a new net, after both nets")
+parser.add_argument("--frozen", nargs="+", required=True, help="layers that must not change")
 parser.add_argument("--tech-lef", required=True, help="technology LEF, for the layers of each via")
 args = parser.parse_args()
 
-names = set(line.strip() for line in open(args.nets) if line.strip())
+new_names = set(line.strip() for line in open(args.nets) if line.strip())
+lost = {}
+gained = {}
+for line in open(args.moves):
+    words = [word.strip("{}").replace("\\", "") for word in re.findall(r"\{[^}]*\}|\S+", line)]
+    if words:
+        (lost if words[0] == "removed" else gained).setdefault(words[1], set()).add((words[2], words[3]))
+edited_names = (set(lost) | set(gained)) - new_names
+handed_from = {}
+handed_to = {}
+for line in open(args.handed):
+    if line.strip():
+        old_net, new_net, path = line.split(None, 2)
+        handed_from.setdefault(old_net, []).append(normal(path))
+        handed_to.setdefault(new_net, []).append(normal(path))
+names = new_names | edited_names
+trimmed = {}
+for line in open(args.trimmed):
+    if line.strip():
+        net, path = line.split(None, 1)
+        trimmed.setdefault(net, []).append(normal(path))
 faults = []
-
-
-# List the routing and cut layers in order, and the layers of each via
-def read_tech(path):
-    layers = []
-    vias = {}
-    layer = None
-    via = None
-    for line in open(path):
-        words = line.split()
-        if len(words) >= 2 and words[0] == "LAYER" and via is None and not line.startswith(" "):
-            layer = words[1]
-        elif layer and len(words) >= 2 and words[0] == "TYPE" and words[1] in ("ROUTING", "CUT"):
-            if layer not in layers:
-                layers.append(layer)
-        elif words[:1] == ["VIA"] and len(words) >= 2:
-            via = words[1]
-            vias[via] = set()
-            layer = None
-        elif via and words[:1] == ["LAYER"]:
-            vias[via].add(words[1].rstrip(";"))
-        elif via and words[:2] == ["END", via]:
-            via = None
-    return layers, vias
 
 
 # Note a difference, and print the first ones
@@ -96,7 +98,7 @@ for section in ("COMPONENTS", "PINS", "VIAS", "NONDEFAULTRULES", "SPECIALNETS"):
         f"{len(removed)} removed, {len(added)} added, {len(changed)} changed"
     print(f"check eco layout: {section} {len(old)} in the start, {state}")
 
-# Compare every net that the ECO did not reroute
+# Compare every net that the ECO did not edit
 old_nets = start.get("NETS", {})
 new_nets = eco.get("NETS", {})
 held = 0
@@ -117,31 +119,99 @@ for name in names:
         fault(f"listed net {name} missing")
 print(f"check eco layout: {held} of {len(old_nets) - len(names & set(old_nets))} held nets identical")
 
-# Report the rerouted wiring and the masks that it changes
-# A via changes its cut and both metal layers, and removed wire changes its layers as much as new wire does.
+# Compare the edited nets path by path
+# Each keeps its connections but for the moved pins, and its paths but for those that the trim removed
+# or handed to a new net.
 tech_layers, tech_vias = read_tech(args.tech_lef)
+vias = read_def_vias(args.start, dict(tech_vias))
+read_def_vias(args.eco, vias)
 scale = units(args.eco)
+changed_masks = set()
+
+
+def masks(layers, name):
+    found = set()
+    for used in layers:
+        if used in vias:
+            found |= vias[used]
+        elif used in tech_layers:
+            found.add(used)
+        else:
+            fault(f"{name} uses {used}, which the technology LEF does not define")
+    return found
+
+
+def paths(text):
+    return [normal(part["text"]) for part in pieces(split_net(text)[1], vias)]
+
+
+for name in sorted(edited_names):
+    if name not in start_listed or name not in eco_listed:
+        fault(f"edited net {name} is missing")
+        continue
+    old_pins = set(connections(split_net(start_listed[name])[0]))
+    new_pins = set(connections(split_net(eco_listed[name])[0]))
+    expected = (old_pins - lost.get(name, set())) | gained.get(name, set())
+    if new_pins != expected:
+        fault(f"{name} connects {' '.join(sorted(f'{c}/{p}' for c, p in new_pins ^ expected))} against the moves")
+    old_paths = paths(start_listed[name])
+    new_paths = paths(eco_listed[name])
+    removed = list(old_paths)
+    for path in new_paths:
+        if path in removed:
+            removed.remove(path)
+    added = list(new_paths)
+    for path in old_paths:
+        if path in added:
+            added.remove(path)
+    reported = trimmed.get(name, []) + handed_from.get(name, [])
+    if sorted(removed) != sorted(reported):
+        fault(f"{name} lost {len(removed)} paths, and the trim reported {len(reported)}")
+    for path in handed_from.get(name, []):
+        if path in removed:
+            removed.remove(path)
+    removed_layers = set().union(*[pieces(path, vias)[0]["layers"] for path in removed])
+    added_layers = set().union(*[pieces(path, vias)[0]["layers"] for path in added])
+    touched = masks(removed_layers | added_layers, name)
+    changed_masks |= touched
+    for layer in sorted(touched & set(args.frozen)):
+        fault(f"{name} changes the frozen layer {layer}")
+    removed_masks = masks(removed_layers, name)
+    added_masks = masks(added_layers, name)
+    handed = len(handed_from.get(name, []))
+    print(f"check eco layout: {name} keeps {len(old_paths) - len(removed) - handed} of {len(old_paths)} paths,"
+          f" {len(removed)} removed ({' '.join(l for l in tech_layers if l in removed_masks) or 'none'}),"
+          f" {handed} handed over,"
+          f" {len(added)} added ({' '.join(l for l in tech_layers if l in added_masks) or 'none'})")
+
+# Report the new wiring and the masks that it changes
+# A via changes its cut and both metal layers, and removed wire changes its layers as much as new wire does.
 old_length = 0
 new_length = 0
 new_layers = set()
-changed_masks = set()
 for name in sorted(names):
     old_wiring = split_net(start_listed[name])[1] if name in start_listed else ""
     new_wiring = split_net(eco_listed[name])[1] if name in eco_listed else ""
     old_length += sum(wire_lengths(old_wiring).values())
     new_length += sum(wire_lengths(new_wiring).values())
-    new_layers |= wire_layers(new_wiring)
-    for used in wire_layers(old_wiring) | wire_layers(new_wiring):
-        if used in tech_vias:
-            changed_masks |= tech_vias[used]
-        elif used in tech_layers:
-            changed_masks.add(used)
-        else:
-            fault(f"{name} uses {used}, which the technology LEF does not define")
-print(f"check eco layout: {len(names)} nets rerouted, {len(names - set(old_nets))} of them new,"
+    if name in new_names:
+        new_paths = paths(eco_listed[name]) if name in eco_listed else []
+        for path in handed_to.get(name, []):
+            if path in new_paths:
+                new_paths.remove(path)
+            else:
+                fault(f"{name} lacks the path '{path}' handed to it")
+        new_layers |= wire_layers(" NEW ".join(new_paths))
+        touched = masks(wire_layers(" NEW ".join(new_paths)), name)
+        changed_masks |= touched
+        for layer in sorted(touched & set(args.frozen)):
+            fault(f"{name} changes the frozen layer {layer}")
+print(f"check eco layout: {len(new_names)} new nets and {len(edited_names)} edited nets,"
       f" {old_length / scale:.1f} um of wire before and {new_length / scale:.1f} um after,"
       f" {(new_length - old_length) / scale:+.1f} um")
-print(f"check eco layout: layers of the new wiring {' '.join(sorted(new_layers))}")
+print(f"check eco layout: {sum(map(len, handed_to.values()))} paths handed over unchanged to"
+      f" {' '.join(sorted(handed_to)) or 'no net'}")
+print(f"check eco layout: layers of the new wiring of the new nets {' '.join(sorted(new_layers))}")
 print(f"check eco layout: layers changed {' '.join(layer for layer in tech_layers if layer in changed_masks)}")
 print(f"check eco layout: layers unchanged {' '.join(layer for layer in tech_layers if layer not in changed_masks)}")
 

@@ -5,7 +5,11 @@ set -euo pipefail
 start_def=$1
 eco_def=$2
 nets=$3
-tech_lef=$4
+moves=$4
+trimmed=$5
+handed=$6
+tech_lef=$7
+frozen=$8
 work_dir=$(dirname "$eco_def")/check_eco_layout_test
 mkdir -p "$work_dir"
 
@@ -31,7 +35,7 @@ echo "moved cell: moved $cell"
 # Expect the check to name that cell
 echo "moved cell: running the check"
 if python3 scripts/check_eco_layout.py --start "$start_def" --eco "$work_dir/moved_cell.def" --nets "$nets" \
-    --tech-lef "$tech_lef" > "$work_dir/moved_cell.log" 2>&1; then
+    --moves "$moves" --trimmed "$trimmed" --handed "$handed" --tech-lef "$tech_lef" --frozen $frozen > "$work_dir/moved_cell.log" 2>&1; then
   cat "$work_dir/moved_cell.log"
   echo "moved cell: FAIL, the check passed a layout with a moved cell"
   exit 1

@@ -5,18 +5,22 @@ set -euo pipefail
 start_def=$1
 eco_def=$2
 nets=$3
-tech_lef=$4
+moves=$4
+trimmed=$5
+handed=$6
+tech_lef=$7
+frozen=$8
 work_dir=$(dirname "$eco_def")/check_eco_layout_test
 mkdir -p "$work_dir"
 
 # Move the first segment of the first routed net that the ECO holds by one M2 track
 echo "moved wire: writing $work_dir/moved_wire.def"
-held_net=$(python3 - "$eco_def" "$nets" "$work_dir/moved_wire.def" <<'PYTHON'
+held_net=$(python3 - "$eco_def" "$nets" "$moves" "$work_dir/moved_wire.def" <<'PYTHON'
 import re
 import sys
 
-eco_def, nets, out_def = sys.argv[1:]
-listed = set(open(nets).read().split())
+eco_def, nets, moves, out_def = sys.argv[1:]
+listed = set(open(nets).read().split()) | {line.split()[1] for line in open(moves) if line.strip()}
 in_nets = False
 net = None
 moved = None
@@ -41,7 +45,7 @@ echo "moved wire: moved a wire of $held_net"
 # Expect the check to name that net
 echo "moved wire: running the check"
 if python3 scripts/check_eco_layout.py --start "$start_def" --eco "$work_dir/moved_wire.def" --nets "$nets" \
-    --tech-lef "$tech_lef" > "$work_dir/moved_wire.log" 2>&1; then
+    --moves "$moves" --trimmed "$trimmed" --handed "$handed" --tech-lef "$tech_lef" --frozen $frozen > "$work_dir/moved_wire.log" 2>&1; then
   cat "$work_dir/moved_wire.log"
   echo "moved wire: FAIL, the check passed a layout with a moved wire"
   exit 1
