@@ -13,5 +13,5 @@ gds = "build/rev1.1/layout/drava_trg.gds"
 [frozen]
 start = "build/final/drava_trg.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.1 reuses the 1.0 base masks and every layer from V5 up; the patch wires spare cells on M2 and M3, and the nets it reroutes lose their old wires on M1 to M5, while every other net keeps its wires"
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.1 reuses the 1.0 base masks and every layer from V3 up; the patch wires spare cells on M2 and M3, trims the branches to the pins it moves on M1 to M3, and hands the two read-data branches that climb to M4 over unchanged to the new nets"
