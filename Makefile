@@ -523,9 +523,17 @@ eco_run = $(if $(filter before,$(call eco_side,$(1))),$(BASE_SIGNOFF),$(ECO_SIGN
 
 .PHONY: eco-timing test-eco-timing
 
-$(ECO_TIMING_DIR)/%.tsv: FORCE
+# Nets with new wiring: the new nets and every net that gained or lost a pin
+ECO_CHANGED := $(ECO_TIMING_DIR)/changed_nets.txt
+
+$(ECO_CHANGED): $(ECO_DB)
 	@mkdir -p $(ECO_TIMING_DIR)
-	@REPORT_MODE=$(word 2,$(subst _, ,$*)) REPORT_CORNER=$(word 3,$(subst _, ,$*)) REPORT_TABLE=$@ ECO_NETS=$(ECO_NETS) \
+	{ cat $(ECO_NETS); awk '{print $$2}' $(ECO_DIR)/moves.txt; } | sort -u > $@
+	@echo "eco timing: $$(wc -l < $@) nets with new wiring"
+
+$(ECO_TIMING_DIR)/%.tsv: $(ECO_CHANGED) FORCE
+	@mkdir -p $(ECO_TIMING_DIR)
+	@REPORT_MODE=$(word 2,$(subst _, ,$*)) REPORT_CORNER=$(word 3,$(subst _, ,$*)) REPORT_TABLE=$@ ECO_NETS=$(ECO_CHANGED) \
 	  REPORT_DB=$(call eco_db,$*) SIGNOFF_RUN=$(call eco_run,$*) \
 	  $(PNR_RUN) scripts/report_eco_timing.tcl > $(ECO_TIMING_DIR)/$*.log 2>&1 \
 	  || { grep "^report eco timing" $(ECO_TIMING_DIR)/$*.log; tail -5 $(ECO_TIMING_DIR)/$*.log; exit 1; }
