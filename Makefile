@@ -511,40 +511,6 @@ rev1.1-sources: $(REV11_SOURCES)
 rev1.1-synth: $(REV11_SOURCES)
 	$(MAKE) --no-print-directory synth BUILD_DIR=$(REV11_DIR) DESIGN_JSON=eco/rev1.1/design.json
 
-# Slack before and after the ECO, both modes, setup at SS and hold at FF
-# Each side reads the parasitics of its own whole sign-off run.
-ECO_TIMING_DIR := $(REV11_DIR)/timing
-BASE_SIGNOFF ?= $(BUILD_DIR)/signoff/full
-ECO_SIGNOFF ?= $(BUILD_DIR)/signoff/full-1.1
-ECO_TIMING_TABLES := $(foreach side,before after,$(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_TIMING_DIR)/$(side)_$(mode)_$(corner).tsv)))
-eco_side = $(word 1,$(subst _, ,$(1)))
-eco_db = $(if $(filter before,$(call eco_side,$(1))),$(FINAL_DB),$(REV11_DIR)/layout/$(TOP).odb)
-eco_run = $(if $(filter before,$(call eco_side,$(1))),$(BASE_SIGNOFF),$(ECO_SIGNOFF))
-
-.PHONY: eco-timing test-eco-timing
-
-# Nets with new wiring: the new nets and every net that gained or lost a pin
-ECO_CHANGED := $(ECO_TIMING_DIR)/changed_nets.txt
-
-$(ECO_CHANGED): $(ECO_DB)
-	@mkdir -p $(ECO_TIMING_DIR)
-	{ cat $(ECO_NETS); awk '{print $$2}' $(ECO_DIR)/moves.txt; } | sort -u > $@
-	@echo "eco timing: $$(wc -l < $@) nets with new wiring"
-
-$(ECO_TIMING_DIR)/%.tsv: $(ECO_CHANGED) FORCE
-	@mkdir -p $(ECO_TIMING_DIR)
-	@REPORT_MODE=$(word 2,$(subst _, ,$*)) REPORT_CORNER=$(word 3,$(subst _, ,$*)) REPORT_TABLE=$@ ECO_NETS=$(ECO_CHANGED) \
-	  REPORT_DB=$(call eco_db,$*) SIGNOFF_RUN=$(call eco_run,$*) \
-	  $(PNR_RUN) scripts/report_eco_timing.tcl > $(ECO_TIMING_DIR)/$*.log 2>&1 \
-	  || { grep "^report eco timing" $(ECO_TIMING_DIR)/$*.log; tail -5 $(ECO_TIMING_DIR)/$*.log; exit 1; }
-	@grep "^report eco timing" $(ECO_TIMING_DIR)/$*.log | sed 's/^/$*: /'
-
-eco-timing: $(ECO_TIMING_TABLES)
-	python3 scripts/compare_eco_timing.py --tables $(ECO_TIMING_DIR)
-
-test-eco-timing:
-	tests/eco_timing/moved_slack.sh $(ECO_TIMING_DIR)
-
 # Release 1.1 metal-only ECO
 include tools/eco.mk
 
@@ -638,6 +604,50 @@ test-eco-splice: $(ECO_ROUTED)
 	tests/eco_splice/wrong_branch.sh $(ECO_TRIMMED) $(ECO_ROUTED) $(ECO_ROUTE_NETS) $(ECO_BRANCHES)
 
 eco: $(ECO_DB) $(ECO_GDS) check-eco-layout
+
+# Slack before and after the ECO, both modes, setup at SS and hold at FF
+# Each side reads the parasitics of its own whole sign-off run.
+ECO_TIMING_DIR := $(REV11_DIR)/timing
+BASE_SIGNOFF ?= $(BUILD_DIR)/signoff/full
+ECO_SIGNOFF ?= $(BUILD_DIR)/signoff/full-1.1
+ECO_TIMING_TABLES := $(foreach side,before after,$(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_TIMING_DIR)/$(side)_$(mode)_$(corner).tsv)))
+eco_side = $(word 1,$(subst _, ,$(1)))
+eco_db = $(if $(filter before,$(call eco_side,$(1))),$(FINAL_DB),$(REV11_DIR)/layout/$(TOP).odb)
+eco_run = $(if $(filter before,$(call eco_side,$(1))),$(BASE_SIGNOFF),$(ECO_SIGNOFF))
+
+.PHONY: eco-timing test-eco-timing
+
+# Nets with new wiring: the new nets and every net that gained or lost a pin
+ECO_CHANGED := $(ECO_TIMING_DIR)/changed_nets.txt
+
+$(ECO_CHANGED): $(ECO_DB)
+	@mkdir -p $(ECO_TIMING_DIR)
+	{ cat $(ECO_NETS); awk '{print $$2}' $(ECO_DIR)/moves.txt; } | sort -u > $@
+	@echo "eco timing: $$(wc -l < $@) nets with new wiring"
+
+$(ECO_TIMING_DIR)/%.tsv: $(ECO_CHANGED) FORCE
+	@mkdir -p $(ECO_TIMING_DIR)
+	@REPORT_MODE=$(word 2,$(subst _, ,$*)) REPORT_CORNER=$(word 3,$(subst _, ,$*)) REPORT_TABLE=$@ ECO_NETS=$(ECO_CHANGED) \
+	  REPORT_DB=$(call eco_db,$*) SIGNOFF_RUN=$(call eco_run,$*) \
+	  $(PNR_RUN) scripts/report_eco_timing.tcl > $(ECO_TIMING_DIR)/$*.log 2>&1 \
+	  || { grep "^report eco timing" $(ECO_TIMING_DIR)/$*.log; tail -5 $(ECO_TIMING_DIR)/$*.log; exit 1; }
+	@grep "^report eco timing" $(ECO_TIMING_DIR)/$*.log | sed 's/^/$*: /'
+
+# Picture of the ECO area, with the wires of the nets that changed and no other
+ECO_PNG := $(ECO_DIR)/eco.png
+
+$(ECO_PNG): $(ECO_DEF) $(ECO_CHANGED) flow/picture_eco.tcl
+	PICTURE_DEF=$(ECO_DEF) PICTURE_NETS=$(ECO_CHANGED) PICTURE_PNG=$@ $(VIEW_RUN) flow/picture_eco.tcl > $(ECO_DIR)/picture.log 2>&1 || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	@grep "^picture:" $(ECO_DIR)/picture.log
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PNG)
+
+eco-timing: $(ECO_TIMING_TABLES)
+	python3 scripts/compare_eco_timing.py --tables $(ECO_TIMING_DIR)
+
+test-eco-timing:
+	tests/eco_timing/moved_slack.sh $(ECO_TIMING_DIR)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/equivalence
