@@ -8,8 +8,9 @@ and reported only faults that they could show with a failing case. Cases R1 to
 R14 come from that review and S1 to S6 from a second review of the corrected
 plan. M1 and M2 are faults that the cycle model of the reference model found
 later, in the design as first built, F1 comes from a review of the frozen
-RTL, and F2 from the sign-off's mutants. The specification carries every fix
-below.
+RTL, and F2 from the sign-off's mutants. E1 to E5 come from a review of the
+plan for release 1.1, the revision register made by a metal-only change. The
+specification carries every fix below.
 
 Severity is serious when the case sends a wrong or missing event, breaks a
 target or loses a transfer, and minor when it costs margin or leaves a rule
@@ -223,3 +224,67 @@ committed design.
        leave the queue empty. The term is redundant, and the mutant is
        equivalent.
      - assertion ``drained_queue`` in the search, checked in every bench run
+   * - E1
+     - ORing the REVISION bits under the 0x01C decode alone shows them on
+       HRDATA in IDLE cycles with the address left at 0x01C, in both ERROR
+       cycles of a byte access and while a data phase waits out the fabric
+       reset. A mapped term that misses one copy of the error logic gives a
+       one-cycle ERROR.
+     - serious
+     - The two bits are ORed into read data bits 0 and 8 under the existing
+       OKAY-read qualifier, and the 0x01C select joins the one mapped term
+       that feeds the whole error logic (both ERROR cycles, HREADYOUT and
+       the write enables).
+     - ``test=ahb`` on the 1.1 RTL and the patched netlist: REVISION read,
+       ignored writes read back, HADDR parked on 0x01C in idle cycles with
+       HSEL and HTRANS varied, byte and halfword access to 0x01C, word read
+       of 0x020, and a REVISION read waiting out a bus reset. HRDATA is
+       checked in every cycle. Seven deliberately wrong RTL copies each
+       failed the run. The sign-off's equivalence proof of the patched
+       netlist against the synthesized 1.1 RTL (run 018).
+   * - E2
+     - Only one spare group lies beside the AHB slave. Ten set bits of a
+       value such as 0x0D7A_0101 need about 20 gates for the ORs alone, so
+       the patch would spill into groups inside the 1 GHz logic.
+     - serious
+     - The value is 0x0000_0101, two set bits. The patch was counted cell by
+       cell on the 1.0 netlist (10 gates: 3 NOR2, 5 NAND2, 2 INV) and fits
+       group 15, which keeps 15 logic gates spare afterwards.
+     - ``make eco`` prints the spares used with their distances and the
+       spares left in the group (run 018)
+   * - E3
+     - An ECO detailed route moves neighbours and clock trunks, which the
+       frozen clock-tree item does not see, while hold at FF is +13.8 ps and
+       no cell may be added to mend a miss.
+     - serious
+     - The 15 existing nets whose pins change keep their wiring, trimmed
+       back from each lost pin on M1 to M3. The new nets and a branch to
+       each gained pin are routed on M2 and M3 in a session where every
+       other net is held as special wiring, and only that wiring is spliced
+       into the layout. Only M1, V1, M2, V2 and M3 change, and every layer
+       from V3 up is frozen.
+     - ``make check-eco-layout`` (74,677 other nets, every cell, pin and the
+       grid identical, the edited nets changed only as trimmed), the
+       sign-off's frozen check with nets_rerouted 25, and ``make
+       eco-timing`` (largest slack change elsewhere, run 018)
+   * - E4
+     - One design description drives both the base synthesis and the 1.1
+       checks, so either 1.1's RTL and gate-level checks fail at 0x01C or
+       the base layout is no longer 1.0's. The bench already has twelve
+       runs.
+     - serious
+     - Each release has its own design description and configuration, the
+       1.1 sources are patches applied to a copy, and the REVISION checks
+       are in the existing AHB run.
+     - ``make base`` (1.0 DEF and GDS byte for byte those of runs 016 and
+       017), the 1.1 function checks in CI, and the 1.1 sign-off (run 018)
+   * - E5
+     - The views, own checks and timing-model comparison read the 1.0 final
+       database, so 1.1's views would miss the patch and still pass, and a
+       1.1 run under the 1.0 name overwrites the 1.0 record.
+     - serious
+     - RELEASE selects the database that the own checks, the views, their
+       checks and ``make signoff`` read, 1.1 by default. 1.1 is recorded as
+       ``drava_trg-1.1``.
+     - run 018 (views and checks on the ECO database, record rows of
+       ``drava_trg-1.1`` beside those of ``drava_trg``)

@@ -208,6 +208,28 @@ first column.
      - 0
      - 73,656
      - 10,870
+   * - `018-release-1.1-eco`_
+     - 7dc10fb
+     - 1.1 ECO, nets rerouted whole, whole sign-off (PASS)
+     - +60.8
+     - 0
+     - +625.1
+     - +13.8 (FF)
+     - none
+     - 0
+     - 73,656
+     - 10,870
+   * - `018-release-1.1-eco`_
+     - 8a82dde
+     - 1.1 ECO, M1 to M3 only, whole sign-off (PASS)
+     - +60.8
+     - 0
+     - +625.1
+     - +13.8 (FF)
+     - none
+     - 0
+     - 73,656
+     - 10,870
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -226,3 +248,4 @@ first column.
 .. _015-resume-clamp-spares-and-mux-copies: 015-resume-clamp-spares-and-mux-copies.rst
 .. _016-release-layout-signoff: 016-release-layout-signoff.rst
 .. _017-release: 017-release.rst
+.. _018-release-1.1-eco: 018-release-1.1-eco.rst
