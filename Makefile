@@ -476,6 +476,7 @@ signoff: $(RELEASE_SYNTH) $(RELEASE_GDS) $(VIEWS)
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(RELEASE_DEF) PLACED_CHECK=1 || status=1; \
 	  $(MAKE) --no-print-directory check-abstract check-timing-model || status=1; \
+	  $(if $(filter 1.1,$(RELEASE)),$(MAKE) --no-print-directory check-eco-layout || status=1;) \
 	  exit $$status
 
 # Base layout of release 1.0

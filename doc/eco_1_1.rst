@@ -153,3 +153,42 @@ Routing violations, opens         0, 0
 The tie net ``spare_15_low_1`` and the net ``_018724_`` lost every load and
 keep no wire. Their drivers, a tie cell and the inverter that used to feed
 the error logic, stay in place with their outputs open.
+
+.. image:: eco_1_1.png
+   :width: 800
+   :alt: ECO area beside the AHB slave with the wires of the 25 changed nets
+
+The ECO area, drawn by ``make eco-picture`` (``flow/picture_eco.tcl``) from
+the 1.1 DEF of run 018 with only the wires of the 25 changed nets: M2 runs
+east-west and M3 north-south. The spare group lies right of centre and the
+AHB decode left of it.
+
+Checks and figures
+==================
+
+The whole sign-off of 1.1 (``make signoff``, configuration
+``signoff/drava_trg-1.1.toml``, run 018 at 8a82dde) passed every check, and
+the own checks, the floorplan check and the checks of the views passed on
+the ECO database. The equivalence check proved the patched netlist equal to
+the synthesized 1.1 RTL, and the bench passed on the 1.1 RTL and, from three
+random starts and from all ones, on that netlist and the patched one. The frozen check
+held the base layers, pins, pin order, outline and clock tree, and every
+layer from V3 to M9, to the 1.0 DEF.
+
+==========================================  ==================================
+Figure (run 018)                            Value
+==========================================  ==================================
+Setup WNS func at SS, TT, FF                +60.8, +269.2, +301.5 ps, as 1.0
+Setup WNS shift at SS                       +625.1 ps, as 1.0
+Hold WNS at FF and SS, both modes           +13.8, +34.2 ps, as 1.0
+AHB read data through the new logic, func   +971.9 ps setup at SS (1.0:
+                                            +1,125.7), +104.3 ps hold at FF
+Largest change on other endpoints           2.0 ps setup, 1.0 ps hold
+Cells added, removed, resized, moved        0, 0, 0, 0
+nets_rerouted                               25
+DRC, LVS, router violations                 0, pass, 0
+Static IR drop at SS, power                 2.15%, 70.4 mW, as 1.0
+==========================================  ==================================
+
+``make eco-timing`` gives every endpoint before and after, and
+``runs/018-release-1.1-eco.rst`` the record of both runs.

@@ -10,18 +10,24 @@ north edge. This guide gives what you receive for chip integration and what
 the chip must provide. The ports and registers are specified in *Drava-TRG
 interface* and the behaviour in *Drava-TRG specification*.
 
-The hand-off layout is that of release 1.0, built from 8f1302b, which passed
-the whole sign-off run of run 016 with the out folder ``full``. Every figure measured on it
-stands once in this guide, in a table that names its source, so that a later
-run only has to replace those tables. Figures that rest on the typical-only
-SRAM timing view are estimates.
+The hand-off layout is that of release 1.1, which adds the REVISION register
+to the layout of release 1.0 by a change of M1 to M3 alone (*Drava-TRG
+release 1.1, metal-only change*). It passed the whole sign-off of run 018
+with the out folder ``full-1.1``. The 1.0 layout, built from 8f1302b, passed
+that of run 016 with the out folder ``full``. The change moves no cell, pin
+or clock wire, so the figures measured on the 1.0 layout in this guide hold
+for 1.1 too, to the digits shown, except where a table says otherwise. Each
+figure stands once, in a table that names its source. Figures that rest on
+the typical-only SRAM timing view are estimates.
 
 Views
 =====
 
 
-``make views`` builds the views of the routed block in ``build/views/`` from
-the final database. It takes about a minute and a half on four threads once
+``make views`` builds the views of release 1.1 in ``build/rev1.1/views/`` from
+the ECO database, and ``make views RELEASE=1.0`` those of release 1.0 in
+``build/views/`` from the 1.0 final database. The abstracts of the two
+releases have the same pins and shapes. It takes about a minute and a half on four threads once
 the layout exists, and ``make signoff`` builds them first. The figures in
 this section come from the views of run 016.
 
@@ -138,6 +144,30 @@ and SPEF, one corner a session. Every port class agreed within 3 ps at SS
 and FF in run 016, in setup and hold. ``make check-abstract`` compares the
 abstract with the final DEF and reads it in the router.
 
+
+Registers and revisions
+=======================
+
+The register map is given in *Drava-TRG interface*. Release 1.1 maps one more
+register, REVISION at 0x01C, which reads 0x0000_0101. On release 1.0 a word
+read of 0x01C gets the two-cycle ERROR response, so your software can read
+0x01C once after the fabric reset and take ERROR as release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Release
+     - Word read of 0x01C
+     - For integration
+   * - 1.0
+     - ERROR
+     - the first release
+   * - 1.1
+     - OKAY, 0x0000_0101
+     - same outline, pins, abstract and base masks as 1.0. The AHB read data
+       and response paths gained up to 154 ps at SS and keep over 0.97 ns of
+       setup slack against their 2.0 ns budget (run 018).
 
 Outline and pins
 ================

@@ -1,18 +1,74 @@
-=======================
-Drava-TRG release 1.0
-=======================
+============================
+Drava-TRG releases 1.1, 1.0
+============================
 
 Drava-TRG is the trigger edge finder of one input channel of the 16 GS/s
 acquisition ASIC: sixteen 8-bit samples per 1.0 GHz clock into a ring of eight
 SRAM banks, a search of the block extrema for level crossings with hysteresis,
 two refinement engines that time each crossing to 1/64 sample, and two
-time-stamp events per cycle to the acquisition memory controller. Release 1.0
-is one flat ASAP7 block with ten SRAM macros, signed off at every target of
-the specification in both modes (func and shift) and at the SS, TT and FF
-corners.
+time-stamp events per cycle to the acquisition memory controller. It is one
+flat ASAP7 block with ten SRAM macros.
+
+Release 1.1
+===========
+
+Release 1.1 adds the read-only REVISION register at 0x01C (0x0000_0101), by
+which software tells 1.1 from 1.0, and changes nothing else at the ports
+(*Drava-TRG interface*, section Revisions). It is a metal-only change of the
+1.0 layout on ten spare gates beside the AHB slave. Only M1, V1, M2, V2 and M3
+change, so the 1.0 base masks and every mask from V3 up stay in use
+(*Drava-TRG release 1.1, metal-only change*).
+
+=====================  =======================================================
+Target                 What it builds
+=====================  =======================================================
+``make base``          the 1.0 final layout and GDS, checked byte for byte
+                       against those of the 1.0 sign-off
+``make eco``           the 1.1 layout in ``build/rev1.1/layout/``
+``make views``         the 1.1 views in ``build/rev1.1/views/``, as listed
+                       for 1.0 below
+``make signoff``       all of the above, the whole 1.1 sign-off, the own
+                       checks, the floorplan check and the checks of the views
+=====================  =======================================================
+
+Add ``SIGNOFF_FLAGS=--release`` to ``make signoff`` for the release bars.
+``RELEASE=1.0`` gives the 1.0 views and sign-off from the same checkout.
+
+The whole sign-off of the 1.1 layout passed, with the own checks, the
+floorplan check and the checks of the views on the ECO database (run 018 at
+8a82dde). Its figures:
+
+==========================================  ==================================
+Figure                                      Release 1.1
+==========================================  ==================================
+Setup WNS func at SS, TT, FF                +60.8, +269.2, +301.5 ps, TNS 0
+Setup WNS shift at SS                       +625.1 ps
+Hold WNS at FF, both modes                  +13.8 ps
+AHB read data through the new logic         +971.9 ps setup at SS, +104.3 ps
+                                            hold at FF
+Largest slack change on other endpoints     2.0 ps setup, 1.0 ps hold
+Layers changed from 1.0                     M1, V1, M2, V2, M3
+Spares used                                 10 of group 15 (3 NOR2, 5 NAND2,
+                                            2 INV), 15 logic gates left there
+Nets rerouted                               25
+Static IR drop at SS, power                 2.15% (13.6 mV), 70.4 mW
+DRC, LVS, router violations                 0, pass, 0
+Coverage, mutants                           98.4% and 98.0%, 29 of 30 and
+                                            20 of 20
+==========================================  ==================================
+
+What is open in 1.1 is what was open in 1.0 (below), and no mutant that the
+sign-off drew lies in the REVISION logic, which seven deliberately wrong
+copies of the register file test instead.
+
+Release 1.0
+===========
+
+Release 1.0 was signed off at every target of the specification in both
+modes (func and shift) and at the SS, TT and FF corners.
 
 Views
-=====
+-----
 
 Every view is built from a clean checkout by make, and none is committed.
 *Drava-TRG integration* describes each one.
@@ -22,20 +78,21 @@ Target                 What it builds
 =====================  =======================================================
 ``make gds``           synthesis through routing and the final layout, its GDS
                        and the routed picture in ``build/final/``
-``make views``         in ``build/views/``: the routed database and DEF, the
+``make views``         with ``RELEASE=1.0``, in ``build/views/``: the routed database and DEF, the
                        GDS, the abstract (LEF), timing models for func and
                        shift at SS, TT and FF (Liberty), the netlist with and
                        without physical-only cells, the SPEF, and
                        self-contained SDC files for each mode and corner
 ``make offsets``       ``doc/clock_offsets.rst`` from the routed tree
-``make signoff``       all of the above, the whole sign-off run, the own checks,
-                       the floorplan check and the checks of the views
+``make signoff``       with ``RELEASE=1.0``, all of the above, the whole
+                       sign-off run, the own checks, the floorplan check and
+                       the checks of the views
 =====================  =======================================================
 
 Add ``SIGNOFF_FLAGS=--release`` to ``make signoff`` for the release bars.
 
 Figures
-=======
+-------
 
 One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the
 release commit 4897450 gave SIGNOFF PASS under the release bars, and the own
@@ -62,7 +119,7 @@ Coverage, mutants                           98.4% and 98.0%, 29 of 30
 ==========================================  ==================================
 
 Changes since the first signed-off layout
-=========================================
+-----------------------------------------
 
 The catch-up scan now never resumes more than 960 blocks behind the write
 point after a commit. A resume that would lie further back starts at the
@@ -72,7 +129,7 @@ longer copies the clock muxes, and the scan clock's delay ahead of the hclk
 mux is chosen from a measurement in the clock-tree stage.
 
 Open weaknesses
-===============
+---------------
 
 * The queue-full and overwritten-block losses can't be produced at the ports
   with the design's rates. They and the entry rule after a loss are checked
