@@ -5,8 +5,7 @@ Drava-TRG release 1.1, metal-only change
 Release 1.1 adds one read-only register, REVISION at 0x01C with the value
 0x0000_0101, so that software can tell the block's release. It is made in the
 metal layers alone, on the routed layout of release 1.0, so that the 1.0 base
-masks stay in use. This note gives the request, the RTL difference, the patch
-as gates, where it went in the layout and what was checked.
+masks stay in use.
 
 Request
 =======

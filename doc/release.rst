@@ -34,9 +34,12 @@ Target                 What it builds
 Add ``SIGNOFF_FLAGS=--release`` to ``make signoff`` for the release bars.
 ``RELEASE=1.0`` gives the 1.0 views and sign-off from the same checkout.
 
-The whole sign-off of the 1.1 layout passed, with the own checks, the
-floorplan check and the checks of the views on the ECO database (run 018 at
-8a82dde). Its figures:
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the
+release commit d9af868 gave SIGNOFF PASS under the release bars, and the own
+checks, the floorplan check, the checks of the views and the ECO layout check
+passed (run 019). It rebuilt the 1.0 layout byte for byte on the way, and its
+1.1 layout and GDS are byte for byte those of run 018 (at 8a82dde), and so
+are its figures:
 
 ==========================================  ==================================
 Figure                                      Release 1.1

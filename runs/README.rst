@@ -230,6 +230,17 @@ first column.
      - 0
      - 73,656
      - 10,870
+   * - `019-release-1.1`_
+     - d9af868
+     - clean make signoff of 1.1, release (PASS)
+     - +60.8
+     - 0
+     - +625.1
+     - +13.8 (FF)
+     - none
+     - 0
+     - 73,656
+     - 10,870
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -249,3 +260,4 @@ first column.
 .. _016-release-layout-signoff: 016-release-layout-signoff.rst
 .. _017-release: 017-release.rst
 .. _018-release-1.1-eco: 018-release-1.1-eco.rst
+.. _019-release-1.1: 019-release-1.1.rst
