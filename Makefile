@@ -343,6 +343,25 @@ $(CTS_DB): $(BUILD_DIR)/cts/inputs.sig
 
 cts: $(CTS_DB)
 
+# Clock tree before its repairs
+# The flow keeps no database between the tree and the repairs, so this one runs the stage up to its first repair
+# in a folder of its own, beside the stage's own output.
+TREE_DIR := $(BUILD_DIR)/tree
+TREE_DB := $(TREE_DIR)/cts/tree.odb
+
+$(TREE_DIR)/inputs.sig: $(PLACED_DB) FORCE
+	$(call signature,$(PLACED_DB) flow/cts.tcl flow/release_stage.tcl flow/write_tree.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
+
+$(TREE_DB): $(TREE_DIR)/inputs.sig
+	@mkdir -p $(TREE_DIR)/place $(TREE_DIR)/cts
+	ln -sfn $(abspath $(PLACED_DB)) $(TREE_DIR)/place/placed.odb
+	BUILD_DIR=$(TREE_DIR) PRE_REPAIR_TCL=flow/write_tree.tcl STAGE_SCRIPT=flow/cts.tcl \
+	  $(PNR_RUN) flow/release_stage.tcl > $(TREE_DIR)/tree.log 2>&1 || { tail -20 $(TREE_DIR)/tree.log; exit 1; }
+	@grep "^tree:" $(TREE_DIR)/tree.log
+
+.PHONY: cts-tree
+cts-tree: $(TREE_DB)
+
 $(BUILD_DIR)/route/inputs.sig: $(CTS_DB) FORCE
 	$(call signature,$(CTS_DB) flow/route.tcl flow/route_eco.tcl $(STAGE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
 
