@@ -15,9 +15,12 @@ SIGNOFF_CORES ?= 8
 # Add --release for a release run, which also bars any open item
 SIGNOFF_FLAGS ?=
 
-# Release that the own checks, views and sign-off read: 1.1, the ECO layout, or 1.0, the base layout
-RELEASE ?= 1.1
+# Release that the own checks, views and sign-off read: 1.1.1, the new layout of the 1.1 RTL, 1.1, the ECO layout,
+# or 1.0, the base layout
+RELEASE ?= 1.1.1
 REV11_DIR := $(BUILD_DIR)/rev1.1
+REV111_DIR := $(BUILD_DIR)/rev1.1.1
+RELEASE_BUILD := $(BUILD_DIR)
 ifeq ($(RELEASE),1.0)
 RELEASE_DIR := $(BUILD_DIR)/final
 RELEASE_CONFIG := signoff/$(TOP).toml
@@ -30,8 +33,15 @@ RELEASE_CONFIG := signoff/$(TOP)-1.1.toml
 RELEASE_VIEWS := $(REV11_DIR)/views
 RELEASE_SIGNOFF := $(BUILD_DIR)/signoff/full-1.1
 RELEASE_SYNTH := rev1.1-synth
+else ifeq ($(RELEASE),1.1.1)
+RELEASE_BUILD := $(REV111_DIR)
+RELEASE_DIR := $(REV111_DIR)/final
+RELEASE_CONFIG := signoff/$(TOP)-1.1.1.toml
+RELEASE_VIEWS := $(REV111_DIR)/views
+RELEASE_SIGNOFF := $(BUILD_DIR)/signoff/full-1.1.1
+RELEASE_SYNTH := rev1.1.1-layout
 else
-$(error RELEASE must be 1.0 or 1.1)
+$(error RELEASE must be 1.0, 1.1 or 1.1.1)
 endif
 RELEASE_DB := $(RELEASE_DIR)/$(TOP).odb
 RELEASE_DEF := $(RELEASE_DIR)/$(TOP).def
@@ -154,10 +164,11 @@ CHECK_VIEWS := --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(MAC
 
 # A later stage's DEF gives PLACED_CHECK=1, so that utilization is judged on the placed DEF.
 PLACED_CHECK ?=
-check-floorplan: $(CHECK_DEF) $(if $(PLACED_CHECK),$(PLACED_DEF))
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) $(CHECK_VIEWS) $(if $(PLACED_CHECK),--placed-def $(PLACED_DEF))
+CHECK_PLACED_DEF ?= $(PLACED_DEF)
+check-floorplan: $(CHECK_DEF) $(if $(PLACED_CHECK),$(CHECK_PLACED_DEF))
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) $(CHECK_VIEWS) $(if $(PLACED_CHECK),--placed-def $(CHECK_PLACED_DEF))
 
-test-check-floorplan: $(CHECK_DEF) $(if $(PLACED_CHECK),$(PLACED_DEF))
+test-check-floorplan: $(CHECK_DEF) $(if $(PLACED_CHECK),$(CHECK_PLACED_DEF))
 	tests/check_floorplan/flipped_bank.sh $(CHECK_DEF) $(CHECK_VIEWS)
 	tests/check_floorplan/no_spares.sh $(CHECK_DEF) $(CHECK_VIEWS)
 
@@ -176,6 +187,7 @@ ci: model ci-flow equivalence test-check-log rev1.1-sources
 	$(MAKE) early EARLY_DEF=$(BUILD_DIR)/place/global.def
 	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.0
 	signoff run signoff/$(TOP)-1.1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci
+	signoff run signoff/$(TOP)-1.1.1.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1.1
 
 # Reference model checks
 model:
@@ -203,8 +215,8 @@ OWN_LEFS := --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 .PHONY: own-checks check-hold-buffers test-check-hold-buffers check-slvt test-check-slvt
 
 # Records of the cells that each hold repair added, in the stage folders
-HOLD_RECORDS ?= $(BUILD_DIR)/cts/hold_added_func.txt $(BUILD_DIR)/cts/hold_added_shift.txt $(BUILD_DIR)/route/hold_added_global.txt \
-  $(BUILD_DIR)/route/hold_added_eco_shift.txt $(BUILD_DIR)/route/hold_added_eco_func.txt
+HOLD_RECORDS ?= $(RELEASE_BUILD)/cts/hold_added_func.txt $(RELEASE_BUILD)/cts/hold_added_shift.txt $(RELEASE_BUILD)/route/hold_added_global.txt \
+  $(RELEASE_BUILD)/route/hold_added_eco_shift.txt $(RELEASE_BUILD)/route/hold_added_eco_func.txt
 
 check-hold-buffers: $(OWN_DEF)
 	python3 scripts/check_hold_buffers.py --def $(OWN_DEF) --records $(HOLD_RECORDS) $(OWN_LEFS)
@@ -220,7 +232,8 @@ test-check-slvt: $(OWN_DEF)
 	tests/check_slvt/all_slvt.sh $(OWN_DEF) $(OWN_LEFS)
 
 OWN_NETLIST ?= $(RELEASE_NETLIST)
-SCAN_CHAINS ?= $(BUILD_DIR)/place/scan_chains.txt
+# Release 1.1.1 orders the chains again after the clock tree
+SCAN_CHAINS ?= $(if $(filter 1.1.1,$(RELEASE)),$(REV111_DIR)/cts/scan_chains.txt,$(BUILD_DIR)/place/scan_chains.txt)
 SIM_MODELS := --cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models tb/fakeram_256x128.sv tb/fakeram_256x64.sv
 
 .PHONY: check-scan-shift test-check-scan-shift
@@ -305,6 +318,25 @@ shift-spread:
 test-shift-spread:
 	PNR_RUN="$(PNR_RUN)" REPORT_DIR=$(REPORT_DIR) $(REPORT_INPUTS) tests/shift_spread/cut_parasitics.sh
 
+# Chain lengths, shift cycles and scan wire of a layout
+SCAN_WIRE_DEF ?= $(RELEASE_DEF)
+.PHONY: scan-wire test-scan-wire
+
+scan-wire: $(SCAN_WIRE_DEF)
+	python3 scripts/scan_wire.py --def $(SCAN_WIRE_DEF) --label $(RELEASE)
+
+test-scan-wire: $(SCAN_WIRE_DEF)
+	tests/scan_wire/cut_link.sh $(SCAN_WIRE_DEF)
+
+# Standard-cell power and the hold cells' part of it, from a whole sign-off run's power table
+.PHONY: cell-power test-cell-power
+
+cell-power:
+	python3 scripts/report_cell_power.py --power $(SIGNOFF_RUN)/power/instances.tsv --records $(HOLD_RECORDS) --label $(RELEASE)
+
+test-cell-power:
+	tests/cell_power/unknown_cell.sh $(SIGNOFF_RUN)/power/instances.tsv
+
 # Run every own check, and fail at the end if any failed
 OWN_CHECKS := check-hold-buffers check-slvt check-scan-shift check-reset-x check-clock-tree
 
@@ -330,15 +362,30 @@ FINAL_DB := $(BUILD_DIR)/final/$(TOP).odb
 FINAL_DEF := $(BUILD_DIR)/final/$(TOP).def
 FINAL_GDS := $(BUILD_DIR)/final/$(TOP).gds
 ROUTED_PNG := $(BUILD_DIR)/final/routed.png
-STAGE_SCRIPTS := flow/read_corners.tcl flow/settings.tcl flow/report_stage.tcl flow/mux_select.tcl flow/hold_record.tcl tools/tools.mk
+
+# Layout of a later release
+# From the clock tree on, release 1.1.1 runs the same stage scripts through flow/release_stage.tcl, with its own
+# settings and the scan reorder ahead of the first repair. The 1.0 layout runs them as they are.
+LAYOUT_RELEASE ?= 1.0
+ifeq ($(LAYOUT_RELEASE),1.1.1)
+RELEASE_STAGE_FILES := flow/release_stage.tcl flow/settings-1.1.1.tcl flow/scan_reorder.tcl
+stage = RELEASE_SETTINGS=flow/settings-1.1.1.tcl STAGE_SCRIPT=$(1) $(PNR_RUN) flow/release_stage.tcl
+CTS_HOOK := PRE_REPAIR_TCL=flow/scan_reorder.tcl
+else
+RELEASE_STAGE_FILES :=
+stage = $(PNR_RUN) $(1)
+CTS_HOOK :=
+endif
+
+STAGE_SCRIPTS := flow/read_corners.tcl flow/settings.tcl flow/report_stage.tcl flow/mux_select.tcl flow/hold_record.tcl tools/tools.mk $(RELEASE_STAGE_FILES)
 export FAST_LIBS CTS_SKEW_OPTION CTS_CLONE_OPTION
 
 $(BUILD_DIR)/cts/inputs.sig: $(PLACED_DB) FORCE
 	$(call signature,$(PLACED_DB) flow/cts.tcl flow/cts_shift.tcl $(STAGE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs.sig
-	$(PNR_RUN) flow/cts.tcl > $(BUILD_DIR)/cts/cts.log 2>&1 || { tail -20 $(BUILD_DIR)/cts/cts.log; exit 1; }
-	SHIFT_SDC=$(SHIFT_SDC) $(PNR_RUN) flow/cts_shift.tcl > $(BUILD_DIR)/cts/cts_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/cts/cts_shift.log; exit 1; }
+	$(CTS_HOOK) $(call stage,flow/cts.tcl) > $(BUILD_DIR)/cts/cts.log 2>&1 || { tail -20 $(BUILD_DIR)/cts/cts.log; exit 1; }
+	SHIFT_SDC=$(SHIFT_SDC) $(call stage,flow/cts_shift.tcl) > $(BUILD_DIR)/cts/cts_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/cts/cts_shift.log; exit 1; }
 	@grep -h "^cts:\|^report:" $(BUILD_DIR)/cts/cts.log $(BUILD_DIR)/cts/cts_shift.log
 
 cts: $(CTS_DB)
@@ -366,12 +413,12 @@ $(BUILD_DIR)/route/inputs.sig: $(CTS_DB) FORCE
 	$(call signature,$(CTS_DB) flow/route.tcl flow/route_eco.tcl $(STAGE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
 
 $(ROUTED_DB): $(BUILD_DIR)/route/inputs.sig
-	$(PNR_RUN) flow/route.tcl > $(BUILD_DIR)/route/route.log 2>&1 || { tail -20 $(BUILD_DIR)/route/route.log; exit 1; }
+	$(call stage,flow/route.tcl) > $(BUILD_DIR)/route/route.log 2>&1 || { tail -20 $(BUILD_DIR)/route/route.log; exit 1; }
 	@grep -h "^route:\|^report:\|GRT-9011\|Number of violations" $(BUILD_DIR)/route/route.log | tail -12
 	MODE=shift MODE_SDC=$(SHIFT_SDC) ECO_INPUT=detailed ECO_OUTPUT=eco_shift \
-	  $(PNR_RUN) flow/route_eco.tcl > $(BUILD_DIR)/route/eco_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/route/eco_shift.log; exit 1; }
+	  $(call stage,flow/route_eco.tcl) > $(BUILD_DIR)/route/eco_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/route/eco_shift.log; exit 1; }
 	MODE=func MODE_SDC=$(FUNC_SDC) ECO_INPUT=eco_shift ECO_OUTPUT=routed ECO_DEF=1 \
-	  $(PNR_RUN) flow/route_eco.tcl > $(BUILD_DIR)/route/eco_func.log 2>&1 || { tail -20 $(BUILD_DIR)/route/eco_func.log; exit 1; }
+	  $(call stage,flow/route_eco.tcl) > $(BUILD_DIR)/route/eco_func.log 2>&1 || { tail -20 $(BUILD_DIR)/route/eco_func.log; exit 1; }
 	@grep -h "^route:\|^report:" $(BUILD_DIR)/route/eco_shift.log $(BUILD_DIR)/route/eco_func.log
 
 route: $(ROUTED_DB)
@@ -380,8 +427,8 @@ $(BUILD_DIR)/final/inputs.sig: $(ROUTED_DB) FORCE
 	$(call signature,$(ROUTED_DB) flow/finish.tcl flow/report_final.tcl $(STAGE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
 
 $(FINAL_DB): $(BUILD_DIR)/final/inputs.sig
-	$(PNR_RUN) flow/finish.tcl > $(BUILD_DIR)/final/finish.log 2>&1 || { tail -20 $(BUILD_DIR)/final/finish.log; exit 1; }
-	MODE=shift MODE_SDC=$(SHIFT_SDC) $(PNR_RUN) flow/report_final.tcl > $(BUILD_DIR)/final/shift.log 2>&1 || { tail -20 $(BUILD_DIR)/final/shift.log; exit 1; }
+	$(call stage,flow/finish.tcl) > $(BUILD_DIR)/final/finish.log 2>&1 || { tail -20 $(BUILD_DIR)/final/finish.log; exit 1; }
+	MODE=shift MODE_SDC=$(SHIFT_SDC) $(call stage,flow/report_final.tcl) > $(BUILD_DIR)/final/shift.log 2>&1 || { tail -20 $(BUILD_DIR)/final/shift.log; exit 1; }
 	@grep -h "^finish:\|^report:" $(BUILD_DIR)/final/finish.log $(BUILD_DIR)/final/shift.log
 
 $(FINAL_DEF): $(FINAL_DB)
@@ -493,7 +540,8 @@ signoff: $(RELEASE_SYNTH) $(RELEASE_GDS) $(VIEWS)
 	@status=0; \
 	  signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(RELEASE_SIGNOFF) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(RELEASE_DEF) PLACED_CHECK=1 || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(RELEASE_DEF) PLACED_CHECK=1 \
+	    CHECK_PLACED_DEF=$(RELEASE_BUILD)/place/placed.def || status=1; \
 	  $(MAKE) --no-print-directory check-abstract check-timing-model || status=1; \
 	  $(if $(filter 1.1,$(RELEASE)),$(MAKE) --no-print-directory check-eco-layout || status=1;) \
 	  exit $$status
@@ -668,6 +716,22 @@ eco-timing: $(ECO_TIMING_TABLES)
 
 test-eco-timing:
 	tests/eco_timing/moved_slack.sh $(ECO_TIMING_DIR)
+
+# Release 1.1.1: a new layout of the 1.1 RTL
+# The 1.1 sources go through the 1.0 flow again in a folder of their own, with the chains ordered along the
+# clock tree ahead of the hold repairs and the margins of flow/settings-1.1.1.tcl.
+REV111_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV111_DIR) DESIGN_JSON=eco/rev1.1.1/design.json LAYOUT_RELEASE=1.1.1
+
+.PHONY: rev1.1.1-cts rev1.1.1-route rev1.1.1-layout
+
+rev1.1.1-cts: $(REV11_SOURCES)
+	$(REV111_MAKE) cts
+
+rev1.1.1-route: $(REV11_SOURCES)
+	$(REV111_MAKE) route
+
+rev1.1.1-layout: $(REV11_SOURCES)
+	$(REV111_MAKE) place gds
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/equivalence

@@ -1,0 +1,16 @@
+# Drava-TRG release 1.1.1 sign-off
+include = ["signoff/drava_trg.limits.toml", "signoff/drava_trg.common.toml"]
+design = "eco/rev1.1.1/design.json"
+patience = 3
+
+# A new layout of the 1.1 RTL, whose synthesized netlist is the reference for equivalence
+[files]
+synth = "build/rev1.1.1/synth/drava_trg.v"
+def = "build/rev1.1.1/final/drava_trg.def"
+gds = "build/rev1.1.1/final/drava_trg.gds"
+
+# Drop-in replacement for the 1.1 layout
+[frozen]
+start = "build/rev1.1/layout/drava_trg.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1.1 replaces the 1.1 block in the chip, so its ports, pin shapes, pin order and outline stay those of 1.1; cells, wiring and the scan order are new"
