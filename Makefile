@@ -318,6 +318,36 @@ shift-spread:
 test-shift-spread:
 	PNR_RUN="$(PNR_RUN)" REPORT_DIR=$(REPORT_DIR) $(REPORT_INPUTS) tests/shift_spread/cut_parasitics.sh
 
+# Scan chain links: where their clock paths part, skew, OCV and hold slack at FF, before the repairs on the tree
+# database with estimated wires and at sign-off, and the optimism of each estimate against sign-off
+CHAIN_DIR := $(RELEASE_BUILD)/chain_links
+CHAIN_TREE_DB ?= $(if $(filter 1.1.1,$(RELEASE)),$(REV111_DIR)/cts/tree.odb,$(TREE_DB))
+CHAIN_FINAL_DB ?= $(RELEASE_DB)
+CHAIN_SPEF ?= $(SIGNOFF_RUN)/parasitics/FF.spef
+CHAIN_SESSIONS := tree_estimate_func tree_estimate_shift \
+  $(foreach wires,spef estimate global extract,$(foreach mode,func shift,final_$(wires)_$(mode)))
+CHAIN_TABLES := $(CHAIN_SESSIONS:%=$(CHAIN_DIR)/links_%.tsv)
+chain_word = $(word $(2),$(subst _, ,$(1)))
+.PHONY: chain-links test-chain-links
+
+$(CHAIN_DIR)/links_%.tsv: PNR_THREADS = 4
+$(CHAIN_DIR)/links_%.tsv: FORCE
+	@mkdir -p $(CHAIN_DIR)
+	@REPORT_MODE=$(call chain_word,$*,3) REPORT_CORNER=FF REPORT_WIRES=$(call chain_word,$*,2) \
+	  REPORT_DB=$(if $(filter tree,$(call chain_word,$*,1)),$(CHAIN_TREE_DB),$(CHAIN_FINAL_DB)) REPORT_SPEF=$(CHAIN_SPEF) \
+	  SCAN_CHAINS=$(SCAN_CHAINS) LINK_TABLE=$@ ENDPOINT_TABLE=$(CHAIN_DIR)/endpoints_$*.tsv \
+	  $(PNR_RUN) scripts/report_chain_links.tcl > $(CHAIN_DIR)/$*.log 2>&1 \
+	  || { grep "^report chain links" $(CHAIN_DIR)/$*.log; tail -5 $(CHAIN_DIR)/$*.log; exit 1; }
+	@grep "^report chain links: [0-9]* links" $(CHAIN_DIR)/$*.log | sed 's/^/$*: /'
+
+chain-links: $(CHAIN_TABLES)
+	set -o pipefail; python3 scripts/chain_links.py --tables $(CHAIN_DIR) --chains $(SCAN_CHAINS) --records $(HOLD_RECORDS) \
+	  --layout $(RELEASE_DEF) --out $(CHAIN_DIR)/links.tsv | tee $(CHAIN_DIR)/summary.log
+
+test-chain-links: PNR_THREADS = 4
+test-chain-links:
+	PNR_RUN="$(PNR_RUN)" REPORT_DB=$(CHAIN_TREE_DB) tests/chain_links/bad_tables.sh $(CHAIN_DIR) $(SCAN_CHAINS) $(HOLD_RECORDS)
+
 # Chain lengths, shift cycles and scan wire of a layout
 SCAN_WIRE_DEF ?= $(RELEASE_DEF)
 .PHONY: scan-wire test-scan-wire
