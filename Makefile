@@ -348,6 +348,17 @@ test-chain-links: PNR_THREADS = 4
 test-chain-links:
 	PNR_RUN="$(PNR_RUN)" REPORT_DB=$(CHAIN_TREE_DB) tests/chain_links/bad_tables.sh $(CHAIN_DIR) $(SCAN_CHAINS) $(HOLD_RECORDS)
 
+# Rules of the reordered chains of release 1.1.1
+CHAIN_ORDER := $(REV111_DIR)/cts/scan_order.txt
+CHAIN_RULES := $(REV111_DIR)/cts/scan_rules.txt
+.PHONY: check-chain-order test-check-chain-order
+
+check-chain-order: $(CHAIN_ORDER)
+	python3 scripts/check_chain_order.py --order $(CHAIN_ORDER) --rules $(CHAIN_RULES)
+
+test-check-chain-order: $(CHAIN_ORDER)
+	tests/check_chain_order/broken_order.sh $(CHAIN_ORDER) $(CHAIN_RULES)
+
 # Chain lengths, shift cycles and scan wire of a layout
 SCAN_WIRE_DEF ?= $(RELEASE_DEF)
 .PHONY: scan-wire test-scan-wire
@@ -509,7 +520,8 @@ VIEW_NETLISTS := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_logic.v
 VIEW_LINKS := $(VIEWS_DIR)/$(TOP).odb $(VIEWS_DIR)/$(TOP).def $(VIEWS_DIR)/$(TOP).gds
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 VIEW_MODELS := $(VIEW_SDCS:.sdc=.lib)
-VIEWS := $(VIEW_LINKS) $(VIEW_LEF) $(VIEW_SPEF) $(VIEW_NETLISTS) $(VIEW_SDCS) $(VIEW_MODELS)
+VIEW_CHAINS := $(VIEWS_DIR)/$(TOP)_scan_chains.txt
+VIEWS := $(VIEW_LINKS) $(VIEW_LEF) $(VIEW_SPEF) $(VIEW_NETLISTS) $(VIEW_SDCS) $(VIEW_MODELS) $(VIEW_CHAINS)
 VIEW_CORNER_SCRIPTS := flow/read_view_corner.tcl tools/views.mk
 VIEW_DB := $(RELEASE_DB)
 export VIEWS_DIR VIEW_DB
@@ -525,6 +537,13 @@ $(VIEW_LEF) $(VIEW_SPEF) $(VIEW_NETLISTS) &: $(RELEASE_DB) flow/views.tcl flow/r
 $(VIEW_LINKS): $(VIEWS_DIR)/%: $(RELEASE_DIR)/%
 	@mkdir -p $(VIEWS_DIR)
 	ln -sfn $$(realpath -s --relative-to=$(VIEWS_DIR) $<) $@
+
+# Scan chain order for test pattern generation, traced on the final layout
+$(VIEW_CHAINS): $(RELEASE_DEF) scripts/scan_wire.py scripts/check_floorplan.py
+	@mkdir -p $(VIEWS_DIR)
+	python3 scripts/scan_wire.py --def $(RELEASE_DEF) --label $(RELEASE) --write-chains $@ > $(VIEWS_DIR)/scan_chains.log \
+	  || { tail -5 $(VIEWS_DIR)/scan_chains.log; exit 1; }
+	@tail -1 $(VIEWS_DIR)/scan_chains.log
 
 # Name a view's mode and corner from its stem, such as func_SS
 view_mode = $(word 1,$(subst _, ,$(1)))

@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", type=int, default=16, help="number of scan_in and scan_out ports")
     parser.add_argument("--label", default="")
+    parser.add_argument("--write-chains", help="write the traced order of every chain to this file")
     args = parser.parse_args()
 
     # Index the layout
@@ -43,30 +44,31 @@ def main():
         return place
 
     def loads(net):
-        """Scan inputs and output ports that a net reaches through buffers and inverters."""
-        found, cells = [], []
-        pending, seen = [net], set()
+        """Scan inputs and output ports that a net reaches through buffers and inverters, with the inverters passed."""
+        found = []
+        pending, seen = [(net, 0, 0)], set()
         while pending:
-            net = pending.pop()
+            net, inversions, cells = pending.pop()
             if net in seen:
                 continue
             seen.add(net)
             for instance, pin in design["nets"].get(net, []):
                 if instance == "PIN":
                     if unescape(pin).startswith("scan_out"):
-                        found.append(("PIN", pin))
+                        found.append(("PIN", pin, inversions, cells))
                 elif pin == "SI":
-                    found.append((instance, pin))
+                    found.append((instance, pin, inversions, cells))
                 elif pin == "A" and PASS_THROUGH.match(components[instance]["master"]) and (instance, "Y") in pin_net:
-                    cells.append(instance)
-                    pending.append(pin_net[(instance, "Y")])
-        return found, cells
+                    inverting = components[instance]["master"].startswith(("INV", "CKINV"))
+                    pending.append((pin_net[(instance, "Y")], inversions + inverting, cells + 1))
+        return found
 
     # Trace each chain from its scan_in port
     label = f" {args.label}" if args.label else ""
     total_wire = 0.0
     total_cells = 0
     lengths = []
+    listing = []
     for index in range(args.chains):
         port = next((name for name in pins if unescape(name) == f"scan_in[{index}]"), None)
         if port is None or ("PIN", port) not in pin_net:
@@ -74,14 +76,20 @@ def main():
         net = pin_net[("PIN", port)]
         previous = location("PIN", port)
         flops, wire, passed = 0, 0.0, 0
+        order = []
         while True:
-            found, cells = loads(net)
-            passed += len(cells)
+            found = loads(net)
             if len(found) != 1:
                 fail(f"chain {index} reaches {len(found)} scan inputs or outputs after {flops} flops")
-            instance, pin = found[0]
+            instance, pin, inversions, cells = found[0]
+            passed += cells
+            order.append((unescape(instance) if instance != "PIN" else unescape(pin), inversions))
             here = location(instance, pin)
-            wire += (abs(here[0] - previous[0]) + abs(here[1] - previous[1])) / units
+            step = (abs(here[0] - previous[0]) + abs(here[1] - previous[1])) / units
+            wire += step
+            if flops == 0:
+                entry = step
+            exit_step = step
             previous = here
             if instance == "PIN":
                 if unescape(pin) != f"scan_out[{index}]":
@@ -92,9 +100,24 @@ def main():
                 fail(f"chain {index} does not end at a scan_out port")
             net = pin_net[(instance, "QN")]
         lengths.append(flops)
+        listing.append((index, order))
         total_wire += wire
         total_cells += passed
-        print(f"scan wire{label}: chain {index:2d} {flops:4d} flops, {wire:8.1f} um, {passed} cells on the links")
+        print(f"scan wire{label}: chain {index:2d} {flops:4d} flops, {wire:8.1f} um, scan_in to first flop {entry:6.1f} um, "
+              f"last flop to scan_out {exit_step:6.1f} um, {passed} cells on the links")
+
+    # Write the order for test pattern generation
+    if args.write_chains:
+        with open(args.write_chains, "w") as handle:
+            handle.write(f"# Scan chains of {unescape(args.def_file)}, traced by scripts/scan_wire.py\n")
+            handle.write("# Shift on the rising edge of scan_clk with scan_en = 1 and scan_mode = 1. Each flop passes\n"
+                         "# its value on from QN, inverted. 'inverters' counts the inverters on the link into the\n"
+                         "# element, so a bit inverts once per flop passed and once per such inverter.\n")
+            for index, order in listing:
+                handle.write(f"chain {index} scan_in[{index}] scan_out[{index}] flops {len(order) - 1}\n")
+                for position, (name, inversions) in enumerate(order):
+                    handle.write(f"  {position} {name} inverters {inversions}\n")
+        print(f"scan wire{label}: wrote the order of every chain to {args.write_chains}")
 
     # Sum the chains
     print(f"scan wire{label}: {len(lengths)} chains, {sum(lengths)} flops, longest {max(lengths)}, "

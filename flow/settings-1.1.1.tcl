@@ -1,0 +1,21 @@
+# Flow settings of release 1.1.1
+
+# Scan reorder
+# Leaf groups within this x window (um) of the first one along a row go latest clock first, since a later capture
+# clock costs hold.
+set scan_reorder_window 15.0
+# Groups whose clock comes within this many ps of the latest count as equally late, and the one nearest in the tree
+# wins.
+set scan_reorder_tolerance 2.0
+# Flops with less setup slack than this (ps) at QN are guarded. While a leaf group's path is shortened, a link
+# counts its length times one plus the weight for each guarded end.
+set scan_reorder_setup_guard 250.0
+set scan_reorder_guard_weight 4.0
+
+# Hold repair margins
+# Each margin covers the worst optimism near zero slack of the estimate that its repair reads, measured on the
+# 1.1 layout against its sign-off parasitics: 9.3 ps for placement and global-route estimates, and 6.9 ps over
+# every endpoint for the flow's own extraction, which the last repair reads.
+set hold_margin 10
+set route_hold_margin 10
+set eco_hold_margin 7
