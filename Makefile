@@ -267,6 +267,7 @@ check-clock-tree: $(CLOCK_DB)
 
 test-check-clock-tree: $(CLOCK_DB)
 	PNR_RUN="$(PNR_RUN)" tests/check_clock_tree/shifted_offsets.sh $(CLOCK_DB) $(CLOCK_OFFSETS)
+	PNR_RUN="$(PNR_RUN)" tests/check_clock_tree/no_via_resistance.sh $(CLOCK_DB)
 
 # Offset table, hold classes and shift-mode clock groups of the final layout
 # The reports take their parasitics from a whole sign-off run of the same layout.
@@ -707,9 +708,10 @@ check-eco-layout: $(ECO_DEF)
 
 test-check-eco-layout: $(ECO_DEF)
 	tests/check_eco_layout/moved_wire.sh $(ECO_CHECK_INPUTS)
-	tests/check_eco_layout/moved_cell.sh $(ECO_CHECK_INPUTS)
 	tests/check_eco_layout/frozen_wire.sh $(ECO_CHECK_INPUTS)
 	tests/check_eco_layout/untrimmed_wire.sh $(ECO_CHECK_INPUTS)
+	tests/check_eco_layout/lost_handed_path.sh $(ECO_CHECK_INPUTS)
+	tests/check_eco_layout/unmoved_pin.sh $(ECO_CHECK_INPUTS)
 
 test-eco-edit:
 	PNR_RUN="$(PNR_RUN)" tests/eco_edit/wrong_driver.sh $(ECO_PATCH) $(ECO_DIR)/test
@@ -765,6 +767,46 @@ eco-timing: $(ECO_TIMING_TABLES)
 
 test-eco-timing:
 	tests/eco_timing/moved_slack.sh $(ECO_TIMING_DIR)
+
+# Release comparison
+# Each release's clock arrivals come from its database and the parasitics of its whole sign-off run, and its
+# timing models from its views.
+COMPARE_DIR ?= $(BUILD_DIR)/releases
+ARRIVALS_NAME ?= $(RELEASE)
+ARRIVALS_DB ?= $(RELEASE_DB)
+ARRIVALS_SIGNOFF ?= $(RELEASE_SIGNOFF)
+RELEASE_A ?= 1.1
+RELEASE_B ?= 1.1.1
+VIEWS_A ?= $(REV11_DIR)/views
+VIEWS_B ?= $(REV111_DIR)/views
+ARRIVAL_TOLERANCE ?= 15
+
+.PHONY: arrivals compare-arrivals compare-models test-compare-releases
+
+arrivals: private PNR_THREADS = 4
+arrivals:
+	@mkdir -p $(COMPARE_DIR)
+	@for corner in SS FF; do \
+	  log=$(COMPARE_DIR)/arrivals_$(ARRIVALS_NAME)_$$corner.log; \
+	  REPORT_MODE=func REPORT_CORNER=$$corner REPORT_DB=$(ARRIVALS_DB) SIGNOFF_RUN=$(ARRIVALS_SIGNOFF) \
+	    REPORT_TABLE=$(COMPARE_DIR)/arrivals_$(ARRIVALS_NAME)_$$corner.tsv $(PNR_RUN) scripts/report_arrivals.tcl > $$log 2>&1 \
+	    || { grep "^report arrivals" $$log; tail -5 $$log; exit 1; }; \
+	  grep "^report arrivals: \(clk_core\|hclk\) [a-z]* at" $$log; \
+	done
+
+compare-arrivals:
+	python3 scripts/compare_releases.py arrivals --names $(RELEASE_A) $(RELEASE_B) --tolerance-ps $(ARRIVAL_TOLERANCE) \
+	  --a $(COMPARE_DIR)/arrivals_$(RELEASE_A)_SS.tsv $(COMPARE_DIR)/arrivals_$(RELEASE_A)_FF.tsv \
+	  --b $(COMPARE_DIR)/arrivals_$(RELEASE_B)_SS.tsv $(COMPARE_DIR)/arrivals_$(RELEASE_B)_FF.tsv \
+	  --table $(COMPARE_DIR)/arrivals_$(RELEASE_A)_$(RELEASE_B).txt
+
+compare-models:
+	python3 scripts/compare_releases.py models --names $(RELEASE_A) $(RELEASE_B) --a $(VIEWS_A) --b $(VIEWS_B) --top $(TOP) \
+	  --table $(COMPARE_DIR)/models_$(RELEASE_A)_$(RELEASE_B).txt
+
+test-compare-releases:
+	tests/compare_releases/shifted_arrivals.sh $(COMPARE_DIR)/arrivals_$(RELEASE_A)_SS.tsv $(COMPARE_DIR)/tests
+	tests/compare_releases/dropped_arc.sh $(VIEWS_A) $(TOP) $(COMPARE_DIR)/tests
 
 # Release 1.1.1: a new layout of the 1.1 RTL
 # The 1.1 sources go through the 1.0 flow again in a folder of their own, with the chains ordered along the

@@ -31,6 +31,11 @@ puts "views: netlists $views_dir/$top.v, $views_dir/${top}_logic.v"
 
 # Extract and write the parasitics
 # The kit's extraction rules hold one density model, so one SPEF serves the SS, TT and FF timing corners.
+# read_db replaces the wire values that read_design.tcl set with the database's, and a database written by a
+# session that read only the LEFs, as the 1.1 ECO finish is, holds no via resistance. Set them again.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $views_dir/$top.spef
 puts "views: parasitics $views_dir/$top.spef"

@@ -20,6 +20,13 @@ read_db $db_file
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
+# Restore the platform's wire values, which read_db replaced with those of the database
+# A database written by a session that read only the LEFs, as the ECO finish does, holds no via resistance,
+# and the extraction then takes every via as a short (10.7 ps less insertion at the latest sink).
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
 # Take parasitics from the SPEF, else extract them from the routed wires
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk_core] getNet]
@@ -29,6 +36,27 @@ if {$spef_file ne "" && [file exists $spef_file]} {
   read_spef $spef_file
 } elseif {[$clock_net getWire] ne "NULL"} {
   puts "check clock tree: parasitics extracted from the routed wires"
+
+  # Check the via resistance up to the top signal layer
+  set tech [ord::get_db_tech]
+  set top_level [[$tech findLayer $signal_top_layer] getRoutingLevel]
+  set via_values {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "CUT" || [$layer getLowerLayer] eq "NULL" || [$layer getUpperLayer] eq "NULL"} {
+      continue
+    }
+    set level [[$layer getUpperLayer] getRoutingLevel]
+    if {[[$layer getLowerLayer] getType] ne "ROUTING" || $level < 2 || $level > $top_level} {
+      continue
+    }
+    set resistance [$layer getResistance]
+    lappend via_values "[$layer getName] [format %.1f $resistance]"
+    if {$resistance <= 0.0} {
+      fail "via layer [$layer getName] has no resistance, so the extraction would take its vias as shorts"
+    }
+  }
+  puts "check clock tree: via resistance in ohm, [join $via_values {, }]"
+
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   # An unrouted layout can only show that the script runs, since its tree, if any, has no wires yet.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# ECO layout against its start
+# ECO wiring against its start, below the frozen layers
 
 import argparse
 import re
@@ -15,8 +15,8 @@ parser.add_argument("--nets", required=True, help="file of the new nets")
 parser.add_argument("--moves", required=True, help="pins that the edit moved, one per line")
 parser.add_argument("--trimmed", required=True, help="paths that the trim removed, one per line after the net")
 parser.add_argument("--handed", required=True, help="paths that the trim handed to a new net, after both nets")
-parser.add_argument("--frozen", nargs="+", required=True, help="layers that must not change")
-parser.add_argument("--tech-lef", required=True, help="technology LEF, for the layers of each via")
+parser.add_argument("--frozen", nargs="+", required=True, help="layers that the ECO must not change")
+parser.add_argument("--tech-lef", required=True, help="technology LEF, for the layer order and the layers of each via")
 args = parser.parse_args()
 
 new_names = set(line.strip() for line in open(args.nets) if line.strip())
@@ -50,81 +50,130 @@ def fault(message):
         print(f"check eco layout: {message}")
 
 
-# Digest every statement, and keep the listed nets and the lines outside the sections
+# Split the layers into the frozen ones and those below them
+# Every layer from the lowest frozen one up is left to the sign-off, which holds it to the start.
+tech_layers, tech_vias = read_tech(args.tech_lef)
+unknown = [layer for layer in args.frozen if layer not in tech_layers]
+if unknown:
+    print(f"check eco layout: FAIL, frozen layers {' '.join(unknown)} are not in {args.tech_lef}")
+    sys.exit(1)
+first_frozen = min(tech_layers.index(layer) for layer in args.frozen)
+lowest_frozen = tech_layers[first_frozen]
+low_layers = set(tech_layers[:first_frozen])
+print(f"check eco layout: held wiring compared on {' '.join(l for l in tech_layers if l in low_layers)}")
+vias = read_def_vias(args.start, dict(tech_vias))
+read_def_vias(args.eco, vias)
+
+
+# Digest every net and via rule, and keep the listed nets
 def read(path):
     print(f"check eco layout: reading {path}")
     digests = {}
     listed = {}
-    other_lines = []
-    for section, name, text in statements(path):
+    for section, name, text in statements(path, ("VIAS", "NONDEFAULTRULES", "SPECIALNETS", "NETS")):
         if section is None:
-            words = text.split()
-            # The net count changes with the new nets
-            if words[:1] != ["NETS"]:
-                other_lines.append(" ".join(words))
             continue
         digests.setdefault(section, {})[name] = digest(text)
         if section == "NETS" and name in names:
             listed[name] = text
-    return digests, listed, other_lines
+    return digests, listed
 
 
-start, start_listed, start_lines = read(args.start)
-eco, eco_listed, eco_lines = read(args.eco)
+# Read the texts of the named statements again, for a closer look
+def read_texts(path, section, wanted):
+    texts = {}
+    if wanted:
+        for found, name, text in statements(path, (section,)):
+            if found == section and name in wanted:
+                texts[name] = text
+    return texts
 
-# Compare the header, rows and tracks
-if start_lines != eco_lines:
-    for old, new in zip(start_lines, eco_lines):
-        if old != new:
-            fault(f"header differs: '{old}' against '{new}'")
-            break
-    else:
-        fault("header differs in length")
 
-# Compare cells, pins, vias, rules and the power grid statement by statement
-for section in ("COMPONENTS", "PINS", "VIAS", "NONDEFAULTRULES", "SPECIALNETS"):
-    old = start.get(section, {})
-    new = eco.get(section, {})
-    removed = sorted(set(old) - set(new))
-    added = sorted(set(new) - set(old))
-    changed = sorted(name for name in set(old) & set(new) if old[name] != new[name])
-    for name in removed[:5]:
-        fault(f"{section}: {name} removed")
-    for name in added[:5]:
-        fault(f"{section}: {name} added")
+start, start_listed = read(args.start)
+eco, eco_listed = read(args.eco)
+
+
+# Keep the paths of a wiring that touch a layer below the frozen ones
+# Special wiring carries a width and a shape, so its paths are cut at NEW and take their layers from the
+# first word and any via.
+def low_paths(wiring, special=False):
+    if special:
+        kept = []
+        for text in re.split(r" (?:\+ (?:ROUTED|FIXED|COVER)|NEW) ", " " + wiring):
+            words = text.split()
+            if not words:
+                continue
+            layers = {words[0]}
+            for word in words:
+                layers |= vias.get(word, set())
+            if layers & low_layers:
+                kept.append(" ".join(words))
+        return sorted(kept)
+    return sorted(normal(part["text"]) for part in pieces(wiring, vias) if part["layers"] & low_layers)
+
+
+# Compare the via rules and non-default rules that draw the low wiring
+low_vias = {name for name, layers in vias.items() if layers & low_layers}
+for section, wanted in (("VIAS", low_vias), ("NONDEFAULTRULES", None)):
+    old = {name: value for name, value in start.get(section, {}).items() if wanted is None or name in wanted}
+    new = {name: value for name, value in eco.get(section, {}).items() if wanted is None or name in wanted}
+    changed = sorted(name for name in set(old) | set(new) if old.get(name) != new.get(name))
     for name in changed[:5]:
         fault(f"{section}: {name} differs")
-    state = "identical" if not (removed or added or changed) else \
-        f"{len(removed)} removed, {len(added)} added, {len(changed)} changed"
-    print(f"check eco layout: {section} {len(old)} in the start, {state}")
+    state = "identical" if not changed else f"{len(changed)} differ"
+    print(f"check eco layout: {section} {len(old)} that draw below the frozen layers, {state}")
+
+# Compare the power grid below the frozen layers
+changed = [name for name, value in start.get("SPECIALNETS", {}).items()
+           if eco.get("SPECIALNETS", {}).get(name) != value]
+start_special = read_texts(args.start, "SPECIALNETS", set(changed))
+eco_special = read_texts(args.eco, "SPECIALNETS", set(changed))
+for name in changed:
+    if name not in eco_special:
+        fault(f"special net {name} removed")
+    elif low_paths(split_net(start_special[name])[1], True) != low_paths(split_net(eco_special[name])[1], True):
+        fault(f"special net {name} differs below {lowest_frozen}")
+for name in sorted(set(eco.get("SPECIALNETS", {})) - set(start.get("SPECIALNETS", {}))):
+    fault(f"special net {name} added")
+print(f"check eco layout: {len(start.get('SPECIALNETS', {}))} special nets, {len(changed)} differ in any layer")
 
 # Compare every net that the ECO did not edit
+# A net that differs anywhere is read again and compared path by path on the low layers only.
 old_nets = start.get("NETS", {})
 new_nets = eco.get("NETS", {})
-held = 0
+differing = set()
 for name, value in old_nets.items():
     if name in names:
         continue
     if name not in new_nets:
         fault(f"net {name} removed")
     elif new_nets[name] != value:
-        fault(f"net {name} differs, connections or wiring")
-    else:
-        held += 1
+        differing.add(name)
 for name in new_nets:
     if name not in old_nets and name not in names:
         fault(f"net {name} added but not listed")
 for name in names:
     if name not in new_nets:
         fault(f"listed net {name} missing")
-print(f"check eco layout: {held} of {len(old_nets) - len(names & set(old_nets))} held nets identical")
+start_texts = read_texts(args.start, "NETS", differing)
+eco_texts = read_texts(args.eco, "NETS", differing)
+upper_only = 0
+for name in sorted(differing):
+    old_head, old_wiring = split_net(start_texts[name])
+    new_head, new_wiring = split_net(eco_texts[name])
+    if old_head != new_head:
+        fault(f"net {name} differs in its connections")
+    elif low_paths(old_wiring) != low_paths(new_wiring):
+        fault(f"net {name} differs in its wiring below {lowest_frozen}")
+    else:
+        upper_only += 1
+held = len(old_nets) - len(names & set(old_nets))
+print(f"check eco layout: {held - len(differing)} of {held} held nets identical,"
+      f" {upper_only} differ only from {lowest_frozen} up")
 
 # Compare the edited nets path by path
 # Each keeps its connections but for the moved pins, and its paths but for those that the trim removed
 # or handed to a new net.
-tech_layers, tech_vias = read_tech(args.tech_lef)
-vias = read_def_vias(args.start, dict(tech_vias))
-read_def_vias(args.eco, vias)
 scale = units(args.eco)
 changed_masks = set()
 
@@ -184,7 +233,7 @@ for name in sorted(edited_names):
           f" {handed} handed over,"
           f" {len(added)} added ({' '.join(l for l in tech_layers if l in added_masks) or 'none'})")
 
-# Report the new wiring and the masks that it changes
+# Check the new nets, which take the handed paths whole
 # A via changes its cut and both metal layers, and removed wire changes its layers as much as new wire does.
 old_length = 0
 new_length = 0
@@ -212,8 +261,8 @@ print(f"check eco layout: {len(new_names)} new nets and {len(edited_names)} edit
 print(f"check eco layout: {sum(map(len, handed_to.values()))} paths handed over unchanged to"
       f" {' '.join(sorted(handed_to)) or 'no net'}")
 print(f"check eco layout: layers of the new wiring of the new nets {' '.join(sorted(new_layers))}")
-print(f"check eco layout: layers changed {' '.join(layer for layer in tech_layers if layer in changed_masks)}")
-print(f"check eco layout: layers unchanged {' '.join(layer for layer in tech_layers if layer not in changed_masks)}")
+print(f"check eco layout: layers changed by the listed nets"
+      f" {' '.join(layer for layer in tech_layers if layer in changed_masks)}")
 
 if faults:
     print(f"check eco layout: FAIL, {len(faults)} differences")

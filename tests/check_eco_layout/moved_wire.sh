@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# ECO layout check on a held net whose wire has moved
+# ECO layout check on a held net whose M2 wire has moved
 set -euo pipefail
 
 start_def=$1
@@ -13,7 +13,7 @@ frozen=$8
 work_dir=$(dirname "$eco_def")/check_eco_layout_test
 mkdir -p "$work_dir"
 
-# Move the first segment of the first routed net that the ECO holds by one M2 track
+# Move the first M2 wire of the first net that the ECO holds by one M2 track
 echo "moved wire: writing $work_dir/moved_wire.def"
 held_net=$(python3 - "$eco_def" "$nets" "$moves" "$work_dir/moved_wire.def" <<'PYTHON'
 import re
@@ -30,17 +30,20 @@ with open(eco_def) as source, open(out_def, "w") as out:
             in_nets = True
         elif line.startswith("    - "):
             net = line.split()[1]
-        elif in_nets and moved is None and net not in listed and line.startswith("      + ROUTED "):
-            match = re.search(r"\( (-?\d+) (-?\d+) \)", line)
+        elif in_nets and moved is None and net not in listed:
+            match = re.match(r"(\s+NEW M2 \( -?\d+ )(-?\d+)( \) \( \S+ \* \)\s*)$", line)
             if match:
-                y = int(match.group(2)) + 36
-                line = line[:match.start()] + f"( {match.group(1)} {y} )" + line[match.end():]
+                line = match.group(1) + str(int(match.group(2)) + 36) + match.group(3)
                 moved = net
         out.write(line)
 print(moved)
 PYTHON
 )
-echo "moved wire: moved a wire of $held_net"
+if [ "$held_net" = None ]; then
+  echo "moved wire: FAIL, no held net has an M2 wire to move"
+  exit 1
+fi
+echo "moved wire: moved an M2 wire of $held_net"
 
 # Expect the check to name that net
 echo "moved wire: running the check"
@@ -51,7 +54,7 @@ if python3 scripts/check_eco_layout.py --start "$start_def" --eco "$work_dir/mov
   exit 1
 fi
 cat "$work_dir/moved_wire.log"
-if ! grep -qF "check eco layout: net $held_net differs" "$work_dir/moved_wire.log"; then
+if ! grep -qF "check eco layout: net $held_net differs in its wiring below" "$work_dir/moved_wire.log"; then
   echo "moved wire: FAIL, the check missed $held_net"
   exit 1
 fi
