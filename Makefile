@@ -39,7 +39,8 @@ RELEASE_DIR := $(REV111_DIR)/final
 RELEASE_CONFIG := signoff/$(TOP)-1.1.1.toml
 RELEASE_VIEWS := $(REV111_DIR)/views
 RELEASE_SIGNOFF := $(BUILD_DIR)/signoff/full-1.1.1
-RELEASE_SYNTH := rev1.1.1-layout
+# The frozen check compares the 1.1.1 layout with the 1.1 layout, which make eco rebuilds and checks.
+RELEASE_SYNTH := eco rev1.1.1-layout
 else
 $(error RELEASE must be 1.0, 1.1 or 1.1.1)
 endif
@@ -722,7 +723,14 @@ test-eco-trim: $(ECO_EDITED)
 test-eco-splice: $(ECO_ROUTED)
 	tests/eco_splice/wrong_branch.sh $(ECO_TRIMMED) $(ECO_ROUTED) $(ECO_ROUTE_NETS) $(ECO_BRANCHES)
 
-eco: $(ECO_DB) $(ECO_GDS) check-eco-layout
+# The 1.1 DEF and GDS must be byte for byte those that the 1.1 sign-off judged.
+ECO_HASHES := eco/rev1.1/layout.sha256
+
+$(ECO_DIR)/rev1.1.ok: $(ECO_DEF) $(ECO_GDS) $(ECO_HASHES)
+	@cd $(ECO_DIR) && sed 's|  .*/|  |' $(CURDIR)/$(ECO_HASHES) | sha256sum --strict -c - | sed 's/^/eco 1.1: /'
+	@touch $@
+
+eco: $(ECO_DB) $(ECO_GDS) check-eco-layout $(ECO_DIR)/rev1.1.ok
 
 # Slack before and after the ECO, both modes, setup at SS and hold at FF
 # Each side reads the parasitics of its own whole sign-off run.
