@@ -117,10 +117,10 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/read_design.tcl flow/settings.tcl flow/taps.tcl flow/power_grid.tcl flow/scan_swap.tcl
 
 $(BUILD_DIR)/floorplan/inputs.sig: $(SYNTH_NETLIST) FORCE
-	$(call signature,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(FUNC_SDC))
+	$(call signature,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(FUNC_SDC) $(FLOORPLAN_RELEASE_FILES))
 
 $(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sig
-	$(PNR_RUN) flow/floorplan.tcl > $(BUILD_DIR)/floorplan/floorplan.log 2>&1 || { tail -20 $(BUILD_DIR)/floorplan/floorplan.log; exit 1; }
+	$(FLOORPLAN_HOOK) $(call stage,flow/floorplan.tcl) > $(BUILD_DIR)/floorplan/floorplan.log 2>&1 || { tail -20 $(BUILD_DIR)/floorplan/floorplan.log; exit 1; }
 	@grep "^floorplan:\|^taps:\|^scan swap:" $(BUILD_DIR)/floorplan/floorplan.log
 
 floorplan: $(FLOORPLAN_DB)
@@ -407,16 +407,22 @@ FINAL_GDS := $(BUILD_DIR)/final/$(TOP).gds
 ROUTED_PNG := $(BUILD_DIR)/final/routed.png
 
 # Layout of a later release
-# From the clock tree on, release 1.1.1 runs the same stage scripts through flow/release_stage.tcl, with its own
-# settings and the scan reorder ahead of the first repair. The 1.0 layout runs them as they are.
+# Release 1.1.1 runs the same stage scripts through flow/release_stage.tcl: the floorplan with the pins of the
+# 1.1 layout, and from the clock tree on with its own settings and the scan reorder ahead of the first repair.
+# The 1.0 layout runs them as they are.
 LAYOUT_RELEASE ?= 1.0
+# The pins are those of the 1.1 layout, since the pin placement follows the netlist's connections.
 ifeq ($(LAYOUT_RELEASE),1.1.1)
 RELEASE_STAGE_FILES := flow/release_stage.tcl flow/settings-1.1.1.tcl flow/scan_reorder.tcl
+FLOORPLAN_RELEASE_FILES := flow/release_stage.tcl flow/settings-1.1.1.tcl eco/rev1.1.1/pins.tcl
 stage = RELEASE_SETTINGS=flow/settings-1.1.1.tcl STAGE_SCRIPT=$(1) $(PNR_RUN) flow/release_stage.tcl
+FLOORPLAN_HOOK := PINS_TCL=eco/rev1.1.1/pins.tcl
 CTS_HOOK := PRE_REPAIR_TCL=flow/scan_reorder.tcl
 else
 RELEASE_STAGE_FILES :=
+FLOORPLAN_RELEASE_FILES :=
 stage = $(PNR_RUN) $(1)
+FLOORPLAN_HOOK :=
 CTS_HOOK :=
 endif
 

@@ -2,13 +2,45 @@
 
 # The stage scripts in flow/ keep the content that the 1.0 and 1.1 builds read. A later release changes a stage
 # only through this driver: RELEASE_SETTINGS is sourced right after flow/settings.tcl wherever the stage sources
-# it, and PRE_REPAIR_TCL once, just ahead of the stage's first repair_timing.
+# it, its repair options and free ports on every repair_design, PINS_TCL in place of the stage's place_pins, and
+# PRE_REPAIR_TCL once, just ahead of the stage's first repair_timing.
 rename source tcl_source
 proc source {args} {
   uplevel 1 [list tcl_source {*}$args]
   if {[lindex $args end] eq "flow/settings.tcl" && [info exists ::env(RELEASE_SETTINGS)]} {
     uplevel 1 [list tcl_source $::env(RELEASE_SETTINGS)]
     puts "release stage: settings of $::env(RELEASE_SETTINGS) on top of flow/settings.tcl"
+  }
+}
+
+# Take the pins from a file in place of the stage's pin placement
+if {[info exists ::env(PINS_TCL)]} {
+  rename place_pins stage_place_pins
+  proc place_pins {args} {
+    puts "release stage: pins from $::env(PINS_TCL) in place of place_pins"
+    uplevel #0 [list source $::env(PINS_TCL)]
+  }
+}
+
+# Give every design repair of the stage the release's options and free ports
+# A port under case analysis carries no transition, so the timer sees no slew on its tree. The listed ports
+# are freed for the repair and set to their value again after it.
+rename repair_design stage_repair_design
+proc repair_design {args} {
+  if {[info exists ::release_repair_design_options]} {
+    set args [concat $args $::release_repair_design_options]
+  }
+  set freed {}
+  if {[info exists ::release_repair_free_ports]} {
+    set freed $::release_repair_free_ports
+  }
+  foreach {port value} $freed {
+    unset_case_analysis [get_ports $port]
+  }
+  puts "release stage: repair_design $args, with [expr {[llength $freed] ? [dict keys $freed] : {no port}}] freed"
+  uplevel 1 [list stage_repair_design {*}$args]
+  foreach {port value} $freed {
+    set_case_analysis $value [get_ports $port]
   }
 }
 

@@ -19,3 +19,12 @@ set scan_reorder_guard_weight 4.0
 set hold_margin 10
 set route_hold_margin 10
 set eco_hold_margin 7
+
+# Design repair at global route
+# The tree builder moves the clock muxes toward their sinks after the placement's repair has buffered scan_en,
+# so the scan_en branch to a mux select can end up long. The first 1.1.1 layout read 362 ps of slew there at SS
+# in sign-off, against the 320 ps limit, which the flow never saw, since scan_en is held by case analysis in
+# both modes. The routing stage's design repair therefore times scan_en and scan_mode freed from their case
+# analysis (func values), and keeps 10% of each slew limit in hand for the coupling that only sign-off sees.
+set release_repair_design_options {-slew_margin 10}
+set release_repair_free_ports {scan_en 0 scan_mode 0}
