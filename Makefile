@@ -274,9 +274,9 @@ test-check-clock-tree: $(CLOCK_DB)
 # The reports take their parasitics from a whole sign-off run of the same layout.
 SIGNOFF_RUN ?= $(RELEASE_SIGNOFF)
 REPORT_DB ?= $(RELEASE_DB)
-REPORT_DIR := $(BUILD_DIR)/reports
+REPORT_DIR := $(RELEASE_BUILD)/reports
 REPORT_INPUTS = REPORT_DB=$(REPORT_DB) SIGNOFF_RUN=$(SIGNOFF_RUN)
-RUN_NAMES = --build $(BUILD_DIR) --signoff-run $(SIGNOFF_RUN)
+RUN_NAMES = --build $(RELEASE_BUILD) --signoff-run $(SIGNOFF_RUN)
 
 .PHONY: offsets test-offsets hold-classes test-hold-classes shift-spread test-shift-spread
 
@@ -298,7 +298,7 @@ hold-classes:
 	@mkdir -p $(REPORT_DIR)
 	@for mode in func shift; do \
 	  log=$(REPORT_DIR)/hold_$$mode.log; \
-	  REPORT_MODE=$$mode REPORT_CORNER=FF REPORT_TABLE=$(REPORT_DIR)/hold_$$mode.tsv $(REPORT_INPUTS) \
+	  BUILD_DIR=$(RELEASE_BUILD) REPORT_MODE=$$mode REPORT_CORNER=FF REPORT_TABLE=$(REPORT_DIR)/hold_$$mode.tsv $(REPORT_INPUTS) \
 	    $(PNR_RUN) scripts/report_hold_classes.tcl > $$log 2>&1 || { grep "^report hold classes" $$log; tail -5 $$log; exit 1; }; \
 	  grep "^report hold classes" $$log; \
 	done

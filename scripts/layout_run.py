@@ -49,7 +49,7 @@ def layout_commit(build_dir):
     if not inputs:
         return None, 0
     blob_hashes = {}
-    matching = None
+    history = []
     for commit in git("rev-list", "HEAD").split():
         listing = git("ls-tree", "-r", commit, "--", *inputs)
         blobs = {}
@@ -60,7 +60,15 @@ def layout_commit(build_dir):
             if blob not in blob_hashes:
                 content = subprocess.run(["git", "cat-file", "blob", blob], check=True, capture_output=True).stdout
                 blob_hashes[blob] = hashlib.sha256(content).hexdigest()
-        same = all(blob_hashes.get(blobs.get(path)) == digest for path, digest in inputs.items())
+        history.append((commit, {path: blob_hashes[blob] for path, blob in blobs.items()}))
+
+    # Drop a build product that shares its name with a tracked file whose content no commit held,
+    # such as a patched copy of the RTL
+    held = {path: {digests.get(path) for _, digests in history} for path in inputs}
+    inputs = {path: digest for path, digest in inputs.items() if digest in held[path]}
+    matching = None
+    for commit, digests in history:
+        same = all(digests.get(path) == digest for path, digest in inputs.items())
         if same:
             matching = commit
         elif matching:
@@ -77,7 +85,7 @@ def describe(build_dir, signoff_run):
             sys.exit(f"layout run: FAIL no {what} {path}")
     with open(report_file) as handle:
         report = json.load(handle)
-    signed = report.get("inputs", {}).get(f"build/final/{TOP}.def")
+    signed = report.get("inputs", {}).get(os.path.normpath(def_file))
     layout = sha256(def_file)
     if signed != layout:
         sys.exit(f"layout run: FAIL the sign-off run {signoff_run} read another layout "
