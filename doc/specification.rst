@@ -628,6 +628,8 @@ has 13,433 scan flops, 870 or 871 in each clk_core chain and 373 in the hclk
 chain. No chain mixes domains and none ends on the first stage of a
 synchronizer, whose stages keep their order in the chains. The RTL leaves
 ``scan_in`` unread and ties ``scan_out`` low until the chains are stitched.
+Release 1.1.1 orders the chains again once the clock tree is built (section
+Release 1.1.1).
 
 In shift mode both clock roots take scan_clk, and the hclk tree is about
 100 ps shorter than the clk_core tree. Once the trees are built, the clock
@@ -915,6 +917,56 @@ on both. The new decode lies between the slave's data-phase address register
 and the AHB outputs on hclk, with a 2.0 ns output budget and more than 1 ns of
 setup slack in 1.0, so no repair is expected and every other path keeps its
 slack within a picosecond or two.
+
+Release 1.1.1
+=============
+
+Release 1.1.1 is a new layout of the 1.1 RTL, which does not change, to
+remove most of the hold cells on the scan chains. In release 1.1, 6,581 of
+the 8,420 hold cells sit on chain links and switch in functional mode too,
+since every link is the launching flop's functional output. It replaces the
+1.1 block in the chip with the same ports, pins, pin order, outline, function
+and register map, so REVISION still reads 0x0000_0101 (the register gives the
+major and minor revision of the function). The chain order changes, so the
+chip's test patterns must be generated again from the 1.1.1 chain list.
+
+Chain order
+-----------
+
+The stitch after global placement cannot know the leaf nets of a tree that
+does not exist yet, so about half of the 1.1 links join flops whose clock
+paths part near the root. Such a link carries the skew and the derate on
+both unshared branches, about 15 ps at FF, and the repairs pad it to their
+margin (run 020). In release 1.1.1 the chains are ordered again right after
+the tree is built, before either mode's hold repair, since the functional
+repair pads SI pins too. The flops of one leaf net follow each other. The
+leaf groups of a domain fill its chains south to north. Inside a chain they
+run west to east on the south half of its band and back on the north half,
+with the group whose clock arrives later first within a window of 15 um,
+because a later capture clock costs hold. The loop is cut beside the first
+cell of the chain's scan_out path, which the stitch placed and the reorder may
+not move, so the last flop drives a short wire.
+Every rule of the stitch stays and wins over the grouping: 15 clk_core chains
+and one hclk chain, lengths within one flop in each domain, each synchronizer
+first stage followed by its own second stage and never last in a chain, spare
+flops outside the chains and each chain ending at its scan_out path. Only the
+scan inputs and the chain ends are connected again, and no cell moves.
+
+Margins and pins
+----------------
+
+The hold margins follow from the gap between the flow's estimates and the
+sign-off's hold slack on the 1.1 layout (run 020). Each margin covers the
+worst optimism near zero slack of the estimate that its repair reads: 10 ps
+after the tree and after global route, whose estimates were at most 9.3 ps
+optimistic, and 7 ps after detailed route, where the flow's own extraction was
+at most 6.9 ps optimistic over every endpoint. The constraints do not change,
+so the 153 hold cells on the data pins of synchronizer first stages, which
+shift mode times while the scan input is selected, stay.
+
+The pin script places unordered pin groups by the netlist's connections, so
+the 1.1.1 floorplan takes the pins of the 1.1 layout instead. The clock tree is
+built by the same settings, to the same latency as 1.1's within 15 ps.
 
 References
 ==========
