@@ -28,6 +28,14 @@ class Failure(Exception):
     pass
 
 
+class Difference(Failure):
+    """Pins or arcs that only one model has; the shared arcs were still compared."""
+
+    def __init__(self, message, rows):
+        super().__init__(message)
+        self.rows = rows
+
+
 # Clock arrivals
 ARRIVAL_COLUMNS = ["clock", "sinks", "corner", "pins", "mean_ps", "min_ps", "max_ps"]
 REQUIRED_ROWS = [("clk_core", "registers"), ("hclk", "registers"), ("clk_core", "srams")]
@@ -388,17 +396,23 @@ def compare_pair(mode, corner):
         if set(arcs_a[key]) != set(arcs_b[key]):
             problems.append(f"arc {key[0]} {key[2]} has tables {sorted(arcs_a[key])} in {name_a} "
                             f"and {sorted(arcs_b[key])} in {name_b}")
-    if problems:
-        for problem in problems[:20]:
-            print(f"compare releases: {mode} {corner}: {problem}")
-        raise Failure(f"{mode} {corner}: {len(problems)} differences in pins or arcs between the models")
+    # Every pin or arc that only one model has is listed, grouped by port class, and the shared ones are still
+    # compared below, so that one missing arc does not hide the tables of the others.
+    groups = {}
+    for problem in problems:
+        group = re.sub(r"\[\d+\]", "[*]", problem)
+        groups[group] = groups.get(group, 0) + 1
+    for group, count in sorted(groups.items()):
+        print(f"compare releases: {mode} {corner}: {count} x {group}")
 
     # Compare every table on the union of both index sets
     rows = {}
-    for key in sorted(arcs_a):
+    for key in sorted(set(arcs_a) & set(arcs_b)):
         pin = key[0]
         label, load = port_class(pin, pins_a[pin][0], pins_a[pin][1])
         for kind, table_a in arcs_a[key].items():
+            if kind not in arcs_b[key]:
+                continue
             table_b = arcs_b[key][kind]
             if table_a.variables != table_b.variables:
                 raise Failure(f"{mode} {corner}: {pin} {key[2]} {kind} has variables {table_a.variables} "
@@ -418,7 +432,7 @@ def compare_pair(mode, corner):
                 entry["reference"] = (value_a, value_b, value_b - value_a, where, describe(table_a, reference))
             if entry["largest"] is None or abs(largest) > abs(entry["largest"][0]):
                 entry["largest"] = (largest, where, describe(table_a, largest_point))
-    for pin in pins_a:
+    for pin in sorted(set(pins_a) & set(pins_b)):
         label, _ = port_class(pin, pins_a[pin][0], pins_a[pin][1])
         try:
             difference = float(pins_b[pin][2]) - float(pins_a[pin][2])
@@ -429,7 +443,10 @@ def compare_pair(mode, corner):
         if entry["reference"] is None or abs(difference) > abs(entry["reference"][2]):
             entry["reference"] = (float(pins_a[pin][2]), float(pins_b[pin][2]), difference, pin, "")
             entry["largest"] = (difference, pin, "")
-    print(f"compare releases: {mode} {corner}: {len(pins_a)} pins and {len(arcs_a)} arcs paired")
+    paired = len(set(arcs_a) & set(arcs_b))
+    print(f"compare releases: {mode} {corner}: {len(set(pins_a) & set(pins_b))} pins and {paired} arcs paired")
+    if problems:
+        raise Difference(f"{mode} {corner}: {len(problems)} differences in pins or arcs between the models", rows)
     return rows
 
 
@@ -447,6 +464,10 @@ def compare_models():
         for corner in args.corners:
             try:
                 rows = compare_pair(mode, corner)
+            except Difference as difference:
+                failures.append(str(difference))
+                print(f"compare releases: FAIL {difference}")
+                rows = difference.rows
             except Failure as failure:
                 failures.append(str(failure))
                 print(f"compare releases: FAIL {failure}")
