@@ -57,6 +57,38 @@ if {[info exists ::env(PRE_REPAIR_TCL)]} {
   }
 }
 
+# Keep the drivers of the output ports
+# With release_keep_output_drivers set to 1, every cell that drives an output port is marked dont_touch ahead of
+# the stage's first repair_timing, so that no repair resizes it. The mark is saved with the database.
+rename repair_timing stage_repair_timing_unkept
+proc repair_timing {args} {
+  if {[info exists ::release_keep_output_drivers] && $::release_keep_output_drivers
+      && ![info exists ::release_drivers_kept]} {
+    set ::release_drivers_kept 1
+    set drivers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+    }
+    set drivers [lsort -unique $drivers]
+    if {[llength $drivers] == 0} {
+      puts "release stage: FAIL no driver of an output port found to keep"
+      exit 1
+    }
+    foreach inst $drivers {
+      $inst setDoNotTouch 1
+    }
+    puts "release stage: [llength $drivers] drivers of output ports kept as they are"
+  }
+  uplevel 1 [list stage_repair_timing_unkept {*}$args]
+}
+
 source $::env(STAGE_SCRIPT)
 if {[info exists ::env(PRE_REPAIR_TCL)] && ![info exists ::release_hook_done]} {
   puts "release stage: FAIL $::env(STAGE_SCRIPT) made no repair, so $::env(PRE_REPAIR_TCL) never ran"

@@ -28,3 +28,10 @@ set eco_hold_margin 7
 # analysis (func values), and keeps 10% of each slew limit in hand for the coupling that only sign-off sees.
 set release_repair_design_options {-slew_margin 10}
 set release_repair_free_ports {scan_en 0 scan_mode 0}
+
+# Drivers of the output ports
+# The first 1.1.1 layouts left 57 of the 131 ts_ output ports on an HB1xp67 hold cell: the setup repair after the
+# tree sized their BUFx2 drivers down for area while its slack allowed it, and the timing model then gave 185 ps
+# of output transition at SS into the 10 fF of the interface, against 65 ps in 1.1. The drivers that buffer_ports
+# placed are kept as they are from the first repair of each stage.
+set release_keep_output_drivers 1
