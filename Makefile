@@ -323,7 +323,8 @@ test-shift-spread:
 # Scan chain links: where their clock paths part, skew, OCV and hold slack at FF, before the repairs on the tree
 # database with estimated wires and at sign-off, and the optimism of each estimate against sign-off
 CHAIN_DIR := $(RELEASE_BUILD)/chain_links
-CHAIN_TREE_DB ?= $(if $(filter 1.1.1,$(RELEASE)),$(REV111_DIR)/cts/tree.odb,$(TREE_DB))
+# For 1.1.1 the database before the repairs is the reordered tree, since the chain list is the reordered one.
+CHAIN_TREE_DB ?= $(if $(filter 1.1.1,$(RELEASE)),$(REV111_DIR)/cts/reordered.odb,$(TREE_DB))
 CHAIN_FINAL_DB ?= $(RELEASE_DB)
 CHAIN_SPEF ?= $(SIGNOFF_RUN)/parasitics/FF.spef
 CHAIN_SESSIONS := tree_estimate_func tree_estimate_shift \

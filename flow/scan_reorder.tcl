@@ -938,6 +938,33 @@ foreach domain {clk_core hclk} {
 }
 puts "scan reorder: traced the new chains, every rule holds"
 
+# Buffer each scan input at its pin
+# The placement's port buffering leaves out ports held constant, and the functional constraints hold scan_in
+# low, so no scan_in port has a buffer of its own, and a port that meets its first flop directly breaks the
+# sign-off's port-buffer rule. In 1.0 and 1.1 the repairs happened to leave a buffer on every scan_in net, and
+# after the reorder one kept none. Each scan_in port gets a BUFx2 at its pin, which also spares the tester the
+# wire to the first flop.
+set core [$block getCoreArea]
+set inset [expr {$dbu / 2}]
+set buffered {}
+for {set index 0} {$index < $total_chains} {incr index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  lassign [port_xy $bterm] x y
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports "scan_in\[$index\]"]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name scan_in_buffer_$index \
+    -net_name scan_in_buffered_$index]
+  lappend buffered $index
+}
+foreach index $buffered {
+  lassign [trace_chain $index] flops
+  if {$flops ne [lindex $new_chains $index]} {
+    reorder_fail "chain $index changed when its scan input was buffered"
+  }
+}
+puts "scan reorder: buffered [llength $buffered] scan inputs at their pins (chains [join $buffered {, }])"
+
 # Report the new order and the hold it leaves
 report_chains reordered $new_chains
 estimate_parasitics -placement
