@@ -326,6 +326,8 @@ CHAIN_DIR := $(RELEASE_BUILD)/chain_links
 # For 1.1.1 the database before the repairs is the reordered tree, since the chain list is the reordered one.
 CHAIN_TREE_DB ?= $(if $(filter 1.1.1,$(RELEASE)),$(REV111_DIR)/cts/reordered.odb,$(TREE_DB))
 CHAIN_FINAL_DB ?= $(RELEASE_DB)
+# The hold margins of flow/settings-1.1.1.tcl, which the summary sets against the optimism of each estimate
+CHAIN_MARGINS ?= $(if $(filter 1.1.1,$(RELEASE)),--margins 10 10 7)
 CHAIN_SPEF ?= $(SIGNOFF_RUN)/parasitics/FF.spef
 CHAIN_SESSIONS := tree_estimate_func tree_estimate_shift \
   $(foreach wires,spef estimate global extract,$(foreach mode,func shift,final_$(wires)_$(mode)))
@@ -345,7 +347,7 @@ $(CHAIN_DIR)/links_%.tsv: FORCE
 
 chain-links: $(CHAIN_TABLES)
 	set -o pipefail; python3 scripts/chain_links.py --tables $(CHAIN_DIR) --chains $(SCAN_CHAINS) --records $(HOLD_RECORDS) \
-	  --layout $(RELEASE_DEF) --out $(CHAIN_DIR)/links.tsv | tee $(CHAIN_DIR)/summary.log
+	  --layout $(RELEASE_DEF) --out $(CHAIN_DIR)/links.tsv $(CHAIN_MARGINS) | tee $(CHAIN_DIR)/summary.log
 
 test-chain-links: PNR_THREADS = 4
 test-chain-links:

@@ -167,9 +167,14 @@ def main():
     parser.add_argument("--records", nargs="+", required=True, help="hold_added_*.txt of every hold repair")
     parser.add_argument("--margin-near", type=float, default=30.0,
                         help="estimated slack up to which an endpoint counts as repaired to the margin")
+    parser.add_argument("--margins", nargs=3, type=float, default=[margin for *_, margin in ESTIMATES],
+                        metavar=("TREE", "GLOBAL", "ROUTED"),
+                        help="hold margins (ps) of the repairs after the tree, after global route and after detailed "
+                             "route, as the layout's flow settings give them (default: those of the 1.0 flow)")
     parser.add_argument("--layout", help="DEF whose hold cells are counted against the records")
     parser.add_argument("--out", help="joined table of every link, from the sign-off shift session")
     args = parser.parse_args()
+    estimates = [(wires, title, stage, margin) for (wires, title, stage, _), margin in zip(ESTIMATES, args.margins)]
 
     # Read the chain list, the records and the link tables
     chains = read_chains(args.chains)
@@ -322,7 +327,7 @@ def main():
     worst_needed = {}
     for mode in MODES:
         signoff = read_endpoints(os.path.join(args.tables, f"endpoints_final_spef_{mode}.tsv"), mode, "spef")
-        for wires, title, stage, margin in ESTIMATES:
+        for wires, title, stage, margin in estimates:
             path = os.path.join(args.tables, f"endpoints_final_{wires}_{mode}.tsv")
             if wires == "global" and not os.path.isfile(path):
                 print(f"chain links: {mode:6s} {title:24s} not measured")
