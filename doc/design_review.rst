@@ -9,8 +9,10 @@ R14 come from that review and S1 to S6 from a second review of the corrected
 plan. M1 and M2 are faults that the cycle model of the reference model found
 later, in the design as first built, F1 comes from a review of the frozen
 RTL, and F2 from the sign-off's mutants. E1 to E5 come from a review of the
-plan for release 1.1, the revision register made by a metal-only change. The
-specification carries every fix below.
+plan for release 1.1, the revision register made by a metal-only change, and
+H1 to H6 from a review of the plan for release 1.1.1, the new layout that
+orders the scan chains along the clock tree. The specification carries every
+fix below.
 
 Severity is serious when the case sends a wrong or missing event, breaks a
 target or loses a transfer, and minor when it costs margin or leaves a rule
@@ -288,3 +290,58 @@ committed design.
        ``drava_trg-1.1``.
      - run 018 (views and checks on the ECO database, record rows of
        ``drava_trg-1.1`` beside those of ``drava_trg``)
+   * - H1
+     - A shift-mode exception on scan-flop data pins, put in the one shift
+       SDC that the 1.0 flow also reads, removes the 153 synchronizer D-pin
+       hold cells from the 1.0 rebuild, so ``make base`` no longer gives the
+       released layout and the 1.1 frozen start moves.
+     - serious
+     - The constraints do not change, and the crossing-class hold cells stay.
+       Every flow file that the 1.0 and 1.1 builds read keeps its content;
+       1.1.1 runs the same stage scripts through ``flow/release_stage.tcl``
+       with its own settings, pins and reorder.
+     - ``make base`` and ``make eco`` check the rebuilt 1.0 and 1.1 DEF and
+       GDS against the released checksums (run 023)
+   * - H2
+     - A new tree can land anywhere under 350 ps, so a chip closed with 1.1's
+       model sees its port timing move by the latency change, and the chain
+       order changes the test patterns.
+     - serious
+     - The tree is built by the same settings. Mean clk_core and hclk
+       register arrivals at SS and FF within 15 ps of 1.1's; the timing
+       models are compared arc by arc per port class; the chain list is a
+       view and the integration notes say that patterns must be generated
+       again.
+     - ``make compare-arrivals`` and ``make compare-models`` (run 024),
+       *Drava-TRG integration*, section Release 1.1.1 against 1.1
+   * - H3
+     - The functional repair runs before the shift repair and pads scan-input
+       links too, and the flow records those cells as functional, so a
+       reorder placed only before the shift repair, and a count by the
+       repair's mode, miss them.
+     - serious
+     - The reorder runs right after the tree, before either repair, and every
+       recorded hold cell is counted in the class of its worst hold path over
+       both modes, as in run 016.
+     - ``make hold-classes`` (run 024), ``make chain-links`` (runs 020 and
+       024)
+   * - H4
+     - A synchronizer first stage on one leaf and its second stage on another
+       forces a link across leaves that the grouping cannot avoid.
+     - moderate
+     - The stitch rules win over the leaf grouping, and forced links are
+       reported.
+     - ``make check-chain-order`` and the reorder's log (7 forced links, runs
+       022 and 024), the floorplan check's chain rules and the scan shift check
+   * - H5
+     - Removing about 6,000 hold cells raises the SLVT share by about 9%.
+     - moderate
+     - Not a risk at 4.90%; the share is reported before and after.
+     - own SLVT check (run 024)
+   * - H6
+     - A D-pin exception over every scan flop would hide paths beyond the 153
+       that need it, and an assertion on the bench's own scan_en stimulus
+       could not fail.
+     - moderate
+     - Withdrawn with H1: no exception is added in 1.1.1.
+     - the sign-off's exceptions check (17 exceptions, as in 1.1, run 024)

@@ -128,10 +128,17 @@ minutes, once ``make base`` has shown that database byte for byte that of the
    violations, antennas and opens, and writes the database and netlist
    (``flow/eco_finish.tcl``). The GDS is streamed as for 1.0.
 
-``make check-eco-layout`` then proves that every cell, pin, via rule, the
-power grid and the wiring of all 74,677 other nets equal those of 1.0, that
-each of the 15 edited nets lost exactly the paths that the trim removed or
-handed over, and that no layer from V3 up changed.
+``make check-eco-layout`` then proves that the via rules and non-default
+rules that draw below V3, the power grid and the wiring of all 74,677 other
+nets on V0 to M3 equal those of 1.0, that each of the 15 edited nets lost
+exactly the paths that the trim removed or handed over and kept the rest,
+and that the listed nets changed no layer from V3 up. The cells, the pins
+and every layer from V3 up are left to the sign-off's frozen check, which
+compares them with the 1.0 final DEF; the ECO layout check no longer repeats
+that (a8796f9). ``make test-check-eco-layout`` runs its five failing cases
+in ``tests/check_eco_layout/``: a held net's M2 wire moved by a track, an
+edited net's M4 wire dropped, an edited net's M2 wire dropped that the trim
+did not report, a handed path lost and a pin left where it was.
 
 ================================  ============================================
 Item                              Result

@@ -10,26 +10,38 @@ north edge. This guide gives what you receive for chip integration and what
 the chip must provide. The ports and registers are specified in *Drava-TRG
 interface* and the behaviour in *Drava-TRG specification*.
 
-The hand-off layout is that of release 1.1, which adds the REVISION register
-to the layout of release 1.0 by a change of M1 to M3 alone (*Drava-TRG
-release 1.1, metal-only change*). It passed the whole sign-off of run 018
-with the out folder ``full-1.1``. The 1.0 layout, built from 8f1302b, passed
-that of run 016 with the out folder ``full``. The change moves no cell, pin
-or clock wire, so the figures measured on the 1.0 layout in this guide hold
-for 1.1 too, to the digits shown, except where a table says otherwise. Each
-figure stands once, in a table that names its source. Figures that rest on
-the typical-only SRAM timing view are estimates.
+The hand-off layout is that of release 1.1.1, a new layout of the release 1.1
+RTL with the scan chains ordered along the clock tree, which removes most of
+the hold cells on the chains (*Drava-TRG specification*, section Release
+1.1.1). It has the ports, pins, pin order, outline, function and register map
+of 1.1, so it replaces 1.1 in the chip as it stands, and REVISION still reads
+0x0000_0101. Its clock arrivals, timing model and chain order differ from
+1.1's, as section Release 1.1.1 against 1.1 gives in full, and the chip's test
+patterns must be generated again from its chain list. Its whole sign-off
+(run 024, out folder ``full-1.1.1``) passed every check except the testbench
+on the final netlist, which misses one event after power-up from one of the
+simulator's random start states. The RTL bench fails the same way from
+another start state, so the cause lies in the 1.1 RTL. Until the RTL is
+mended, release 1.1.1 is not signed off, and the signed-off hand-off stays
+release 1.1 (``make views RELEASE=1.1``). Release 1.1 added the
+REVISION register to the layout of release 1.0 by a change of M1 to M3 alone
+(*Drava-TRG release 1.1, metal-only change*) and passed the whole sign-off of
+run 018; release 1.0 passed that of run 016. Each figure stands once, in a
+table that names its source, and is of release 1.1.1 unless the table says
+otherwise. Figures that rest on the typical-only SRAM timing view are
+estimates.
 
 Views
 =====
 
 
-``make views`` builds the views of release 1.1 in ``build/rev1.1/views/`` from
-the ECO database, and ``make views RELEASE=1.0`` those of release 1.0 in
-``build/views/`` from the 1.0 final database. The abstracts of the two
-releases have the same pins and shapes. It takes about a minute and a half on four threads once
-the layout exists, and ``make signoff`` builds them first. The figures in
-this section come from the views of run 016.
+``make views`` builds the views of release 1.1.1 in ``build/rev1.1.1/views/``
+from its final database, ``make views RELEASE=1.1`` those of release 1.1 in
+``build/rev1.1/views/`` from the ECO database, and ``make views RELEASE=1.0``
+those of release 1.0 in ``build/views/``. The abstracts of the three releases
+have the same pins and shapes. It takes about two minutes once the layout
+exists, and ``make signoff`` builds them first. The figures in this section
+come from the views of run 024.
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +78,10 @@ this section come from the views of run 016.
    * - Clock offset table
      - ``doc/clock_offsets.rst``
      - from the routed tree; no offset is scheduled
-   * - Scan chain order
-     - ``build/place/scan_chains.txt``
-     - chain, clock, length, first and last flop
+   * - Scan chain list
+     - ``drava_trg_scan_chains.txt``
+     - every chain from its scan_in port to its scan_out port, flop by flop,
+       with the inverters on each link, traced from the final DEF
 
 The kit's extraction rules hold one density model and no corners, so one
 SPEF serves SS, TT and FF. The SDC files read in any timer without the
@@ -104,31 +117,31 @@ maximum clock tree path at an ideal input edge, without derates).
      - Insertion, earliest to latest sink (ps)
    * - clk_core
      - SS
-     - 280.9
-     - 251.3 to 282.9
+     - 269.8
+     - 242.1 to 272.7
    * - clk_core
      - TT
-     - 220.9
-     - 200.5 to 226.1
+     - 212.3
+     - 193.1 to 216.2
    * - clk_core
      - FF
-     - 189.2
-     - 172.1 to 196.4
+     - 182.0
+     - 166.5 to 187.1
    * - hclk
      - SS
-     - 149.4
-     - 130.6 to 140.6
+     - 151.9
+     - 130.2 to 140.3
    * - hclk
      - TT
-     - 116.2
-     - 102.9 to 110.8
+     - 118.3
+     - 103.5 to 111.6
    * - hclk
      - FF
-     - 98.7
-     - 88.4 to 95.4
+     - 100.9
+     - 89.5 to 97.2
    * - scan_clk (shift)
      - SS, TT, FF
-     - 303.9, 229.3, 189.4
+     - 294.2, 223.6, 186.6
      -
 
 The mean arrival includes the BUFx2 that drives the clock pin, and the
@@ -141,8 +154,260 @@ Model accuracy
 ``make check-timing-model`` times each model in a one-instance wrapper under
 the same constraints and compares it with flat timing of the routed netlist
 and SPEF, one corner a session. Every port class agreed within 3 ps at SS
-and FF in run 016, in setup and hold. ``make check-abstract`` compares the
+and FF in run 024, in setup and hold. ``make check-abstract`` compares the
 abstract with the final DEF and reads it in the router.
+
+Release 1.1.1 against 1.1
+=========================
+
+Drop-in
+-------
+
+The sign-off of run 024 started from the 1.1 final DEF and found no change
+in the ports, the pins, the pin order or the outline, and proved the 1.1.1
+netlist equal to the 1.1 RTL. The function, the register map and the
+REVISION value are those of 1.1. The layout was placed and routed again, so
+every mask changes. What the chip sees differently is the clock arrivals,
+the timing model and the chain order below.
+
+Clock arrivals
+--------------
+
+``make arrivals`` reads the mean register and SRAM clock arrival of a
+release from its database and the parasitics of its whole sign-off run, one
+corner a session, and ``make compare-arrivals`` compares two releases. The
+new tree is built by the same settings as 1.1's, and every mean lies within
+the 15 ps that the plan allows (run 024, 1.1 from the parasitics of its own
+sign-off configuration on the rebuilt 1.1 layout):
+
+.. list-table:: Mean clock arrival at the clock pins, release 1.1 against 1.1.1 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Corner
+     - Pins 1.1/1.1.1
+     - Mean 1.1
+     - Mean 1.1.1
+     - 1.1.1 - 1.1
+     - Range 1.1
+     - Range 1.1.1
+   * - clk_core
+     - registers
+     - SS
+     - 13126/13126
+     - 283.9
+     - 270.9
+     - -13.03
+     - 272.9 to 293.0
+     - 261.1 to 280.9
+   * - clk_core
+     - registers
+     - FF
+     - 13126/13126
+     - 192.1
+     - 183.4
+     - -8.63
+     - 183.9 to 202.1
+     - 177.6 to 191.4
+   * - clk_core
+     - srams
+     - SS
+     - 10/10
+     - 288.3
+     - 274.7
+     - -13.53
+     - 280.8 to 294.0
+     - 268.3 to 279.5
+   * - clk_core
+     - srams
+     - FF
+     - 10/10
+     - 196.6
+     - 185.2
+     - -11.35
+     - 189.4 to 202.0
+     - 177.9 to 189.9
+   * - hclk
+     - registers
+     - SS
+     - 381/381
+     - 149.5
+     - 152.5
+     - +2.97
+     - 147.2 to 150.6
+     - 150.6 to 153.5
+   * - hclk
+     - registers
+     - FF
+     - 381/381
+     - 99.0
+     - 101.6
+     - +2.66
+     - 97.0 to 100.2
+     - 99.3 to 103.0
+
+A chip balanced for 1.1 therefore sees the block's clk_core registers about
+9 to 13 ps earlier (the SRAMs 11 to 14 ps) and its hclk registers about 3 ps later. The port
+budgets of the interface stay as they are, because the block's constraints
+count them from each release's own mean arrival.
+
+Timing model
+------------
+
+``make compare-models`` compares the 1.1.1 views with the 1.1 views arc by
+arc, in each mode at each corner. The functional models have the same 385
+pins and the same 717 arcs. The table gives, for the arc of each port class
+that changed most, its value at 20 ps of input transition and at the
+interface's load (10 fF on the ``ts_`` outputs, 5 fF on the other outputs),
+1.1, 1.1.1 and the change, and the largest change anywhere in that arc's
+tables (run 024, ps unless marked).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 22 20
+
+   * - Ports
+     - Arc
+     - SS: 1.1, 1.1.1, change
+     - FF: 1.1, 1.1.1, change
+     - Largest change, SS, FF
+   * - clocks (func)
+     - clock tree path, late
+     - 306.91, 295.36, -11.55
+     - 210.87, 199.21, -11.66
+     - -12.07, -12.01
+   * - ``smp_`` inputs (func)
+     - setup
+     - -22.63, 54.43, +77.06
+     - -49.51, -8.48, +41.03
+     - +77.84, +41.72
+   * - ``smp_`` inputs (func)
+     - hold
+     - 163.19, 89.02, -74.17
+     - 133.10, 98.39, -34.71
+     - -74.96, -35.52
+   * - ``ts_`` outputs (func)
+     - clock to output, late
+     - 471.83, 427.13, -44.70
+     - 282.40, 260.51, -21.90
+     - -45.34, -23.02
+   * - ``ts_`` outputs (func)
+     - output transition
+     - 65.12, 79.65, +14.53
+     - 30.73, 34.14, +3.40
+     - +130.90, +31.38
+   * - ``ahb_`` inputs (func)
+     - setup
+     - 810.35, 715.45, -94.90
+     - 105.72, 67.49, -38.23
+     - -99.05, -53.89
+   * - ``ahb_`` inputs (func)
+     - hold
+     - -173.20, -100.46, +72.74
+     - -46.33, -11.47, +34.86
+     - +88.89, +51.98
+   * - ``ahb_`` outputs (func)
+     - clock to output, late
+     - 1024.48, 741.41, -283.07
+     - 504.27, 383.01, -121.26
+     - -284.76, -122.72
+   * - resets (func)
+     - setup
+     - -193.66, -28.51, +165.15
+     - -143.46, -58.69, +84.77
+     - +166.08, +85.44
+   * - ``smp_`` inputs (func)
+     - pin capacitance (fF)
+     - 4.73, 0.43, -4.31
+     - 4.80, 0.46, -4.34
+     - -4.31, -4.34
+   * - scan_in (shift)
+     - setup
+     - -125.30, 8.75, +134.05
+     - -98.23, -26.20, +72.03
+     - +151.94, +82.55
+   * - scan_in (shift)
+     - hold
+     - 192.50, 77.74, -114.76
+     - 139.81, 76.06, -63.75
+     - -131.85, -73.25
+   * - scan_out (shift)
+     - clock to output, late
+     - 584.23, 761.01, +176.78
+     - 338.02, 421.68, +83.66
+     - +178.65, +84.32
+   * - scan_in (shift)
+     - pin capacitance (fF)
+     - 18.47, 5.45, -13.02
+     - 18.68, 5.88, -12.81
+     - -13.02, -12.81
+
+What this means for the chip:
+
+* The sample bus must settle up to 77 ps earlier at SS than 1.1 needed on
+  its most changed pin (``smp_valid``), and may change up to 74 ps earlier
+  after the edge. Both stay inside the interface's budgets, which the
+  sign-off checks, but a chip that was timed with the 1.1 model must be timed
+  again.
+* The events leave up to 45 ps earlier at SS. Every ``ts_`` port is driven by a
+  BUFx2, as in 1.1, and the output transitions are 1.1's except on
+  ``ts_event0[56]``, whose driver was the low-Vt BUFx2 in 1.1 and is the
+  regular-Vt one now: 80 ps at 10 fF where 1.1 gave 65 ps, and 131 ps more
+  at the largest load of its table. ``ts_valid1`` and ``ts_origin`` keep
+  their low-Vt drivers.
+* The AHB ports gain margin: inputs need up to 95 ps less setup at SS, and
+  read data leaves up to 283 ps earlier.
+* The reset pins' setup check against their clocks rises by up to 165 ps at
+  SS, to -28.5 ps. The pins are asynchronous and bounded at 700 ps inside the
+  block, which the sign-off met; only a chip that times the reset release
+  against the clock sees the change.
+* In shift mode, the scan inputs need up to 134 ps more setup and 115 ps less
+  hold at SS, and ``scan_out[12]`` leaves up to 177 ps later (761 ps after
+  scan_clk at SS), against the 10 ns shift cycle. Each scan_in pin now has
+  its own buffer beside it, so a pin loads the tester with at most 5.9 fF,
+  where 1.1 had up to 18.7 fF; the sample bus pins load the chip with at most
+  0.5 fF against 4.8 fF.
+
+The shift-mode models differ in their arc set as well as in their values.
+In shift mode scan_mode makes ``rst_ahb_n`` drive the AHB reset directly,
+which reaches the AHB outputs through combinational logic, and the new
+netlist has other senses on those paths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arc (shift mode, every corner)
+     - 1.1
+     - 1.1.1
+   * - ``rst_ahb_n`` to each of ``ahb_hrdata[31:0]``, combinational
+     - positive unate
+     - positive and negative unate
+   * - ``rst_ahb_n`` to ``ahb_hreadyout``, combinational
+     - positive unate
+     - positive and negative unate
+   * - ``rst_ahb_n`` to ``ahb_hresp``, combinational
+     - positive and negative unate
+     - positive unate
+
+These are 68 arcs of each shift model (34 arcs, each with its early copy);
+``make compare-models`` lists them and fails on them, as it should on any
+arc that only one release has. The AHB outputs carry nothing in shift mode,
+so no test of the chip depends on them. Every other shift-mode arc is paired
+and its tables are in the table that the command writes
+(``build/releases/models_1.1_1.1.1.txt``).
+
+Scan chains and test patterns
+-----------------------------
+
+The chains keep their ports, count, lengths and clocks (section Scan), but
+the order of the flops in each chain changes. Test patterns generated for
+1.1 do not apply to 1.1.1: you must generate them again from the chain list
+of the 1.1.1 views, ``drava_trg_scan_chains.txt``, which lists each chain
+from its scan_in port to its scan_out port, flop by flop, with the inverters
+on each link. The own scan shift check shifted every chain of this list
+through the routed netlist (run 024).
 
 
 Registers and revisions
@@ -508,22 +773,25 @@ while scan_en changes. In scan_mode each reset pin drives its domain's reset
 directly. The flops have only a QN output, so every stage inverts. The six
 asynchronous stages of the reset synchronizers are not in the chains.
 
-.. list-table:: Chains of run 016 (placed scan chain order)
+.. list-table:: Chains of release 1.1.1 (chain list view, run 024)
    :header-rows: 1
    :widths: 40 20 40
 
    * - Chains
      - Domain
      - Flops
-   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+   * - 0 to 9
      - clk_core
      - 871 each
-   * - 2, 5, 8, 11, 14
+   * - 10 to 14
      - clk_core
      - 870 each
    * - 15
      - hclk
      - 373
+
+In release 1.1 the 870-flop chains were 2, 5, 8, 11 and 14, and each chain
+held other flops in another order.
 
 A load takes as many scan_clk cycles as the longest chain has flops, 8.71 us
 at 100 MHz with these lengths.
@@ -536,7 +804,9 @@ units, for changes in metal only. Each group has inverters, NAND2, NOR2, an
 AO22 that serves as a 2:1 multiplexer, buffers, tie cells and four clk_core
 scan flops on the clk_core tree, and the group beside the AHB slave also has
 four hclk flops. Their inputs are tied and their outputs open, and no chain
-includes them.
+includes them. Release 1.1 used ten of them for the REVISION register; in
+release 1.1.1 that logic is synthesized with the rest, and every spare is
+free.
 
 Power
 =====
@@ -566,8 +836,8 @@ their Liberty views. Peak current and dynamic drop have not been analysed.
 Figures
 =======
 
-Every figure below is from run 016 and the whole sign-off run of its layout
-(out folder ``full``), unless the source says otherwise.
+Every figure below is from run 024, the whole sign-off run of the 1.1.1
+layout (out folder ``full-1.1.1``), unless the source says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -578,44 +848,43 @@ Every figure below is from run 016 and the whole sign-off run of its layout
      - Source
    * - Power on the workload, func, SS
      - 70.4 mW, 55.8 mW of it in the SRAMs
-     - sign-off out full, power
+     - sign-off out full-1.1.1, power
    * - Current at 0.63 V on the workload, SS
      - 112 mA (70.4 mW / 0.63 V)
      - derived from the power
    * - Static drop, VDD, SS, ideal supplies at the M9 pins
-     - 2.15% (13.6 mV)
-     - sign-off out full, ir
+     - 1.84% (11.6 mV)
+     - sign-off out full-1.1.1, ir
    * - Static drop, VSS, SS, ideal supplies at the M9 pins
-     - 1.59% (10.0 mV)
-     - sign-off out full, ir
+     - 1.47% (9.3 mV)
+     - sign-off out full-1.1.1, ir
    * - Chip's share of the 3%, VDD
-     - 0.85% (5.3 mV)
+     - 1.16% (7.3 mV)
      - 3% less the VDD drop
    * - Chip's share of the 3%, VSS
-     - 1.41% (8.9 mV)
+     - 1.53% (9.6 mV)
      - 3% less the VSS drop
    * - Setup slack, func, SS
-     - +60.8 ps
-     - sign-off out full, slack
+     - +58.1 ps
+     - sign-off out full-1.1.1, slack
    * - Output setup slack, ``ts_`` ports, func, SS
-     - +211.3 ps
-     - sign-off out full, slack
+     - +172.8 ps
+     - sign-off out full-1.1.1, slack
    * - Hold slack, both modes, FF
-     - +13.8 ps
-     - sign-off out full, slack
-   * - Setup slack, shift, SS
-     - +625.1 ps
-     - sign-off out full, slack
+     - +9.7 ps
+     - sign-off out full-1.1.1, slack
+   * - Setup and recovery slack, shift, SS
+     - +495.9 ps (reset recovery)
+     - sign-off out full-1.1.1, slack
    * - Clock-pin slew, TT
-     - 34.6 ps (limit 60)
-     - sign-off out full, clocks
-   * - Latency from the edge that registers the last word of a block to its
-       event at the east pins, both edges counted, without contention
+     - 32.7 ps (limit 60)
+     - sign-off out full-1.1.1, clocks
+   * - Latency from the edge that registers the last word of a block to its event at the east pins, both edges counted, without contention
      - 17 clk_core cycles
-     - sign-off out full, bench
+     - sign-off out full-1.1.1, bench
    * - Cells placed, cell area, utilization
-     - 73,656 (694 spares), 10,870 um2, 56.0%
-     - sign-off out full, placement
+     - 66,374 (694 spares), 10,520 um2, 55.2%
+     - sign-off out full-1.1.1, placement
    * - Signal wire per layer
      - M2 to M7 only, none on M1, M8, M9
-     - sign-off out full, routing
+     - sign-off out full-1.1.1, routing

@@ -1,6 +1,6 @@
-============================
-Drava-TRG releases 1.1, 1.0
-============================
+==================================
+Drava-TRG releases 1.1.1, 1.1, 1.0
+==================================
 
 Drava-TRG is the trigger edge finder of one input channel of the 16 GS/s
 acquisition ASIC: sixteen 8-bit samples per 1.0 GHz clock into a ring of eight
@@ -8,6 +8,136 @@ SRAM banks, a search of the block extrema for level crossings with hysteresis,
 two refinement engines that time each crossing to 1/64 sample, and two
 time-stamp events per cycle to the acquisition memory controller. It is one
 flat ASAP7 block with ten SRAM macros.
+
+Release 1.1.1
+=============
+
+Release 1.1.1 is a new layout of the 1.1 RTL, which does not change. It
+orders the scan chains along the clock tree right after the tree is built,
+ahead of both hold repairs, so that the chain links no longer cross from one
+branch of the tree to another, and repairs hold with margins measured on the
+1.1 layout (*Drava-TRG specification*, section Release 1.1.1). It has the
+ports, pins, pin order, outline, function and register map of 1.1, and
+REVISION still reads 0x0000_0101. Every mask changes. The clock arrivals, the
+timing model and the chain order differ from 1.1's, and the chip's test
+patterns must be generated again from the chain list view (*Drava-TRG
+integration*, section Release 1.1.1 against 1.1).
+
+=========================  ===================================================
+Target                     What it builds
+=========================  ===================================================
+``make base``, ``eco``     the 1.0 and 1.1 layouts, each checked byte for byte
+                           against its sign-off
+``make rev1.1.1-layout``   the 1.1.1 layout in ``build/rev1.1.1/``
+``make views``             the 1.1.1 views in ``build/rev1.1.1/views/``, as
+                           listed for 1.0 below, and the chain list
+``make signoff``           all of the above, the whole 1.1.1 sign-off, the own
+                           checks, the floorplan check and the checks of the
+                           views
+=========================  ===================================================
+
+Add ``SIGNOFF_FLAGS=--release`` to ``make signoff`` for the release bars.
+``RELEASE=1.1`` and ``RELEASE=1.0`` give those releases' views and sign-off
+from the same checkout.
+
+Release 1.1.1 is not signed off. Its whole sign-off (run 024, at 97a4fc5)
+passed every check except the testbench on the final netlist: the 8 runs
+that start from the simulator's random state of seed 1 miss one event after
+power-up. The RTL testbench misses the same event from seed 48 on
+``reset_core``, so the cause lies in the 1.1 RTL, which this release may not
+change. The runs stand in ``tb/pending``, so ``make signoff`` ends in SIGNOFF
+OPEN and a run under the release bars fails until the RTL is mended. The own
+checks, the floorplan check and the checks of the views passed.
+
+Before and after, with the run of each figure (1.1: runs 016, 018 and 023;
+1.1.1: run 024):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Figure
+     - 1.1 (run)
+     - 1.1.1 (run 024)
+   * - Scan-shift hold cells (at most 658)
+     - 6,581 (016)
+     - 158
+   * - Recorded hold cells, share of cell area (under 2.0%)
+     - 8,420, 4.67% (016)
+     - 1,888, 1.19%
+   * - Standard-cell power at SS (lower than 1.1)
+     - 14.614 mW (023)
+     - 14.536 mW
+   * - Hold cells' part of it
+     - 0.399 mW (023)
+     - 0.297 mW
+   * - Mean clk_core arrival SS, FF (within 15 ps)
+     - 283.9, 192.1 ps (023)
+     - 270.9, 183.4 ps
+   * - Mean hclk arrival SS, FF (within 15 ps)
+     - 149.5, 99.0 ps (023)
+     - 152.5, 101.6 ps
+   * - Setup WNS func at SS, TNS
+     - +60.8 ps, 0 (018)
+     - +58.1 ps, 0
+   * - Setup and recovery WNS shift at SS
+     - +625.1 ps (018)
+     - +495.9 ps
+   * - Hold WNS at FF and SS, both modes
+     - +13.8, +34.2 ps (018)
+     - +9.7, +28.9 ps
+   * - Bench on the final netlist
+     - pass (018)
+     - 8 of 24 runs fail
+   * - clk_core insertion, skew (own check)
+     - 312.4, 22.9 ps (023)
+     - 301.6, 23.1 ps
+   * - SLVT share of cells
+     - 4.90% (016)
+     - 5.55%
+   * - Cells synthesized, placed
+     - 58,178, 73,656 (016)
+     - 57,834, 66,374
+   * - Cell area
+     - 10,869.8 um2 (016)
+     - 10,520.3 um2
+   * - Utilization placed, at sign-off
+     - 54.5%, 56.0% (016)
+     - 54.5%, 55.2%
+   * - Wire length
+     - 600,287 um (018)
+     - 598,187 um
+   * - Scan wire, cells on the links
+     - 37,538.8 um, 6,724 (023)
+     - 52,569.2 um, 293
+   * - Longest chain, shift cycles
+     - 871, 871 (023)
+     - 871, 871
+   * - Static IR drop at SS, power
+     - 2.15%, 70.4 mW (018)
+     - 1.84%, 70.4 mW
+   * - DRC, LVS, router violations
+     - 0, pass, 0 (018)
+     - 0, pass, 0
+   * - Coverage, mutants
+     - 98.4%, 98.0%; 29 of 30 (018)
+     - 98.4%, 98.0%; 29 of 30
+
+Hold cells by class, each in the class of its worst hold path over both modes
+at FF: ingest to the bank write pins 1,053 and 1,014, SRAM address and
+enables 63 and 46, scan shift 6,581 and 158, reset paths 1 and 0, crossing
+paths 153 and 107, other 569 and 563 (1.1 and 1.1.1).
+What is open in 1.1.1 is what was open in 1.0 (below), and:
+
+* The 1.1 RTL can miss one event after power-up from some initial states
+  that the first reset does not clear, which keeps 1.1.1 from sign-off.
+* The timing model differs from 1.1's at the ports, and in shift mode in 34
+  reset-to-AHB-output arcs. *Drava-TRG integration* lists every difference.
+* The chains start and end as far from their scan pins as in 1.1, and their
+  wire is 40% longer.
+* The hold margins rest on the optimism of the flow's estimates measured on
+  the 1.1 layout, which the 1.1.1 layout exceeds by up to 1.9 ps.
+
 
 Release 1.1
 ===========

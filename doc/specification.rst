@@ -950,7 +950,10 @@ Every rule of the stitch stays and wins over the grouping: 15 clk_core chains
 and one hclk chain, lengths within one flop in each domain, each synchronizer
 first stage followed by its own second stage and never last in a chain, spare
 flops outside the chains and each chain ending at its scan_out path. Only the
-scan inputs and the chain ends are connected again, and no cell moves.
+scan inputs and the chain ends are connected again, and no cell moves. Each
+scan_in port then gets a BUFx2 at its pin, because the placement buffers no
+port that the functional constraints hold constant, and the sign-off wants a
+buffer between every port and its logic.
 
 Margins and pins
 ----------------
@@ -966,7 +969,10 @@ shift mode times while the scan input is selected, stay.
 
 The pin script places unordered pin groups by the netlist's connections, so
 the 1.1.1 floorplan takes the pins of the 1.1 layout instead. The clock tree is
-built by the same settings, to the same latency as 1.1's within 15 ps.
+built by the same settings, to the same latency as 1.1's within 15 ps. The
+cells that drive the output ports keep the BUFx2 that the placement gave
+them: the repairs after the tree may not resize them, since a smaller driver
+meets the interface's 10 fF but slows the edge for the chip.
 
 References
 ==========

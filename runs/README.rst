@@ -241,6 +241,61 @@ first column.
      - 0
      - 73,656
      - 10,870
+   * - `020-chain-link-hold`_
+     - 7b118ef
+     - chain links of the 1.1 layout measured
+     - n/m
+     - n/m
+     - n/m
+     - +14.3 (FF, SI pins)
+     - n/m
+     - n/m
+     - 73,656
+     - 10,870
+   * - `021-release-1.0-whole-signoff`_
+     - 71738c2
+     - whole 1.0 sign-off again (PASS)
+     - +60.8
+     - 0
+     - +625.1
+     - +13.8 (FF)
+     - none
+     - 0
+     - 73,656
+     - 10,870
+   * - `022-release-1.1.1-first-layouts`_
+     - cb55874
+     - 1.1.1 layouts; first sign-off stopped (FAIL frozen, electrical)
+     - +34.9 (flow)
+     - 0
+     - +559.0 (flow)
+     - +10.4 (flow)
+     - none
+     - n/m
+     - n/m
+     - n/m
+   * - `023-release-1.1.1-second-layout-signoff`_
+     - c5eb042
+     - second 1.1.1 layout, whole sign-off (PASS), not released
+     - +48.5
+     - 0
+     - +7,205.6
+     - +10.1 (FF)
+     - none
+     - 0
+     - 66,794
+     - 10,503
+   * - `024-release-1.1.1-layout-signoff`_
+     - 97a4fc5
+     - third and fourth 1.1.1 layouts; whole sign-off FAIL on the netlist bench from one seed (RTL cause)
+     - +58.1
+     - 0
+     - +495.9
+     - +9.7 (FF)
+     - none
+     - 0
+     - 66,374
+     - 10,520
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -261,3 +316,8 @@ first column.
 .. _017-release: 017-release.rst
 .. _018-release-1.1-eco: 018-release-1.1-eco.rst
 .. _019-release-1.1: 019-release-1.1.rst
+.. _020-chain-link-hold: 020-chain-link-hold.rst
+.. _021-release-1.0-whole-signoff: 021-release-1.0-whole-signoff.rst
+.. _022-release-1.1.1-first-layouts: 022-release-1.1.1-first-layouts.rst
+.. _023-release-1.1.1-second-layout-signoff: 023-release-1.1.1-second-layout-signoff.rst
+.. _024-release-1.1.1-layout-signoff: 024-release-1.1.1-layout-signoff.rst

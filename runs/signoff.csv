@@ -29,3 +29,18 @@ drava_trg-1.1,setup_slack_ns,0.060757
 drava_trg-1.1,synth_cells,57834
 drava_trg-1.1,timed_endpoints,56588
 drava_trg-1.1,wire_length_um,600287
+drava_trg-1.1.1,bench_crossings_per_kcycle,1831
+drava_trg-1.1.1,bench_latency_cycles,17
+drava_trg-1.1.1,cell_area_um2,10520.3
+drava_trg-1.1.1,core_area_um2,42287.6
+drava_trg-1.1.1,die_area_um2,43198.9
+drava_trg-1.1.1,excepted_endpoints,210
+drava_trg-1.1.1,exceptions,17
+drava_trg-1.1.1,hold_slack_ns,0.009656
+drava_trg-1.1.1,max_delays_ns,0.7
+drava_trg-1.1.1,period_ns,1
+drava_trg-1.1.1,power_mw,70.3852
+drava_trg-1.1.1,setup_slack_ns,0.058115
+drava_trg-1.1.1,synth_cells,57834
+drava_trg-1.1.1,timed_endpoints,56588
+drava_trg-1.1.1,wire_length_um,598187
