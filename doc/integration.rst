@@ -19,11 +19,12 @@ of 1.1, so it replaces 1.1 in the chip as it stands, and REVISION still reads
 1.1's, as section Release 1.1.1 against 1.1 gives in full, and the chip's test
 patterns must be generated again from its chain list. Its whole sign-off
 (run 024, out folder ``full-1.1.1``) passed every check except the testbench
-on the final netlist, which misses one event after power-up from one of the
-simulator's random start states. The RTL bench fails the same way from
-another start state, so the cause lies in the 1.1 RTL. Until the RTL is
-mended, release 1.1.1 is not signed off, and the signed-off hand-off stays
-release 1.1 (``make views RELEASE=1.1``). Release 1.1 added the
+on the final netlist, which misses the first events after power-up from one
+of the simulator's random start states, as the RTL does from another. The
+testbench holds the reset pins low at power-up for less than the four hclk
+cycles that section Resets asks of you. Until that is settled, release 1.1.1
+is not signed off, and the signed-off hand-off stays release 1.1 (``make
+views RELEASE=1.1``). Release 1.1 added the
 REVISION register to the layout of release 1.0 by a change of M1 to M3 alone
 (*Drava-TRG release 1.1, metal-only change*) and passed the whole sign-off of
 run 018; release 1.0 passed that of run 016. Each figure stands once, in a
@@ -692,7 +693,10 @@ after the pin rises. The clocks must run during reset, because every register
 behind the synchronizers resets synchronously.
 
 At power-up you must hold both pins low together for at least four hclk
-cycles (16 clk_core cycles) with both clocks running. While ``rst_ahb_n`` is
+cycles (16 clk_core cycles) with both clocks running. A shorter power-up
+reset can let the configuration handshake's power-up state reach the core,
+which then arms with a random configuration before your first COMMIT and
+loses the events of the first blocks after it (run 024). While ``rst_ahb_n`` is
 low, keep the bus IDLE with ``ahb_hready`` high at one hclk edge at least. The
 address-phase registers have no reset, so a bus that loops HREADYOUT straight
 back to HREADY without a default slave can start from a transfer that was

@@ -41,13 +41,16 @@ Add ``SIGNOFF_FLAGS=--release`` to ``make signoff`` for the release bars.
 from the same checkout.
 
 Release 1.1.1 is not signed off. Its whole sign-off (run 024, at 97a4fc5)
-passed every check except the testbench on the final netlist: the 8 runs
-that start from the simulator's random state of seed 1 miss one event after
-power-up. The RTL testbench misses the same event from seed 48 on
-``reset_core``, so the cause lies in the 1.1 RTL, which this release may not
-change. The runs stand in ``tb/pending``, so ``make signoff`` ends in SIGNOFF
-OPEN and a run under the release bars fails until the RTL is mended. The own
-checks, the floorplan check and the checks of the views passed.
+passed every check except the testbench on the final netlist. The 8 runs
+that start from the simulator's random state of seed 1 miss the events of
+the first blocks after power-up, and the RTL testbench misses them from seed
+48. The testbench holds both reset pins low at power-up for 1.7 hclk cycles,
+under the four cycles that *Drava-TRG integration* asks, and from some
+power-up states a stale configuration request then arms the core before the
+first COMMIT. Neither the locked testbench nor the RTL may change in this
+release, so the runs stand in ``tb/pending``, ``make signoff`` ends in
+SIGNOFF OPEN and a run under the release bars fails. The own checks, the
+floorplan check and the checks of the views passed.
 
 Before and after, with the run of each figure (1.1: runs 016, 018 and 023;
 1.1.1: run 024):
@@ -129,8 +132,9 @@ enables 63 and 46, scan shift 6,581 and 158, reset paths 1 and 0, crossing
 paths 153 and 107, other 569 and 563 (1.1 and 1.1.1).
 What is open in 1.1.1 is what was open in 1.0 (below), and:
 
-* The 1.1 RTL can miss one event after power-up from some initial states
-  that the first reset does not clear, which keeps 1.1.1 from sign-off.
+* A power-up reset shorter than four hclk cycles can let a stale
+  configuration request arm the core, and the testbench's is that short,
+  which keeps 1.1.1 from sign-off.
 * The timing model differs from 1.1's at the ports, and in shift mode in 34
   reset-to-AHB-output arcs. *Drava-TRG integration* lists every difference.
 * The chains start and end as far from their scan pins as in 1.1, and their

@@ -65,10 +65,24 @@ RTL                                         48 of seeds 1 to 60 (``workload``
 ==========================================  ====================================
 
 The RTL from seed 48 misses the very event that the final netlist misses from seed 1 (block 22, event
-800000000002c5). The cause therefore lies in the 1.1 RTL, which holds some state that the power-up value sets
-and the first reset does not clear, and each netlist draws other start values from a seed. Release 1.1.1 may
-not change the RTL, and the testbench is locked, so the eight runs stand in ``tb/pending`` and the sign-off of
-1.1.1 ends in SIGNOFF OPEN. The run wrote its 15 figures to ``runs/signoff.csv``, which this record commits.
+800000000002c5), and each netlist draws other start values from a seed. Probes in a copy of the RTL bench,
+outside the repository, found the cause. The bench's ``power_up`` holds both reset pins low for 6 clk_core
+cycles (1.7 hclk cycles), where *Drava-TRG integration* asks at least four hclk cycles. ``u_cfg_sync.request``
+is cleared only at an hclk edge with both resets asserted, and the bus-side synchronizer can start
+deasserted, so with seed 48 the clear comes at 10.4 ns. The core leaves reset at about 11 ns while the request
+synchronizer still carries the power-up 1, takes the power-up ``bundle`` (ENABLE 1, both edges off) and arms
+with no COMMIT. The bench's first COMMIT then finds an armed core, which resumes at block 24 instead of
+starting the catch-up at block 0, so the events of blocks 0 to 23 are lost::
+
+  CFGH t=10434 rst_ahb=1 core_reset_ahb=1 ... request=1 ... bundle=4eedc527532
+  CFGC t=11500 rst_core=0 request=0 request_core=1 ack=0 capture=1
+  CFGC t=12500 rst_core=0 ... load_pending=1 cfg_bundle=4eedc527532
+
+In copies, a ``power_up`` that waits 5 hclk cycles, or an RTL that clears ``bundle`` with ``request``, passed
+``reset_core`` from seeds 1 to 100, and the RTL change passed every bench run from seed 48. The gate-level
+failure was not probed the same way; it shows the same missing event. Neither the locked testbench nor the RTL
+may change in release 1.1.1, so the eight runs stand in ``tb/pending`` and the sign-off of 1.1.1 ends in
+SIGNOFF OPEN. The run wrote its 15 figures to ``runs/signoff.csv``, which this record commits.
 
 ==========================================  ======================  ======================
 Figure                                      1.1                     1.1.1 (this run)
@@ -106,6 +120,5 @@ Hold still met at sign-off with +9.7 ps at FF.
 What was not run
 ----------------
 
-No run under the release bars was made, since the open bench runs would fail it. The root of the RTL's
-power-up dependency was not found in this run. The timing model was compared with 1.1's at SS, TT and FF, but
+No run under the release bars was made, since the open bench runs would fail it. The timing model was compared with 1.1's at SS, TT and FF, but
 the chip-level effect of the differences was not analysed.
