@@ -301,7 +301,7 @@ committed design.
        1.1.1 runs the same stage scripts through ``flow/release_stage.tcl``
        with its own settings, pins and reorder.
      - ``make base`` and ``make eco`` check the rebuilt 1.0 and 1.1 DEF and
-       GDS against the released checksums (run 023)
+       GDS against the released checksums (runs 023 and 025)
    * - H2
      - A new tree can land anywhere under 350 ps, so a chip closed with 1.1's
        model sees its port timing move by the latency change, and the chain

@@ -50,7 +50,10 @@ power-up states a stale configuration request then arms the core before the
 first COMMIT. Neither the locked testbench nor the RTL may change in this
 release, so the runs stand in ``tb/pending``, ``make signoff`` ends in
 SIGNOFF OPEN and a run under the release bars fails. The own checks, the
-floorplan check and the checks of the views passed.
+floorplan check and the checks of the views passed. One ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of 2917ce8 rebuilt the 1.0 and
+1.1 layouts byte for byte on the way, laid out 1.1.1 byte for byte as in run
+024, and failed on those eight runs alone (run 025).
 
 Before and after, with the run of each figure (1.1: runs 016, 018 and 023;
 1.1.1: run 024):

@@ -120,5 +120,5 @@ Hold still met at sign-off with +9.7 ps at FF.
 What was not run
 ----------------
 
-No run under the release bars was made, since the open bench runs would fail it. The timing model was compared with 1.1's at SS, TT and FF, but
+The run under the release bars, from a clean checkout, is run 025, and it fails on the open bench runs alone. The timing model was compared with 1.1's at SS, TT and FF, but
 the chip-level effect of the differences was not analysed.

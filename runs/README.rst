@@ -296,6 +296,17 @@ first column.
      - 0
      - 66,374
      - 10,520
+   * - `025-release-1.1.1-clean-run`_
+     - 2917ce8
+     - clean make signoff of 1.1.1, release bars (FAIL on the 8 pending netlist bench runs alone)
+     - +58.1
+     - 0
+     - +495.9
+     - +9.7 (FF)
+     - none
+     - 0
+     - 66,374
+     - 10,520
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -321,3 +332,4 @@ first column.
 .. _022-release-1.1.1-first-layouts: 022-release-1.1.1-first-layouts.rst
 .. _023-release-1.1.1-second-layout-signoff: 023-release-1.1.1-second-layout-signoff.rst
 .. _024-release-1.1.1-layout-signoff: 024-release-1.1.1-layout-signoff.rst
+.. _025-release-1.1.1-clean-run: 025-release-1.1.1-clean-run.rst
