@@ -25,6 +25,7 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -ex
 # Simulator
 SIM_VERSION = poppy --version
 SIM_RUN = tools/simulate.sh
+SIM_SEED_RUN = tools/simulate_seed.sh
 
 # Equivalence
 EQ_THREADS ?= 8
