@@ -186,6 +186,7 @@ test-check-log: $(GLOBAL_DB)
 ci: model ci-flow equivalence test-check-log rev1.1-sources
 	$(MAKE) check-floorplan test-check-floorplan CHECK_DEF=$(BUILD_DIR)/place/global.def
 	$(MAKE) early EARLY_DEF=$(BUILD_DIR)/place/global.def
+	$(MAKE) test-bench-seeds
 	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.0
 	signoff run signoff/$(TOP)-1.1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci
 	signoff run signoff/$(TOP)-1.1.1.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1.1
@@ -824,6 +825,26 @@ compare-models:
 test-compare-releases:
 	tests/compare_releases/shifted_arrivals.sh $(COMPARE_DIR)/arrivals_$(RELEASE_A)_SS.tsv $(COMPARE_DIR)/tests
 	tests/compare_releases/dropped_arc.sh $(VIEWS_A) $(TOP) $(COMPARE_DIR)/tests
+
+# Testbench from many random start states, outside CI
+# By default the 1.1 sources that release 1.1.1 reads, reset_core from 200 start states and every other run from 30.
+SEEDS_DESIGN ?= eco/rev1.1.1/design.json
+SEEDS_NAME ?= 1.1.1
+SEEDS_OUT ?= $(BUILD_DIR)/bench_seeds/$(SEEDS_NAME)
+SEEDS_JOBS ?= 12
+SEEDS_RANGE ?= 1-30
+SEEDS_RESET_CORE ?= 1-200
+BENCH_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+
+.PHONY: bench-seeds test-bench-seeds
+
+bench-seeds: $(REV11_SOURCES)
+	SIM_SEED_RUN=$(SIM_SEED_RUN) python3 -u scripts/bench_seeds.py --design $(SEEDS_DESIGN) --label "$(SEEDS_NAME)" \
+	  --seeds $(SEEDS_RANGE) --run-seeds test=reset_core=$(SEEDS_RESET_CORE) --jobs $(SEEDS_JOBS) \
+	  --models $(BENCH_CELL_MODELS) --out $(SEEDS_OUT)
+
+test-bench-seeds: $(REV11_SOURCES)
+	SIM_SEED_RUN=$(SIM_SEED_RUN) tests/bench_seeds/short_reset.sh $(SEEDS_DESIGN) $(BUILD_DIR)/bench_seeds/test $(BENCH_CELL_MODELS)
 
 # Release 1.1.1: a new layout of the 1.1 RTL
 # The 1.1 sources go through the 1.0 flow again in a folder of their own, with the chains ordered along the
