@@ -692,15 +692,80 @@ of its clock after its pin falls and leaves it at the fourth or fifth edge
 after the pin rises. The clocks must run during reset, because every register
 behind the synchronizers resets synchronously.
 
-At power-up you must hold both pins low together for at least four hclk
-cycles (16 clk_core cycles) with both clocks running. A shorter power-up
-reset can let the configuration handshake's power-up state reach the core,
-which then arms with a random configuration before your first COMMIT and
-loses the events of the first blocks after it (run 024). While ``rst_ahb_n`` is
-low, keep the bus IDLE with ``ahb_hready`` high at one hclk edge at least. The
-address-phase registers have no reset, so a bus that loops HREADYOUT straight
-back to HREADY without a default slave can start from a transfer that was
-never sent.
+While ``rst_ahb_n`` is low, keep the bus IDLE with ``ahb_hready`` high at one
+hclk edge at least. The address-phase registers have no reset, so a bus that
+loops HREADYOUT straight back to HREADY without a default slave can start from
+a transfer that was never sent.
+
+Both domains together
+---------------------
+
+Whenever both pins are low together, at power-up too, they must stay low
+together, from the later falling edge to the earlier rising edge, for at
+least t_both = 3 T_hclk - 2 T_core + 1.7 ns, with both clocks running, where
+T_hclk and T_core are the hclk and clk_core periods. At the nominal periods
+(4 ns and 1 ns) that is 11.7 ns. A power-up reset of four hclk cycles, the
+figure that this guide gave before, meets it.
+
+The same overlap is the one over which a configuration handshake in flight is
+dropped when both domains are reset together: no bundle loads, and the core
+leaves reset with the reset configuration. At power-up it keeps the power-up
+values of the request and the bundle, which have no reset, from reaching the
+core. With a shorter overlap the bundle can load after the core leaves reset,
+and at power-up a random bundle can arm the core before your first COMMIT, so
+that the events of the first blocks after the COMMIT are lost (run 024).
+
+The request is cleared at an hclk edge at which both synchronized resets are
+asserted, and the core must still be in reset when its request synchronizer
+has emptied. The table gives the latest time of each step after the later
+falling pin edge, with the hclk phase at its worst, so that the fall just
+misses an hclk edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Latest time
+   * - The fall reaches the asynchronous stages of both hclk synchronizers
+       (the bound on the reset pins)
+     - 0.7 ns
+   * - Preset to output of the asynchronous stage, setup of the first plain
+       stage, and clock skew in both domains
+     - 0.3 ns
+   * - First hclk edge that takes the fall
+     - \+ T_hclk
+   * - Second edge: both synchronized resets asserted
+     - \+ T_hclk
+   * - Third edge: the request is cleared
+     - \+ T_hclk
+   * - The cleared request reaches the core's synchronizer (the crossing
+       bound, setup included)
+     - \+ 0.7 ns
+   * - First clk_core edge that takes it, and the second stage's edge: the
+       synchronizer is empty
+     - \+ 2 T_core
+   * - Total
+     - 3 T_hclk + 2 T_core + 1.7 ns
+
+The core leaves reset at the fourth clk_core edge after ``rst_core_n`` rises
+and samples the request first at the fifth. The first of those edges can
+follow the rise at once, so the fourth can come as early as 3 T_core after
+it. Both the emptying and the release fall on clk_core edges, so the
+synchronizer is empty by the fourth edge whenever the total lies less than
+4 T_core after the rise. That gives t_both. A longer
+clk_core period shortens it. The hclk side needs no more overlap than this,
+because both synchronized hclk resets stay asserted until the fourth hclk edge
+after their pins rise.
+
+The testbench holds both pins low together for exactly t_both at power-up
+and in every reset of both domains, computed from its own clock periods
+(11.772 ns with its 4.024 ns hclk, and 5.772 ns in the run with a 4 ns
+clk_core). It keeps the falling edges where they were, so the hclk phase is
+not always at its worst there.
+
+One domain alone
+----------------
 
 A reset of one domain alone does the following at the ports:
 
@@ -729,10 +794,9 @@ A reset of one domain alone does the following at the ports:
        HREADYOUT low and is then served. BUSY reads 1 until a handshake in
        flight completes.
 
-When both domains are in reset together, a configuration handshake in flight
-is dropped and no bundle loads. The testbench uses core reset pulses of 30 to
-40 clk_core cycles and fabric reset pulses of 3 to 6 hclk cycles. Shorter
-pulses have not been verified.
+The testbench uses core reset pulses of 30 to 40 clk_core cycles and fabric
+reset pulses of 3 to 6 hclk cycles alone. Shorter pulses have not been
+verified.
 
 Count origin
 ============

@@ -605,9 +605,11 @@ reset configuration. A load in the core that meets the core reset is dropped
 and taken again after it.
 
 When both domains are in reset together, the request is cleared at the first
-hclk edge at which both synchronized resets are asserted, so a handshake in
-flight is dropped and no bundle loads. At power-up you must hold both pins low
-together for at least four hclk cycles, with both clocks running.
+hclk edge at which both synchronized resets are asserted. If both pins stay
+low together for the overlap that *Drava-TRG integration*, section Resets,
+derives, the request synchronizer in the core empties before the core leaves
+reset, so a handshake in flight is dropped and no bundle loads, and at
+power-up the core leaves reset with the reset configuration.
 
 The address-phase registers of the AHB slave have no reset, because AHB keeps
 the bus idle during reset. They load in every cycle with HREADY high, so the

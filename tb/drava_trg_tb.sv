@@ -1090,8 +1090,8 @@ module drava_trg_tb;
     end
     @(negedge hclk);
     ahb_reset_assert_now();
-    wait_core(12);
-    @(negedge clk_core);
+    // Release the core after exactly the minimum overlap, three hclk periods less two clk_core periods plus 1.7 ns
+    #(6.0 * hclk_half - 2.0 * core_period + 1.7);
     core_reset_release_now();
     wait_hclk(2);
     ahb_reset_release_now();
@@ -1903,8 +1903,8 @@ module drava_trg_tb;
     rst_core_n = 1'b0;
     rst_ahb_n = 1'b0;
     ahb_in_reset = 1'b1;
-    wait_core(6);
-    @(negedge clk_core);
+    // Release the core after exactly the minimum overlap, three hclk periods less two clk_core periods plus 1.7 ns
+    #(6.0 * hclk_half - 2.0 * core_period + 1.7);
     core_reset_release_now();
     wait_hclk(2);
     ahb_reset_release_now();
