@@ -11,8 +11,9 @@ later, in the design as first built, F1 comes from a review of the frozen
 RTL, and F2 from the sign-off's mutants. E1 to E5 come from a review of the
 plan for release 1.1, the revision register made by a metal-only change, and
 H1 to H6 from a review of the plan for release 1.1.1, the new layout that
-orders the scan chains along the clock tree. The specification carries every
-fix below.
+orders the scan chains along the clock tree. B1 is no review finding: the
+whole sign-off of the 1.1.1 layout found it (run 024). The specification
+carries every fix below.
 
 Severity is serious when the case sends a wrong or missing event, breaks a
 target or loses a transfer, and minor when it costs margin or leaves a rule
@@ -345,3 +346,21 @@ committed design.
      - moderate
      - Withdrawn with H1: no exception is added in 1.1.1.
      - the sign-off's exceptions check (17 exceptions, as in 1.1, run 024)
+   * - B1
+     - The testbench's power-up held both reset pins low together for 7 ns,
+       where the integration guide asked four hclk cycles. From seed 1 on the
+       1.1.1 final netlist, and seed 48 of the simulator used by the RTL
+       probe, the power-up request and bundle armed the core before the first
+       COMMIT, and the events of blocks 0 to 23 were lost. The 1.0 and 1.1
+       sign-offs ran the same sequence and drew no failing state.
+     - serious
+     - The integration guide derives the minimum overlap from the synchronizer
+       depths with the hclk phase at its worst, 3 T_hclk - 2 T_core + 1.7 ns
+       (11.7 ns at the nominal clocks), and the testbench's power-up and full
+       reset hold exactly that. The RTL, which meets the rule, is unchanged;
+       clearing the bundle with the request is a candidate for the next
+       functional release.
+     - every bench run through its power-up; ``make bench-seeds`` on the 1.0
+       and 1.1.1 RTL (530 runs each, 22 failing before and none after) and
+       the sign-off's netlist bench of 1.0, 1.1 and 1.1.1 (24 of 24 each),
+       run 026; ``make test-bench-seeds``, in CI

@@ -307,6 +307,18 @@ first column.
      - 0
      - 66,374
      - 10,520
+   * - `026-testbench-power-up-reset`_
+     - 5be9be2
+     - bench with the derived minimum reset: RTL seed sweep of 1.0 and 1.1.1, netlist bench of 1.0, 1.1 and
+       1.1.1 (24 of 24 items each)
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - 66,374
+     - 10,520
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -333,3 +345,4 @@ first column.
 .. _023-release-1.1.1-second-layout-signoff: 023-release-1.1.1-second-layout-signoff.rst
 .. _024-release-1.1.1-layout-signoff: 024-release-1.1.1-layout-signoff.rst
 .. _025-release-1.1.1-clean-run: 025-release-1.1.1-clean-run.rst
+.. _026-testbench-power-up-reset: 026-testbench-power-up-reset.rst
