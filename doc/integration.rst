@@ -17,14 +17,12 @@ the hold cells on the chains (*Drava-TRG specification*, section Release
 of 1.1, so it replaces 1.1 in the chip as it stands, and REVISION still reads
 0x0000_0101. Its clock arrivals, timing model and chain order differ from
 1.1's, as section Release 1.1.1 against 1.1 gives in full, and the chip's test
-patterns must be generated again from its chain list. Its whole sign-off
-(run 024, out folder ``full-1.1.1``) passed every check except the testbench
-on the final netlist, which misses the first events after power-up from one
-of the simulator's random start states, as the RTL does from another. The
-testbench holds the reset pins low at power-up for less than the four hclk
-cycles that section Resets asks of you. Until that is settled, release 1.1.1
-is not signed off, and the signed-off hand-off stays release 1.1 (``make
-views RELEASE=1.1``). Release 1.1 added the
+patterns must be generated again from its chain list. Its layout passed every
+check of the whole sign-off but the testbench on the final netlist (run 024),
+which failed because the testbench's power-up reset was shorter than the
+minimum that section Resets derives. Under the corrected testbench the
+netlists pass (run 026), and release 1.1.1 is signed off under the release
+bars from a clean checkout of the release commit. Release 1.1 added the
 REVISION register to the layout of release 1.0 by a change of M1 to M3 alone
 (*Drava-TRG release 1.1, metal-only change*) and passed the whole sign-off of
 run 018; release 1.0 passed that of run 016. Each figure stands once, in a

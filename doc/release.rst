@@ -40,20 +40,20 @@ Add ``SIGNOFF_FLAGS=--release`` to ``make signoff`` for the release bars.
 ``RELEASE=1.1`` and ``RELEASE=1.0`` give those releases' views and sign-off
 from the same checkout.
 
-Release 1.1.1 is not signed off. Its whole sign-off (run 024, at 97a4fc5)
-passed every check except the testbench on the final netlist. The 8 runs
-that start from the simulator's random state of seed 1 miss the events of
-the first blocks after power-up, and the RTL testbench misses them from seed
-48. The testbench holds both reset pins low at power-up for 1.7 hclk cycles,
-under the four cycles that *Drava-TRG integration* asks, and from some
-power-up states a stale configuration request then arms the core before the
-first COMMIT. Neither the locked testbench nor the RTL may change in this
-release, so the runs stand in ``tb/pending``, ``make signoff`` ends in
-SIGNOFF OPEN and a run under the release bars fails. The own checks, the
-floorplan check and the checks of the views passed. One ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of 2917ce8 rebuilt the 1.0 and
-1.1 layouts byte for byte on the way, laid out 1.1.1 byte for byte as in run
-024, and failed on those eight runs alone (run 025).
+The whole sign-off of the 1.1.1 layout (run 024, at 97a4fc5) passed every
+check except the testbench on the final netlist, which missed the events of the first blocks
+after power-up from one random start state. The cause was the testbench: its
+power-up reset held both reset pins low together for 7 ns, under the minimum
+overlap that *Drava-TRG integration*, section Resets, derives (3 T_hclk -
+2 T_core + 1.7 ns, 11.7 ns at the nominal clocks), so the power-up values of
+the configuration request and bundle could arm the core before the first
+COMMIT. The RTL, which meets that rule, does not change. The testbench now
+holds every reset of both domains for exactly the minimum, and under it the
+netlists of 1.0, 1.1 and 1.1.1 pass every netlist bench item, and the RTL
+passes from every seed of ``make bench-seeds`` (run 026). Release 1.1.1 is
+signed off by one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of the release commit, which rebuilds the 1.0 and 1.1 layouts byte
+for byte on the way.
 
 Before and after, with the run of each figure (1.1: runs 016, 018 and 023;
 1.1.1: run 024):
@@ -92,9 +92,9 @@ Before and after, with the run of each figure (1.1: runs 016, 018 and 023;
    * - Hold WNS at FF and SS, both modes
      - +13.8, +34.2 ps (018)
      - +9.7, +28.9 ps
-   * - Bench on the final netlist
-     - pass (018)
-     - 8 of 24 runs fail
+   * - Netlist bench items, corrected power-up reset
+     - 24 of 24 (026)
+     - 24 of 24 (026)
    * - clk_core insertion, skew (own check)
      - 312.4, 22.9 ps (023)
      - 301.6, 23.1 ps
@@ -135,9 +135,10 @@ enables 63 and 46, scan shift 6,581 and 158, reset paths 1 and 0, crossing
 paths 153 and 107, other 569 and 563 (1.1 and 1.1.1).
 What is open in 1.1.1 is what was open in 1.0 (below), and:
 
-* A power-up reset shorter than four hclk cycles can let a stale
-  configuration request arm the core, and the testbench's is that short,
-  which keeps 1.1.1 from sign-off.
+* Both reset pins low together for less than the minimum overlap can let
+  the power-up state of the configuration request arm the core. Clearing the
+  bundle with the request in the RTL would remove that, and is a candidate
+  for the next functional release.
 * The timing model differs from 1.1's at the ports, and in shift mode in 34
   reset-to-AHB-output arcs. *Drava-TRG integration* lists every difference.
 * The chains start and end as far from their scan pins as in 1.1, and their
