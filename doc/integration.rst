@@ -21,8 +21,8 @@ patterns must be generated again from its chain list. Its layout passed every
 check of the whole sign-off but the testbench on the final netlist (run 024),
 which failed because the testbench's power-up reset was shorter than the
 minimum that section Resets derives. Under the corrected testbench the
-netlists pass (run 026), and release 1.1.1 is signed off under the release
-bars from a clean checkout of the release commit. Release 1.1 added the
+netlists pass (run 026), and release 1.1.1 was signed off under the release
+bars from a clean checkout of the release commit (run 027). Release 1.1 added the
 REVISION register to the layout of release 1.0 by a change of M1 to M3 alone
 (*Drava-TRG release 1.1, metal-only change*) and passed the whole sign-off of
 run 018; release 1.0 passed that of run 016. Each figure stands once, in a

@@ -50,10 +50,12 @@ the configuration request and bundle could arm the core before the first
 COMMIT. The RTL, which meets that rule, does not change. The testbench now
 holds every reset of both domains for exactly the minimum, and under it the
 netlists of 1.0, 1.1 and 1.1.1 pass every netlist bench item, and the RTL
-passes from every seed of ``make bench-seeds`` (run 026). Release 1.1.1 is
+passes from every seed of ``make bench-seeds`` (run 026). Release 1.1.1 was
 signed off by one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of the release commit, which rebuilds the 1.0 and 1.1 layouts byte
-for byte on the way.
+checkout of the release commit 31a470b, which rebuilt the 1.0 and 1.1 layouts
+byte for byte on the way and gave SIGNOFF PASS with every own check and view
+check passing (run 027). Its figures are those of run 024 but the power on the
+workload, whose activity the corrected testbench moved.
 
 Before and after, with the run of each figure (1.1: runs 016, 018 and 023;
 1.1.1: run 024):
@@ -73,7 +75,7 @@ Before and after, with the run of each figure (1.1: runs 016, 018 and 023;
      - 1,888, 1.19%
    * - Standard-cell power at SS (lower than 1.1)
      - 14.614 mW (023)
-     - 14.536 mW
+     - 14.538 mW (027)
    * - Hold cells' part of it
      - 0.399 mW (023)
      - 0.297 mW
@@ -94,7 +96,7 @@ Before and after, with the run of each figure (1.1: runs 016, 018 and 023;
      - +9.7, +28.9 ps
    * - Netlist bench items, corrected power-up reset
      - 24 of 24 (026)
-     - 24 of 24 (026)
+     - 24 of 24 (026, 027)
    * - clk_core insertion, skew (own check)
      - 312.4, 22.9 ps (023)
      - 301.6, 23.1 ps

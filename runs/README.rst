@@ -319,6 +319,17 @@ first column.
      - n/m
      - 66,374
      - 10,520
+   * - `027-release-1.1.1`_
+     - 31a470b
+     - clean make signoff of 1.1.1, release bars: SIGNOFF PASS, 1.0 and 1.1 rebuilt byte for byte
+     - +58.1
+     - 0
+     - +495.9
+     - +9.7 (FF)
+     - none
+     - 0
+     - 66,374
+     - 10,520
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -346,3 +357,4 @@ first column.
 .. _024-release-1.1.1-layout-signoff: 024-release-1.1.1-layout-signoff.rst
 .. _025-release-1.1.1-clean-run: 025-release-1.1.1-clean-run.rst
 .. _026-testbench-power-up-reset: 026-testbench-power-up-reset.rst
+.. _027-release-1.1.1: 027-release-1.1.1.rst
