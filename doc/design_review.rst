@@ -355,9 +355,8 @@ committed design.
        sign-offs ran the same sequence and drew no failing state.
      - serious
      - The integration guide derives the minimum overlap from the synchronizer
-       depths with the hclk phase at its worst, 3 T_hclk - 2 T_core + 1.7 ns
-       (11.7 ns at the nominal clocks), and the testbench's power-up and full
-       reset hold exactly that. The RTL, which meets the rule, is unchanged;
+       depths with the hclk phase at its worst, and the testbench's power-up
+       and full reset hold exactly that. The RTL, which meets the rule, is unchanged;
        clearing the bundle with the request is a candidate for the next
        functional release.
      - every bench run through its power-up; ``make bench-seeds`` on the 1.0

@@ -44,8 +44,8 @@ The whole sign-off of the 1.1.1 layout (run 024, at 97a4fc5) passed every
 check except the testbench on the final netlist, which missed the events of the first blocks
 after power-up from one random start state. The cause was the testbench: its
 power-up reset held both reset pins low together for 7 ns, under the minimum
-overlap that *Drava-TRG integration*, section Resets, derives (3 T_hclk -
-2 T_core + 1.7 ns, 11.7 ns at the nominal clocks), so the power-up values of
+overlap that *Drava-TRG integration*, section Resets, derives, so the
+power-up values of
 the configuration request and bundle could arm the core before the first
 COMMIT. The RTL, which meets that rule, does not change. The testbench now
 holds every reset of both domains for exactly the minimum, and under it the
