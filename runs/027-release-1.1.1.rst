@@ -80,3 +80,9 @@ run's build folder and parasitics afterwards.
      - 74 min
 
 CI (``.ci/run`` in a fresh clone of 31a470b, empty HOME) passed in 16 minutes 47 seconds beside this run.
+
+The power figure moved, so the ``drava_trg-1.1.1`` rows of ``runs/signoff.csv`` were renewed by ``make signoff
+SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` in the working checkout, started at 31a470b (the commits made while
+it ran changed documents only). The change to ``tools/tools.mk`` made it lay out 1.0, 1.1 and 1.1.1 again, and it gave base and eco OK,
+SIGNOFF PASS (29 passed, the record not compared) with the own checks, the floorplan check and the checks of
+the views passing, in 67 minutes. Only ``power_mw`` changed in the file, from 70.3852 to 70.3877.
