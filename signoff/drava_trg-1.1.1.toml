@@ -3,6 +3,15 @@ include = ["signoff/drava_trg.limits.toml", "signoff/drava_trg.common.toml"]
 design = "eco/rev1.1.1/design.json"
 patience = 3
 
+# Modes of the 1.0 GHz grade
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # A new layout of the 1.1 RTL, whose synthesized netlist is the reference for equivalence
 [files]
 synth = "build/rev1.1.1/synth/drava_trg.v"

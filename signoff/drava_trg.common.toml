@@ -1,13 +1,5 @@
 # Drava-TRG sign-off settings of every release
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # Functional ports while the tester shifts
 [[timing.port]]
 name = "smp_*"
