@@ -129,10 +129,10 @@ floorplan: $(FLOORPLAN_DB)
 GLOBAL_SCRIPTS := flow/global_place.tcl flow/read_design.tcl flow/settings.tcl flow/scan_stitch.tcl flow/checks.tcl flow/spares.tcl
 
 $(BUILD_DIR)/place/global.sig: $(FLOORPLAN_DB) FORCE
-	$(call signature,$(FLOORPLAN_DB) $(GLOBAL_SCRIPTS) $(FUNC_SDC))
+	$(call signature,$(FLOORPLAN_DB) $(GLOBAL_SCRIPTS) $(FUNC_SDC) $(PLACE_RELEASE_FILES))
 
 $(GLOBAL_DB): $(BUILD_DIR)/place/global.sig
-	$(PNR_RUN) flow/global_place.tcl > $(BUILD_DIR)/place/global.log 2>&1 || { tail -20 $(BUILD_DIR)/place/global.log; exit 1; }
+	$(call place_stage,flow/global_place.tcl) > $(BUILD_DIR)/place/global.log 2>&1 || { tail -20 $(BUILD_DIR)/place/global.log; exit 1; }
 	@grep "^global place:\|^scan stitch:\|^checks:" $(BUILD_DIR)/place/global.log
 
 $(BUILD_DIR)/place/global.def $(BUILD_DIR)/place/global.v: $(GLOBAL_DB)
@@ -143,10 +143,10 @@ global: $(GLOBAL_DB)
 PLACE_SCRIPTS := flow/place.tcl flow/read_design.tcl flow/settings.tcl flow/report_mode.tcl tools/tools.mk
 
 $(BUILD_DIR)/place/placed.sig: $(GLOBAL_DB) FORCE
-	$(call signature,$(GLOBAL_DB) $(PLACE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+	$(call signature,$(GLOBAL_DB) $(PLACE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_RELEASE_FILES))
 
 $(PLACED_DB): $(BUILD_DIR)/place/placed.sig
-	$(PNR_RUN) flow/place.tcl > $(BUILD_DIR)/place/place.log 2>&1 || { tail -20 $(BUILD_DIR)/place/place.log; exit 1; }
+	$(call place_stage,flow/place.tcl) > $(BUILD_DIR)/place/place.log 2>&1 || { tail -20 $(BUILD_DIR)/place/place.log; exit 1; }
 	MODE=shift MODE_SDC=$(SHIFT_SDC) $(PNR_RUN) flow/report_mode.tcl > $(BUILD_DIR)/place/shift.log 2>&1 || { tail -20 $(BUILD_DIR)/place/shift.log; exit 1; }
 	@grep -h "^place:\|^report:" $(BUILD_DIR)/place/place.log $(BUILD_DIR)/place/shift.log
 
@@ -413,19 +413,32 @@ ROUTED_PNG := $(BUILD_DIR)/final/routed.png
 # Layout of a later release
 # Release 1.1.1 runs the same stage scripts through flow/release_stage.tcl: the floorplan with the pins of the
 # 1.1 layout, and from the clock tree on with its own settings and the scan reorder ahead of the first repair.
-# The 1.0 layout runs them as they are.
+# Release 2.0 runs every stage through it. The 1.0 layout runs them as they are.
+# The pins of 1.1.1 are those of the 1.1 layout, since the pin placement follows the netlist's connections.
 LAYOUT_RELEASE ?= 1.0
-# The pins are those of the 1.1 layout, since the pin placement follows the netlist's connections.
 ifeq ($(LAYOUT_RELEASE),1.1.1)
 RELEASE_STAGE_FILES := flow/release_stage.tcl flow/settings-1.1.1.tcl flow/scan_reorder.tcl
 FLOORPLAN_RELEASE_FILES := flow/release_stage.tcl flow/settings-1.1.1.tcl eco/rev1.1.1/pins.tcl
 stage = RELEASE_SETTINGS=flow/settings-1.1.1.tcl STAGE_SCRIPT=$(1) $(PNR_RUN) flow/release_stage.tcl
 FLOORPLAN_HOOK := PINS_TCL=eco/rev1.1.1/pins.tcl
 CTS_HOOK := PRE_REPAIR_TCL=flow/scan_reorder.tcl
+place_stage = $(PNR_RUN) $(1)
+PLACE_RELEASE_FILES :=
+else ifeq ($(LAYOUT_RELEASE),2.0)
+# Release 2.0 runs every stage with its own settings, and scales the 1.1 pins to its outline.
+RELEASE_STAGE_FILES := flow/release_stage.tcl flow/settings-2.0.tcl flow/settings-1.1.1.tcl flow/scan_reorder.tcl
+FLOORPLAN_RELEASE_FILES := flow/release_stage.tcl flow/settings-2.0.tcl flow/settings-1.1.1.tcl flow/pins_scaled.tcl eco/rev1.1.1/pins.tcl
+stage = RELEASE_SETTINGS=flow/settings-2.0.tcl STAGE_SCRIPT=$(1) $(PNR_RUN) flow/release_stage.tcl
+place_stage = $(stage)
+PLACE_RELEASE_FILES := flow/release_stage.tcl flow/settings-2.0.tcl flow/settings-1.1.1.tcl
+FLOORPLAN_HOOK := PINS_TCL=flow/pins_scaled.tcl
+CTS_HOOK := PRE_REPAIR_TCL=flow/scan_reorder.tcl
 else
 RELEASE_STAGE_FILES :=
 FLOORPLAN_RELEASE_FILES :=
 stage = $(PNR_RUN) $(1)
+place_stage = $(PNR_RUN) $(1)
+PLACE_RELEASE_FILES :=
 FLOORPLAN_HOOK :=
 CTS_HOOK :=
 endif
@@ -861,6 +874,63 @@ rev1.1.1-route: $(REV11_SOURCES)
 
 rev1.1.1-layout: $(REV11_SOURCES)
 	$(REV111_MAKE) place gds
+
+# Release 2.0: the 1.25 GHz grade
+# The 2.0 sources are the 1.1 sources with the patches of eco/rev2.0 applied to a copy, and they are timed under the
+# 2.0 constraints. The baseline is the 1.1 RTL synthesized and placed at 0.8 ns on the 1.x floorplan.
+REV20_DIR := $(BUILD_DIR)/rev2.0
+REV20_BASELINE_DIR := $(BUILD_DIR)/rev2.0-baseline
+FUNC_SDC_20 := constraints/func-2.0.sdc
+SHIFT_SDC_20 := constraints/shift-2.0.sdc
+
+REV20_PATCHES := $(REV11_PATCHES) $(sort $(wildcard eco/rev2.0/*.patch))
+REV20_SOURCES := $(REV20_DIR)/src/applied
+# Synthesis maps to LVT by default, and the repairs take SLVT only where a path needs it.
+REV20_SYNTH_DONT_USE = $(SYNTH_DONT_USE) *_ASAP7_75t_R
+REV20_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV20_DIR) DESIGN_JSON=eco/rev2.0/design.json LAYOUT_RELEASE=2.0 \
+  FUNC_SDC=$(FUNC_SDC_20) SHIFT_SDC=$(SHIFT_SDC_20) SYNTH_DONT_USE="$(REV20_SYNTH_DONT_USE)"
+
+.PHONY: rev2.0-sources rev2.0-synth rev2.0-global rev2.0-place rev2.0-baseline endpoint-slack test-unit-slack
+
+$(REV20_DIR)/src/inputs.sig: FORCE
+	$(call signature,$(wildcard rtl/*.sv tb/*.sv) $(REV20_PATCHES))
+
+$(REV20_SOURCES): $(REV20_DIR)/src/inputs.sig
+	rm -rf $(REV20_DIR)/src/rtl $(REV20_DIR)/src/tb
+	cp -r rtl tb $(REV20_DIR)/src/
+	@for patch in $(REV20_PATCHES); do echo "rev2.0: applying $$patch"; patch -p1 -s -d $(REV20_DIR)/src < $$patch || exit 1; done
+	touch $@
+
+rev2.0-sources: $(REV20_SOURCES)
+
+rev2.0-synth: $(REV20_SOURCES)
+	$(REV20_MAKE) synth
+
+rev2.0-global: $(REV20_SOURCES)
+	$(REV20_MAKE) global
+
+rev2.0-place: $(REV20_SOURCES)
+	$(REV20_MAKE) place check-floorplan
+	$(MAKE) --no-print-directory endpoint-slack ENDPOINT_DB=$(REV20_DIR)/place/placed.odb ENDPOINT_SDC=$(FUNC_SDC_20)
+
+rev2.0-baseline: $(REV11_SOURCES)
+	$(MAKE) --no-print-directory global place BUILD_DIR=$(REV20_BASELINE_DIR) DESIGN_JSON=eco/rev1.1/design.json \
+	  FUNC_SDC=$(FUNC_SDC_20) SHIFT_SDC=$(SHIFT_SDC_20)
+	$(MAKE) --no-print-directory endpoint-slack ENDPOINT_DB=$(REV20_BASELINE_DIR)/place/global.odb ENDPOINT_SDC=$(FUNC_SDC_20)
+	$(MAKE) --no-print-directory endpoint-slack ENDPOINT_DB=$(REV20_BASELINE_DIR)/place/placed.odb ENDPOINT_SDC=$(FUNC_SDC_20)
+
+# Setup slack of every endpoint of a placed database at SS, counted by unit
+ENDPOINT_DB ?= $(PLACED_DB)
+ENDPOINT_SDC ?= $(FUNC_SDC)
+ENDPOINT_NAME = $(basename $(ENDPOINT_DB))
+
+endpoint-slack: $(ENDPOINT_DB)
+	REPORT_DB=$(ENDPOINT_DB) REPORT_SDC=$(ENDPOINT_SDC) REPORT_TABLE=$(ENDPOINT_NAME)_endpoints.tsv \
+	  $(PNR_RUN) scripts/report_endpoints.tcl > $(ENDPOINT_NAME)_endpoints.log 2>&1 || { tail -20 $(ENDPOINT_NAME)_endpoints.log; exit 1; }
+	python3 scripts/unit_slack.py $(ENDPOINT_NAME)_endpoints.tsv --log $(ENDPOINT_NAME)_endpoints.log
+
+test-unit-slack: endpoint-slack
+	tests/unit_slack/bad_table.sh $(ENDPOINT_NAME)_endpoints.tsv $(ENDPOINT_NAME)_endpoints.log
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/equivalence
