@@ -1,6 +1,6 @@
 # Drava-TRG arbiter and reorder cycle model
 
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 QUEUE_DEPTH = 32
 VISIBLE = 4
@@ -24,7 +24,98 @@ CREDIT_CAP = RESULT_DELAY - 1
 # The candidate test and queue entry add two cycles after a scan read.
 SEARCH_DELAY = 2
 
+# A block's last word passes the word extrema, block combine, candidate test
+# and queue entry stages before the grant register takes it.
+GRANT_STAGES = 5
+
+# A grant reaches the banks through the pair address register.
+READ_STAGES = 2
+
+# A word reaches the banks through the ring's write stage and the pair address
+# register.
+WRITE_STAGES = 3
+
+# Sample select, reciprocal, multiply, assembly and the output register follow
+# the resolution register.
+TAIL_STAGES = 4
+
 STALL_LIMIT = 200
+
+
+@dataclass(frozen=True)
+class Depths:
+    grant: int = GRANT_STAGES
+    read: int = READ_STAGES
+    write: int = WRITE_STAGES
+    search: int = SEARCH_DELAY
+    result: int = RESULT_DELAY
+    tail: int = TAIL_STAGES
+
+    @classmethod
+    def parse(cls, text):
+        values = [int(value) for value in text.split(",")]
+        if len(values) != 6:
+            raise ValueError(f"six depths A,R,W,SEARCH,RESULT,TAIL are needed, not {text!r}")
+        return cls(*values)
+
+    @property
+    def write_distance(self):
+        return (self.grant + self.read - self.write) % 8
+
+    def text(self):
+        return ",".join(str(value) for value in (self.grant, self.read, self.write, self.search,
+                                                  self.result, self.tail))
+
+
+DEPTHS_1_X = Depths()
+
+# Release 2.0 keeps the arbitration depths of 1.x and adds one tail stage.
+DEPTHS_2_0 = replace(DEPTHS_1_X, tail=TAIL_STAGES + 1)
+
+
+@dataclass
+class Latency:
+    cycles: int
+    wait: int
+
+
+def live_latency(depths, block, streaming=True, exclusion=True):
+    """Latency of one isolated live candidate, from the input register edge of
+    its last word to the output register edge of its event, both counted.
+
+    Word w is taken at input register edge w, and the stream stops after the
+    block's last word unless `streaming`. The arbiter holds the candidate back
+    while the banks write a valid word of its pair at the read edge.
+    """
+    last_word = 2 * block + 1
+    ready_edge = last_word + depths.grant
+
+    # list the bank writes by edge
+    final_word = ready_edge + depths.read + 16 if streaming else last_word
+    written = {word + depths.write: word for word in range(final_word + 1)}
+
+    # offer the grant until its read meets no write of the same pair
+    for grant_edge in range(ready_edge, ready_edge + 16):
+        read_edge = grant_edge + depths.read
+        if read_edge < last_word + depths.write:
+            raise ValueError(f"depths {depths.text()} read block {block} before its last word is written")
+        word = written.get(read_edge)
+        if not exclusion or word is None or pair_of_word(word) != pair_of_block(block):
+            break
+    else:
+        raise ValueError(f"depths {depths.text()} never grant block {block}")
+
+    # resolve and send the event
+    output_edge = grant_edge + depths.result + depths.tail
+    return Latency(output_edge - last_word + 1, grant_edge - ready_edge)
+
+
+def latency_by_phase(depths, exclusion=True):
+    """Uncontended latency for blocks 8 to 15 with the stream running and stopped."""
+    phases = range(8, 16)
+    running = [live_latency(depths, block, True, exclusion) for block in phases]
+    stopped = [live_latency(depths, block, False, exclusion) for block in phases]
+    return running, stopped
 
 
 @dataclass
@@ -62,7 +153,8 @@ def pair_of_word(word):
 
 def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_idle=False,
              live_edges=True, run_cycles=2000, result_delay=RESULT_DELAY,
-             reorder_depth=REORDER_DEPTH, credit_cap=CREDIT_CAP):
+             reorder_depth=REORDER_DEPTH, credit_cap=CREDIT_CAP, search_delay=SEARCH_DELAY,
+             read_stages=READ_STAGES, write_stages=WRITE_STAGES):
     """Catch-up scan over a record with one crossing in every block.
 
     With `streaming` a word arrives in every cycle, so the write point moves
@@ -71,8 +163,9 @@ def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_i
     crossing only with `live_edges`. Without `streaming` the write counter
     stands still.
 
-    The arbiter excludes the pair of the word in the input register, which is
-    written in the cycle of the read, only while that word is valid.
+    The arbiter excludes the pair of the word that the banks write at the read
+    edge of its grants, only while that word is valid. At the depths of 1.x
+    this is the word in the input register.
     `exclude_idle` excludes the pair of the next word in sequence even while
     no word comes, as the ring did when it wrote two cycles after the input
     register. A `credit_cap` of None bounds grants by the retire pointer of
@@ -145,7 +238,9 @@ def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_i
         if exclude_idle:
             excluded = pair_of_word(next_word)
         elif streaming:
-            excluded = pair_of_word(next_word - 1)
+            # The banks write at the read edge of this cycle's grants the word
+            # R - W + 1 after the one in the input register (next_word - 1).
+            excluded = pair_of_word(next_word + read_stages - write_stages)
         else:
             excluded = None
         used_pairs = set()
@@ -189,7 +284,7 @@ def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_i
                 block_of[next_seq] = block
                 next_seq += 1
             if entries:
-                arriving.append((cycle + SEARCH_DELAY, entries))
+                arriving.append((cycle + search_delay, entries))
             scan_block += 2
             progress = True
 
@@ -203,7 +298,7 @@ def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_i
                 if not live_edges:
                     continue
                 block_of[next_seq] = block
-                arriving.append((cycle + SEARCH_DELAY, [(next_seq, block)]))
+                arriving.append((cycle + search_delay, [(next_seq, block)]))
                 next_seq += 1
                 progress = True
 

@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -13,6 +14,12 @@ import register_map
 import trg_model
 
 SPEC_CROSSINGS_PER_KCYCLE = 1800
+SPEC_LATENCY_CYCLES = 20
+BUILT_LATENCY_CYCLES = 17
+
+# Rates of two engines at the 1.x depths, first to last event and from the
+# scan start, with the stream running and stopped.
+BUILT_RATES = {True: (1830, 1794), False: (2002, 1959)}
 
 
 def reciprocal_failures(shift, table=None):
@@ -123,6 +130,117 @@ def check_throughput(result_delay, reorder_depth, exclude_idle, credit_cap, log)
     return ok
 
 
+def scan_rate(depths, engines, streaming, options):
+    credit_cap = options["credit_cap"](depths.result)
+    return cycle_model.run_scan(engines, streaming=streaming, live_edges=False,
+                                exclude_idle=options["exclude_idle"], result_delay=depths.result,
+                                reorder_depth=options["reorder_depth"], credit_cap=credit_cap,
+                                search_delay=depths.search, read_stages=depths.read,
+                                write_stages=depths.write)
+
+
+def latency_span(depths, exclusion):
+    running, stopped = cycle_model.latency_by_phase(depths, exclusion)
+    cycles = [latency.cycles for latency in running + stopped]
+    return min(cycles), max(cycles), running, stopped
+
+
+def depth_sets(built):
+    return [
+        ("1.x as built", built, 2),
+        ("+1 tail stage", replace(built, tail=built.tail + 1), 2),
+        ("+2 tail stages", replace(built, tail=built.tail + 2), 2),
+        ("+1 ahead of the grant", replace(built, grant=built.grant + 1), 2),
+        ("+1 in the search", replace(built, grant=built.grant + 1, search=built.search + 1), 2),
+        ("+2 ahead of the grant", replace(built, grant=built.grant + 2), 2),
+        ("+2 ahead, no write stage", replace(built, grant=built.grant + 2, write=built.write - 1), 2),
+        ("+2 ahead, +1 on W", replace(built, grant=built.grant + 2, write=built.write + 1), 2),
+        ("+3 ahead of the grant", replace(built, grant=built.grant + 3), 2),
+        ("+3 ahead, +2 on W", replace(built, grant=built.grant + 3, write=built.write + 2), 2),
+        ("+1 engine stage", replace(built, result=built.result + 1), 2),
+        ("+1 engine stage", replace(built, result=built.result + 1), 3),
+    ]
+
+
+def check_depths(built, planned, exclusion, options, log):
+    ok = True
+    if not exclusion:
+        log("  latency model grants the pair being written")
+
+    # sweep the write distance and take the wait from the exclusion
+    log(f"  grant stages swept from {built.grant}, R {built.read}, W {built.write}:")
+    log("  A  A+R-W mod 8  wait running  wait stopped")
+    seven = None
+    for grant in range(built.grant, built.grant + 8):
+        depths = replace(built, grant=grant)
+        running, stopped = cycle_model.latency_by_phase(depths, exclusion)
+        waits = sorted({latency.wait for latency in running})
+        idle_waits = sorted({latency.wait for latency in stopped})
+        log(f"  {grant:2d}  {depths.write_distance:11d}  {'/'.join(map(str, waits)):>12s}"
+            f"  {'/'.join(map(str, idle_waits)):>12s}")
+        if depths.write_distance == 7:
+            seven = (depths, waits)
+
+    # expect the two-cycle wait when the read meets its pair's write
+    depths, waits = seven
+    log(f"  A+R-W = 7 mod 8 at depths {depths.text()}: wait {'/'.join(map(str, waits))} cycles"
+        " with the stream running")
+    if waits != [2]:
+        log("  the read that meets its own pair's write must wait two cycles in every phase")
+        ok = False
+
+    # hold 1.x to its measured latency in every phase
+    best, worst, running, stopped = latency_span(built, exclusion)
+    log(f"  1.x depths {built.text()}: running " + " ".join(str(latency.cycles) for latency in running)
+        + ", stopped " + " ".join(str(latency.cycles) for latency in stopped) + " cycles for blocks 8 to 15")
+    if best != BUILT_LATENCY_CYCLES or worst != BUILT_LATENCY_CYCLES:
+        log(f"  1.x must take {BUILT_LATENCY_CYCLES} cycles in every phase")
+        ok = False
+
+    # hold 1.x to its known rates
+    for streaming in (True, False):
+        result = scan_rate(built, 2, streaming, options)
+        figures = (round(result.first_to_last), round(result.per_kcycle))
+        log(f"  1.x, two engines, stream {'running' if streaming else 'stopped'}: {figures[0]} first to last,"
+            f" {figures[1]} from the scan start (expected {BUILT_RATES[streaming][0]}, {BUILT_RATES[streaming][1]})")
+        if figures != BUILT_RATES[streaming]:
+            log("  1.x rate differs from the results table")
+            ok = False
+
+    # tabulate the candidate depth sets
+    log("  depth set                 engines  A  R  W  A+R-W  result  tail  worst  best  first_to_last"
+        "  from_start  meets")
+    rows = depth_sets(built) + [("2.0 as configured", planned, 2)]
+    for name, depths, engines in rows:
+        best, worst, running, stopped = latency_span(depths, exclusion)
+        result = scan_rate(depths, engines, True, options)
+        misses = []
+        if worst > SPEC_LATENCY_CYCLES:
+            misses.append("latency")
+        if result.first_to_last < SPEC_CROSSINGS_PER_KCYCLE:
+            misses.append("rate")
+        log(f"  {name:24s}  {engines:7d}  {depths.grant}  {depths.read}  {depths.write}"
+            f"  {depths.write_distance:5d}  {depths.result:6d}  {depths.tail:4d}  {worst:5d}  {best:4d}"
+            f"  {result.first_to_last:13.0f}  {result.per_kcycle:10.0f}"
+            f"  {'no (' + ', '.join(misses) + ')' if misses else 'yes'}")
+        if result.deadlock:
+            log(f"  {name} stops for good")
+            ok = False
+
+    # hold the 2.0 depths to the specification
+    best, worst, running, stopped = latency_span(planned, exclusion)
+    result = scan_rate(planned, 2, True, options)
+    log(f"  2.0 depths {planned.text()}: latency {worst} cycles worst, {best} best (limit {SPEC_LATENCY_CYCLES}),"
+        f" {result.first_to_last:.0f} per kcycle first to last (minimum {SPEC_CROSSINGS_PER_KCYCLE})")
+    if worst > SPEC_LATENCY_CYCLES:
+        log("  the 2.0 depths exceed the latency limit")
+        ok = False
+    if result.first_to_last < SPEC_CROSSINGS_PER_KCYCLE or result.deadlock:
+        log("  the 2.0 depths miss the crossing rate")
+        ok = False
+    return ok
+
+
 def check_register_map(revision_value, log):
     ok = True
 
@@ -167,6 +285,11 @@ def main():
     parser.add_argument("--credit-cap",
                         help="longest run of present or arriving results that retirement credits (default one"
                              " less than the result delay), or 'none' to bound grants by the retire pointer")
+    parser.add_argument("--depths", type=cycle_model.Depths.parse, default=cycle_model.DEPTHS_2_0,
+                        help="2.0 depths A,R,W,SEARCH,RESULT,TAIL to hold to the latency and rate limits"
+                             f" (default {cycle_model.DEPTHS_2_0.text()})")
+    parser.add_argument("--no-write-exclusion", action="store_true",
+                        help="let the latency model grant the pair being written, to see the wait check fail")
     parser.add_argument("--revision-value", type=lambda text: int(text, 0), default=register_map.REVISION_VALUE,
                         help="REVISION value that the 1.1 read must return, to see the map check fail")
     arguments = parser.parse_args()
@@ -182,6 +305,15 @@ def main():
         table = [0, 0] + [(1 << 22) // difference for difference in range(2, 256)]
         print("reciprocals rounded down")
 
+    def depth_credit_cap(result_delay):
+        if arguments.credit_cap is None:
+            return result_delay - 1
+        return credit_cap
+
+    built = replace(cycle_model.DEPTHS_1_X, result=arguments.result_delay)
+    options = {"credit_cap": depth_credit_cap, "reorder_depth": arguments.reorder_bound,
+               "exclude_idle": arguments.idle_exclusion}
+
     steps = [
         ("interpolation", lambda: check_interpolation(table, print)),
         ("event model", lambda: check_model(table, print)),
@@ -189,13 +321,15 @@ def main():
         ("register map", lambda: check_register_map(arguments.revision_value, print)),
         ("arbiter and reorder", lambda: check_throughput(arguments.result_delay, arguments.reorder_bound,
                                                          arguments.idle_exclusion, credit_cap, print)),
+        ("pipeline depths", lambda: check_depths(built, arguments.depths, not arguments.no_write_exclusion,
+                                                 options, print)),
     ]
     failed = []
     for name, step in steps:
         print(f"{name} ...", flush=True)
         try:
             passed = step()
-        except AssertionError as error:
+        except (AssertionError, ValueError) as error:
             print(f"  stopped: {error}")
             passed = False
         if passed:
