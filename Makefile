@@ -179,17 +179,20 @@ ci-flow: $(GLOBAL_DB)
 	$(LOG_CHECK) $(BUILD_DIR)/synth/synth.log $(BUILD_DIR)/floorplan/floorplan.log $(BUILD_DIR)/place/global.log $(BUILD_DIR)/place/global_shift.log
 
 test-check-log: $(GLOBAL_DB)
-	PNR_RUN="$(PNR_RUN)" LOG_CHECK="$(LOG_CHECK)" tests/check_log/unmatched_constraint.sh
+	FUNC_SDC=$(FUNC_SDC) PNR_RUN="$(PNR_RUN)" LOG_CHECK="$(LOG_CHECK)" tests/check_log/unmatched_constraint.sh
 
 # Checks of every landing
 # The flow is that of the 1.0 base layout. The function checks run on the 1.1 sources, and the 1.0 bench on the 1.0 sources.
-ci: model ci-flow equivalence test-check-log rev1.1-sources
-	$(MAKE) check-floorplan test-check-floorplan CHECK_DEF=$(BUILD_DIR)/place/global.def
-	$(MAKE) early EARLY_DEF=$(BUILD_DIR)/place/global.def
+ci: model rev2.0-sources rev1.1-sources
+	$(REV20_MAKE) ci-flow equivalence test-check-log
+	$(REV20_MAKE) check-floorplan test-check-floorplan CHECK_DEF=$(REV20_DIR)/place/global.def
+	$(REV20_MAKE) early EARLY_DEF=$(REV20_DIR)/place/global.def EARLY_CONFIG=signoff/$(TOP)-2.0.toml
+	$(REV20_MAKE) test-unit-slack ENDPOINT_DB=$(REV20_DIR)/place/global.odb
 	$(MAKE) test-bench-seeds
-	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.0
-	signoff run signoff/$(TOP)-1.1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci
-	signoff run signoff/$(TOP)-1.1.1.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1.1
+	signoff run signoff/$(TOP)-2.0.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-2.0
+	signoff run signoff/$(TOP)-1.1.1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1.1
+	signoff run signoff/$(TOP)-1.1.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1
+	signoff run signoff/$(TOP).toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.0
 
 # Reference model checks
 model:
@@ -206,9 +209,10 @@ test-equivalence: $(GLOBAL_DB)
 
 # Early sign-off on the placed layout
 EARLY_DEF ?= $(PLACED_DEF)
+EARLY_CONFIG ?= signoff/$(TOP).toml
 
 early: $(EARLY_DEF)
-	signoff run signoff/$(TOP).toml --early $(EARLY_DEF)
+	signoff run $(EARLY_CONFIG) --early $(EARLY_DEF)
 
 # Own sign-off checks on the final layout
 OWN_DEF ?= $(RELEASE_DEF)

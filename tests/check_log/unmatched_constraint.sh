@@ -6,9 +6,10 @@ work_dir=$BUILD_DIR/place/check_log_test
 mkdir -p "$work_dir"
 
 # Misspell the sample bus in the functional constraints
-echo "unmatched constraint: writing $work_dir/unmatched.sdc"
-sed 's/\[get_ports smp_\*\]/[get_ports smp_missing*]/' constraints/func.sdc > "$work_dir/unmatched.sdc"
-if cmp -s constraints/func.sdc "$work_dir/unmatched.sdc"; then
+sdc=${FUNC_SDC:-constraints/func.sdc}
+echo "unmatched constraint: writing $work_dir/unmatched.sdc from $sdc"
+sed 's/\[get_ports smp_\*\]/[get_ports smp_missing*]/' "$sdc" > "$work_dir/unmatched.sdc"
+if cmp -s "$sdc" "$work_dir/unmatched.sdc"; then
   echo "unmatched constraint: FAIL, nothing was misspelled"
   exit 1
 fi
