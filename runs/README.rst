@@ -331,6 +331,18 @@ first column.
      - 66,374
      - 10,520
 
+   * - `028-2.0-baseline`_
+     - bc752ce
+     - detailed placement, 0.8 ns
+     - +86.1 (1.1 RTL), +96.3 (2.0 flow)
+     - 0
+     - +247.7, +274.4
+     - n/m
+     - n/m
+     - n/m
+     - 67,034, 66,408
+     - n/m
+
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
 .. _003-rate-and-stopped-stream: 003-rate-and-stopped-stream.rst
@@ -358,3 +370,4 @@ first column.
 .. _025-release-1.1.1-clean-run: 025-release-1.1.1-clean-run.rst
 .. _026-testbench-power-up-reset: 026-testbench-power-up-reset.rst
 .. _027-release-1.1.1: 027-release-1.1.1.rst
+.. _028-2.0-baseline: 028-2.0-baseline.rst
