@@ -16,10 +16,12 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 # Release that the own checks, views and sign-off read: 1.1.1, the new layout of the 1.1 RTL, 1.1, the ECO layout,
+# 2.0, the 1.25 GHz grade,
 # or 1.0, the base layout
 RELEASE ?= 1.1.1
 REV11_DIR := $(BUILD_DIR)/rev1.1
 REV111_DIR := $(BUILD_DIR)/rev1.1.1
+REV20_DIR := $(BUILD_DIR)/rev2.0
 RELEASE_BUILD := $(BUILD_DIR)
 ifeq ($(RELEASE),1.0)
 RELEASE_DIR := $(BUILD_DIR)/final
@@ -41,8 +43,17 @@ RELEASE_VIEWS := $(REV111_DIR)/views
 RELEASE_SIGNOFF := $(BUILD_DIR)/signoff/full-1.1.1
 # The frozen check compares the 1.1.1 layout with the 1.1 layout, which make eco rebuilds and checks.
 RELEASE_SYNTH := eco rev1.1.1-layout
+else ifeq ($(RELEASE),2.0)
+RELEASE_BUILD := $(REV20_DIR)
+RELEASE_DIR := $(REV20_DIR)/final
+RELEASE_CONFIG := signoff/$(TOP)-2.0.toml
+RELEASE_VIEWS := $(REV20_DIR)/views
+RELEASE_SIGNOFF := $(BUILD_DIR)/signoff/full-2.0
+RELEASE_SYNTH := rev2.0-layout
+FUNC_SDC := constraints/func-2.0.sdc
+SHIFT_SDC := constraints/shift-2.0.sdc
 else
-$(error RELEASE must be 1.0, 1.1 or 1.1.1)
+$(error RELEASE must be 1.0, 1.1, 1.1.1 or 2.0)
 endif
 RELEASE_DB := $(RELEASE_DIR)/$(TOP).odb
 RELEASE_DEF := $(RELEASE_DIR)/$(TOP).def
@@ -54,8 +65,8 @@ RELEASE_NETLIST := $(RELEASE_DIR)/$(TOP).v
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SYNTH_PARAMETERS ?=
-FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 
 # Views
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -239,7 +250,7 @@ test-check-slvt: $(OWN_DEF)
 
 OWN_NETLIST ?= $(RELEASE_NETLIST)
 # Release 1.1.1 orders the chains again after the clock tree
-SCAN_CHAINS ?= $(if $(filter 1.1.1,$(RELEASE)),$(REV111_DIR)/cts/scan_chains.txt,$(BUILD_DIR)/place/scan_chains.txt)
+SCAN_CHAINS ?= $(if $(filter 1.1.1 2.0,$(RELEASE)),$(RELEASE_BUILD)/cts/scan_chains.txt,$(BUILD_DIR)/place/scan_chains.txt)
 SIM_MODELS := --cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models tb/fakeram_256x128.sv tb/fakeram_256x64.sv
 
 .PHONY: check-scan-shift test-check-scan-shift
@@ -329,10 +340,10 @@ test-shift-spread:
 # database with estimated wires and at sign-off, and the optimism of each estimate against sign-off
 CHAIN_DIR := $(RELEASE_BUILD)/chain_links
 # For 1.1.1 the database before the repairs is the reordered tree, since the chain list is the reordered one.
-CHAIN_TREE_DB ?= $(if $(filter 1.1.1,$(RELEASE)),$(REV111_DIR)/cts/reordered.odb,$(TREE_DB))
+CHAIN_TREE_DB ?= $(if $(filter 1.1.1 2.0,$(RELEASE)),$(RELEASE_BUILD)/cts/reordered.odb,$(TREE_DB))
 CHAIN_FINAL_DB ?= $(RELEASE_DB)
 # The hold margins of flow/settings-1.1.1.tcl, which the summary sets against the optimism of each estimate
-CHAIN_MARGINS ?= $(if $(filter 1.1.1,$(RELEASE)),--margins 10 10 7)
+CHAIN_MARGINS ?= $(if $(filter 1.1.1 2.0,$(RELEASE)),--margins 10 10 7)
 CHAIN_SPEF ?= $(SIGNOFF_RUN)/parasitics/FF.spef
 CHAIN_SESSIONS := tree_estimate_func tree_estimate_shift \
   $(foreach wires,spef estimate global extract,$(foreach mode,func shift,final_$(wires)_$(mode)))
@@ -882,7 +893,6 @@ rev1.1.1-layout: $(REV11_SOURCES)
 # Release 2.0: the 1.25 GHz grade
 # The 2.0 sources are the 1.1 sources with the patches of eco/rev2.0 applied to a copy, and they are timed under the
 # 2.0 constraints. The baseline is the 1.1 RTL synthesized and placed at 0.8 ns on the 1.x floorplan.
-REV20_DIR := $(BUILD_DIR)/rev2.0
 REV20_BASELINE_DIR := $(BUILD_DIR)/rev2.0-baseline
 FUNC_SDC_20 := constraints/func-2.0.sdc
 SHIFT_SDC_20 := constraints/shift-2.0.sdc
@@ -894,7 +904,7 @@ REV20_SYNTH_DONT_USE = $(SYNTH_DONT_USE) *_ASAP7_75t_R
 REV20_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV20_DIR) DESIGN_JSON=eco/rev2.0/design.json LAYOUT_RELEASE=2.0 \
   FUNC_SDC=$(FUNC_SDC_20) SHIFT_SDC=$(SHIFT_SDC_20) SYNTH_DONT_USE="$(REV20_SYNTH_DONT_USE)"
 
-.PHONY: rev2.0-sources rev2.0-synth rev2.0-global rev2.0-place rev2.0-baseline endpoint-slack test-unit-slack
+.PHONY: rev2.0-sources rev2.0-synth rev2.0-global rev2.0-place rev2.0-cts rev2.0-layout rev2.0-baseline endpoint-slack test-unit-slack
 
 $(REV20_DIR)/src/inputs.sig: FORCE
 	$(call signature,$(wildcard rtl/*.sv tb/*.sv) $(REV20_PATCHES))
@@ -913,15 +923,56 @@ rev2.0-synth: $(REV20_SOURCES)
 rev2.0-global: $(REV20_SOURCES)
 	$(REV20_MAKE) global
 
+rev2.0-layout: $(REV20_SOURCES)
+	$(REV20_MAKE) place gds
+
+rev2.0-cts: $(REV20_SOURCES)
+	$(REV20_MAKE) cts
+
 rev2.0-place: $(REV20_SOURCES)
 	$(REV20_MAKE) place check-floorplan
 	$(MAKE) --no-print-directory endpoint-slack ENDPOINT_DB=$(REV20_DIR)/place/placed.odb ENDPOINT_SDC=$(FUNC_SDC_20)
+	$(MAKE) --no-print-directory $(REV20_DIR)/place/floorplan.png
+
+# Placement picture of 2.0 with the units in colour
+$(REV20_DIR)/place/floorplan.png: $(REV20_DIR)/place/placed.def flow/picture_floorplan.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEW_RUN) flow/picture_floorplan.tcl > $(REV20_DIR)/place/floorplan.log 2>&1 \
+	  || { tail -20 $(REV20_DIR)/place/floorplan.log; exit 1; }
 
 rev2.0-baseline: $(REV11_SOURCES)
 	$(MAKE) --no-print-directory global place BUILD_DIR=$(REV20_BASELINE_DIR) DESIGN_JSON=eco/rev1.1/design.json \
 	  FUNC_SDC=$(FUNC_SDC_20) SHIFT_SDC=$(SHIFT_SDC_20)
 	$(MAKE) --no-print-directory endpoint-slack ENDPOINT_DB=$(REV20_BASELINE_DIR)/place/global.odb ENDPOINT_SDC=$(FUNC_SDC_20)
 	$(MAKE) --no-print-directory endpoint-slack ENDPOINT_DB=$(REV20_BASELINE_DIR)/place/placed.odb ENDPOINT_SDC=$(FUNC_SDC_20)
+
+# Each restructured unit of 2.0 against its 1.1 unit, cycle by cycle, in every testbench run
+# Retirement sends each event one cycle later, through the stage added to the interpolation, and is empty
+# when 1.1's retirement is empty and was holding no event in its last two stages at the edge before.
+COMPARE_SIMULATORS ?= fourstate,verilator
+COMPARE_DIR := $(BUILD_DIR)/compare
+RETIRE_PATH := drava_trg_tb.dut.u_retire
+COMPARE_OPTIONS_u_retire := --delay event0=1 --delay event1=1 --delay ts_valid0=1 --delay ts_valid1=1 \
+  --delay ts_event0=1 --delay ts_event1=1 \
+  --expect "retire_empty=ref && ((past($(RETIRE_PATH).recip_valid) == '0 && past($(RETIRE_PATH).word_valid) == '0) || past($(RETIRE_PATH).rst))"
+COMPARE_UNITS := u_retire u_search u_ring u_ingest
+
+.PHONY: rev2.0-compare test-unit-compare
+
+rev2.0-compare: $(REV20_SOURCES) $(REV11_SOURCES)
+	@failed=""; for unit in $(COMPARE_UNITS); do \
+	  $(MAKE) --no-print-directory compare-$$unit || failed="$$failed $$unit"; \
+	done; if [ -n "$$failed" ]; then echo "rev2.0 compare: FAIL$$failed"; exit 1; fi; echo "rev2.0 compare: PASS"
+
+compare-%: $(REV20_SOURCES) $(REV11_SOURCES)
+	@mkdir -p $(COMPARE_DIR)
+	@echo "rev2.0 compare: $*"
+	@python3 -u scripts/unit_compare.py --candidate $(REV20_DIR)/src --instance $* --simulators $(COMPARE_SIMULATORS) \
+	  $(COMPARE_OPTIONS_$*) --work $(COMPARE_DIR)/$* > $(COMPARE_DIR)/$*.log 2>&1 \
+	  || { grep "mismatch\|FAIL\|port " $(COMPARE_DIR)/$*.log | head -20; exit 1; }
+	@grep "^unit compare: \(expected\|delayed\|excluded\)\|runs, \|^unit compare: PASS" $(COMPARE_DIR)/$*.log
+
+test-unit-compare: $(REV11_SOURCES)
+	tests/unit_compare/wrong_unit.sh $(COMPARE_DIR)/wrong_unit $(COMPARE_SIMULATORS)
 
 # Setup slack of every endpoint of a placed database at SS, counted by unit
 ENDPOINT_DB ?= $(PLACED_DB)
