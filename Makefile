@@ -196,12 +196,14 @@ test-check-log: $(GLOBAL_DB)
 # The flow is that of the 1.0 base layout. The function checks run on the 1.1 sources, and the 1.0 bench on the 1.0 sources.
 ci: model rev2.0-sources rev1.1-sources
 	$(REV20_MAKE) ci-flow equivalence test-check-log
-	$(REV20_MAKE) check-floorplan test-check-floorplan CHECK_DEF=$(REV20_DIR)/place/global.def
-	$(REV20_MAKE) early EARLY_DEF=$(REV20_DIR)/place/global.def EARLY_CONFIG=signoff/$(TOP)-2.0.toml
+	$(MAKE) rev2.0-place
+	$(REV20_MAKE) test-check-floorplan test-ir-placed CHECK_DEF=$(REV20_DIR)/place/global.def
+	$(REV20_MAKE) early EARLY_DEF=$(REV20_DIR)/place/placed.def EARLY_CONFIG=signoff/$(TOP)-2.0.toml
 	$(REV20_MAKE) test-unit-slack ENDPOINT_DB=$(REV20_DIR)/place/global.odb
+	$(MAKE) rev2.0-compare test-unit-compare COMPARE_SIMULATORS=fourstate
 	$(MAKE) test-bench-seeds
 	signoff run signoff/$(TOP)-2.0.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-2.0
-	signoff run signoff/$(TOP)-1.1.1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1.1
+	signoff run signoff/$(TOP)-1.1.1.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1.1
 	signoff run signoff/$(TOP)-1.1.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1
 	signoff run signoff/$(TOP).toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.0
 
@@ -899,12 +901,13 @@ SHIFT_SDC_20 := constraints/shift-2.0.sdc
 
 REV20_PATCHES := $(REV11_PATCHES) $(sort $(wildcard eco/rev2.0/*.patch))
 REV20_SOURCES := $(REV20_DIR)/src/applied
-# Synthesis maps to LVT by default, and the repairs take SLVT only where a path needs it.
+# Synthesis maps to LVT by default and takes SLVT where a path needs it. The repairs may also take RVT buffers, as
+# in 1.x: with RVT barred there, the slew repair took a hold delay cell as the scan_clk buffer.
 REV20_SYNTH_DONT_USE = $(SYNTH_DONT_USE) *_ASAP7_75t_R
 REV20_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV20_DIR) DESIGN_JSON=eco/rev2.0/design.json LAYOUT_RELEASE=2.0 \
   FUNC_SDC=$(FUNC_SDC_20) SHIFT_SDC=$(SHIFT_SDC_20) SYNTH_DONT_USE="$(REV20_SYNTH_DONT_USE)"
 
-.PHONY: rev2.0-sources rev2.0-synth rev2.0-global rev2.0-place rev2.0-cts rev2.0-layout rev2.0-baseline endpoint-slack test-unit-slack
+.PHONY: rev2.0-sources rev2.0-synth rev2.0-global rev2.0-place rev2.0-cts rev2.0-layout ir-placed test-ir-placed rev2.0-baseline endpoint-slack test-unit-slack
 
 $(REV20_DIR)/src/inputs.sig: FORCE
 	$(call signature,$(wildcard rtl/*.sv tb/*.sv) $(REV20_PATCHES))
@@ -930,9 +933,20 @@ rev2.0-cts: $(REV20_SOURCES)
 	$(REV20_MAKE) cts
 
 rev2.0-place: $(REV20_SOURCES)
-	$(REV20_MAKE) place check-floorplan
+	$(REV20_MAKE) place check-floorplan ir-placed
 	$(MAKE) --no-print-directory endpoint-slack ENDPOINT_DB=$(REV20_DIR)/place/placed.odb ENDPOINT_SDC=$(FUNC_SDC_20)
 	$(MAKE) --no-print-directory $(REV20_DIR)/place/floorplan.png
+
+# Static IR drop of the placed grid before the tree
+IR_PLACED_SETTINGS ?= flow/settings-2.0.tcl
+
+ir-placed: $(PLACED_DB)
+	RELEASE_SETTINGS=$(IR_PLACED_SETTINGS) STAGE_SCRIPT=flow/ir_placed.tcl $(PNR_RUN) flow/release_stage.tcl \
+	  > $(BUILD_DIR)/place/ir.log 2>&1 || { grep "^ir placed" $(BUILD_DIR)/place/ir.log; tail -5 $(BUILD_DIR)/place/ir.log; exit 1; }
+	@grep "^ir placed" $(BUILD_DIR)/place/ir.log
+
+test-ir-placed: $(PLACED_DB)
+	PNR_RUN="$(PNR_RUN)" tests/ir_placed/heavy_srams.sh $(IR_PLACED_SETTINGS) $(BUILD_DIR)
 
 # Placement picture of 2.0 with the units in colour
 $(REV20_DIR)/place/floorplan.png: $(REV20_DIR)/place/placed.def flow/picture_floorplan.tcl

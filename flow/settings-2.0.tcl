@@ -16,6 +16,10 @@ set pins_reference_die {253.962 170.100}
 set pin_track_offset 0.012
 set pin_track_pitch 0.048
 
-# Cell flavours
-# Synthesis maps to LVT, and the repairs may take LVT or SLVT cells but no RVT ones.
-lappend dont_use_cells *_ASAP7_75t_R
+# Static IR drop at placement
+# The SRAM figures of the grade scale with the access rate. An input activity of 1.0 puts the standard cells at
+# about 19 mW before the tree, above the 1.1.1 workload's 14.5 mW scaled to 1.25 GHz. The limit is 3% at SS.
+set ir_macro_power_mw {fakeram_256x128 3.75 fakeram_256x64 1.875}
+set ir_activity 1.0
+set ir_supply_volts 0.63
+set ir_limit_pct 3.0
