@@ -12,7 +12,8 @@ RTL, and F2 from the sign-off's mutants. E1 to E5 come from a review of the
 plan for release 1.1, the revision register made by a metal-only change, and
 H1 to H6 from a review of the plan for release 1.1.1, the new layout that
 orders the scan chains along the clock tree. B1 is no review finding: the
-whole sign-off of the 1.1.1 layout found it (run 024). The specification
+whole sign-off of the 1.1.1 layout found it (run 024). G1 and G2 come from a
+review of the plan for release 2.0, the 1.25 GHz grade. The specification
 carries every fix below.
 
 Severity is serious when the case sends a wrong or missing event, breaks a
@@ -363,3 +364,32 @@ committed design.
        and 1.1.1 RTL (530 runs each, 22 failing before and none after) and
        the sign-off's netlist bench of 1.0, 1.1 and 1.1.1 (24 of 24 each),
        run 026; ``make test-bench-seeds``, in CI
+   * - G1
+     - With A stages from the input register to the grant, R from the grant
+       to the read and W from the input register to the write, a block's
+       read meets its own pair's write when A + R - W is 7 or 0 mod 8, and an
+       isolated live edge then waits two cycles for its grant. The plan gave
+       1.x as A = 5, R = 2, W = 2, so two stages added ahead of the grant
+       would have given 7 and 21 cycles against the limit of 20.
+     - serious
+     - A + R - W is held away from 7 and 0. The ring writes three cycles
+       after the input register, so 1.x has W = 3 and A + R - W = 4, where
+       the plan's figures gave 5. Release 2.0 adds no stage ahead of the
+       read and one after resolution, in the interpolation, so A, R and W
+       stay 5, 2 and 3 and the uncontended latency is 18 cycles. The cycle
+       model derives the meeting rule from the write rotation and gives the
+       latency of every depth set before the RTL changed.
+     - ``make model`` (pipeline depths: 17 cycles in every block phase for
+       1.x, 18 for the 2.0 depths, the two-cycle wait at A + R - W = 7, and
+       its failing cases); the bench's latency run on the 2.0 RTL, 18 cycles
+       (run 029)
+   * - G2
+     - The plan named the level ``drava_trg-2.0``. A top module, DEF design
+       or GDS structure cannot carry that name, and the chip instantiates
+       ``drava_trg``.
+     - moderate
+     - ``drava_trg-2.0`` names the sign-off configuration and record only.
+       The top module and every view keep ``drava_trg``.
+     - the sign-off's design check of ``signoff/drava_trg-2.0.toml``, whose
+       design description names the top ``drava_trg``, in CI; the 2.0
+       layout's DEF design and GDS top cell ``drava_trg`` (run 029)

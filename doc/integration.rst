@@ -899,6 +899,76 @@ The current is the average over the testbench's workload run, with activity
 taken without cell delays (so glitch power is left out) and SRAM power from
 their Liberty views. Peak current and dynamic drop have not been analysed.
 
+Release 2.0, the 1.25 GHz grade
+===============================
+
+Release 2.0 is the grade of the block for a 20 GS/s channel, with clk_core at
+0.800 ns (*Drava-TRG specification*, section Release 2.0). It has the ports,
+register map, event word and modes of release 1.1, and REVISION reads
+0x0000_0200. Its layout is not yet a hand-off: the outline is provisional
+until the RTL is frozen, and the figures of this section come from the RTL,
+the testbench and the placed layout of run 029. Everything above stays the
+description of release 1.1.1 unless this section gives another value.
+
+Latency and count origin
+------------------------
+
+An event leaves 18 clk_core cycles after the edge that registers the last
+word of its block, one more than in 1.1.1, which is 14.4 ns at 0.8 ns. The
+testbench measures it in its latency run (run 029). ``ts_origin`` keeps its
+place, four cycles after the edge at which the input register takes word 0,
+so the memory controller's fixed delay line for the events grows by one
+cycle while the count origin does not move. A drain before a COMMIT takes
+effect lasts one cycle longer, because retirement empties one cycle later.
+
+Port budgets and bounds
+-----------------------
+
+The external delays keep their absolute values, so less of each period is
+left inside the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - External delay, maximum
+     - Left inside, 1.1.1
+     - Left inside, 2.0
+   * - ``smp_valid``, ``smp_data``
+     - 400 ps in
+     - 570 ps
+     - 370 ps
+   * - ``ts_`` outputs
+     - 550 ps out
+     - 420 ps
+     - 220 ps
+   * - ``ahb_`` inputs and outputs
+     - 2.0 ns
+     - 1.88 ns
+     - 1.88 ns
+
+The reset pins and every crossing between clk_core and hclk are bounded at
+0.6 ns instead of 0.7 ns, so that two bits of a Gray count that steps every
+0.8 ns still arrive in order with the launch and capture skew added.
+
+Resets of both domains
+----------------------
+
+The derivation of section Resets holds with the 2.0 bounds. The fall reaches
+the hclk synchronizers within 0.6 ns and the cleared request reaches the
+core's synchronizer within 0.6 ns, so the delays add up to 1.5 ns, and both
+pins must stay low together for at least
+
+  t_both = 3 T_hclk - 2 T_core + 1.5 ns,
+
+which is 11.9 ns at 4 ns and 0.8 ns. That is 0.2 ns more than for 1.1.1,
+because the shorter clk_core period adds 0.4 ns and the tighter bounds take
+0.2 ns off. The testbench keeps the 1.1.1 sequence, which computes its
+overlap with 1.7 ns from its own periods (12.172 ns with its 4.024 ns hclk and
+the 0.8 ns clk_core), so it holds the pins 0.2 ns longer than the 2.0 minimum
+at those periods (11.972 ns).
+
 Figures
 =======
 

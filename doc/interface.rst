@@ -478,6 +478,12 @@ ERROR response as release 1.0.
      - REVISION is mapped. Everything else is as in 1.0, including the ERROR
        response to a non-word access of 0x01C and to every unmapped offset
        from 0x020 up.
+   * - 2.0
+     - OKAY, 0x0000_0200
+     - the 1.25 GHz grade: clk_core at 0.8 ns, and each event one cycle
+       later than in 1.1 (*Drava-TRG integration*, section Release 2.0, the
+       1.25 GHz grade). Ports, registers, responses and the event word are
+       those of 1.1.
 
 Release 1.1 was made by a change in the metal layers only, on the layout of
 release 1.0, so both releases have the same outline, pins and abstract.

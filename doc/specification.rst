@@ -16,7 +16,8 @@ leave on two 64-bit lanes toward the acquisition memory controller, up to two
 per cycle. Software configures the block and reads its counts over AHB-Lite on
 hclk.
 
-The block is one flat level, ``drava_trg``, in ASAP7 at 1.0 GHz. With its two
+The block is one flat level, ``drava_trg``, in ASAP7 at 1.0 GHz, and release
+2.0 is a grade of it at 1.25 GHz (section Release 2.0). With its two
 refinement engines it places about 64,000 cells around eight
 ``fakeram_256x128`` and two ``fakeram_256x64`` macros. The ports, registers
 and event word are given in *Drava-TRG interface*, and what chip integration
@@ -975,6 +976,116 @@ built by the same settings, to the same latency as 1.1's within 15 ps. The
 cells that drive the output ports keep the BUFx2 that the placement gave
 them: the repairs after the tree may not resize them, since a smaller driver
 meets the interface's 10 fF but slows the edge for the chip.
+
+Release 2.0
+===========
+
+Release 2.0 is the 1.25 GHz grade of the block, for a 20 GS/s channel. It
+takes sixteen samples per clk_core cycle at 0.800 ns, and keeps the function,
+ports, register map, event word and modes of release 1.1. hclk stays at
+250 MHz and scan_clk at 100 MHz. REVISION reads 0x0000_0200. Every target of
+the sections above holds at the new period, with the changes below. The
+1.0 GHz grade stays release 1.1.1.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.25 GHz grade
+   * - clk_core period
+     - 1.000 ns
+     - 0.800 ns
+   * - Sample bus input delay, from the mean clock arrival
+     - 400 ps, 600 ps left
+     - 400 ps, 400 ps left
+   * - Event port output delay, from the mean clock arrival
+     - 550 ps, 450 ps left
+     - 550 ps, 250 ps left
+   * - AHB input and output delays on hclk
+     - 2.0 ns
+     - 2.0 ns
+   * - Crossing and reset bounds (set_max_delay)
+     - 0.7 ns
+     - 0.6 ns
+   * - SRAM power for the drop, 256x128 and 256x64 macro
+     - 3.0 and 1.5 mW
+     - 3.75 and 1.875 mW
+
+The port budgets keep their absolute figures, because the deserializer and
+the wire across the die set them, not the period. The event port therefore
+leaves 250 ps from the mean clock arrival for the output register's
+clock-to-output and the wire to the east pins. A Gray count of the status
+crossing can step every 0.8 ns, and two of its bits can arrive apart by the
+bound plus the launch and capture skew. The bound of 0.6 ns keeps that under
+one period with up to 200 ps of skew, so the bits are still taken in order.
+The SRAM figures scale with the access rate.
+
+Pipeline
+--------
+
+Let A be the stages from the input register to the grant register, R those
+from the grant register to the SRAM read edge and W those from the input
+register to the ring's write edge. With a valid word in every cycle, the
+read of a block's pair meets the write of that pair when A + R - W is 7 or 0
+modulo 8, and an isolated live edge then waits up to two cycles for its
+grant. The cycle model of arbitration derives this from the write rotation
+(*Drava-TRG reference model*, section Pipeline depths).
+
+=====  =====  =====  ==========  ==============  ==============================
+Grade  A      R      W           A + R - W       Uncontended latency
+=====  =====  =====  ==========  ==============  ==============================
+1.x    5      2      3           4               17 cycles (17.0 ns)
+2.0    5      2      3           4               18 cycles (14.4 ns)
+=====  =====  =====  ==========  ==============  ==============================
+
+Release 2.0 adds one register stage in the interpolation of retirement, which
+forms n and d and splits d for the reciprocal table. The rows of the pipeline
+table above stay, except for the interpolation:
+
+=============================================  =============  ======  ============
+Step                                           Unit           Cycles  Edges
+=============================================  =============  ======  ============
+Reorder write, resolution, holdoff, selection  retire         2       k+11, k+12
+Straddling pair fetch and lanes                retire         1       k+13
+n and d, reciprocal table, multiples           retire         2       k+14, k+15
+Multiply and assembly                          retire         1       k+16
+Output register                                retire         1       k+17
+Total                                                         18
+=============================================  =============  ======  ============
+
+No stage was added between the input register and the grant, between the
+grant and the read, or between the grant and resolution. The result delay
+from a grant to its resolution therefore stays 7 cycles, the reorder credit
+and the 16 slots are those of 1.x, and the catch-up rate stays 1,831
+crossings per 1,000 cycles in the testbench. An engine stage would have raised
+the result delay to 8, which the model puts at 1,697. ts_origin keeps its
+delay of four cycles after the input register. A drain before a commit takes
+one cycle more, because the retirement is empty one cycle later.
+
+The loops that set the rate keep one cycle each. In retirement, the first
+firing, its holdoff carry and the next holdoff state are computed for every
+outcome before the gap comparison is known, and the comparison only selects.
+The holdoff count is stepped in two halves, the upper one computed for both
+borrows. In the search, the relations between the write point and the next
+scan entries are registered a cycle ahead as four flags, so the catch-up
+scan pointer only selects its next value by ``blk_ending``. The arbiter's
+grant with the queue-head update is unchanged, because it kept 33 to 57 ps
+before any repair at 0.8 ns (run 028).
+
+Feed-forward paths are retimed within their stages. Ingest registers the
+minimum and maximum of each quarter word and picks the word's extrema in the
+next cycle from one level of compares. The ring rebuilds the full block
+number of a read from the queue's own low bits and the write block's high
+bits, less a borrow that a compare gives, instead of a 43-bit subtraction.
+The search registers the arming limits L - H and L + H from the
+configuration. Reads of the extrema memory take their address from a
+register of their own, loaded with the scan pointer's next value, whose
+only loads are the macros' address pins.
 
 References
 ==========

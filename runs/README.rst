@@ -343,6 +343,18 @@ first column.
      - 67,034, 66,408
      - n/m
 
+   * - `029-2.0-trial-netlist`_
+     - 2da3515
+     - detailed placement, 0.8 ns (flow's own figures through GDS: +36.8 func, hold +10.3)
+     - +78.8
+     - 0
+     - +522.4
+     - n/m
+     - n/m
+     - n/m
+     - 68,556
+     - n/m
+
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
 .. _003-rate-and-stopped-stream: 003-rate-and-stopped-stream.rst
@@ -371,3 +383,4 @@ first column.
 .. _026-testbench-power-up-reset: 026-testbench-power-up-reset.rst
 .. _027-release-1.1.1: 027-release-1.1.1.rst
 .. _028-2.0-baseline: 028-2.0-baseline.rst
+.. _029-2.0-trial-netlist: 029-2.0-trial-netlist.rst
