@@ -50,6 +50,11 @@ sign-off's coverage passed (3 of 3 items) and its mutants passed (2 of 2 items) 
   overwrite edge. The ports cannot bring a candidate there at the design's rates, as for every overwritten
   block loss.
 
+``make bench-seeds SEEDS_DESIGN=eco/rev2.0/design.json`` passed all 530 runs from random start states
+(``reset_core`` from seeds 1 to 200, every other run from 1 to 30). An assertion fired before the core reset
+could act in 92 of the 200 and in 16 of each 30, against 37 and 7 on the 1.1.1 RTL, since the 2.0 RTL has
+more assertions that a random start can violate. The sweep counts these apart.
+
 The first RTL of the search carried assertions of its precomputed values that failed from the all-zero start
 of Verilator, before reset acts. Those that no valid bit gates (the stepped counts and the scan flags) were
 taken out, since the unit comparison checks the outputs every cycle.
