@@ -172,7 +172,9 @@ picture: $(BUILD_DIR)/place/placed.png
 
 # Floorplan and scan targets
 CHECK_DEF ?= $(PLACED_DEF)
-CHECK_VIEWS := --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+# Release 2.0 reads its own settings on top of those of 1.0 and 1.1.1.
+CHECK_SETTINGS := flow/settings.tcl $(if $(filter 2.0,$(LAYOUT_RELEASE) $(RELEASE)),flow/settings-1.1.1.tcl flow/settings-2.0.tcl)
+CHECK_VIEWS := --settings $(CHECK_SETTINGS) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # A later stage's DEF gives PLACED_CHECK=1, so that utilization is judged on the placed DEF.
 PLACED_CHECK ?=
@@ -183,6 +185,7 @@ check-floorplan: $(CHECK_DEF) $(if $(PLACED_CHECK),$(CHECK_PLACED_DEF))
 test-check-floorplan: $(CHECK_DEF) $(if $(PLACED_CHECK),$(CHECK_PLACED_DEF))
 	tests/check_floorplan/flipped_bank.sh $(CHECK_DEF) $(CHECK_VIEWS)
 	tests/check_floorplan/no_spares.sh $(CHECK_DEF) $(CHECK_VIEWS)
+	tests/check_floorplan/moved_outline.sh $(CHECK_DEF) $(CHECK_VIEWS)
 
 # Flow through global placement for CI
 ci-flow: $(GLOBAL_DB)
@@ -372,8 +375,8 @@ test-chain-links:
 	PNR_RUN="$(PNR_RUN)" REPORT_DB=$(CHAIN_TREE_DB) tests/chain_links/bad_tables.sh $(CHAIN_DIR) $(SCAN_CHAINS) $(HOLD_RECORDS)
 
 # Rules of the reordered chains of release 1.1.1
-CHAIN_ORDER := $(REV111_DIR)/cts/scan_order.txt
-CHAIN_RULES := $(REV111_DIR)/cts/scan_rules.txt
+CHAIN_ORDER := $(if $(filter 2.0,$(RELEASE)),$(REV20_DIR),$(REV111_DIR))/cts/scan_order.txt
+CHAIN_RULES := $(if $(filter 2.0,$(RELEASE)),$(REV20_DIR),$(REV111_DIR))/cts/scan_rules.txt
 .PHONY: check-chain-order test-check-chain-order
 
 check-chain-order: $(CHAIN_ORDER)

@@ -13,12 +13,14 @@ DOMAINS = ("clk_core", "hclk")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of each file in turn, a later one overriding an earlier one."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip('"')
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip('"')
     return settings
 
 
@@ -134,7 +136,8 @@ def unescape(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", action="extend",
+                        help="settings files, each overriding the ones before it")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--placed-def",
                         help="placed DEF that utilization is judged on, when --def is a later stage with tree and hold cells")
@@ -199,6 +202,15 @@ def main():
     wanted = float(settings["aspect_ratio"])
     checker.report("aspect", abs(aspect - wanted) / wanted <= 0.01 and core_width > core_height,
                    f"width over height {aspect:.3f}, target {wanted:.3f} with the long side east-west")
+
+    # Check the outline against the frozen one
+    if settings.get("core_width") and settings.get("core_height"):
+        frozen_width = float(settings["core_width"])
+        frozen_height = float(settings["core_height"])
+        checker.report("outline", abs(core_width - frozen_width) < 0.001 and abs(core_height - frozen_height) < 0.001,
+                       f"core {core_width:.3f} x {core_height:.3f} um, frozen at {frozen_width:.3f} x {frozen_height:.3f} um")
+    else:
+        print(f"check floorplan: outline not frozen in the settings, core {core_width:.3f} x {core_height:.3f} um")
 
     # Check keep-outs around macros
     halo = int(round(float(settings["macro_halo"]) * units))
