@@ -5,9 +5,11 @@
 source flow/settings-1.1.1.tcl
 
 # Floorplan outline
-# Provisional until the RTL freeze: the core is sized from the synthesized netlist at 53%, 3:2, long side east-west.
-set core_width ""
-set core_height ""
+# Frozen at the 2.0 RTL freeze, from build/rev2.0/floorplan/outline.tcl of that netlist: 62,067 cells of
+# 9,294.2 um2, plus 10%, plus 12,640.3 um2 of macros, at 53% less the taps' share, is 255.474 x 170.370 um of core
+# on the site and row grid, 3:2 with the long side east-west. The die adds 1.08 um each side, 257.634 x 172.530 um.
+set core_width 255.474
+set core_height 170.370
 
 # Pins
 # The 1.1 pins keep their edges and order, scaled along each edge to the die and put on the M4 and M5 tracks.
