@@ -24,7 +24,9 @@ if {[info exists ::env(PINS_TCL)]} {
 
 # Give every design repair of the stage the release's options and free ports
 # A port under case analysis carries no transition, so the timer sees no slew on its tree. The listed ports
-# are freed for the repair and set to their value again after it.
+# are freed for the repair and set to their value again after it. The cells of release_repair_dont_use are
+# barred for the repair alone and freed again after it, so that a hold delay cell freed for the hold repair
+# never serves as a slew buffer.
 rename repair_design stage_repair_design
 proc repair_design {args} {
   if {[info exists ::release_repair_design_options]} {
@@ -37,8 +39,23 @@ proc repair_design {args} {
   foreach {port value} $freed {
     unset_case_analysis [get_ports $port]
   }
-  puts "release stage: repair_design $args, with [expr {[llength $freed] ? [dict keys $freed] : {no port}}] freed"
+  set barred {}
+  if {[info exists ::release_repair_dont_use]} {
+    foreach cell [get_lib_cells $::release_repair_dont_use] {
+      if {![get_property $cell dont_use]} {
+        lappend barred [get_name $cell]
+      }
+    }
+  }
+  if {[llength $barred]} {
+    set_dont_use $barred
+  }
+  puts "release stage: repair_design $args, with [expr {[llength $freed] ? [dict keys $freed] : {no port}}] freed\
+ and [llength $barred] free cells barred"
   uplevel 1 [list stage_repair_design {*}$args]
+  if {[llength $barred]} {
+    unset_dont_use $barred
+  }
   foreach {port value} $freed {
     set_case_analysis $value [get_ports $port]
   }

@@ -11,6 +11,18 @@ source flow/settings-1.1.1.tcl
 set core_width 255.474
 set core_height 170.370
 
+# Cell flavours
+# Synthesis maps to LVT, and the repairs take LVT or SLVT cells but no RVT ones. A design repair never takes a
+# hold delay cell, which the tree and routing stages free for the hold repair, because with RVT barred the slew
+# repair at global route took an HB1 cell as the scan_clk buffer ahead of the core clock mux.
+lappend dont_use_cells *_ASAP7_75t_R
+set release_repair_dont_use $hold_cells
+
+# Design repair
+# The reorder leaves the first flop of a chain up to 300 um from the buffer at its scan_in pin, and a port
+# under case analysis shows the repair no slew, so the scan inputs are freed as well.
+set release_repair_free_ports {scan_en 0 scan_mode 0 scan_in* 0}
+
 # Pins
 # The 1.1 pins keep their edges and order, scaled along each edge to the die and put on the M4 and M5 tracks.
 set pins_reference_file eco/rev1.1.1/pins.tcl
