@@ -905,17 +905,28 @@ Release 2.0, the 1.25 GHz grade
 Release 2.0 is the grade of the block for a 20 GS/s channel, with clk_core at
 0.800 ns (*Drava-TRG specification*, section Release 2.0). It has the ports,
 register map, event word and modes of release 1.1, and REVISION reads
-0x0000_0200. Its layout is not yet a hand-off: the outline is provisional
-until the RTL is frozen, and the figures of this section come from the RTL,
-the testbench and the placed layout of run 029. Everything above stays the
+0x0000_0200. Its RTL and outline are frozen, and its layout passed one whole
+sign-off with the checks of its views (run 031), but no release run. You get
+its views with ``make views RELEASE=2.0``. Everything above stays the
 description of release 1.1.1 unless this section gives another value.
+
+Outline and pins
+----------------
+
+The 2.0 block is larger than 1.1.1 and is not a drop-in replacement for it.
+Its die is 257.634 x 172.530 um (44,449.6 um2), with a core of 255.474 x
+170.370 um, against 253.962 x 170.100 um for 1.1.1. The pins keep the edges
+and the order of 1.1, and their positions along each edge are those of 1.1
+scaled by the die's growth (1.0143 on the west and east edges, 1.0145 on the
+south and north edges) and put on the M4 and M5 tracks. Layers, keep-outs and
+the supply pins on M9 are as for 1.1.1.
 
 Latency and count origin
 ------------------------
 
 An event leaves 18 clk_core cycles after the edge that registers the last
 word of its block, one more than in 1.1.1, which is 14.4 ns at 0.8 ns. The
-testbench measures it in its latency run (run 029). ``ts_origin`` keeps its
+testbench measures it in its latency run (runs 029 and 031). ``ts_origin`` keeps its
 place, four cycles after the edge at which the input register takes word 0,
 so the memory controller's fixed delay line for the events grows by one
 cycle while the count origin does not move. A drain before a COMMIT takes

@@ -1087,6 +1087,19 @@ configuration. Reads of the extrema memory take their address from a
 register of their own, loaded with the scan pointer's next value, whose
 only loads are the macros' address pins.
 
+Layout
+------
+
+The floorplan of 1.x is kept and scaled to the 2.0 outline, which was fixed
+at the RTL freeze at 53% utilization from the frozen netlist (62,067 cells of
+9,294.2 um2, plus 10% for scan and repair, plus the macros), 3:2 with the long
+side east-west: a core of 255.474 x 170.370 um and a die of 257.634 x
+172.530 um. The pins keep the edges and order of 1.1. Synthesis maps to LVT,
+and the repairs take LVT or SLVT cells, never RVT, because the timing-driven
+placement otherwise turns most LVT cells into RVT. No design repair takes a
+hold delay cell. The tree, the chain order along it, the hold margins and the
+port drivers are those of release 1.1.1.
+
 References
 ==========
 

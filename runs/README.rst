@@ -355,6 +355,30 @@ first column.
      - 68,556
      - n/m
 
+   * - `030-2.0-first-full-pass`_
+     - 6ee218e
+     - whole make signoff of 2.0: SIGNOFF FAIL on two scan-input slews and the missing record row
+     - +48.2
+     - 0
+     - +544.8 (recovery)
+     - +10.2 (FF)
+     - n/m
+     - 0
+     - 70,859
+     - 11,146
+
+   * - `031-2.0-signoff`_
+     - 38f04f5
+     - whole make signoff of 2.0 with --record: SIGNOFF PASS, own checks, floorplan and view checks PASS
+     - +32.9
+     - 0
+     - +429.5 (recovery)
+     - +6.7 (FF)
+     - none
+     - 0
+     - 72,343
+     - 11,182
+
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
 .. _003-rate-and-stopped-stream: 003-rate-and-stopped-stream.rst
@@ -384,3 +408,5 @@ first column.
 .. _027-release-1.1.1: 027-release-1.1.1.rst
 .. _028-2.0-baseline: 028-2.0-baseline.rst
 .. _029-2.0-trial-netlist: 029-2.0-trial-netlist.rst
+.. _030-2.0-first-full-pass: 030-2.0-first-full-pass.rst
+.. _031-2.0-signoff: 031-2.0-signoff.rst
