@@ -50,6 +50,11 @@ Power on the workload at SS              89.4 mW                       90.6 mW (
 DRC, LVS, router violations              0, pass, 0                    0, pass, 0
 =======================================  ============================  ============================
 
+The placement of this run, which ``doc/placement_2.0.png`` shows, had +99.6 ps of setup at SS with no
+failing endpoint (the worst of each unit: retirement +101.3, queue +101.9, search +99.6, ingest +141.6,
+arbiter +157.8, ring +163.1, engines +151.0, extrema memory +177.1, event port +100.0 ps), 69,309 cells and
+9.8% SLVT, against +78.8 ps and 11.9% at 2da3515 (run 029).
+
 The global route ended with no overflow after four extra iterations, at +3.6 ps of hold and -0.8 ps of
 setup in the flow's estimate, which the repair there closed. The flow's own final figures were +37.3 ps of
 setup and +9.5 ps of hold. The placed grid's own check at the placement of this run read 2.90% on VDD at an
