@@ -83,3 +83,9 @@ min = 1800
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Outline fixed at the 2.0 RTL freeze: 53% utilization, 3:2, long side east-west
+[[goal]]
+figure = "die_area_um2"
+min = 44449
+max = 44450
