@@ -554,6 +554,8 @@ CORNER_LIBS_TT := $(TYPICAL_LIBS)
 CORNER_LIBS_FF := $(FAST_LIBS)
 MODE_SDC_func := $(FUNC_SDC)
 MODE_SDC_shift := $(SHIFT_SDC)
+# The reports and checks of a release time it under that release's constraints.
+export MODE_SDC_func MODE_SDC_shift
 export TYPICAL_LIBS
 
 VIEWS_DIR := $(RELEASE_VIEWS)

@@ -17,7 +17,12 @@ if {![file exists $db_file]} {
   exit 1
 }
 read_db $db_file
-read_sdc constraints/func.sdc
+if {![info exists ::env(MODE_SDC_func)] || ![file isfile $::env(MODE_SDC_func)]} {
+  puts "check clock tree: FAIL no functional constraints in MODE_SDC_func"
+  exit 1
+}
+puts "check clock tree: constraints $::env(MODE_SDC_func)"
+read_sdc $::env(MODE_SDC_func)
 set_propagated_clock [all_clocks]
 
 # Restore the platform's wire values, which read_db replaced with those of the database

@@ -35,7 +35,14 @@ classes = {
         ("scan_out", "out", "scan_out*"),
     ],
 }
-mode_sdcs = {"func": "constraints/func.sdc", "shift": "constraints/shift.sdc"}
+# The release's constraints of each mode, from make
+mode_sdcs = {}
+for mode in classes:
+    path = os.environ.get(f"MODE_SDC_{mode}", "")
+    if not os.path.isfile(path):
+        sys.exit(f"compare timing model: FAIL, MODE_SDC_{mode} names no constraints file ('{path}')")
+    mode_sdcs[mode] = path
+print(f"compare timing model: constraints {mode_sdcs['func']} and {mode_sdcs['shift']}")
 corner_libs = {"SS": "SLOW_LIBS", "TT": "TYPICAL_LIBS", "FF": "FAST_LIBS"}
 
 

@@ -6,10 +6,11 @@ set report_mode $::env(REPORT_MODE)
 set report_corner $::env(REPORT_CORNER)
 set db_file $::env(REPORT_DB)
 set spef_file $::env(SIGNOFF_RUN)/parasitics/$report_corner.spef
-set sdc_file constraints/$report_mode.sdc
+set sdc_file [expr {[info exists ::env(MODE_SDC_$report_mode)] ? $::env(MODE_SDC_$report_mode) : ""}]
 puts "$report_prefix: corner $report_corner, mode $report_mode"
 puts "$report_prefix: database $db_file"
 puts "$report_prefix: parasitics $spef_file"
+puts "$report_prefix: constraints $sdc_file"
 foreach {what path} [list database $db_file parasitics $spef_file constraints $sdc_file] {
   if {![file isfile $path]} {
     puts "$report_prefix: FAIL no $what $path"

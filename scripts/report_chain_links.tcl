@@ -7,7 +7,7 @@ set wires $::env(REPORT_WIRES)
 set chain_file $::env(SCAN_CHAINS)
 set link_table $::env(LINK_TABLE)
 set endpoint_table $::env(ENDPOINT_TABLE)
-set sdc_file constraints/$report_mode.sdc
+set sdc_file [expr {[info exists ::env(MODE_SDC_$report_mode)] ? $::env(MODE_SDC_$report_mode) : ""}]
 puts "report chain links: corner $report_corner, mode $report_mode, wires $wires"
 puts "report chain links: database $db_file"
 
