@@ -298,6 +298,8 @@ REPORT_DB ?= $(RELEASE_DB)
 REPORT_DIR := $(RELEASE_BUILD)/reports
 REPORT_INPUTS = REPORT_DB=$(REPORT_DB) SIGNOFF_RUN=$(SIGNOFF_RUN)
 RUN_NAMES = --build $(RELEASE_BUILD) --signoff-run $(SIGNOFF_RUN)
+# Each grade's offset table is a hand-off file of its own.
+OFFSET_TABLE ?= $(if $(filter 2.0,$(RELEASE)),doc/clock_offsets_2.0.rst,doc/clock_offsets.rst)
 
 .PHONY: offsets test-offsets hold-classes test-hold-classes shift-spread test-shift-spread
 
@@ -310,7 +312,7 @@ offsets:
 	  grep "^report offsets: \(corner\|block\|class\)" $$log; \
 	done
 	python3 scripts/offset_table.py --slow $(REPORT_DIR)/offsets_SS.log --fast $(REPORT_DIR)/offsets_FF.log $(RUN_NAMES) \
-	  --offsets $(CLOCK_OFFSETS) --clock-log $(BUILD_DIR)/checks/clock_tree.log --out doc/clock_offsets.rst
+	  --offsets $(CLOCK_OFFSETS) --clock-log $(BUILD_DIR)/checks/clock_tree.log --out $(OFFSET_TABLE) --release $(RELEASE)
 
 test-offsets:
 	PNR_RUN="$(PNR_RUN)" REPORT_DIR=$(REPORT_DIR) $(REPORT_INPUTS) tests/offsets/bad_inputs.sh
