@@ -330,6 +330,19 @@ hold-classes:
 test-hold-classes:
 	PNR_RUN="$(PNR_RUN)" REPORT_DIR=$(REPORT_DIR) $(REPORT_INPUTS) tests/hold_classes/bad_inputs.sh
 
+# Rate loops and the worst endpoints at sign-off, against the placed slack of the same flow
+PLACED_TABLE ?= $(RELEASE_BUILD)/place/placed_endpoints.tsv
+.PHONY: signoff-paths test-signoff-paths
+
+signoff-paths:
+	@mkdir -p $(REPORT_DIR)
+	REPORT_MODE=func REPORT_CORNER=SS PLACED_TABLE=$(PLACED_TABLE) $(REPORT_INPUTS) $(PNR_RUN) scripts/report_signoff_paths.tcl \
+	  > $(REPORT_DIR)/signoff_paths.log 2>&1 || { grep "^report signoff paths" $(REPORT_DIR)/signoff_paths.log; exit 1; }
+	@grep "^report signoff paths" $(REPORT_DIR)/signoff_paths.log
+
+test-signoff-paths:
+	PNR_RUN="$(PNR_RUN)" REPORT_DIR=$(REPORT_DIR) PLACED_TABLE=$(PLACED_TABLE) $(REPORT_INPUTS) tests/signoff_paths/bad_inputs.sh
+
 shift-spread:
 	@mkdir -p $(REPORT_DIR)
 	python3 scripts/layout_run.py $(RUN_NAMES)
