@@ -14,6 +14,8 @@ SHELL := /bin/bash
 SIGNOFF_CORES ?= 8
 # Add --release for a release run, which also bars any open item
 SIGNOFF_FLAGS ?=
+# Folder of the whole sign-off runs, one folder for each release
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 
 # Release that the own checks, views and sign-off read: 1.1.1, the new layout of the 1.1 RTL, 1.1, the ECO layout,
 # 2.0, the 1.25 GHz grade,
@@ -27,20 +29,20 @@ ifeq ($(RELEASE),1.0)
 RELEASE_DIR := $(BUILD_DIR)/final
 RELEASE_CONFIG := signoff/$(TOP).toml
 RELEASE_VIEWS := $(BUILD_DIR)/views
-RELEASE_SIGNOFF := $(BUILD_DIR)/signoff/full
+RELEASE_SIGNOFF := $(SIGNOFF_OUT)/full
 RELEASE_SYNTH := synth
 else ifeq ($(RELEASE),1.1)
 RELEASE_DIR := $(REV11_DIR)/layout
 RELEASE_CONFIG := signoff/$(TOP)-1.1.toml
 RELEASE_VIEWS := $(REV11_DIR)/views
-RELEASE_SIGNOFF := $(BUILD_DIR)/signoff/full-1.1
+RELEASE_SIGNOFF := $(SIGNOFF_OUT)/full-1.1
 RELEASE_SYNTH := rev1.1-synth
 else ifeq ($(RELEASE),1.1.1)
 RELEASE_BUILD := $(REV111_DIR)
 RELEASE_DIR := $(REV111_DIR)/final
 RELEASE_CONFIG := signoff/$(TOP)-1.1.1.toml
 RELEASE_VIEWS := $(REV111_DIR)/views
-RELEASE_SIGNOFF := $(BUILD_DIR)/signoff/full-1.1.1
+RELEASE_SIGNOFF := $(SIGNOFF_OUT)/full-1.1.1
 # The frozen check compares the 1.1.1 layout with the 1.1 layout, which make eco rebuilds and checks.
 RELEASE_SYNTH := eco rev1.1.1-layout
 else ifeq ($(RELEASE),2.0)
@@ -48,7 +50,7 @@ RELEASE_BUILD := $(REV20_DIR)
 RELEASE_DIR := $(REV20_DIR)/final
 RELEASE_CONFIG := signoff/$(TOP)-2.0.toml
 RELEASE_VIEWS := $(REV20_DIR)/views
-RELEASE_SIGNOFF := $(BUILD_DIR)/signoff/full-2.0
+RELEASE_SIGNOFF := $(SIGNOFF_OUT)/full-2.0
 RELEASE_SYNTH := rev2.0-layout
 FUNC_SDC := constraints/func-2.0.sdc
 SHIFT_SDC := constraints/shift-2.0.sdc
@@ -647,15 +649,50 @@ test-check-timing-model: $(VIEWS)
 
 # Whole sign-off of one release's routed block
 # The own checks and the checks of the views run even when the sign-off fails, and the target fails if any did.
-signoff: $(RELEASE_SYNTH) $(RELEASE_GDS) $(VIEWS)
-	@status=0; \
-	  signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(RELEASE_SIGNOFF) || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(RELEASE_DEF) PLACED_CHECK=1 \
-	    CHECK_PLACED_DEF=$(RELEASE_BUILD)/place/placed.def || status=1; \
-	  $(MAKE) --no-print-directory check-abstract check-timing-model || status=1; \
-	  $(if $(filter 1.1,$(RELEASE)),$(MAKE) --no-print-directory check-eco-layout || status=1;) \
+# Each run leaves one result line beside its sign-off folder, which the sign-off of every hand-off prints.
+RELEASE_NAME = $(basename $(notdir $(RELEASE_CONFIG)))
+RELEASE_RESULT = $(RELEASE_SIGNOFF).result
+.PHONY: signoff-release
+
+signoff-release: $(RELEASE_SYNTH) $(RELEASE_GDS) $(VIEWS)
+	@mkdir -p $(dir $(RELEASE_SIGNOFF)); rm -f $(RELEASE_RESULT); status=0; \
+	  set -o pipefail; signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(RELEASE_SIGNOFF) 2>&1 \
+	    | tee $(RELEASE_SIGNOFF).log || status=1; \
+	  verdict=$$(grep -h "^SIGNOFF " $(RELEASE_SIGNOFF).log | tail -1 | cut -d" " -f1-2); \
+	  own=PASS; $(MAKE) --no-print-directory own-checks || { own=FAIL; status=1; }; \
+	  plan=PASS; $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(RELEASE_DEF) PLACED_CHECK=1 \
+	    CHECK_PLACED_DEF=$(RELEASE_BUILD)/place/placed.def || { plan=FAIL; status=1; }; \
+	  views=PASS; $(MAKE) --no-print-directory check-abstract check-timing-model || { views=FAIL; status=1; }; \
+	  $(if $(filter 1.1,$(RELEASE)),$(MAKE) --no-print-directory check-eco-layout || { views=FAIL; status=1; };) \
+	  echo "$(RELEASE_NAME): $${verdict:-SIGNOFF did not finish}, own checks $$own, floorplan check $$plan, view checks $$views" \
+	    | tee $(RELEASE_RESULT); \
 	  exit $$status
+
+# Sign-off of every current hand-off, or of one release when RELEASE is given
+# Release 1.1.1 first rebuilds 1.0 and 1.1 and checks their layouts byte for byte, and its own as released.
+SIGNOFF_RELEASES := 1.1.1 2.0
+.PHONY: signoff
+
+ifeq ($(origin RELEASE),file)
+signoff:
+	@status=0; for release in $(SIGNOFF_RELEASES); do \
+	  echo "signoff: release $$release"; \
+	  $(MAKE) --no-print-directory signoff-release RELEASE=$$release || status=1; \
+	done; \
+	echo "signoff: results"; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  result=$$($(MAKE) --no-print-directory -s signoff-result RELEASE=$$release); \
+	  echo "signoff: $$result"; \
+	  case "$$result" in *"SIGNOFF PASS"*"checks PASS, floorplan check PASS, view checks PASS") ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+else
+signoff: signoff-release
+endif
+
+.PHONY: signoff-result
+signoff-result:
+	@if [ -f $(RELEASE_RESULT) ]; then cat $(RELEASE_RESULT); else echo "$(RELEASE_NAME): no result, its layout or views failed to build"; fi
 
 # Base layout of release 1.0
 # The final DEF and GDS must be byte for byte those that the 1.0 sign-off judged.
@@ -909,8 +946,12 @@ rev1.1.1-cts: $(REV11_SOURCES)
 rev1.1.1-route: $(REV11_SOURCES)
 	$(REV111_MAKE) route
 
+# The final DEF and GDS must be byte for byte those that the 1.1.1 sign-off judged.
+REV111_HASHES := eco/rev1.1.1/layout.sha256
+
 rev1.1.1-layout: $(REV11_SOURCES)
 	$(REV111_MAKE) place gds
+	@cd $(REV111_DIR)/final && sed 's|  .*/|  |' $(CURDIR)/$(REV111_HASHES) | sha256sum --strict -c - | sed 's/^/release 1.1.1: /'
 
 # Release 2.0: the 1.25 GHz grade
 # The 2.0 sources are the 1.1 sources with the patches of eco/rev2.0 applied to a copy, and they are timed under the
