@@ -205,7 +205,7 @@ ci: model rev2.0-sources rev1.1-sources
 	$(REV20_MAKE) test-check-floorplan test-ir-placed CHECK_DEF=$(REV20_DIR)/place/global.def
 	$(REV20_MAKE) early EARLY_DEF=$(REV20_DIR)/place/placed.def EARLY_CONFIG=signoff/$(TOP)-2.0.toml
 	$(REV20_MAKE) test-unit-slack ENDPOINT_DB=$(REV20_DIR)/place/global.odb
-	$(MAKE) rev2.0-compare test-unit-compare COMPARE_SIMULATORS=fourstate
+	$(MAKE) rev2.0-compare test-unit-compare test-mutant-cover test-search-inputs COMPARE_SIMULATORS=fourstate
 	$(MAKE) test-bench-seeds
 	signoff run signoff/$(TOP)-2.0.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-2.0
 	signoff run signoff/$(TOP)-1.1.1.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1.1
@@ -1048,6 +1048,20 @@ compare-%: $(REV20_SOURCES) $(REV11_SOURCES)
 
 test-unit-compare: $(REV11_SOURCES)
 	tests/unit_compare/wrong_unit.sh $(COMPARE_DIR)/wrong_unit $(COMPARE_SIMULATORS)
+
+# The search equals its 1.1 unit only for the block count and spacing that ingest gives it, which the checker
+# asserts at the search's inputs in every run of its comparison.
+COMPARE_OPTIONS_u_search := --checker tb/trg_search_inputs.sv
+
+# Failing cases of the survivor covers and the search's input checker, on copies of the sources
+.PHONY: test-mutant-cover test-search-inputs
+
+test-mutant-cover: $(REV20_SOURCES)
+	tests/mutant_cover/drained_queue.sh $(COMPARE_DIR)/drained_queue $(COMPARE_SIMULATORS)
+	tests/mutant_cover/ring_edge.sh $(COMPARE_DIR)/ring_edge $(COMPARE_SIMULATORS)
+
+test-search-inputs: $(REV20_SOURCES) $(REV11_SOURCES)
+	tests/search_inputs/bad_block_count.sh $(COMPARE_DIR)/search_inputs $(COMPARE_SIMULATORS)
 
 # Setup slack of every endpoint of a placed database at SS, counted by unit
 ENDPOINT_DB ?= $(PLACED_DB)

@@ -1087,6 +1087,20 @@ configuration. Reads of the extrema memory take their address from a
 register of their own, loaded with the scan pointer's next value, whose
 only loads are the macros' address pins.
 
+The 2.0 search sets up its scan flags and arming start a cycle ahead from
+``blk_next`` and ``blk_ending``, and forms the live block step over two
+cycles. It therefore behaves exactly as the 1.1 search only while two
+relations hold at its inputs. ``blk_next`` must step by one (modulo 2^43) in
+exactly the cycles that follow a cycle with ``blk_ending`` high, and hold in
+every other cycle, from the second cycle after a reset. ``blk_valid`` must
+never be high in three cycles running. Ingest gives both, the second with
+margin, because a block ends at most every other cycle. The search assumes
+nothing of the value of ``blk_next`` after reset, of the order of the samples
+in the extrema words, or of the timing of ``blk_valid`` against
+``blk_ending``. The assertions ``block_step`` and ``block_spacing`` check both
+relations at the search's inputs in every testbench run of the search's
+unit comparison.
+
 Layout
 ------
 

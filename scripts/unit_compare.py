@@ -488,6 +488,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=MAX_JOBS)
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--checker", action="append", default=[],
+                        help="bench file of assertions bound into the reference design, repeated as needed")
     args = parser.parse_args()
 
     started = time.time()
@@ -691,7 +693,14 @@ def main():
         if os.path.lexists(link):
             os.remove(link)
         os.symlink(os.path.join(REPOSITORY, data), link)
-    sources = reference_files + copies + bench_files + [shadow]
+    # Bind the checkers into the reference design, whose ports the candidate shares
+    checkers = [os.path.abspath(path) for path in args.checker]
+    missing = [path for path in checkers if not os.path.exists(path)]
+    if missing:
+        fail("missing checker " + " ".join(missing))
+    for path in checkers:
+        say("checker %s" % os.path.relpath(path, REPOSITORY))
+    sources = reference_files + copies + bench_files + checkers + [shadow]
     runs = args.run or bench["plusargs"]
     names = [run_name(plusargs) for plusargs in runs]
 
