@@ -363,10 +363,10 @@ What this means for the chip:
   against the clock sees the change.
 * In shift mode, the scan inputs need up to 134 ps more setup and 115 ps less
   hold at SS, and ``scan_out[12]`` leaves up to 177 ps later (761 ps after
-  scan_clk at SS), against the 10 ns shift cycle. Each scan_in pin now has
-  its own buffer beside it, so a pin loads the tester with at most 5.9 fF,
-  where 1.1 had up to 18.7 fF; the sample bus pins load the chip with at most
-  0.5 fF against 4.8 fF.
+  scan_clk at SS), against the 10 ns shift cycle. The scan_in pins load the
+  tester with up to 11.5 fF at SS (``scan_in[8]``, whose wire runs 63 um to
+  an inverter), where 1.1 had up to 19.9 fF, and the sample bus pins load the
+  chip with at most 0.5 fF against 4.8 fF.
 
 The shift-mode models differ in their arc set as well as in their values.
 In shift mode scan_mode makes ``rst_ahb_n`` drive the AHB reset directly,
@@ -979,6 +979,173 @@ because the shorter clk_core period adds 0.4 ns and the tighter bounds take
 overlap with 1.7 ns from its own periods (12.172 ns with its 4.024 ns hclk and
 the 0.8 ns clk_core), so it holds the pins 0.2 ns longer than the 2.0 minimum
 at those periods (11.972 ns).
+
+Views of 2.0
+------------
+
+``make views RELEASE=2.0`` builds the same set of views as for 1.1.1 in
+``build/rev2.0/views/``, from the 2.0 final database and under
+``constraints/func-2.0.sdc`` and ``shift-2.0.sdc``, so every SDC and timing
+model is at 0.8 ns. Each model's header lists the figures that rest on the
+typical-only SRAM views, and every pin whose arcs start or end at an SRAM is
+marked as an estimate. The offset table of 2.0 is
+``doc/clock_offsets_2.0.rst``: no offset is scheduled, and the worst SRAM pin
+figures are +105.7 ps of setup at SS on the extrema address and +6.7 ps of hold
+at FF on a bank address pin (run 032). The abstract check and the timing-model
+check pass on these views (runs 031 and 032).
+
+Clock arrivals of 2.0
+---------------------
+
+The figures come from the 2.0 final layout with the parasitics of its whole
+sign-off run (run 031), read by the own clock check and ``make arrivals``
+(run 032). Port budgets count from the mean register arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - SS
+     - FF
+   * - clk_core insertion to the latest sink (aim 300 ps, limit 350 ps)
+     - 311.3 ps
+     - n/m
+   * - clk_core skew over every sink (limit 80 ps)
+     - 27.5 ps
+     - n/m
+   * - Mean clk_core register arrival (13,763 pins)
+     - 280.2 ps
+     - 190.9 ps
+   * - Mean clk_core SRAM arrival (10 pins)
+     - 282.5 ps
+     - 195.8 ps
+   * - Mean hclk register arrival (381 pins)
+     - 152.5 ps
+     - 102.1 ps
+
+The clk_core means are 9.3 ps (SS) and 7.5 ps (FF) later than those of
+1.1.1, and the hclk means within 0.5 ps. If your chip balances clk_core to
+the block's insertion, take the 2.0 figure for a 2.0 channel.
+
+Timing model of 2.0 against 1.1.1
+---------------------------------
+
+The 2.0 models have the pins of 1.1.1, but nearly every arc moves, so time
+your chip again with the 2.0 models. None of the changes comes from the
+period itself: the 2.0 layout gives the same func model under the 1.1.1
+constraints as under its own. They come from the 2.0 netlist, which is 91%
+LVT where 1.1.1 is 88% RVT, and from its layout. ``make compare-models
+RELEASE_A=1.1.1 RELEASE_B=2.0`` writes every row
+(``build/compare/models_1.1.1_2.0.txt``). The rows that ask something of the
+chip, at SS in func mode unless given:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - Ports
+     - Arc
+     - 1.1.1, 2.0
+     - Cause and what you must do
+   * - ``ts_`` outputs
+     - clock to output
+     - 500.3, 386.8 ps
+     - the output registers sit beside their BUFx3 SLVT drivers. Events can
+       leave 38 ps earlier at SS and 7 ps at FF, so check hold at the event
+       receiver again.
+   * - ``ts_`` outputs
+     - output transition at 10 fF
+     - 79.8, 39.0 ps
+     - every output driver is a BUFx3 SLVT cell.
+   * - ``ahb_`` outputs
+     - clock to output, early and late
+     - 351.7 and 727.6, 251.1 and 886.3 ps
+     - synthesis built the response logic another way. Responses can leave
+       50 ps earlier (check hold at the bus master) and read data up to
+       159 ps later, still well inside the 2.0 ns budget.
+   * - ``smp_`` inputs
+     - setup, hold
+     - -13.3 and +95.4, -70.5 and +144.5 ps
+     - shorter hold-cell chains on the sample bus. ``smp_valid`` loads your
+       driver with 5.1 fF instead of 0.4 fF, because its first cell lies
+       63 um from the pin.
+   * - scan_clk, scan_mode
+     - pin capacitance
+     - 4.5 and 4.6, 9.2 and 9.2 fF
+     - the first cell of each lies further from its pin.
+   * - clocks, shift
+     - clock tree path, late
+     - 301.6, 346.5 ps
+     - scan_clk reaches the registers up to 45 ps later in shift mode, from a
+       smaller buffer at its pin.
+   * - scan_in
+     - pin capacitance
+     - 11.5, 1.2 fF
+     - every scan input has a buffer beside its pin.
+
+The shift-mode models of 2.0 lack 66 arcs that those of 1.1.1 have, a
+negative-unate combinational arc from ``rst_ahb_n`` to each of
+``ahb_hrdata[31:0]`` and ``ahb_hreadyout`` (with and without its sdf_cond),
+so ``make compare-models`` fails on them. In shift mode ``rst_ahb_n`` drives
+the AHB reset directly. The 1.1.1 netlist reaches one gate of the response
+logic from that reset twice, once directly and once through the reject and
+HRESP logic and an inverter, and the 2.0 netlist does not. Both outputs are
+positive unate in the reset in either netlist, so the 1.1.1 arc can only time
+a glitch, and the AHB outputs carry nothing in shift mode. No timing of your
+chip depends on these arcs.
+
+Power, drop and scan chains of 2.0
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Source
+   * - Power on the workload, func, SS
+     - 90.6 mW, 69.5 mW of it in the SRAMs
+     - run 031, power
+   * - Standard-cell power at SS, the hold cells' part
+     - 21.141 mW, 0.343 mW
+     - run 032, make cell-power
+   * - Current at 0.63 V on the workload, SS
+     - 144 mA (90.6 mW / 0.63 V)
+     - derived from the power
+   * - Static drop, VDD and VSS, SS, ideal supplies at the M9 pins
+     - 1.98% (12.4 mV), 1.86% (11.7 mV)
+     - run 031, ir
+   * - Chip's share of the 3%, VDD and VSS
+     - 1.02% (6.5 mV), 1.14% (7.2 mV)
+     - 3% less the block's drop
+   * - Scan chains
+     - 15 clk_core chains of 912 or 913 flops and 1 hclk chain of 373, 913
+       shift cycles to load
+     - chain list view
+
+The chains are ordered along the 2.0 clock tree, so generate the patterns of
+a 2.0 channel from its own chain list, ``drava_trg_scan_chains.txt`` of the
+2.0 views.
+
+Carrying either grade
+---------------------
+
+A chip that can carry either grade must allow for these differences:
+
+* the 2.0 outline is 3.7 um wider and 2.4 um taller, with the pins at the
+  scaled positions given above, so the two abstracts do not share a
+  placement site.
+* an event leaves one clk_core cycle later, so the memory controller's
+  delay line is set by grade.
+* clk_core runs at 0.8 ns, and each crossing and reset bound inside the block
+  is 0.6 ns instead of 0.7 ns. The reset overlap of both domains is 11.9 ns
+  instead of 11.7 ns.
+* the timing models, the chain lists and the offset tables are those of the
+  grade, and REVISION reads 0x0000_0200 on 2.0 and 0x0000_0101 on 1.1.1.
+* the block draws 20 mW more at SS on the workload, and its drop leaves the
+  chip 1.02% of the 3% on VDD instead of 1.16%.
 
 Figures
 =======

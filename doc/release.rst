@@ -1,6 +1,6 @@
-==================================
-Drava-TRG releases 1.1.1, 1.1, 1.0
-==================================
+=======================================
+Drava-TRG releases 2.0, 1.1.1, 1.1, 1.0
+=======================================
 
 Drava-TRG is the trigger edge finder of one input channel of the 16 GS/s
 acquisition ASIC: sixteen 8-bit samples per 1.0 GHz clock into a ring of eight
@@ -8,6 +8,153 @@ SRAM banks, a search of the block extrema for level crossings with hysteresis,
 two refinement engines that time each crossing to 1/64 sample, and two
 time-stamp events per cycle to the acquisition memory controller. It is one
 flat ASAP7 block with ten SRAM macros.
+
+Release 2.0
+===========
+
+Release 2.0 is the 1.25 GHz grade of the block, for a 20 GS/s channel: clk_core
+runs at 0.8 ns with sixteen samples per cycle, and the function, ports,
+register map, event word and modes are those of 1.1. REVISION reads
+0x0000_0200. Release 1.1.1 stays the 1.0 GHz grade, and both are handed off
+(*Drava-TRG specification*, section Release 2.0; *Drava-TRG integration*,
+section Release 2.0, the 1.25 GHz grade).
+
+==============================  ==============================================
+Target                          What it builds
+==============================  ==============================================
+``make rev2.0-layout``          the 2.0 sources, synthesis and layout in
+                                ``build/rev2.0/``
+``make views RELEASE=2.0``      the 2.0 views in ``build/rev2.0/views/``
+``make signoff``                every hand-off: the 1.0 and 1.1 layouts
+                                checked byte for byte, 1.1.1 as released and
+                                signed off, then 2.0 signed off, each with
+                                its own checks and view checks, and one
+                                result line for each
+``make signoff RELEASE=2.0``    the 2.0 sign-off alone
+==============================  ==============================================
+
+RTL changes
+-----------
+
+The 2.0 RTL is the 1.1 RTL with three patches in ``eco/rev2.0/``, frozen at
+032fab1. Each change below was judged by the worst endpoints that it served
+in a global placement before repair, one run each (run 029):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 42 12
+
+   * - Change
+     - Worst endpoints it served, before repair
+     - Cycles
+   * - Retirement computes the first firing, the holdoff carry and the next
+       holdoff state for every outcome, and the gap comparison only selects
+     - ``hold_*``, ``straddle_*``: -34 to -1 ps to +25 to +45 ps
+     - none
+   * - Retirement fetches both candidates before the lane choice
+     - ``straddle_prior``: +11 to +22 ps
+     - none
+   * - Retirement forms n and d in a new stage ahead of the reciprocal table
+     - reciprocal: -22 to +19 ps
+     - +1
+   * - The search registers the scan pointer's relations to the write point
+       a cycle ahead
+     - ``scan_entry``: +32 to +75 to +89 ps
+     - none
+   * - The extrema read address comes from a register beside the macros
+     - macro ``addr_in``: +53 to +86 to +137 ps
+     - none
+   * - The ring rebuilds a read's block number with a borrow
+     - ``data_cand``: -44 ps to +87 ps
+     - none
+   * - Ingest takes the word extrema from registered quarter extrema
+     - ``a_min``, ``a_max``: -17 to +109 ps
+     - none
+   * - REVISION reads 0x0000_0200
+     - none
+     - none
+
+Untouched logic moved by 30 to 40 ps between such runs, so no single gain
+below about 40 ps is established. Taken together, and with the same flow, the
+changes placed about 11 ps better than the REVISION-only sources (+78.8 against
++67.5 ps), with 0.6 points less SLVT and 267 fewer endpoints under 100 ps, for
+2,983 more synthesized cells and one more cycle. An event now leaves 18
+clk_core cycles after its block's last word, 14.4 ns. The grant with the
+queue-head update is not restructured.
+
+Layout
+------
+
+The outline was fixed at the RTL freeze at 53% of the frozen netlist: a core
+of 255.474 x 170.370 um and a die of 257.634 x 172.530 um (44,449.6 um2),
+which the limits hold. The 1.1 pins keep their edges and order, scaled to the
+new edges. The flow maps to LVT, bars RVT in every repair and keeps hold delay
+cells out of every design repair. The tree, the chain order along it and the
+hold margins are those of 1.1.1.
+
+Figures
+-------
+
+From the whole sign-off of run 031 and the reports of run 032 on the same
+layout (flow 38f04f5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Release 2.0
+   * - Setup WNS func at SS, TNS (TT, FF)
+     - +32.9 ps, 0 (+120.8, +143.6 ps)
+   * - Setup and recovery WNS shift at SS
+     - +429.5 ps
+   * - Hold WNS at FF and SS, both modes
+     - +6.7, +27.8 ps
+   * - clk_core insertion, skew (own check)
+     - 311.3 ps (aim 300), 27.5 ps
+   * - Scheduled offsets
+     - none (``doc/clock_offsets_2.0.rst``)
+   * - Recorded hold cells, share of cell area
+     - 2,321, 1.44%
+   * - SLVT share of cells
+     - 4.2% (LVT 91.1%)
+   * - Cells synthesized, at sign-off; cell area
+     - 62,067, 72,343; 11,182.5 um2
+   * - Utilization at sign-off
+     - 55.2%
+   * - Static IR drop at SS, VDD and VSS
+     - 1.98%, 1.86%
+   * - Power on the workload at SS; standard cells
+     - 90.6 mW (69.5 mW in the SRAMs); 21.141 mW
+   * - Uncontended latency, crossings per 1,000 cycles
+     - 18 cycles, 1,831
+   * - Coverage, mutants caught
+     - 98.4% lines, 97.3% branches; 28 of 30
+   * - DRC, LVS, router violations
+     - 0, pass, 0
+
+Hold cells by class: ingest to the bank write pins 938, SRAM address and
+enables 70, scan shift 428, reset paths 2, crossing paths 192, other 691.
+
+Known weaknesses
+----------------
+
+* The clock tree's latest sink is 11.3 ps past the aim of 300 ps, inside the
+  350 ps limit.
+* The sample bus is the block's worst class at sign-off (+32.9 ps). The
+  shift-mode hold repair on the extracted wires sizes the buffer of
+  ``smp_valid`` to a hold delay cell, because scan flops keep a hold check on D
+  in shift mode. Barring hold delay cells from the setup repairs did not
+  change that and lost 14 ps (run 032).
+* The grant with the queue-head update (+46.4 ps at SS) and the paths into
+  the holdoff count (+46.3 ps) are the tightest loops.
+* The hold figure at FF (+6.7 ps) is on a bank address pin, whose SRAM view
+  is typical only, and every SRAM figure is an estimate.
+* The own IR check at placement takes an input activity of 1.0 and read
+  2.90%, close to its 3% limit. The sign-off's drop on the workload is 1.98%.
+* The timing model lacks 66 shift-mode arcs of the 1.1.1 model, from
+  ``rst_ahb_n`` to the AHB outputs, so ``make compare-models`` of 2.0 against
+  1.1.1 fails. They can only time a glitch (run 032).
 
 Release 1.1.1
 =============

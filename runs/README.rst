@@ -379,6 +379,18 @@ first column.
      - 72,343
      - 11,182
 
+   * - `032-2.0-closure-reports`_
+     - 8bfd609
+     - reports on run 031's layout; trial layout with the setup repairs barred from hold delay cells (withdrawn)
+     - +32.9 (trial +18.5)
+     - 0
+     - +429.5 (trial +460.1)
+     - +6.7 (FF; trial +11.0)
+     - none
+     - 0
+     - 72,343 (trial 72,159)
+     - 11,182
+
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
 .. _003-rate-and-stopped-stream: 003-rate-and-stopped-stream.rst
@@ -410,3 +422,4 @@ first column.
 .. _029-2.0-trial-netlist: 029-2.0-trial-netlist.rst
 .. _030-2.0-first-full-pass: 030-2.0-first-full-pass.rst
 .. _031-2.0-signoff: 031-2.0-signoff.rst
+.. _032-2.0-closure-reports: 032-2.0-closure-reports.rst
