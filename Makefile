@@ -987,8 +987,12 @@ rev2.0-synth: $(REV20_SOURCES)
 rev2.0-global: $(REV20_SOURCES)
 	$(REV20_MAKE) global
 
+# The final DEF and GDS must be byte for byte those that the 2.0 release run judged.
+REV20_HASHES := eco/rev2.0/layout.sha256
+
 rev2.0-layout: $(REV20_SOURCES)
 	$(REV20_MAKE) place gds
+	@cd $(REV20_DIR)/final && sed 's|  .*/|  |' $(CURDIR)/$(REV20_HASHES) | sha256sum --strict -c - | sed 's/^/release 2.0: /'
 
 rev2.0-cts: $(REV20_SOURCES)
 	$(REV20_MAKE) cts
