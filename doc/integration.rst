@@ -10,8 +10,11 @@ north edge. This guide gives what you receive for chip integration and what
 the chip must provide. The ports and registers are specified in *Drava-TRG
 interface* and the behaviour in *Drava-TRG specification*.
 
-The hand-off layout is that of release 1.1.1, a new layout of the release 1.1
-RTL with the scan chains ordered along the clock tree, which removes most of
+Two grades are handed off: release 1.1.1 at 1.0 GHz, which most of this guide
+describes, and release 2.0 at 1.25 GHz, whose differences section Release
+2.0, the 1.25 GHz grade gives. Both were signed off by one release run from a
+clean checkout (run 033). The 1.0 GHz layout is that of release 1.1.1, a new
+layout of the release 1.1 RTL with the scan chains ordered along the clock tree, which removes most of
 the hold cells on the chains (*Drava-TRG specification*, section Release
 1.1.1). It has the ports, pins, pin order, outline, function and register map
 of 1.1, so it replaces 1.1 in the chip as it stands, and REVISION still reads
@@ -905,10 +908,11 @@ Release 2.0, the 1.25 GHz grade
 Release 2.0 is the grade of the block for a 20 GS/s channel, with clk_core at
 0.800 ns (*Drava-TRG specification*, section Release 2.0). It has the ports,
 register map, event word and modes of release 1.1, and REVISION reads
-0x0000_0200. Its RTL and outline are frozen, and its layout passed one whole
-sign-off with the checks of its views (run 031), but no release run. You get
-its views with ``make views RELEASE=2.0``. Everything above stays the
-description of release 1.1.1 unless this section gives another value.
+0x0000_0200. It was signed off beside release 1.1.1 by one release run from
+a clean checkout (run 033), which gave the figures of run 031 on the same
+layout. You get its views with ``make views RELEASE=2.0``. Everything above
+stays the description of release 1.1.1 unless this section gives another
+value.
 
 Outline and pins
 ----------------

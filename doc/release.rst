@@ -95,8 +95,12 @@ hold margins are those of 1.1.1.
 Figures
 -------
 
-From the whole sign-off of run 031 and the reports of run 032 on the same
-layout (flow 38f04f5):
+Release 2.0 was signed off, together with 1.1.1, by one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of 8986d74 (run 033, 101.7
+minutes), which rebuilt the 1.0, 1.1 and 1.1.1 layouts byte for byte and the
+2.0 layout byte for byte as judged by run 031 (DEF 7ec5fa81..., GDS
+73b78306...). Its figures equal those of run 031, and the own reports come
+from run 032 on the same layout:
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +133,7 @@ layout (flow 38f04f5):
    * - Uncontended latency, crossings per 1,000 cycles
      - 18 cycles, 1,831
    * - Coverage, mutants caught
-     - 98.4% lines, 97.3% branches; 28 of 30
+     - 98.4% lines, 97.3% branches; 29 of 30 (28 in run 031)
    * - DRC, LVS, router violations
      - 0, pass, 0
 
@@ -155,6 +159,12 @@ Known weaknesses
 * The timing model lacks 66 shift-mode arcs of the 1.1.1 model, from
   ``rst_ahb_n`` to the AHB outputs, so ``make compare-models`` of 2.0 against
   1.1.1 fails. They can only time a glitch (run 032).
+* The one surviving mutant, the queue term of the search's drain test, is
+  redundant, which the assertion ``drained_queue`` states in every bench run.
+* The locked testbench fails some random seeds outside the design
+  description on 2.0 and 1.1 alike, from its own falling-edge test of hclk
+  (seed 341) and probably from ending a drain during a sparse catch-up scan
+  (run 033).
 
 Release 1.1.1
 =============

@@ -391,6 +391,18 @@ first column.
      - 72,343 (trial 72,159)
      - 11,182
 
+   * - `033-release-2.0-and-1.1.1`_
+     - 8986d74
+     - clean make signoff --release of both grades: SIGNOFF PASS for 1.1.1 and 2.0, own checks, floorplan and view checks PASS
+     - +32.9 (2.0), +58.1 (1.1.1)
+     - 0
+     - +429.5, +495.9
+     - +6.7, +9.7 (FF)
+     - none
+     - 0
+     - 72,343, 66,374
+     - 11,182, 10,520
+
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
 .. _003-rate-and-stopped-stream: 003-rate-and-stopped-stream.rst
@@ -423,3 +435,4 @@ first column.
 .. _030-2.0-first-full-pass: 030-2.0-first-full-pass.rst
 .. _031-2.0-signoff: 031-2.0-signoff.rst
 .. _032-2.0-closure-reports: 032-2.0-closure-reports.rst
+.. _033-release-2.0-and-1.1.1: 033-release-2.0-and-1.1.1.rst
