@@ -59,8 +59,9 @@ What was not run
 
 The release run reruns no own report: the offset tables, hold classes, chain links, cell power and the rate
 loops of 2.0 come from run 032 on the same layout, and the 1.1.1 offset table from its released layout. The
-timing-model comparison of 2.0 against 1.1.1 still fails on 66 shift-mode arcs (run 032) and is no part of
-the sign-off. A probe of random seeds outside the description (1 to 2,000 in Verilator, 1 to 1,000 in
+timing-model comparison of 2.0 against 1.1.1 still fails on 66 shift-mode arcs (run 032), as that of 1.1.1
+against 1.1 does on 68 (run 024). Neither is part of the sign-off, and after this run both were listed in
+``signoff/pending`` with their cause. A probe of random seeds outside the description (1 to 2,000 in Verilator, 1 to 1,000 in
 four-state simulation) found failing seeds on 2.0 and 1.1 alike. Seed 341 at 0.8 ns fails because the locked
 bench rounds its own hclk phase wrongly in its falling-edge test and drives the CTRL write of its eleventh
 commit after a rising edge, so the block never takes it while the bench records it as armed. With the
