@@ -19,8 +19,16 @@ proc eco_tap {net driver master} {
 proc eco_gate {net type inputs {moves {}}} {
   lappend ::gates [list $net $type $inputs $moves]
 }
+set flops {}
+set scans [dict create]
+proc eco_flop {net domain data {moves {}} {spare {}}} {
+  lappend ::flops [list $net $domain $data $moves $spare]
+}
+proc eco_scan {net next_pin enable} {
+  dict set ::scans $net [list $next_pin $enable]
+}
 source $::env(ECO_PATCH)
-puts "eco: patch $::env(ECO_PATCH), [llength $gates] gates on [expr {[llength $taps] / 3}] nets of the start netlist"
+puts "eco: patch $::env(ECO_PATCH), [llength $gates] gates and [llength $flops] flops on [expr {[llength $taps] / 3}] nets of the start netlist"
 
 # Find cells by name and measure distances
 # Names in the database escape the brackets of bus bits, and the patch gives them plain.
@@ -78,7 +86,48 @@ foreach {net_name driver_name master_prefix} $taps {
 }
 
 # Check the pins that move and the inputs of each gate
+# Flop outputs come first, so that gates can read them; a flop's data input can come from any patch net.
+proc check_moves {net_name moves} {
+  foreach pin $moves {
+    set inst [find_inst [file dirname $pin]]
+    if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL"} {
+      error "eco: no pin $pin"
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    if {$net eq "NULL" || ![dict exists $::tap_drivers [$net getName]]} {
+      error "eco: $pin is not on a tapped net"
+    }
+    if {[$inst isDoNotTouch]} {
+      error "eco: $pin belongs to a dont_touch cell"
+    }
+  }
+}
 set patch_nets {}
+foreach flop $flops {
+  lassign $flop net_name domain data moves
+  if {[$block findNet $net_name] ne "NULL"} {
+    error "eco: net $net_name exists already"
+  }
+  if {![dict exists $scans $net_name]} {
+    error "eco: flop $net_name has no scan link"
+  }
+  lassign [dict get $scans $net_name] next_pin enable
+  if {![dict exists $tap_drivers $enable]} {
+    error "eco: flop $net_name takes its scan enable from $enable, which is not a tapped net"
+  }
+  check_moves $net_name [concat $moves [list $next_pin]]
+  lappend patch_nets $net_name
+}
+foreach flop $flops {
+  set data [lindex $flop 2]
+  set gate_nets {}
+  foreach gate $gates {
+    lappend gate_nets [lindex $gate 0]
+  }
+  if {![dict exists $tap_drivers $data] && $data ni $patch_nets && $data ni $gate_nets} {
+    error "eco: flop [lindex $flop 0] reads $data, which is neither a tapped net nor a patch net"
+  }
+}
 foreach gate $gates {
   lassign $gate net_name type inputs moves
   if {[$block findNet $net_name] ne "NULL"} {
@@ -89,19 +138,7 @@ foreach gate $gates {
       error "eco: $net_name reads $input, which is neither a tapped net nor the output of an earlier gate"
     }
   }
-  foreach pin $moves {
-    set inst [find_inst [file dirname $pin]]
-    if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL"} {
-      error "eco: no pin $pin"
-    }
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    if {$net eq "NULL" || ![dict exists $tap_drivers [$net getName]]} {
-      error "eco: $pin is not on a tapped net"
-    }
-    if {[$inst isDoNotTouch]} {
-      error "eco: $pin belongs to a dont_touch cell"
-    }
-  }
+  check_moves $net_name $moves
   lappend patch_nets $net_name
 }
 
@@ -138,7 +175,12 @@ proc is_free {inst group} {
 proc free_spares {group type} {
   set found {}
   foreach inst [dict get $::groups $group] {
-    if {[regexp "^${type}x\\d" [[$inst getMaster] getName]] && [is_free $inst $group]} {
+    if {[string match flop_* $type]} {
+      set match [string match "${::spare_prefix}${group}_${type}_*" [$inst getName]]
+    } else {
+      set match [regexp "^${type}x\\d" [[$inst getMaster] getName]]
+    }
+    if {$match && [is_free $inst $group]} {
       lappend found $inst
     }
   }
@@ -155,10 +197,18 @@ foreach gate $gates {
     lappend patch_points [center [find_inst [file dirname $pin]]]
   }
 }
+foreach flop $flops {
+  foreach pin [concat [lindex $flop 3] [lindex [dict get $scans [lindex $flop 0]] 0]] {
+    lappend patch_points [center [find_inst [file dirname $pin]]]
+  }
+}
 set patch_center [mean_point $patch_points]
 set needed [dict create]
 foreach gate $gates {
   dict incr needed [lindex $gate 1]
+}
+foreach flop $flops {
+  dict incr needed flop_[lindex $flop 1]
 }
 set ranked {}
 foreach {group members} $groups {
@@ -201,8 +251,42 @@ puts "eco: group $chosen at x [format %.1f [expr {$x_min / $dbu}]]-[format %.1f 
  y [format %.1f [expr {$y_min / $dbu}]]-[format %.1f [expr {$y_max / $dbu}]] um,\
  [format %.1f $group_distance] um from the cells of the patch"
 
-# Pick for each gate the free spare nearest the cells that it connects
+# Pick for each flop a free spare of its domain
+# A spare on the clock net of the flop that its scan link feeds is taken first, so that the new link starts
+# and ends on one leaf of the tree, and the nearest such spare of all.
 set picked [dict create]
+foreach flop $flops {
+  lassign $flop net_name domain data moves
+  set next_pin [lindex [dict get $scans $net_name] 0]
+  set next_inst [find_inst [file dirname $next_pin]]
+  set next_clock [[$next_inst findITerm CLK] getNet]
+  set points [list [center $next_inst]]
+  foreach pin $moves {
+    lappend points [center [find_inst [file dirname $pin]]]
+  }
+  set target [mean_point $points]
+  set best ""
+  foreach inst [free_spares $chosen flop_$domain] {
+    if {[lindex $flop 4] ne "" && [$inst getName] ne [lindex $flop 4]} {
+      continue
+    }
+    set same_leaf [expr {[[$inst findITerm CLK] getNet] eq $next_clock}]
+    set spare_distance [distance [center $inst] $target]
+    if {$best eq "" || $same_leaf > $best_leaf || ($same_leaf == $best_leaf && $spare_distance < $best_distance)} {
+      set best $inst
+      set best_leaf $same_leaf
+      set best_distance $spare_distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free spare [lindex $flop 4] for $net_name in group $chosen"
+  }
+  dict set picked $net_name $best
+  puts "eco: spare [$best getName] [[$best getMaster] getName] drives $net_name, [format %.1f $best_distance] um from the cells it connects,\
+ [expr {$best_leaf ? "on" : "not on"}] the clock net of [file dirname $next_pin]"
+}
+
+# Pick for each gate the free spare nearest the cells that it connects
 foreach gate $gates {
   lassign $gate net_name type inputs moves
   set points {}
@@ -252,6 +336,19 @@ proc move_pin {iterm net} {
 }
 
 # Wire the spares
+# Each flop's output net is made first, since gates read it, and its inputs are wired once every gate is.
+foreach flop $flops {
+  lassign $flop net_name domain data moves
+  set inst [dict get $picked $net_name]
+  $inst setDoNotTouch 0
+  set net [odb::dbNet_create $block $net_name]
+  move_pin [$inst findITerm QN] $net
+  foreach pin $moves {
+    set iterm [[find_inst [file dirname $pin]] findITerm [file tail $pin]]
+    puts "eco: move $pin from [[$iterm getNet] getName] to $net_name"
+    move_pin $iterm $net
+  }
+}
 foreach gate $gates {
   lassign $gate net_name type inputs moves
   set inst [dict get $picked $net_name]
@@ -277,6 +374,20 @@ foreach gate $gates {
     puts "eco: move $pin from [[$iterm getNet] getName] to $net_name"
     move_pin $iterm $net
   }
+}
+
+# Wire each flop's data and scan enable, and put it in its chain ahead of the pin that its link fed
+foreach flop $flops {
+  lassign $flop net_name domain data moves
+  lassign [dict get $scans $net_name] next_pin enable
+  set inst [dict get $picked $net_name]
+  move_pin [$inst findITerm D] [$block findNet $data]
+  move_pin [$inst findITerm SE] [$block findNet $enable]
+  set next_iterm [[find_inst [file dirname $next_pin]] findITerm [file tail $next_pin]]
+  set link [$next_iterm getNet]
+  move_pin [$inst findITerm SI] $link
+  puts "eco: link [$link getName] feeds $net_name, whose output feeds $next_pin"
+  move_pin $next_iterm [$block findNet $net_name]
 }
 
 # Check the new nets and the nets left without a load

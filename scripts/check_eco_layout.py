@@ -214,6 +214,16 @@ for name in sorted(edited_names):
         if path in added:
             added.remove(path)
     reported = trimmed.get(name, []) + handed_from.get(name, [])
+
+    # Take a reported path that a net routed again whole drew anew in the same place as removed and added
+    recreated = list(reported)
+    for path in removed:
+        if path in recreated:
+            recreated.remove(path)
+    recreated = [path for path in recreated if path in added or path in new_paths]
+    for path in recreated:
+        removed.append(path)
+        added.append(path)
     if sorted(removed) != sorted(reported):
         fault(f"{name} lost {len(removed)} paths, and the trim reported {len(reported)}")
     for path in handed_from.get(name, []):

@@ -22,6 +22,7 @@ parser.add_argument("--trimmed", required=True, help="report of the removed path
 parser.add_argument("--handed", required=True, help="report of the paths handed to the new owner of a lost pin")
 parser.add_argument("--branches", required=True, help="list of the branches to route, each with its pins and join")
 parser.add_argument("--route-nets", required=True, help="list of the nets to route whole")
+parser.add_argument("--reroute", nargs="*", default=[], help="nets that lose pins and are routed again whole")
 args = parser.parse_args()
 
 # Read the new nets and the pin moves
@@ -169,8 +170,11 @@ for name in sorted(lost):
         print(f"eco trim: {name} hands {len(given)} paths to {new_owner} with {cell}/{pin}, cut on {layer}"
               f" at ({x1 / scale:.3f} {y1 / scale:.3f})")
 
-    # Drop what is left of a net when it keeps no wire to join
+    # Drop what is left of a net when it keeps no wire to join, or when it is to be routed again
     kept = [index for index in range(count) if index not in removed and index not in handed]
+    if name in args.reroute:
+        removed |= set(kept)
+        kept = []
     if not any(re.fullmatch(r"\S+ \( \S+ \S+ \) \( \S+ \S+ \)", parts[index]["text"]) for index in kept):
         removed |= set(kept)
         kept = []
@@ -228,6 +232,12 @@ def centre(cell, pin):
     return (x1 + x2) / 2, (y1 + y2) / 2
 
 
+unknown = set(args.reroute) - set(lost)
+if unknown:
+    sys.exit(f"eco trim: FAIL, {' '.join(sorted(unknown))} to be routed again but losing no pin")
+for name in sorted(set(args.reroute) - set(gained)):
+    route_nets.append(name)
+    print(f"eco trim: {name} is routed again whole")
 for name in sorted(gained):
     pins = gained[name]
     targets = [centre(cell, pin) for cell, pin in pins]
