@@ -19,11 +19,12 @@ SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 
 # Release that the own checks, views and sign-off read: 1.1.1, the new layout of the 1.1 RTL, 1.1, the ECO layout,
 # 2.0, the 1.25 GHz grade,
-# or 1.0, the base layout
+# 2.1, the ECO of 2.0 that takes any reset order, or 1.0, the base layout
 RELEASE ?= 1.1.1
 REV11_DIR := $(BUILD_DIR)/rev1.1
 REV111_DIR := $(BUILD_DIR)/rev1.1.1
 REV20_DIR := $(BUILD_DIR)/rev2.0
+REV21_DIR := $(BUILD_DIR)/rev2.1
 RELEASE_BUILD := $(BUILD_DIR)
 ifeq ($(RELEASE),1.0)
 RELEASE_DIR := $(BUILD_DIR)/final
@@ -54,9 +55,21 @@ RELEASE_SIGNOFF := $(SIGNOFF_OUT)/full-2.0
 RELEASE_SYNTH := rev2.0-layout
 FUNC_SDC := constraints/func-2.0.sdc
 SHIFT_SDC := constraints/shift-2.0.sdc
+else ifeq ($(RELEASE),2.1)
+# The ECO keeps the stage records of the 2.0 layout that it starts from: its hold cells, placement and tree.
+RELEASE_BUILD := $(REV21_DIR)
+RELEASE_BASE := $(REV20_DIR)
+RELEASE_DIR := $(REV21_DIR)/layout
+RELEASE_CONFIG := signoff/$(TOP)-2.1.toml
+RELEASE_VIEWS := $(REV21_DIR)/views
+RELEASE_SIGNOFF := $(SIGNOFF_OUT)/full-2.1
+RELEASE_SYNTH := rev2.1-synth rev2.1-eco
+FUNC_SDC := constraints/func-2.0.sdc
+SHIFT_SDC := constraints/shift-2.0.sdc
 else
-$(error RELEASE must be 1.0, 1.1, 1.1.1 or 2.0)
+$(error RELEASE must be 1.0, 1.1, 1.1.1, 2.0 or 2.1)
 endif
+RELEASE_BASE ?= $(RELEASE_BUILD)
 RELEASE_DB := $(RELEASE_DIR)/$(TOP).odb
 RELEASE_DEF := $(RELEASE_DIR)/$(TOP).def
 RELEASE_GDS := $(RELEASE_DIR)/$(TOP).gds
@@ -175,7 +188,7 @@ picture: $(BUILD_DIR)/place/placed.png
 # Floorplan and scan targets
 CHECK_DEF ?= $(PLACED_DEF)
 # Release 2.0 reads its own settings on top of those of 1.0 and 1.1.1.
-CHECK_SETTINGS := flow/settings.tcl $(if $(filter 2.0,$(LAYOUT_RELEASE) $(RELEASE)),flow/settings-1.1.1.tcl flow/settings-2.0.tcl)
+CHECK_SETTINGS := flow/settings.tcl $(if $(filter 2.0 2.1,$(LAYOUT_RELEASE) $(RELEASE)),flow/settings-1.1.1.tcl flow/settings-2.0.tcl)
 CHECK_VIEWS := --settings $(CHECK_SETTINGS) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # A later stage's DEF gives PLACED_CHECK=1, so that utilization is judged on the placed DEF.
@@ -199,15 +212,17 @@ test-check-log: $(GLOBAL_DB)
 
 # Checks of every landing
 # The flow is that of the 1.0 base layout. The function checks run on the 1.1 sources, and the 1.0 bench on the 1.0 sources.
-ci: model rev2.0-sources rev1.1-sources
+ci: model rev2.1-sources rev2.0-sources rev1.1-sources
 	$(REV20_MAKE) ci-flow equivalence test-check-log
 	$(MAKE) rev2.0-place
 	$(REV20_MAKE) test-check-floorplan test-ir-placed CHECK_DEF=$(REV20_DIR)/place/global.def
 	$(REV20_MAKE) early EARLY_DEF=$(REV20_DIR)/place/placed.def EARLY_CONFIG=signoff/$(TOP)-2.0.toml
 	$(REV20_MAKE) test-unit-slack ENDPOINT_DB=$(REV20_DIR)/place/global.odb
-	$(MAKE) rev2.0-compare test-unit-compare test-mutant-cover test-search-inputs COMPARE_SIMULATORS=fourstate
-	$(MAKE) test-bench-seeds
-	signoff run signoff/$(TOP)-2.0.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-2.0
+	$(MAKE) rev2.0-compare rev2.1-compare test-cfg-sync-window test-unit-compare test-mutant-cover test-search-inputs \
+	  COMPARE_SIMULATORS=fourstate
+	$(MAKE) test-bench-seeds test-seed-sweep test-reset-grid latest-time test-latest-time
+	signoff run signoff/$(TOP)-2.1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-2.1
+	signoff run signoff/$(TOP)-2.0.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-2.0
 	signoff run signoff/$(TOP)-1.1.1.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1.1
 	signoff run signoff/$(TOP)-1.1.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1
 	signoff run signoff/$(TOP).toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.0
@@ -220,6 +235,13 @@ model:
 equivalence: $(GLOBAL_DB)
 	EQ_THREADS=$(EQ_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(RTL_FILES)" \
 	  $(EQ_RUN) $(BUILD_DIR)/synth $(BUILD_DIR)/place/global.v $(BUILD_DIR)/equivalence
+
+# Equivalence of an ECO netlist with the RTL of its release
+# The hints are the synthesis stages of the netlist that the ECO patched.
+ECO_HINTS ?= $(BUILD_DIR)/synth
+eco-equivalence: $(ECO_NETLIST)
+	EQ_THREADS=$(EQ_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(RTL_FILES)" \
+	  $(EQ_RUN) $(ECO_HINTS) $(ECO_NETLIST) $(BUILD_DIR)/equivalence
 
 test-equivalence: $(GLOBAL_DB)
 	EQ_THREADS=$(EQ_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(RTL_FILES)" EQ_RUN="$(EQ_RUN)" \
@@ -239,8 +261,8 @@ OWN_LEFS := --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 .PHONY: own-checks check-hold-buffers test-check-hold-buffers check-slvt test-check-slvt
 
 # Records of the cells that each hold repair added, in the stage folders
-HOLD_RECORDS ?= $(RELEASE_BUILD)/cts/hold_added_func.txt $(RELEASE_BUILD)/cts/hold_added_shift.txt $(RELEASE_BUILD)/route/hold_added_global.txt \
-  $(RELEASE_BUILD)/route/hold_added_eco_shift.txt $(RELEASE_BUILD)/route/hold_added_eco_func.txt
+HOLD_RECORDS ?= $(RELEASE_BASE)/cts/hold_added_func.txt $(RELEASE_BASE)/cts/hold_added_shift.txt $(RELEASE_BASE)/route/hold_added_global.txt \
+  $(RELEASE_BASE)/route/hold_added_eco_shift.txt $(RELEASE_BASE)/route/hold_added_eco_func.txt
 
 check-hold-buffers: $(OWN_DEF)
 	python3 scripts/check_hold_buffers.py --def $(OWN_DEF) --records $(HOLD_RECORDS) $(OWN_LEFS)
@@ -256,8 +278,8 @@ test-check-slvt: $(OWN_DEF)
 	tests/check_slvt/all_slvt.sh $(OWN_DEF) $(OWN_LEFS)
 
 OWN_NETLIST ?= $(RELEASE_NETLIST)
-# Release 1.1.1 orders the chains again after the clock tree
-SCAN_CHAINS ?= $(if $(filter 1.1.1 2.0,$(RELEASE)),$(RELEASE_BUILD)/cts/scan_chains.txt,$(BUILD_DIR)/place/scan_chains.txt)
+# Release 1.1.1 orders the chains again after the clock tree, and the 2.1 ECO puts two flops in them.
+SCAN_CHAINS ?= $(if $(filter 2.1,$(RELEASE)),$(REV21_DIR)/layout/scan_chains.txt,$(if $(filter 1.1.1 2.0,$(RELEASE)),$(RELEASE_BUILD)/cts/scan_chains.txt,$(BUILD_DIR)/place/scan_chains.txt))
 SIM_MODELS := --cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models tb/fakeram_256x128.sv tb/fakeram_256x64.sv
 
 .PHONY: check-scan-shift test-check-scan-shift
@@ -301,7 +323,7 @@ REPORT_DIR := $(RELEASE_BUILD)/reports
 REPORT_INPUTS = REPORT_DB=$(REPORT_DB) SIGNOFF_RUN=$(SIGNOFF_RUN)
 RUN_NAMES = --build $(RELEASE_BUILD) --signoff-run $(SIGNOFF_RUN)
 # Each grade's offset table is a hand-off file of its own.
-OFFSET_TABLE ?= $(if $(filter 2.0,$(RELEASE)),doc/clock_offsets_2.0.rst,doc/clock_offsets.rst)
+OFFSET_TABLE ?= $(if $(filter 2.0 2.1,$(RELEASE)),doc/clock_offsets_$(RELEASE).rst,doc/clock_offsets.rst)
 
 .PHONY: offsets test-offsets hold-classes test-hold-classes shift-spread test-shift-spread
 
@@ -661,9 +683,10 @@ signoff-release: $(RELEASE_SYNTH) $(RELEASE_GDS) $(VIEWS)
 	  verdict=$$(grep -h "^SIGNOFF " $(RELEASE_SIGNOFF).log | tail -1 | cut -d" " -f1-2); \
 	  own=PASS; $(MAKE) --no-print-directory own-checks || { own=FAIL; status=1; }; \
 	  plan=PASS; $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(RELEASE_DEF) PLACED_CHECK=1 \
-	    CHECK_PLACED_DEF=$(RELEASE_BUILD)/place/placed.def || { plan=FAIL; status=1; }; \
+	    CHECK_PLACED_DEF=$(RELEASE_BASE)/place/placed.def || { plan=FAIL; status=1; }; \
 	  views=PASS; $(MAKE) --no-print-directory check-abstract check-timing-model || { views=FAIL; status=1; }; \
 	  $(if $(filter 1.1,$(RELEASE)),$(MAKE) --no-print-directory check-eco-layout || { views=FAIL; status=1; };) \
+	  $(if $(filter 2.1,$(RELEASE)),$(REV21_ECO) check-eco-layout || { views=FAIL; status=1; };) \
 	  echo "$(RELEASE_NAME): $${verdict:-SIGNOFF did not finish}, own checks $$own, floorplan check $$plan, view checks $$views" \
 	    | tee $(RELEASE_RESULT); \
 	  exit $$status
@@ -734,6 +757,9 @@ ECO_PATCH := eco/rev1.1/patch.tcl
 ECO_DIR := $(REV11_DIR)/layout
 ECO_START := $(BUILD_DIR)/final/$(TOP).odb
 ECO_START_DEF := $(BUILD_DIR)/final/$(TOP).def
+ECO_START_OK := $(BUILD_DIR)/final/base.ok
+# Tie nets of used spares that are routed again whole, where a cut stub would crowd a new pin
+ECO_REROUTE :=
 ECO_EDITED := $(ECO_DIR)/edited.def
 ECO_NETS := $(ECO_DIR)/nets.txt
 ECO_MOVES := $(ECO_DIR)/moves.txt
@@ -748,13 +774,13 @@ ECO_DB := $(ECO_DIR)/$(TOP).odb
 ECO_GDS := $(ECO_DIR)/$(TOP).gds
 export ECO_DIR ECO_PATCH ECO_START WIRING_CHECK
 
-.PHONY: eco check-eco-layout test-check-eco-layout test-eco-edit test-eco-trim test-eco-splice
+.PHONY: eco eco-layout check-eco-layout test-check-eco-layout test-eco-edit test-eco-trim test-eco-splice
 
 # Give the router 8 threads and the other sessions 4
 $(ECO_EDITED) $(ECO_DB) test-eco-edit: private PNR_THREADS = 4
 
-# Start from the 1.0 final layout, once it is shown byte for byte that of the 1.0 sign-off
-$(ECO_DIR)/inputs.sig: $(BUILD_DIR)/final/base.ok FORCE
+# Start from the released layout, once it is shown byte for byte that of its sign-off
+$(ECO_DIR)/inputs.sig: $(ECO_START_OK) FORCE
 	$(call signature,$(ECO_START) $(ECO_PATCH) flow/eco_edit.tcl flow/eco_wires.tcl flow/settings.tcl)
 
 $(ECO_EDITED): $(ECO_DIR)/inputs.sig
@@ -767,7 +793,8 @@ $(ECO_NETS) $(ECO_MOVES) $(ECO_DIR)/dont_touch.txt: $(ECO_EDITED)
 $(ECO_TRIMMED): $(ECO_EDITED) $(ECO_MOVES) scripts/eco_trim.py scripts/def_wiring.py scripts/def_statements.py
 	python3 scripts/eco_trim.py --edited $(ECO_EDITED) --moves $(ECO_MOVES) --nets $(ECO_NETS) --tech-lef $(TECH_LEF) \
 	  --lef $(CELL_LEFS) --frozen $(ECO_FROZEN_LAYERS) --out $(ECO_TRIMMED) --trimmed $(ECO_DIR)/trimmed.txt \
-	  --handed $(ECO_DIR)/handed.txt --branches $(ECO_BRANCHES) --route-nets $(ECO_ROUTE_NETS)
+	  --handed $(ECO_DIR)/handed.txt --branches $(ECO_BRANCHES) --route-nets $(ECO_ROUTE_NETS) \
+	  $(if $(ECO_REROUTE),--reroute $(ECO_REROUTE))
 
 $(ECO_BRANCHES) $(ECO_ROUTE_NETS) $(ECO_DIR)/trimmed.txt $(ECO_DIR)/handed.txt: $(ECO_TRIMMED)
 
@@ -829,6 +856,9 @@ $(ECO_DIR)/rev1.1.ok: $(ECO_DEF) $(ECO_GDS) $(ECO_HASHES)
 
 eco: $(ECO_DB) $(ECO_GDS) check-eco-layout $(ECO_DIR)/rev1.1.ok
 
+# The same stages on another start, for a later release's ECO
+eco-layout: $(ECO_DB) $(ECO_GDS) check-eco-layout
+
 # Slack before and after the ECO, both modes, setup at SS and hold at FF
 # Each side reads the parasitics of its own whole sign-off run.
 ECO_TIMING_DIR := $(REV11_DIR)/timing
@@ -836,7 +866,7 @@ BASE_SIGNOFF ?= $(BUILD_DIR)/signoff/full
 ECO_SIGNOFF ?= $(BUILD_DIR)/signoff/full-1.1
 ECO_TIMING_TABLES := $(foreach side,before after,$(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_TIMING_DIR)/$(side)_$(mode)_$(corner).tsv)))
 eco_side = $(word 1,$(subst _, ,$(1)))
-eco_db = $(if $(filter before,$(call eco_side,$(1))),$(FINAL_DB),$(REV11_DIR)/layout/$(TOP).odb)
+eco_db = $(if $(filter before,$(call eco_side,$(1))),$(ECO_START),$(ECO_DB))
 eco_run = $(if $(filter before,$(call eco_side,$(1))),$(BASE_SIGNOFF),$(ECO_SIGNOFF))
 
 .PHONY: eco-timing test-eco-timing
@@ -1001,6 +1031,141 @@ rev2.0-place: $(REV20_SOURCES)
 	$(REV20_MAKE) place check-floorplan ir-placed
 	$(MAKE) --no-print-directory endpoint-slack ENDPOINT_DB=$(REV20_DIR)/place/placed.odb ENDPOINT_SDC=$(FUNC_SDC_20)
 	$(MAKE) --no-print-directory $(REV20_DIR)/place/floorplan.png
+
+# Release 2.1: configuration safe under any reset order
+# The 2.1 sources are the 2.0 sources with the patches of eco/rev2.1 applied to a copy. The layout is an ECO on the
+# 2.0 final database.
+REV21_PATCHES := $(REV20_PATCHES) $(sort $(wildcard eco/rev2.1/*.patch))
+REV21_SOURCES := $(REV21_DIR)/src/applied
+REV21_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV21_DIR) DESIGN_JSON=eco/rev2.1/design.json LAYOUT_RELEASE=2.0 \
+  FUNC_SDC=$(FUNC_SDC_20) SHIFT_SDC=$(SHIFT_SDC_20) SYNTH_DONT_USE="$(REV20_SYNTH_DONT_USE)"
+
+.PHONY: rev2.1-sources rev2.1-synth
+
+$(REV21_DIR)/src/inputs.sig: FORCE
+	$(call signature,$(wildcard rtl/*.sv tb/*.sv) $(REV21_PATCHES))
+
+$(REV21_SOURCES): $(REV21_DIR)/src/inputs.sig
+	rm -rf $(REV21_DIR)/src/rtl $(REV21_DIR)/src/tb
+	cp -r rtl tb $(REV21_DIR)/src/
+	@for patch in $(REV21_PATCHES); do echo "rev2.1: applying $$patch"; patch -p1 -s -d $(REV21_DIR)/src < $$patch || exit 1; done
+	touch $@
+
+rev2.1-sources: $(REV21_SOURCES)
+
+rev2.1-synth: $(REV21_SOURCES)
+	$(REV21_MAKE) synth
+
+# The ECO starts from the 2.0 final layout once its hashes are those of the 2.0 release run
+$(REV20_DIR)/final/rev2.0.ok: FORCE
+	$(MAKE) --no-print-directory rev2.0-layout
+	@touch $@
+
+REV21_ECO = $(MAKE) --no-print-directory ECO_PATCH=eco/rev2.1/patch.tcl ECO_DIR=$(REV21_DIR)/layout \
+  ECO_START=$(REV20_DIR)/final/$(TOP).odb ECO_START_DEF=$(REV20_DIR)/final/$(TOP).def ECO_START_OK=$(REV20_DIR)/final/rev2.0.ok \
+  FUNC_SDC=$(FUNC_SDC_20) SHIFT_SDC=$(SHIFT_SDC_20) LAYOUT_RELEASE=2.0 \
+  ECO_FROZEN_LAYERS="$(REV21_FROZEN_LAYERS)" ECO_REROUTE=spare_16_low_8
+# Release 2.1 keeps the base layers and every layer from V4 up. The scan-in tie of the spare hclk flop climbs to
+# M4, and its stub would crowd the new scan-in branch, so that tie net is routed again on M2 and M3.
+REV21_FROZEN_LAYERS := V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+
+# Slack of 2.0 and 2.1 at sign-off, each from the parasitics of its own whole sign-off run, and the ECO area
+.PHONY: rev2.1-eco-timing rev2.1-eco-picture
+rev2.1-eco-timing:
+	$(REV21_ECO) eco-timing ECO_TIMING_DIR=$(REV21_DIR)/timing BASE_SIGNOFF=$(SIGNOFF_OUT)/full-2.0 ECO_SIGNOFF=$(SIGNOFF_OUT)/full-2.1
+
+rev2.1-eco-picture:
+	$(REV21_ECO) eco-picture ECO_TIMING_DIR=$(REV21_DIR)/timing
+
+.PHONY: rev2.1-eco rev2.1-eco-edit rev2.1-equivalence eco-equivalence
+rev2.1-eco: $(REV21_SOURCES)
+	$(REV21_ECO) eco-layout
+	$(MAKE) --no-print-directory $(REV21_DIR)/layout/scan_chains.txt
+
+# Chain record of the ECO layout: the 2.0 record with each chain that took a flop one longer
+$(REV21_DIR)/layout/scan_chains.txt: $(REV21_DIR)/layout/edited.def scripts/eco_chains.py scripts/scan_wire.py
+	python3 scripts/scan_wire.py --def $(REV20_DIR)/final/$(TOP).def --label 2.0 --write-chains $(REV21_DIR)/layout/start_chains.txt \
+	  > $(REV21_DIR)/layout/start_chains.log || { tail -5 $(REV21_DIR)/layout/start_chains.log; exit 1; }
+	python3 scripts/eco_chains.py --record $(REV20_DIR)/cts/scan_chains.txt --order $(REV21_DIR)/layout/start_chains.txt \
+	  --edit-log $(REV21_DIR)/layout/edit.log --out $@
+
+rev2.1-equivalence: $(REV21_SOURCES)
+	$(REV21_MAKE) eco-equivalence ECO_NETLIST=$(REV21_DIR)/layout/$(TOP).v ECO_HINTS=$(REV20_DIR)/synth EQ_THREADS=4
+
+rev2.1-eco-edit: $(REV21_SOURCES)
+	$(REV21_ECO) $(REV21_DIR)/layout/edited.def
+
+# Power-up reset-order grid, one random-start simulation per point, judged by the 2.1 load rule
+RESET_GRID_DESIGN ?= eco/rev2.1/design.json
+RESET_GRID_OPTIONS ?=
+RESET_GRID_OUT ?= $(BUILD_DIR)/reset_grid/full
+
+.PHONY: reset-grid test-reset-grid rev2.1-reset-grid latest-time test-latest-time
+
+reset-grid: $(REV20_SOURCES) $(REV21_SOURCES)
+	SIM_SEED_RUN=$(SIM_SEED_RUN) python3 -u scripts/reset_grid.py --design $(RESET_GRID_DESIGN) \
+	  --out $(RESET_GRID_OUT) $(RESET_GRID_OPTIONS)
+
+# The grid on 2.1 and its ECO netlist, and on 2.0, which keeps the overlap rule and must fail
+rev2.1-reset-grid: $(REV20_SOURCES) $(REV21_SOURCES)
+	$(MAKE) --no-print-directory reset-grid RESET_GRID_OUT=$(BUILD_DIR)/reset_grid/full-2.1
+	$(MAKE) --no-print-directory reset-grid RESET_GRID_OUT=$(BUILD_DIR)/reset_grid/netlist-2.1 \
+	  RESET_GRID_OPTIONS="--netlist $(REV21_DIR)/layout/$(TOP).v --cell-models $(PLATFORM_DIR)/verilog/stdcell --subset ci"
+	! $(MAKE) --no-print-directory reset-grid RESET_GRID_DESIGN=eco/rev2.0/design.json RESET_GRID_OUT=$(BUILD_DIR)/reset_grid/full-2.0
+
+test-reset-grid: $(REV20_SOURCES) $(REV21_SOURCES)
+	SIM_SEED_RUN=$(SIM_SEED_RUN) tests/reset_grid/fails_on_2.0.sh $(BUILD_DIR)/reset_grid/test
+
+# Latest-time table of the 2.1 crossing under any reset order
+latest-time:
+	python3 scripts/latest_time.py
+
+test-latest-time:
+	tests/latest_time/short_margin.sh
+
+# Seed sweep of the random testbench run
+SWEEP_RELEASE ?= 2.1
+SWEEP_SIMULATOR ?= verilator
+SWEEP_SEEDS ?= $(if $(filter verilator,$(SWEEP_SIMULATOR)),1-2000,1-1000)
+SWEEP_DESIGN = eco/rev$(SWEEP_RELEASE)/design.json
+.PHONY: seed-sweep test-seed-sweep
+
+seed-sweep: $(REV11_SOURCES) $(REV20_SOURCES) $(REV21_SOURCES)
+	python3 -u scripts/seed_sweep.py --design $(SWEEP_DESIGN) --simulator $(SWEEP_SIMULATOR) --seeds $(SWEEP_SEEDS) \
+	  --label $(SWEEP_RELEASE) --out $(BUILD_DIR)/seed_sweep/$(SWEEP_RELEASE)-$(SWEEP_SIMULATOR)
+
+test-seed-sweep: $(REV21_SOURCES)
+	tests/seed_sweep/no_verdict.sh eco/rev2.1/design.json $(REV21_DIR)/src $(BUILD_DIR)/seed_sweep/test
+
+# The 2.1 configuration crossing against its 2.0 unit, in every run of the 2.0 testbench
+# Outside a request held across a core reset alone the candidate equals 2.0. Inside it the checker expects busy,
+# one load after CORE_READY is back and the bundle that 2.0 loaded.
+CFG_WINDOW := drava_trg_tb.dut.u_cfg_sync.u_window
+COMPARE_OPTIONS_cfg_sync := --instance u_cfg_sync --clock core_clock --reset rst_core --checker tb/trg_cfg_sync_window.sv \
+  --expect "busy=$(CFG_WINDOW).active ? 1'b1 : ref" \
+  --expect "cfg_load=$(CFG_WINDOW).active ? $(CFG_WINDOW).load_expected : ref" \
+  --expect "cfg_bundle=$(CFG_WINDOW).active ? $(CFG_WINDOW).bundle_expected : ref"
+
+.PHONY: rev2.1-compare test-cfg-sync-window
+
+rev2.1-compare: $(REV20_SOURCES) $(REV21_SOURCES)
+	@mkdir -p $(COMPARE_DIR)
+	@python3 -u scripts/unit_compare.py --design eco/rev2.0/design.json --reference $(REV20_DIR)/src \
+	  --candidate $(REV21_DIR)/src/rtl $(COMPARE_OPTIONS_cfg_sync) --simulators $(COMPARE_SIMULATORS) \
+	  --work $(COMPARE_DIR)/rev2.1_cfg_sync > $(COMPARE_DIR)/rev2.1_cfg_sync.log 2>&1 \
+	  || { grep "mismatch\|FAIL\|port \|cfg window" $(COMPARE_DIR)/rev2.1_cfg_sync.log | head -20; exit 1; }
+	@grep "^unit compare: \(expected\|checker\)\|runs, \|^unit compare: PASS" $(COMPARE_DIR)/rev2.1_cfg_sync.log
+	@grep -h "^cfg window: [0-9]* closed" $(COMPARE_DIR)/rev2.1_cfg_sync/*/logs/*.log
+
+test-cfg-sync-window: $(REV20_SOURCES) $(REV21_SOURCES)
+	tests/unit_compare/cfg_sync_window.sh $(COMPARE_DIR)/cfg_sync_window $(COMPARE_SIMULATORS) $(COMPARE_OPTIONS_cfg_sync)
+
+# Failing cases of the 2.1 ECO's own scripts, on the 2.0 final layout
+.PHONY: test-rev2.1-eco
+test-rev2.1-eco: $(REV21_DIR)/layout/scan_chains.txt
+	PNR_RUN="$(PNR_RUN)" ECO_START=$(REV20_DIR)/final/$(TOP).odb tests/eco_edit/unlinked_flop.sh eco/rev2.1/patch.tcl $(REV21_DIR)/layout/test_unlinked
+	tests/eco_chains/unchained_cell.sh $(REV20_DIR)/cts/scan_chains.txt $(REV21_DIR)/layout/start_chains.txt \
+	  $(REV21_DIR)/layout/edit.log $(REV21_DIR)/layout/test_chains
 
 # Static IR drop of the placed grid before the tree
 IR_PLACED_SETTINGS ?= flow/settings-2.0.tcl

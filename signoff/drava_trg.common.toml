@@ -57,8 +57,8 @@ reason = "each reset pin asserts asynchronously into the two asynchronous stages
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.request", "u_cfg_sync.acknowledge"]
-reason = "four-phase request and acknowledge of the configuration bundle, each through a two-flop synchronizer"
+from = ["u_cfg_sync.request*", "u_cfg_sync.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration bundle, each through a two-flop synchronizer; the request crosses from u_cfg_sync.request, and from release 2.1 on from u_cfg_sync.request_sent, which holds it low while the hclk side sees the core in reset"
 
 [[crossing]]
 scheme = "synchroniser"
