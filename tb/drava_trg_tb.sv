@@ -787,12 +787,18 @@ module drava_trg_tb;
 
   // Tell whether now is a falling edge of hclk
   function automatic bit at_hclk_fall();
+    realtime now;
     longint now_ps;
     longint phase_ps;
     longint half_ps;
-    now_ps = longint'($realtime * 1000.0 + 0.5);
-    phase_ps = longint'(hclk_phase * 1000.0 + 0.5);
-    half_ps = longint'(hclk_half * 1000.0 + 0.5);
+
+    // Round with $floor, since a cast to an integer type rounds by itself and
+    // would round the added half up a second time. Copy $realtime first,
+    // because Verilator takes it in whole nanoseconds in $realtime * 1000.0.
+    now = $realtime;
+    now_ps = longint'($floor(now * 1000.0 + 0.5));
+    phase_ps = longint'($floor(hclk_phase * 1000.0 + 0.5));
+    half_ps = longint'($floor(hclk_half * 1000.0 + 0.5));
     return now_ps > phase_ps && (now_ps - phase_ps) % (2 * half_ps) == 0;
   endfunction
 
@@ -2241,6 +2247,11 @@ module drava_trg_tb;
   task automatic test_commit();
     logic [31:0] value;
     bench_cfg_t cfg;
+    bit rise;
+    bit fall;
+    int level;
+    int hyst;
+    int holdoff;
     loss_allowed = 1'b1;
     watchdog_cycles = 40000;
     power_up();
@@ -2250,7 +2261,12 @@ module drava_trg_tb;
     commit_config(make_cfg(1, 1, 0, 128, 4, 0), 1'b1);
     for (int i = 0; i < 6; i++) begin
       wait_core(core_range(200, 400));
-      cfg = make_cfg(1, core_range(0, 3) != 0, core_range(0, 1) == 1, core_range(100, 160), core_range(0, 12), core_range(0, 3) * 40);
+      rise = core_range(0, 3) != 0;
+      fall = core_range(0, 1) == 1;
+      level = core_range(100, 160);
+      hyst = core_range(0, 12);
+      holdoff = core_range(0, 3) * 40;
+      cfg = make_cfg(1, rise, fall, level, hyst, holdoff);
       if (!cfg.rise_en && !cfg.fall_en) begin
         cfg.rise_en = 1'b1;
       end
@@ -2715,6 +2731,10 @@ module drava_trg_tb;
     bench_cfg_t cfg;
     int kinds [5];
     bit armed;
+    bit enable;
+    bit rise;
+    bit fall;
+    int holdoff;
     loss_allowed = 1'b1;
     watchdog_cycles = 30000;
     kinds = '{GEN_EVERY, GEN_BOTH, GEN_TRIANGLE, GEN_RANDOM, GEN_LEVELS};
@@ -2731,9 +2751,21 @@ module drava_trg_tb;
       gen_level = core_range(20, 235);
       gen_hyst = core_range(0, 12);
       gen_period = core_range(20, 200);
-      gap_percent = core_range(0, 3) == 0 ? core_range(5, 40) : 0;
-      cfg = make_cfg(core_range(0, 4) != 0, core_range(0, 1) == 1, core_range(0, 1) == 1, gen_level, gen_hyst,
-                     core_range(0, 2) == 0 ? core_range(0, 200) : 0);
+
+      // Draw one value per statement, because the simulators take the
+      // arguments of one call in opposite orders.
+      gap_percent = 0;
+      if (core_range(0, 3) == 0) begin
+        gap_percent = core_range(5, 40);
+      end
+      enable = core_range(0, 4) != 0;
+      rise = core_range(0, 1) == 1;
+      fall = core_range(0, 1) == 1;
+      holdoff = 0;
+      if (core_range(0, 2) == 0) begin
+        holdoff = core_range(0, 200);
+      end
+      cfg = make_cfg(enable, rise, fall, gen_level, gen_hyst, holdoff);
       if (!cfg.rise_en && !cfg.fall_en) begin
         cfg.fall_en = 1'b1;
       end
@@ -2741,9 +2773,337 @@ module drava_trg_tb;
       wait_core(core_range(100, 700));
     end
     gap_percent = 0;
-    drain(200);
+
+    // Wait out a whole catch-up scan before the counts and the next reset. The last
+    // commit may arm the core, and its scan of up to 960 blocks, at one block per
+    // cycle or more, can go that many cycles without a crossing.
+    drain(960 + LATENCY_LIMIT);
     check_counts_final();
     run_case($sformatf("random_%0d", seed % 4));
+  endtask
+
+  // Core reset alone, then bus reset alone, in one run
+  task automatic test_reset_domains();
+    test_reset_core();
+
+    // Reset both domains, so that the bus reset run starts from its own power-up
+    note("both domains reset for the bus reset run");
+    @(negedge clk_core);
+    core_reset_assert_now();
+    @(negedge hclk);
+    ahb_reset_assert_now();
+    test_reset_ahb();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reset order
+  // ------------------------------------------------------------------
+
+  localparam int ORDER_DROP = 0;
+  localparam int ORDER_LOAD = 1;
+  localparam int ORDER_EITHER = 2;
+  localparam longint ORDER_CROSSING_PS = 600;
+
+  longint order_core_fall[$];
+  longint order_core_rise[$];
+  longint order_ahb_fall[$];
+  int order_pins_left = 0;
+
+  // Read the time into a variable first, since Verilator scales $realtime in an expression from whole ns
+  function automatic longint order_now();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Time of the n-th rising clock edge after a time, in ps
+  function automatic longint order_edge_after(longint at_ps, int n, bit bus_side);
+    longint first;
+    longint period;
+    longint index;
+    if (bus_side) begin
+      first = longint'(hclk_phase * 1000.0) + longint'(hclk_half * 1000.0);
+      period = 2 * longint'(hclk_half * 1000.0);
+    end else begin
+      first = longint'(core_period * 500.0);
+      period = longint'(core_period * 1000.0);
+    end
+    index = (at_ps < first) ? 0 : (at_ps - first) / period + 1;
+    return first + (index + n - 1) * period;
+  endfunction
+
+  // Move a pin edge at a time, keeping the epoch records
+  task automatic order_pin(longint at_ps, bit core_pin, bit level);
+    order_pins_left++;
+    fork
+      begin
+        #((at_ps - order_now()) / 1000.0);
+        if (core_pin && !level) begin
+          core_reset_assert_now();
+          order_core_fall.push_back(order_now());
+        end else if (core_pin) begin
+          core_reset_release_now();
+          order_core_rise.push_back(order_now());
+        end else if (!level) begin
+          ahb_reset_assert_now();
+          order_ahb_fall.push_back(order_now());
+        end else begin
+          ahb_reset_release_now();
+        end
+        order_pins_left--;
+      end
+    join_none
+  endtask
+
+  // Judge a COMMIT by the load rule against the core reset pulse after it
+  // The bus enters reset at the second or third hclk edge after its pin falls
+  // and the core leaves it at the fourth or fifth clk_core edge after its pin
+  // rises. A COMMIT within one hclk period and the crossing bound of a bus
+  // reset entry may go either way.
+  function automatic int order_judge(longint commit_ps, bit okay, int pulse, output string rule);
+    longint enter_late;
+    longint leave_early;
+    longint leave_late;
+    longint bus_early;
+    longint bus_late;
+    longint slack;
+    bit drop_sure;
+    bit drop_maybe;
+    if (!okay) begin
+      rule = "an ERROR response commits nothing";
+      return ORDER_DROP;
+    end
+    enter_late = order_edge_after(order_core_fall[pulse], 3, 1'b0);
+    leave_early = order_edge_after(order_core_rise[pulse], 4, 1'b0);
+    leave_late = order_edge_after(order_core_rise[pulse], 5, 1'b0);
+    slack = 2 * longint'(hclk_half * 1000.0) + ORDER_CROSSING_PS;
+    drop_sure = 1'b0;
+    drop_maybe = 1'b0;
+    for (int i = 0; i < order_ahb_fall.size(); i++) begin
+      bus_early = order_edge_after(order_ahb_fall[i], 2, 1'b1);
+      bus_late = order_edge_after(order_ahb_fall[i], 3, 1'b1);
+      if (bus_early - commit_ps > slack && bus_late < leave_early) begin
+        drop_sure = 1'b1;
+        rule = $sformatf("committed before the bus reset entry at %0d ps that precedes the core release at %0d ps",
+                         bus_early, leave_early);
+      end else if (bus_late - commit_ps >= -slack && bus_early < leave_late && !drop_sure) begin
+        drop_maybe = 1'b1;
+        rule = $sformatf("bus reset entry at %0d ps is too close to the COMMIT or the core release", bus_early);
+      end
+    end
+    if (drop_sure) begin
+      return ORDER_DROP;
+    end
+    if (drop_maybe) begin
+      return ORDER_EITHER;
+    end
+    if (commit_ps > leave_late) begin
+      rule = "committed after both resets";
+      return ORDER_LOAD;
+    end
+    if (commit_ps > enter_late) begin
+      rule = "accepted while the core alone is in reset";
+      return ORDER_LOAD;
+    end
+    rule = "committed before the core reset, with no bus reset entry before the release";
+    return ORDER_EITHER;
+  endfunction
+
+  // Move a pin edge off the edges of both clocks, where zero-delay simulation races
+  function automatic longint order_clear(longint at_ps);
+    while (order_edge_after(at_ps - 31, 1, 1'b0) - at_ps <= 30 || order_edge_after(at_ps - 31, 1, 1'b1) - at_ps <= 30) begin
+      at_ps += 60;
+    end
+    return at_ps;
+  endfunction
+
+  // Power up at the shortest pulse, rst_core_n released first
+  task automatic order_power_up();
+    note($sformatf("run %s, seed %0d", test_name, seed));
+    order_core_fall.push_back(0);
+    order_ahb_fall.push_back(0);
+    ahb_in_reset = 1'b1;
+    order_pin(order_clear(longint'(6.0 * hclk_half * 1000.0) + 50), 1'b1, 1'b1);
+    order_pin(order_clear(longint'(6.0 * hclk_half * 1000.0) + 500), 1'b0, 1'b1);
+    wait (order_pins_left == 0);
+    wait_ready();
+    gen_level = 128;
+    gen_hyst = 4;
+    start_stream(GEN_EVERY);
+
+    // Expect no event from the power-up state before the first COMMIT
+    wait_core(300);
+    if (obs_word.size() > 0) begin
+      fail($sformatf("the power-up state loaded: event %h before the first COMMIT", obs_word[0]));
+    end
+  endtask
+
+  // COMMIT at a planned hclk edge and move both pins around it
+  task automatic order_case(string name, int kind);
+    bench_cfg_t cfg;
+    longint hclk_ps;
+    longint core_ps;
+    longint start;
+    longint anchor;
+    longint core_fall;
+    longint core_rise;
+    longint ahb_fall;
+    longint ahb_rise;
+    longint commit_ps;
+    longint idle_ps;
+    logic [31:0] value;
+    longint pulse_ps;
+    int pulse_index;
+    int outcome;
+    int events;
+    int first;
+    int epoch;
+    bit okay;
+    string rule;
+
+    // Start from a core reset with the stream stopped, so that a bundle that loads before the resets finds no samples
+    note($sformatf("reset order: %s", name));
+    drain(100);
+    core_reset_pulse(30);
+    cfg = make_cfg(1, 0, 1, 91, 6, 0);
+    bus_write_reg(REG_CTRL, {29'b0, cfg.fall_en, cfg.rise_en, cfg.enable});
+    bus_write_reg(REG_LEVEL, {16'b0, cfg.hyst, cfg.level});
+    bus_write_reg(REG_HOLDOFF, {8'b0, cfg.holdoff});
+
+    // Plan the COMMIT to end at the second rising hclk edge after the falling edge that starts it
+    @(negedge hclk);
+    hclk_ps = 2 * longint'(hclk_half * 1000.0);
+    core_ps = longint'(core_period * 1000.0);
+    pulse_ps = 3 * hclk_ps + 500;
+    start = order_now() + 3 * hclk_ps + 500;
+    anchor = start - 500 + 5 * hclk_ps / 2;
+
+    // Place the pins from the COMMIT edge, each a little after an edge of its own clock
+    case (kind)
+      // Core first with the request held over the core reset, the core released just after the fifth hclk edge
+      0, 1: begin
+        core_fall = order_edge_after(anchor, 1, 1'b0) + 350;
+        core_rise = order_edge_after(anchor + 5 * hclk_ps + 50, 1, 1'b0) - 4 * core_ps + 200;
+        ahb_fall = anchor + (kind == 0 ? 2 : 1) * hclk_ps + 300;
+        ahb_rise = (core_rise + 3000 > ahb_fall + pulse_ps) ? core_rise + 3000 : ahb_fall + pulse_ps;
+      end
+      // COMMIT while the core alone is in reset, bus pulse after CORE_READY returns
+      2: begin
+        core_fall = order_edge_after(anchor - 3350, 1, 1'b0) + 200;
+        core_rise = core_fall + pulse_ps;
+        ahb_fall = anchor + 7 * hclk_ps + 300;
+        ahb_rise = ahb_fall + pulse_ps;
+      end
+      // COMMIT after CORE_READY has fallen
+      3: begin
+        core_fall = order_edge_after(anchor - 9000, 1, 1'b0) + 200;
+        core_rise = core_fall + pulse_ps;
+        ahb_fall = anchor + hclk_ps + 300;
+        ahb_rise = ahb_fall + pulse_ps;
+      end
+      // Bus first, COMMIT just before it falls, 4 ns of overlap
+      4: begin
+        ahb_fall = anchor + 1150;
+        ahb_rise = ahb_fall + pulse_ps;
+        core_fall = order_edge_after(ahb_rise - 4000, 1, 1'b0) + 200;
+        core_rise = core_fall + pulse_ps;
+      end
+      // Bus pin falling in the hclk cycle before the COMMIT edge
+      5: begin
+        ahb_fall = anchor - 1550;
+        ahb_rise = ahb_fall + pulse_ps;
+        core_fall = order_edge_after(ahb_fall + 6000, 1, 1'b0) + 200;
+        core_rise = core_fall + pulse_ps;
+      end
+      // Core first, bus pulse 8 ns after the core pin rises
+      default: begin
+        core_fall = order_edge_after(anchor, 1, 1'b0) + 350;
+        core_rise = core_fall + pulse_ps;
+        ahb_fall = core_rise + 8000;
+        ahb_rise = ahb_fall + pulse_ps;
+      end
+    endcase
+    pulse_index = order_core_fall.size();
+    order_pin(order_clear(core_fall), 1'b1, 1'b0);
+    order_pin(order_clear(core_rise), 1'b1, 1'b1);
+    order_pin(order_clear(ahb_fall), 1'b0, 1'b0);
+    order_pin(order_clear(ahb_rise), 1'b0, 1'b1);
+
+    // Start the COMMIT between falling edges, so that it begins at the next one
+    #((start - order_now()) / 1000.0);
+    bus_list.delete();
+    bus_list.push_back(xfer(1'b1, REG_COMMIT, 32'h1));
+    bus_run();
+    okay = !bus_list[0].error;
+    commit_ps = longint'(bus_list[0].done_time * 1000.0);
+    if (okay && commit_ps != anchor) begin
+      fail($sformatf("reset order %s: COMMIT ended at %0d ps, not at the planned %0d ps", name, commit_ps, anchor));
+    end
+
+    // Wait out both resets, with samples for the new core epoch
+    wait (order_pins_left == 0);
+    start_stream(GEN_EVERY);
+    wait_ready();
+    idle_ps = -1;
+    for (int tries = 0; tries < 60 && idle_ps < 0; tries++) begin
+      bus_read_reg(REG_STATUS, value);
+      if (!value[1]) begin
+        idle_ps = longint'(bus_list[0].done_time * 1000.0);
+      end
+    end
+    if (idle_ps < 0) begin
+      fail($sformatf("reset order %s: BUSY never fell after the resets", name));
+    end
+    wait_core(300);
+
+    // Judge the bundle by its events in the new epoch
+    epoch = epoch_count - 1;
+    events = 0;
+    for (int p = epoch_first_obs[epoch]; p < obs_word.size(); p++) begin
+      events += obs_epoch[p] == epoch;
+    end
+    outcome = order_judge(commit_ps, okay, pulse_index, rule);
+    note($sformatf("reset order %s: COMMIT %s, %0d events after the release, expected %s (%s)", name,
+                   okay ? "OKAY" : "ERROR", events,
+                   outcome == ORDER_LOAD ? "load" : (outcome == ORDER_DROP ? "drop" : "either"), rule));
+    if (outcome == ORDER_LOAD && events == 0) begin
+      fail($sformatf("reset order %s: the bundle did not load, but it must: %s", name, rule));
+    end
+    if (outcome == ORDER_DROP && events > 0) begin
+      fail($sformatf("reset order %s: the bundle loaded after the core release, but it must be dropped: %s", name,
+                     rule));
+    end
+
+    // Let the model check the events of a bundle that loaded
+    if (events > 0) begin
+      commit_cfg.push_back(cfg);
+      commit_done.push_back(epoch_release[epoch]);
+      commit_idle.push_back(edges_before(idle_ps / 1000.0));
+      commit_epoch.push_back(epoch);
+    end
+
+    // Commit after both resets, which must load
+    first = obs_word.size();
+    commit_config(make_cfg(1, 1, 0, 200, 4, 0), 1'b1);
+    wait_core(300);
+    if (obs_word.size() == first) begin
+      fail($sformatf("reset order %s: the bundle committed after both resets did not load", name));
+    end
+  endtask
+
+  // The power-up order, then COMMITs before, during and after resets of both domains
+  task automatic test_reset_order();
+    loss_allowed = 1'b0;
+    watchdog_cycles = 20000;
+    order_power_up();
+    order_case("core first, COMMIT before, bus reset entry just before the core release", 0);
+    order_case("core first, COMMIT before, bus reset entry one hclk period earlier", 1);
+    order_case("COMMIT while the core alone is in reset", 2);
+    order_case("COMMIT after CORE_READY falls", 3);
+    order_case("bus first, COMMIT before, 4 ns overlap", 4);
+    order_case("bus pin falling in the hclk cycle before the COMMIT edge", 5);
+    order_case("core first, COMMIT before, bus pulse after the core pulse", 6);
+    drain(200);
   endtask
 
   // ------------------------------------------------------------------
@@ -2785,6 +3145,8 @@ module drava_trg_tb;
       "latency": test_latency();
       "reset_core": test_reset_core();
       "reset_ahb": test_reset_ahb();
+      "reset_domains": test_reset_domains();
+      "reset_order": test_reset_order();
       "commit": test_commit();
       "rearm": test_rearm();
       "holdoff": test_holdoff();

@@ -1,5 +1,5 @@
 diff --git a/tb/drava_trg_tb.sv b/tb/drava_trg_tb.sv
-index 2c35a21..cf25b34 100644
+index 811be86..ff5b92a 100644
 --- a/tb/drava_trg_tb.sv
 +++ b/tb/drava_trg_tb.sv
 @@ -696,6 +696,7 @@ module drava_trg_tb;
@@ -46,7 +46,7 @@ index 2c35a21..cf25b34 100644
        bus_sel = bus_random() % 2 == 1;
        bus_trans = 2'b00;
        bus_addr = 12'(bus_random());
-@@ -870,13 +884,20 @@ module drava_trg_tb;
+@@ -876,13 +890,20 @@ module drava_trg_tb;
          if (!ahb_hresp && error_first) begin
            fail($sformatf("ERROR response at address %h not completed", bus_list[in_data].addr));
          end
@@ -69,7 +69,7 @@ index 2c35a21..cf25b34 100644
        end
        if (bus_trace && in_data >= 0) begin
          note($sformatf("bus %s %h ready %b resp %b rdata %h", bus_list[in_data].write ? "write" : "read",
-@@ -911,11 +932,17 @@ module drava_trg_tb;
+@@ -917,11 +938,17 @@ module drava_trg_tb;
    endtask
  
    // Watch the slave outside its data phases
@@ -89,7 +89,7 @@ index 2c35a21..cf25b34 100644
        end
      end
      if (!rst_ahb_n && ahb_hreadyout !== 1'b1 && hclk_cycle > 4) begin
-@@ -980,6 +1007,7 @@ module drava_trg_tb;
+@@ -986,6 +1013,7 @@ module drava_trg_tb;
        REG_CTRL: return {29'b0, shadow.fall_en, shadow.rise_en, shadow.enable};
        REG_LEVEL: return {16'b0, shadow.hyst, shadow.level};
        REG_HOLDOFF: return {8'b0, shadow.holdoff};
@@ -97,7 +97,7 @@ index 2c35a21..cf25b34 100644
        default: return 32'h0;
      endcase
    endfunction
-@@ -2585,7 +2613,7 @@ module drava_trg_tb;
+@@ -2601,7 +2629,7 @@ module drava_trg_tb;
      logic [11:0] unmapped [5];
      loss_allowed = 1'b0;
      watchdog_cycles = 20000;
@@ -106,7 +106,7 @@ index 2c35a21..cf25b34 100644
      power_up();
  
      note("reset values");
-@@ -2616,6 +2644,56 @@ module drava_trg_tb;
+@@ -2632,6 +2660,56 @@ module drava_trg_tb;
      expect_reg(REG_EVENT_COUNT, 32'h0);
      expect_reg(REG_LOSS_COUNT, 32'h0);
  
@@ -163,7 +163,7 @@ index 2c35a21..cf25b34 100644
      note("ERROR on unmapped addresses and sizes");
      for (int i = 0; i < 5; i++) begin
        bus_single(1'b1, unmapped[i], 32'h0000_0001, 1'b1, value);
-@@ -2632,11 +2710,21 @@ module drava_trg_tb;
+@@ -2648,11 +2726,21 @@ module drava_trg_tb;
        bus_list[1].size = 3'(size);
        bus_list.push_back(xfer(1'b1, REG_COMMIT, 32'h1));
        bus_list[2].size = 3'(size);
@@ -187,7 +187,7 @@ index 2c35a21..cf25b34 100644
      expect_reg(REG_LEVEL, shadow_value(REG_LEVEL));
      expect_reg(REG_STATUS, 32'h1);
  
-@@ -2708,6 +2796,27 @@ module drava_trg_tb;
+@@ -2724,6 +2812,27 @@ module drava_trg_tb;
      wait_ready();
      expect_reg(REG_STATUS, 32'h1);
      expect_reg(REG_EVENT_COUNT, 32'h0);
