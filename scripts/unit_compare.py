@@ -129,7 +129,7 @@ def read_header(text, name):
         cursor = close_at + 1
     open_at = rest.index("(", cursor)
     close_at = closing(rest, open_at)
-    imports = re.findall(r"\bimport\s+(\w+)\s*::\s*\*", rest[:open_at])
+    imports = re.findall(r"\bimport\s+(\w+)\s*::\s*(?:\*|\w+)", rest[:open_at])
     ports = []
     direction, kind = None, "logic"
     for item in split_top(rest[open_at + 1:close_at]):
@@ -298,6 +298,8 @@ def shadow_text(title, module, parameters, imports, connections, compared, clock
 
     lines.append("  // comparison state")
     lines.append("  bit armed = 1'b0;")
+    lines.append("  bit reset_was_off = 1'b0;")
+    lines.append("  bit reset_noted = 1'b0;")
     lines.append("  int cycles = 0;")
     lines.append("  int mismatches = 0;")
     lines.append("  int width_faults = 0;")
@@ -351,7 +353,9 @@ def shadow_text(title, module, parameters, imports, connections, compared, clock
             candidate_value, reference_value = "history_%s[%d]" % (port, -delay - 1), reference
         else:
             candidate_value, reference_value = "out_" + port, reference
-        guard = "cycles >= %d && " % max(abs(delay), 1 if expectation else 0) if delay or expectation else ""
+        # Only an expectation that reads the edge before must wait for it
+        looks_back = bool(expectation and re.search(r"\bref_past\b|\bpast\(", expectation))
+        guard = "cycles >= %d && " % max(abs(delay), 1 if looks_back else 0) if delay or looks_back else ""
         lines.append("      if (%s%s !== %s) begin" % (guard, candidate_value, reference_value))
         lines.append("        if (count_%s == 0) first_%s = $realtime;" % (port, port))
         lines.append("        count_%s++;" % port)
@@ -372,10 +376,20 @@ def shadow_text(title, module, parameters, imports, connections, compared, clock
         lines.append("      %s = %s;" % (register, name))
     lines.append("      cycles++;")
     lines.append("    end")
-    lines.append("    if (%s === 1'b%d && !armed) begin" % (reset, 1 if reset_high else 0))
-    lines.append("      armed = 1'b1;")
-    lines.append("      $display(\"unit compare: reset seen at t=%0t, comparing from the next edge\", $realtime);")
+    # Arm on an assertion of the reset, an edge that sees it active after one that did not. A
+    # two-state simulator starts the flops of a reset synchronizer at zero, so its reset can read
+    # active before the pin has reached it and then be released for a cycle.
+    active = "1'b%d" % (1 if reset_high else 0)
+    lines.append("    if (%s === %s && !armed) begin" % (reset, active))
+    lines.append("      if (reset_was_off) begin")
+    lines.append("        armed = 1'b1;")
+    lines.append("        $display(\"unit compare: reset seen at t=%0t, comparing from the next edge\", $realtime);")
+    lines.append("      end else if (!reset_noted) begin")
+    lines.append("        reset_noted = 1'b1;")
+    lines.append("        $display(\"unit compare: reset active at t=%0t before it was seen inactive, taken as its power-up value\", $realtime);")
+    lines.append("      end")
     lines.append("    end")
+    lines.append("    if (%s !== %s) reset_was_off = 1'b1;" % (reset, active))
     lines.append("  end")
     lines.append("")
 
