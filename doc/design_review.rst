@@ -13,8 +13,9 @@ plan for release 1.1, the revision register made by a metal-only change, and
 H1 to H6 from a review of the plan for release 1.1.1, the new layout that
 orders the scan chains along the clock tree. B1 is no review finding: the
 whole sign-off of the 1.1.1 layout found it (run 024). G1 and G2 come from a
-review of the plan for release 2.0, the 1.25 GHz grade. The specification
-carries every fix below.
+review of the plan for release 2.0, the 1.25 GHz grade, and the second S1 to
+S5, after G2, from a review of the plan for release 2.1, the configuration
+crossing under any reset order. The specification carries every fix below.
 
 Severity is serious when the case sends a wrong or missing event, breaks a
 target or loses a transfer, and minor when it costs margin or leaves a rule
@@ -393,3 +394,60 @@ committed design.
      - the sign-off's design check of ``signoff/drava_trg-2.0.toml``, whose
        design description names the top ``drava_trg``, in CI; the 2.0
        layout's DEF design and GDS top cell ``drava_trg`` (run 029)
+   * - S1
+     - No crossing can be safe under every reset order. If ``rst_ahb_n``
+       stays high until ``rst_core_n`` has first risen, nothing tells the
+       power-up request and bundle from a COMMIT, and a COMMIT at the edge at
+       which the bus domain enters reset has no order against that entry.
+     - serious
+     - At power-up ``rst_ahb_n`` must be low, with hclk running, before
+       ``rst_core_n`` first rises, with no overlap length. The load rule
+       allows either outcome, always whole, where a COMMIT lies within one
+       hclk period and the 0.6 ns crossing bound of a bus reset entry.
+     - the power-up points of the reset-order grid, ``scripts/reset_grid.py``
+       (run 035), and the sign-off bench run ``test=reset_order`` (run 034)
+   * - S2
+     - Clearing the request from the asynchronous first stages of the
+       synchronizers only makes the clear earlier. It shortens t_both but
+       keeps an overlap rule.
+     - serious
+     - ``request_sent``, loaded with the next request AND CORE_READY, goes
+       through the request synchronizer, and the core takes the request only
+       after it has seen it low since its reset (``request_seen_low``). No
+       overlap is needed. Each pin keeps a minimum pulse: 7.8 ns on
+       ``rst_core_n`` at power-up, then 5.0 ns, and 13.0 ns on ``rst_ahb_n``.
+     - ``scripts/latest_time.py``: every case leaves at least one clk_core
+       edge at 4 ns and 0.8 ns, the least at power-up (0.8 ns). It fails a
+       3.2 ns clk_core and a 2.5 ns crossing bound
+       (``tests/latest_time/short_margin.sh``).
+   * - S3
+     - The planned test could not see the fault, so release 2.0 would have
+       passed it.
+     - serious
+     - The reset-order grid runs one simulation from a random power-up state
+       for each point, across power-up orders, overlaps, COMMIT offsets and
+       hclk phases.
+     - ``tests/reset_grid/fails_on_2.0.sh`` in CI, and the whole grid, which
+       fails on 2.0 and passes on the 2.1 RTL and the ECO netlist (run 035)
+   * - S4
+     - ``test=reset_order`` does not fit in the twelve bench runs of a design
+       description.
+     - serious
+     - ``test=reset_core`` and ``test=reset_ahb`` are merged into
+       ``test=reset_domains`` in the 2.1 description, which leaves room for
+       ``test=reset_order``.
+     - the twelve runs of the 2.1 description in the sign-off bench (run 034)
+   * - S5
+     - The plan overstated the spares that the change leaves. The 2.0
+       netlist has no single net for the REVISION select, which synthesis
+       folded into a complex read-data gate, and the two new flops must be
+       wired from spares and linked into the chains.
+     - moderate
+     - Counted cell by cell on the 2.0 netlist: 2 flops and 11 gates, 1 hclk
+       and 1 clk_core flop, 4 NAND2 and 2 INV for the reset order, and
+       1 NAND2, 2 NOR2 and 2 INV for REVISION bit 0, whose select is built
+       again from the address decodes. The group keeps 3 hclk and 3 clk_core
+       flops, 4 INV, 3 NAND2, 6 NOR2, the AO22 and 6 buffers.
+     - the 2.1 ECO script, ``eco/rev2.1/patch.tcl`` through
+       ``flow/eco_edit.tcl``, which wires the two spare flops and links each
+       into a scan chain, in the 2.1 sign-off (run 034)

@@ -1151,6 +1151,559 @@ A chip that can carry either grade must allow for these differences:
 * the block draws 20 mW more at SS on the workload, and its drop leaves the
   chip 1.02% of the 3% on VDD instead of 1.16%.
 
+Release 2.1 resets
+==================
+
+Release 2.1 is release 2.0 with a configuration crossing that no longer
+needs both reset pins low together (*Drava-TRG specification*, section
+Release 2.1). It is a metal-only change of the 2.0 layout, so the outline,
+pins, clocks and port budgets of section Release 2.0, the 1.25 GHz grade
+stay as they are, and REVISION reads 0x0000_0201. The two spare flops that
+the change wires are linked into scan chains 14 and 15, so generate the test
+patterns of a 2.1 channel from its own chain list. This section gives what
+the chip must do with the reset pins of a 2.1 channel.
+
+What the chip must provide
+--------------------------
+
+Both clocks must run during every reset. Each pin must stay low for at
+least its minimum pulse:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - Pin
+     - Pulse
+     - Minimum
+     - Formula
+   * - ``rst_core_n``
+     - at power-up, counted from the time both clocks run
+     - 7.8 ns
+     - 2 T_hclk - T_core + 0.6 ns
+   * - ``rst_core_n``
+     - every later pulse
+     - 5.0 ns
+     - T_hclk + 1.0 ns
+   * - ``rst_ahb_n``
+     - every pulse
+     - 13.0 ns
+     - 3 T_hclk + 1.0 ns
+
+At power-up, ``rst_ahb_n`` must be low, with hclk running, at some time
+before ``rst_core_n`` first rises. You need not hold the pins low together
+for any length, and they may rise in either order. Keep the bus IDLE with
+``ahb_hready`` high at one hclk edge at least while ``rst_ahb_n`` is low, as
+section Resets asks. No other overlap or order is needed.
+
+A pulse shorter than 1.0 ns on ``rst_core_n`` can reach the core's
+synchronizer and miss the hclk copy. If a COMMIT is then waiting for its
+acknowledge, BUSY stays 1 and every COMMIT gets ERROR until a core reset
+that CORE_READY shows, so the reset source must not glitch.
+
+Load rule
+---------
+
+The bus domain enters reset at the second or third hclk edge after
+``rst_ahb_n`` falls. Under the pulses and the power-up order above:
+
+* A bundle that the core loads after a core reset was committed after the
+  last entry of the bus domain into reset before CORE_READY returned from
+  that core reset.
+* A power-up state of the request or the bundle never loads, so the core
+  comes out of power-up with the reset configuration.
+* A COMMIT accepted while CORE_READY still reads 1, after the core has
+  already entered reset, loads after that reset, unless the bus domain
+  enters reset before CORE_READY returns.
+* A bus reset alone, with CORE_READY reading 1, lets a handshake in flight
+  finish, and its bundle loads.
+* The core never loads a mix of two bundles, or of a bundle and reset values.
+
+When the hclk edge of a COMMIT lies within one hclk period and the 0.6 ns
+crossing bound of the edge at which the bus domain enters reset, the bundle
+may load or not. It loads whole if it does, and a STATUS read during the core
+reset can then show BUSY = 0. Software that must know the outcome should
+commit again after the resets.
+
+A reset of one domain
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Sample bus and event port
+     - AHB slave
+   * - ``rst_core_n``
+     - Words are discarded. ``ts_valid0``, ``ts_valid1``, ``ts_origin`` and
+       both event words are 0 from the edge after the core enters reset.
+       The core leaves reset disarmed with the reset configuration. A bundle
+       whose request was raised across the reset loads after CORE_READY
+       returns, and only then can it arm the core.
+     - CORE_READY reads 0, the counts read 0 and a COMMIT write gets ERROR.
+       The shadow registers keep their values. CORE_READY returns after the
+       core has left reset. BUSY reads 1 until a held bundle has loaded and
+       its handshake has completed.
+   * - ``rst_ahb_n``
+     - The core keeps its configuration and goes on. A bundle in flight still
+       loads.
+     - The shadow registers return to their reset values. HREADYOUT is high
+       while nothing is captured. A transfer in the first cycle after the pin
+       rises, or at any time before the slave leaves reset, waits with
+       HREADYOUT low and is then served. BUSY reads 1 until a handshake in
+       flight completes.
+
+The ``rst_ahb_n`` row is that of release 2.0. In the ``rst_core_n`` row, a
+bundle held across a core reset alone loaded in release 2.0 at the core's
+first edge out of reset. In release 2.1 it loads after CORE_READY returns,
+up to about 5 hclk cycles later (19 ns at the worst phases), and BUSY stays 1
+until then. With CORE_READY = 0, BUSY = 1 still means that the bundle will
+load and BUSY = 0 that the core comes out with the reset configuration.
+
+Carrying 2.0 or 1.1.1 as well
+-----------------------------
+
+Release 2.1 no longer asks for the overlap t_both, but releases 2.0 and
+1.1.1 still do. A chip that can carry either of them must keep holding both
+pins low together, whenever both are low, for t_both = 3 T_hclk - 2 T_core +
+1.5 ns with the 2.0 bounds (11.9 ns at 4 ns and 0.8 ns) and 3 T_hclk - 2 T_core
++ 1.7 ns with the 1.1.1 bounds (11.7 ns at 4 ns and 1 ns). A power-up that
+meets t_both with both clocks running also meets the power-up order and the
+power-up pulse of release 2.1. The minimum pulses of 5.0 ns on ``rst_core_n``
+after power-up and of 13.0 ns on every ``rst_ahb_n`` pulse do not follow from
+t_both, so a chip that carries 2.1 beside an older release must meet both sets
+of rules.
+
+Latest times
+------------
+
+The pulses and the power-up order are derived from the latest time of each
+step with the clock phases at their worst. Each table starts from the event
+given with its title and lists every step with its bound: latest for the
+steps that must happen in time, earliest for the edges that close the
+window, and a dash for times fixed by the case. A margin is the earliest
+edge that closes a window less the latest arrival that must come before it,
+and every margin must be at least one clk_core period (0.8 ns). Where a
+step counts from an hclk edge that the case takes at its latest, the
+earliest edges after it count from that same edge.
+
+The tables allow for these delays between cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - Delay
+     - Allowed
+     - Source
+   * - Reset pin to the asynchronous stages of each synchronizer
+     - 0.7 ns
+     - reset bound of the 1.0 GHz grade, which covers the 0.6 ns of the
+       1.25 GHz constraints
+   * - Preset or recovery to output of the asynchronous stage, setup of the
+       first plain stage, and clock skew in both domains
+     - 0.3 ns
+     - section Resets
+   * - Every crossing bit, from its launching clock pin to the capturing
+       flop's data pin, setup included
+     - 0.6 ns
+     - crossing bound of the 1.25 GHz constraints
+   * - A synchronizer stage or register within one domain
+     - one period of its clock
+     - single-cycle paths, met at sign-off
+
+An arrival just after an edge is taken at the next edge, one period later,
+and a release may first be taken at the edge right after the pin rises. The
+worst case is power-up, whose margin is exactly one clk_core period because
+the power-up pulse is the shortest that leaves one. The tightest margins
+after it are the bundle against its request (1.0 ns, unchanged from release
+2.0) and both resets with no overlap (3.0 ns). The tables below are the output
+of ``python3 scripts/latest_time.py --rst`` at the grade's periods and bounds,
+and the script exits with 1 if a margin falls below one clk_core period. Its
+options ``--hclk``, ``--core``, ``--crossing``, ``--reset`` and ``--stage``
+give the tables for other figures.
+
+.. list-table:: Power-up under the order rule (time 0: both clocks run, with rst_core_n low since power-up)
+   :header-rows: 1
+   :widths: 58 10 10 22
+
+   * - Step
+     - Bound
+     - Time (ns)
+     - Formula
+   * - The first hclk edge takes the reset into the hclk copy of rst_core_n
+     - latest
+     - 4.0
+     - T_hclk
+   * - Second hclk edge: core_reset_ahb asserted, the last edge at which request_sent can take a power-up value
+     - latest
+     - 8.0
+     - 2 T_hclk
+   * - That value reaches the request synchronizer
+     - latest
+     - 8.6
+     - 2 T_hclk + 0.6 ns
+   * - rst_core_n rises after the power-up pulse
+     - -
+     - 7.8
+     - 2 T_hclk - T_core + 0.6 ns
+   * - The core synchronizer takes the rise
+     - earliest
+     - 7.8
+     - 2 T_hclk - T_core + 0.6 ns
+   * - The request synchronizer's first stage must take the value by the second clk_core edge after that, so that the synchronized request has settled when the core leaves reset
+     - earliest
+     - 9.4
+     - 2 T_hclk + T_core + 0.6 ns
+   * - Margin of the power-up value
+     - margin
+     - 0.8
+     - T_core
+   * - rst_ahb_n falls, at the latest just before rst_core_n rises
+     - -
+     - 7.8
+     - 2 T_hclk - T_core + 0.6 ns
+   * - The fall reaches the first plain stage of the bus synchronizer
+     - latest
+     - 8.8
+     - 2 T_hclk - T_core + 1.6 ns
+   * - The hclk copy of rst_core_n takes the rise
+     - earliest
+     - 7.8
+     - 2 T_hclk - T_core + 0.6 ns
+   * - Last hclk edge with core_reset_ahb asserted
+     - earliest
+     - 19.8
+     - 5 T_hclk - T_core + 0.6 ns
+   * - The bus synchronizer must take the fall two hclk edges before, so that the request is cleared at that edge
+     - earliest
+     - 11.8
+     - 3 T_hclk - T_core + 0.6 ns
+   * - Margin of the request clear
+     - margin
+     - 3.0
+     - T_hclk - 1.0 ns
+
+.. list-table:: Core reset alone, with a request held across it (time 0: rst_core_n rises after a core reset in which request_sent was held low)
+   :header-rows: 1
+   :widths: 58 10 10 22
+
+   * - Step
+     - Bound
+     - Time (ns)
+     - Formula
+   * - The rise reaches the core synchronizer
+     - latest
+     - 1.0
+     - 1.0 ns
+   * - The core synchronizer takes it
+     - latest
+     - 1.8
+     - T_core + 1.0 ns
+   * - The core leaves reset
+     - latest
+     - 4.2
+     - 4 T_core + 1.0 ns
+   * - First edge out of reset: request_seen_low is set from the low synchronized request
+     - latest
+     - 5.0
+     - 5 T_core + 1.0 ns
+   * - CORE_READY returns
+     - latest
+     - 17.0
+     - 4 T_hclk + 1.0 ns
+   * - request_sent rises again from the held request
+     - latest
+     - 21.0
+     - 5 T_hclk + 1.0 ns
+   * - It reaches the request synchronizer
+     - latest
+     - 21.6
+     - 5 T_hclk + 1.6 ns
+   * - Synchronized request high
+     - latest
+     - 23.2
+     - 5 T_hclk + 2 T_core + 1.6 ns
+   * - Capture and acknowledge
+     - latest
+     - 24.0
+     - 5 T_hclk + 3 T_core + 1.6 ns
+   * - The bundle loads
+     - latest
+     - 24.8
+     - 5 T_hclk + 4 T_core + 1.6 ns
+   * - In release 2.0 the held bundle loaded here instead
+     - latest
+     - 5.8
+     - 6 T_core + 1.0 ns
+   * - The hclk copy takes the rise
+     - earliest
+     - 0.0
+     - 0.0 ns
+   * - request_sent rises again
+     - earliest
+     - 16.0
+     - 4 T_hclk
+   * - The synchronized request can rise after two clk_core edges, the first as request_sent rises
+     - earliest
+     - 16.8
+     - 4 T_hclk + T_core
+   * - Margin of request_seen_low
+     - margin
+     - 11.8
+     - 4 T_hclk - 4 T_core - 1.0 ns
+
+.. list-table:: Core reset at its minimum pulse (time 0: rst_core_n falls, with a request raised and not yet acknowledged on the hclk side)
+   :header-rows: 1
+   :widths: 58 10 10 22
+
+   * - Step
+     - Bound
+     - Time (ns)
+     - Formula
+   * - The fall reaches the core synchronizer
+     - latest
+     - 1.0
+     - 1.0 ns
+   * - Core reset asserted
+     - latest
+     - 2.6
+     - 2 T_core + 1.0 ns
+   * - Acknowledge cleared
+     - latest
+     - 3.4
+     - 3 T_core + 1.0 ns
+   * - The cleared acknowledge reaches the acknowledge synchronizer
+     - latest
+     - 4.0
+     - 3 T_core + 1.6 ns
+   * - rst_core_n rises after the minimum pulse
+     - -
+     - 5.0
+     - T_hclk + 1.0 ns
+   * - The hclk copy takes the rise
+     - earliest
+     - 5.0
+     - T_hclk + 1.0 ns
+   * - CORE_READY returns
+     - earliest
+     - 17.0
+     - 4 T_hclk + 1.0 ns
+   * - The acknowledge synchronizer must take the low one hclk edge before that edge
+     - earliest
+     - 13.0
+     - 3 T_hclk + 1.0 ns
+   * - Margin of the cleared acknowledge
+     - margin
+     - 9.0
+     - 3 T_hclk - 3 T_core - 0.6 ns
+   * - The hclk copy takes the fall
+     - latest
+     - 5.0
+     - T_hclk + 1.0 ns
+   * - core_reset_ahb asserted after this edge, at which a COMMIT can still raise request_sent
+     - latest
+     - 9.0
+     - 2 T_hclk + 1.0 ns
+   * - request_sent held low
+     - latest
+     - 13.0
+     - 3 T_hclk + 1.0 ns
+   * - The low reaches the request synchronizer
+     - latest
+     - 13.6
+     - 3 T_hclk + 1.6 ns
+   * - The core leaves reset
+     - latest
+     - 9.2
+     - T_hclk + 4 T_core + 2.0 ns
+   * - request_sent rises again, five hclk edges after the edge that took the fall
+     - earliest
+     - 25.0
+     - 6 T_hclk + 1.0 ns
+   * - The request synchronizer must take the low one clk_core edge before
+     - earliest
+     - 24.2
+     - 6 T_hclk - T_core + 1.0 ns
+   * - Margin of the low request
+     - margin
+     - 10.6
+     - 3 T_hclk - T_core - 0.6 ns
+   * - The core takes the request of that COMMIT, before its reset or after it, and raises the acknowledge
+     - latest
+     - 12.0
+     - 2 T_hclk + 3 T_core + 1.6 ns
+   * - The acknowledge reaches the acknowledge synchronizer
+     - latest
+     - 12.6
+     - 2 T_hclk + 3 T_core + 2.2 ns
+   * - The acknowledge synchronizer must take it two hclk edges before request_sent rises again, so that it is not taken for the answer to the request sent again
+     - earliest
+     - 17.0
+     - 4 T_hclk + 1.0 ns
+   * - Margin of the early acknowledge
+     - margin
+     - 4.4
+     - 2 T_hclk - 3 T_core - 1.2 ns
+
+.. list-table:: Bus reset alone, followed by a core reset (time 0: the bus synchronizer takes the fall of an rst_ahb_n pulse of the minimum length)
+   :header-rows: 1
+   :widths: 58 10 10 22
+
+   * - Step
+     - Bound
+     - Time (ns)
+     - Formula
+   * - The bus domain enters reset
+     - -
+     - 4.0
+     - T_hclk
+   * - CORE_READY returns at the same edge after a core reset alone
+     - -
+     - 4.0
+     - T_hclk
+   * - request_sent rises from the held request, with the bus domain in reset
+     - -
+     - 8.0
+     - 2 T_hclk
+   * - It reaches the request synchronizer
+     - latest
+     - 8.6
+     - 2 T_hclk + 0.6 ns
+   * - Synchronized request high
+     - latest
+     - 10.2
+     - 2 T_hclk + 2 T_core + 0.6 ns
+   * - Capture and acknowledge
+     - latest
+     - 11.0
+     - 2 T_hclk + 3 T_core + 0.6 ns
+   * - The acknowledge reaches the acknowledge synchronizer
+     - latest
+     - 11.6
+     - 2 T_hclk + 3 T_core + 1.2 ns
+   * - The bus synchronizer takes the rise of rst_ahb_n
+     - earliest
+     - 12.0
+     - 3 T_hclk
+   * - Last hclk edge with the bus domain in reset
+     - earliest
+     - 24.0
+     - 6 T_hclk
+   * - A core reset that core_reset_ahb first shows at the next edge holds a request still raised
+     - earliest
+     - 28.0
+     - 7 T_hclk
+   * - The acknowledge synchronizer must take the acknowledge two hclk edges before the bus domain leaves reset, so that the request is cleared in time
+     - earliest
+     - 16.0
+     - 4 T_hclk
+   * - Margin of the handshake
+     - margin
+     - 4.4
+     - 2 T_hclk - 3 T_core - 1.2 ns
+
+.. list-table:: Both resets, any overlap (time 0: the later pin falls as the earlier pin rises, the limit of a zero overlap)
+   :header-rows: 1
+   :widths: 58 10 10 22
+
+   * - Step
+     - Bound
+     - Time (ns)
+     - Formula
+   * - The rst_ahb_n fall reaches the bus synchronizer
+     - latest
+     - 1.0
+     - 1.0 ns
+   * - The hclk copy takes the rst_core_n rise
+     - earliest
+     - 0.0
+     - 0.0 ns
+   * - Last hclk edge with core_reset_ahb asserted
+     - earliest
+     - 12.0
+     - 3 T_hclk
+   * - The bus synchronizer must take the fall two hclk edges before
+     - earliest
+     - 4.0
+     - T_hclk
+   * - Margin with rst_ahb_n falling last
+     - margin
+     - 3.0
+     - T_hclk - 1.0 ns
+   * - The rst_core_n fall reaches the hclk copy
+     - latest
+     - 1.0
+     - 1.0 ns
+   * - The bus synchronizer takes the rst_ahb_n rise
+     - earliest
+     - 0.0
+     - 0.0 ns
+   * - Last hclk edge with the bus domain in reset
+     - earliest
+     - 12.0
+     - 3 T_hclk
+   * - The hclk copy must take the fall two hclk edges before
+     - earliest
+     - 4.0
+     - T_hclk
+   * - Margin with rst_core_n falling last
+     - margin
+     - 3.0
+     - T_hclk - 1.0 ns
+
+.. list-table:: COMMIT with no reset, the bundle against its request (time 0: the hclk edge of the COMMIT launches the bundle and request_sent)
+   :header-rows: 1
+   :widths: 58 10 10 22
+
+   * - Step
+     - Bound
+     - Time (ns)
+     - Formula
+   * - The bundle reaches the core
+     - latest
+     - 0.6
+     - 0.6 ns
+   * - The request synchronizer takes request_sent
+     - earliest
+     - 0.0
+     - 0.0 ns
+   * - Capture, at the second clk_core edge after
+     - earliest
+     - 1.6
+     - 2 T_core
+   * - Margin of the bundle
+     - margin
+     - 1.0
+     - 2 T_core - 0.6 ns
+
+.. list-table:: Margins
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Case
+     - Margin (ns)
+     - Formula
+   * - Power-up under the order rule
+     - 0.8
+     - T_core
+   * - Core reset alone, with a request held across it
+     - 11.8
+     - 4 T_hclk - 4 T_core - 1.0 ns
+   * - Core reset at its minimum pulse
+     - 4.4
+     - 2 T_hclk - 3 T_core - 1.2 ns
+   * - Bus reset alone, followed by a core reset
+     - 4.4
+     - 2 T_hclk - 3 T_core - 1.2 ns
+   * - Both resets, any overlap
+     - 3.0
+     - T_hclk - 1.0 ns
+   * - COMMIT with no reset, the bundle against its request
+     - 1.0
+     - 2 T_core - 0.6 ns
+
 Figures
 =======
 

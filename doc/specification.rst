@@ -1114,6 +1114,185 @@ placement otherwise turns most LVT cells into RVT. No design repair takes a
 hold delay cell. The tree, the chain order along it, the hold margins and the
 port drivers are those of release 1.1.1.
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with a configuration crossing that no longer
+needs both reset pins low together. The change is made in the metal layers
+alone, on the 2.0 layout, with the spare cells beside the AHB slave.
+REVISION reads 0x0000_0201. The ports, pins, clocks, timing targets and
+every other function are those of release 2.0.
+
+Releases 1.x and 2.0 need both pins low together for t_both = 3 T_hclk -
+2 T_core + 1.5 ns (11.9 ns at 0.8 ns) whenever both are low, at power-up too.
+With a shorter overlap, the power-up values of the request and the bundle,
+which have no reset, can arm the core before the first COMMIT, and a bundle
+committed before the resets can load after the core leaves reset. Release
+2.1 asks for a minimum pulse on each pin and one order at power-up instead.
+
+Configuration request
+---------------------
+
+The request register on hclk is unchanged. It is cleared at an hclk edge at
+which both synchronized resets are asserted, set by COMMIT, and cleared by
+the synchronized acknowledge while CORE_READY reads 1. The request
+synchronizer no longer takes the request itself. It takes ``request_sent``,
+an hclk register that is loaded at every hclk edge with the next value of
+the request AND CORE_READY. ``request_sent`` follows the request in the same
+hclk cycle, so a COMMIT reaches the core as early as in release 2.0, and it
+is held low while the hclk side sees the core in reset.
+
+On the clk_core side, ``request_seen_low`` is cleared by the core reset and
+set at the first clk_core edge at which the synchronized request is low. The
+acknowledge and the capture of the bundle take the synchronized request only
+while ``request_seen_low`` is set. The core therefore takes a request only
+when it rises after the core has left reset and has seen it low. A request
+raised before a core reset, or a power-up value of the hclk side, is never
+taken on its own. A request held across a core reset alone goes low at
+``request_sent`` while CORE_READY reads 0 and rises again when CORE_READY
+returns, and the core takes it then. BUSY is the request OR (the
+synchronized acknowledge AND CORE_READY), as in release 2.0. No crossing is added.
+
+The change takes two flops and eleven gates of the spare group beside the AHB
+slave, which holds four hclk and four clk_core SDFHx1 flops, eight INVx2,
+eight NAND2x1, eight NOR2x1, one AO22x1 and six buffers:
+
+===================================  ==================================
+Function                             Cells
+===================================  ==================================
+``request_sent``                     1 hclk flop, 1 NAND2
+``request_seen_low``                 1 clk_core flop, 2 NAND2, 1 INV
+Request taken once seen low          1 NAND2, 1 INV
+REVISION bit 0                       1 NAND2, 2 NOR2, 2 INV
+Total                                2 flops, 4 INV, 5 NAND2, 2 NOR2
+===================================  ==================================
+
+The group keeps 3 hclk and 3 clk_core flops, 4 INV, 3 NAND2, 6 NOR2, the AO22
+and 6 buffers.
+
+REVISION bit 0 needs five gates, because the 2.0 netlist has no single net
+for the select of 0x01C. Synthesis folded it into a complex gate of the read
+data, so the select is built again from the existing address decodes and
+joined to the read data of bit 0. The two flops are linked into scan chains
+14 and 15, so each of those chains grows by one flop.
+
+Reset rules
+-----------
+
+Both clocks must run during every reset, as in release 2.0. Each pin must
+stay low for at least its minimum pulse, long enough for every synchronizer
+that the pin feeds to catch it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 12 42
+
+   * - Pin
+     - Pulse
+     - Minimum
+     - Formula and what it covers
+   * - ``rst_core_n``
+     - at power-up, counted from the time both clocks run
+     - 7.8 ns
+     - 2 T_hclk - T_core + 0.6 ns. ``request_sent`` can hold a power-up value
+       until the second hclk edge, and that value must have passed the
+       request synchronizer when the core leaves reset.
+   * - ``rst_core_n``
+     - every later pulse
+     - 5.0 ns
+     - T_hclk + 1.0 ns. An acknowledge that the core raised for a request
+       sent just before CORE_READY fell must reach the hclk side before the
+       request is sent again.
+   * - ``rst_ahb_n``
+     - every pulse
+     - 13.0 ns
+     - 3 T_hclk + 1.0 ns. A request sent again as CORE_READY returns, at the
+       edge at which the bus domain enters reset, must finish its handshake
+       before the bus domain leaves reset.
+
+The figures are for T_hclk = 4 ns and T_core = 0.8 ns. Each is the shortest
+pulse that leaves at least one clk_core edge of margin in the latest-time
+derivation of *Drava-TRG integration*, section Release 2.1 resets. The
+1.0 ns in the formulas is the 0.7 ns allowed from a reset pin to its
+synchronizers and 0.3 ns for the asynchronous stage and the setup of the
+next one.
+
+At power-up, ``rst_ahb_n`` must be low, with hclk running, at some time
+before ``rst_core_n`` first rises. The pins need not overlap for any length
+and may rise in either order. This order is needed because the request keeps
+its power-up value until an hclk edge at which both synchronized resets are
+asserted. The HREADY rule of section Resets still applies.
+
+A pulse shorter than 1.0 ns can reach one synchronizer of ``rst_core_n`` and
+miss the other, because the 0.7 ns bound limits the delay of each pin edge
+but not the difference between them. If only the core's synchronizer sees
+it while a request waits for its acknowledge, the core leaves reset without
+having seen the request low. BUSY then stays 1, and every COMMIT gets ERROR,
+until a core reset that CORE_READY shows. CORE_READY itself cannot stick,
+because it only follows its synchronizer. Release 2.0 takes such a request
+again, so this hazard is new in release 2.1.
+
+Load rule
+---------
+
+The bus domain enters reset at the hclk edge after which its synchronized
+reset is asserted, the second or third hclk edge after ``rst_ahb_n`` falls.
+The rules below hold under the pulses and the power-up order above:
+
+* A bundle that the core loads after a core reset was committed after the
+  last entry of the bus domain into reset before CORE_READY returned from
+  that core reset.
+* A power-up state of the request or the bundle never loads.
+* A COMMIT accepted while CORE_READY still reads 1, after the core's own
+  synchronizer has put the core in reset, loads after that reset, unless
+  the bus domain enters reset before CORE_READY returns.
+* A bus reset alone, with CORE_READY reading 1, lets a handshake in flight
+  finish, and its bundle loads.
+* No reset makes the core load a mix of two bundles, or of a bundle and
+  reset values.
+
+The order of a COMMIT and a bus reset entry is exact only outside a window.
+When the hclk edge of the COMMIT lies within one hclk period and the 0.6 ns
+crossing bound of the edge at which the bus domain enters reset, the bundle
+may load or not, and it loads whole if it does. In that window a STATUS read
+during the core reset can show BUSY = 0 although the bundle has loaded.
+
+One domain alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - clk_core domain
+     - hclk domain
+   * - rst_core_n
+     - Samples are discarded and no event is sent. The core leaves reset
+       disarmed with the reset values of CTRL, LEVEL and HOLDOFF, counts
+       words from 0 again and has no pending loss flag. A request held across
+       the reset loads after CORE_READY returns.
+     - CORE_READY reads 0, the counts read 0 and a COMMIT write gets ERROR.
+       The shadow registers keep their values. CORE_READY returns after the
+       core has left reset. BUSY reads 1 until a held request has loaded and
+       its handshake has completed.
+   * - rst_ahb_n
+     - The core keeps its configuration and goes on. A bundle in flight still
+       loads.
+     - Shadow registers return to their reset values. A handshake in flight
+       is not cut short, and BUSY reads 1 after the reset until it
+       completes. A transfer that arrives before the reset ends waits with
+       HREADYOUT low and is served when it ends.
+
+Only the ``rst_core_n`` row differs from release 2.0. A request held across
+a core reset alone used to load at the core's first edge out of reset. It
+now loads after CORE_READY returns, because ``request_sent`` stays low until
+then, so the load comes up to about 5 hclk cycles later, 19 ns later at the
+worst phases. BUSY stays 1 until then. STATUS keeps its meaning: with
+CORE_READY = 0, BUSY = 1 means that the bundle will load after CORE_READY
+returns and BUSY = 0 that the core comes out with the reset configuration,
+unless a bus reset follows or the COMMIT fell in the window above.
+
 References
 ==========
 
