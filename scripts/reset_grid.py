@@ -32,7 +32,7 @@ SWEEP_STEPS = 22
 SWEEP_FROM_PS = 4000
 SWEEP_STEP_PS = 400
 POWER_UP_DRAWS = 20
-CI_POINTS = ("up-late-o0.3-h1090", "sweep-core-first-d1.15-o8-h2290", "core-alone-e1.25-o6-h1690",
+CI_POINTS = ("up-late-o0.3-h1090", "sweep-core-first-d1.15-o6-h1690", "core-alone-e1.25-o6-h1690",
              "core-first-o11.9-d1.15-h2890", "ahb-first-o4-d1.15-h1690", "core-alone-e2.55-o-12-h1090",
              "core-alone-e8.25-o2-h2290")
 SEED_BASE = 1000

@@ -17,7 +17,7 @@ if [ $status -eq 0 ]; then
   echo "test reset grid: FAIL, the grid passed the 2.0 sources"
   exit 1
 fi
-expected="core-alone-e1.25-o6-h1690 sweep-core-first-d1.15-o8-h2290"
+expected="core-alone-e1.25-o6-h1690 sweep-core-first-d1.15-o6-h1690"
 failing=$(sed -n 's/^reset grid: FAIL \([^ ]*\) .*must be dropped.*/\1/p' "$work/2.0.log" | sort | xargs)
 others=$(grep -c "^reset grid: FAIL [^ ]* (" "$work/2.0.log")
 if [ "$failing" != "$expected" ] || [ "$others" -ne 2 ]; then
