@@ -59,3 +59,18 @@ drava_trg-2.0,setup_slack_ns,0.032858
 drava_trg-2.0,synth_cells,62067
 drava_trg-2.0,timed_endpoints,59120
 drava_trg-2.0,wire_length_um,667037
+drava_trg-2.1,bench_crossings_per_kcycle,1833
+drava_trg-2.1,bench_latency_cycles,18
+drava_trg-2.1,cell_area_um2,11182.5
+drava_trg-2.1,core_area_um2,43525.1
+drava_trg-2.1,die_area_um2,44449.6
+drava_trg-2.1,excepted_endpoints,210
+drava_trg-2.1,exceptions,17
+drava_trg-2.1,hold_slack_ns,0.006685
+drava_trg-2.1,max_delays_ns,0.6
+drava_trg-2.1,period_ns,0.8
+drava_trg-2.1,power_mw,90.5737
+drava_trg-2.1,setup_slack_ns,0.032858
+drava_trg-2.1,synth_cells,61252
+drava_trg-2.1,timed_endpoints,59128
+drava_trg-2.1,wire_length_um,667164
