@@ -693,7 +693,8 @@ signoff-release: $(RELEASE_SYNTH) $(RELEASE_GDS) $(VIEWS)
 
 # Sign-off of every current hand-off, or of one release when RELEASE is given
 # Release 1.1.1 first rebuilds 1.0 and 1.1 and checks their layouts byte for byte, and its own as released.
-SIGNOFF_RELEASES := 1.1.1 2.0
+# Release 2.1 first rebuilds 2.0, checks it byte for byte, and then its own ECO layout as released.
+SIGNOFF_RELEASES := 1.1.1 2.1
 .PHONY: signoff
 
 ifeq ($(origin RELEASE),file)
@@ -1078,9 +1079,13 @@ rev2.1-eco-picture:
 	$(REV21_ECO) eco-picture ECO_TIMING_DIR=$(REV21_DIR)/timing
 
 .PHONY: rev2.1-eco rev2.1-eco-edit rev2.1-equivalence eco-equivalence
+# The ECO's DEF and GDS must be byte for byte those that the 2.1 sign-off judged.
+REV21_HASHES := eco/rev2.1/layout.sha256
+
 rev2.1-eco: $(REV21_SOURCES)
 	$(REV21_ECO) eco-layout
 	$(MAKE) --no-print-directory $(REV21_DIR)/layout/scan_chains.txt
+	@cd $(REV21_DIR)/layout && sed 's|  .*/|  |' $(CURDIR)/$(REV21_HASHES) | sha256sum --strict -c - | sed 's/^/release 2.1: /'
 
 # Chain record of the ECO layout: the 2.0 record with each chain that took a flop one longer
 $(REV21_DIR)/layout/scan_chains.txt: $(REV21_DIR)/layout/edited.def scripts/eco_chains.py scripts/scan_wire.py
