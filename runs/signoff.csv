@@ -44,7 +44,7 @@ drava_trg-1.1.1,setup_slack_ns,0.058115
 drava_trg-1.1.1,synth_cells,57834
 drava_trg-1.1.1,timed_endpoints,56588
 drava_trg-1.1.1,wire_length_um,598187
-drava_trg-2.0,bench_crossings_per_kcycle,1831
+drava_trg-2.0,bench_crossings_per_kcycle,1833
 drava_trg-2.0,bench_latency_cycles,18
 drava_trg-2.0,cell_area_um2,11182.5
 drava_trg-2.0,core_area_um2,43525.1
@@ -54,7 +54,7 @@ drava_trg-2.0,exceptions,17
 drava_trg-2.0,hold_slack_ns,0.006685
 drava_trg-2.0,max_delays_ns,0.6
 drava_trg-2.0,period_ns,0.8
-drava_trg-2.0,power_mw,90.6179
+drava_trg-2.0,power_mw,90.5737
 drava_trg-2.0,setup_slack_ns,0.032858
 drava_trg-2.0,synth_cells,62067
 drava_trg-2.0,timed_endpoints,59120

@@ -5,14 +5,15 @@ set -uo pipefail
 work=$1
 simulators=${2:-fourstate,verilator}
 run=${3:-+test=random +seed=240}
-sources=build/rev2.0/src
+sources=${4:-build/rev2.0/src}
 rm -rf "$work"
 mkdir -p "$work"
 
 # Invert bit 7 of engine 0's block in the compare with the loss edge alone.
 # The copy then marks a grant 896 blocks behind the write point as lost when
 # the word count is odd and its bit 8 is clear. Few runs grant engine 0 at
-# exactly that age and phase, and the default run does it once.
+# exactly that age and phase. Seed 240 did so once in the 2.0 bench before its
+# corrections; seed 8 does in the corrected 2.1 bench.
 cp -r "$sources" "$work/edge"
 if ! python3 - "$work/edge/rtl/trg_ring.sv" <<'PY'
 import sys
