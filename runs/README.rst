@@ -402,6 +402,17 @@ first column.
      - 0
      - 72,343, 66,374
      - 11,182, 10,520
+   * - `034-2.0-signoff-corrected-bench`_
+     - bcda80c
+     - whole 2.0 sign-off under the corrected bench: SIGNOFF PASS, own, floorplan and view checks PASS; 2.1 ECO rebuilt byte for byte twice
+     - +32.9
+     - 0
+     - +429.5
+     - +6.7 (FF)
+     - none
+     - 0
+     - 72,343
+     - 11,182
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -436,3 +447,4 @@ first column.
 .. _031-2.0-signoff: 031-2.0-signoff.rst
 .. _032-2.0-closure-reports: 032-2.0-closure-reports.rst
 .. _033-release-2.0-and-1.1.1: 033-release-2.0-and-1.1.1.rst
+.. _034-2.0-signoff-corrected-bench: 034-2.0-signoff-corrected-bench.rst
