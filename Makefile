@@ -1230,8 +1230,9 @@ COMPARE_OPTIONS_u_search := --checker tb/trg_search_inputs.sv
 # Failing cases of the survivor covers and the search's input checker, on copies of the sources
 .PHONY: test-mutant-cover test-search-inputs
 
-# The ring-edge survivor is caught by seed 8 of the corrected 2.1 bench. Seed 240, the random run of the 2.0 and 2.1
-# descriptions, caught it before the bench corrections and no longer does: that case is a listed miss, kept failing.
+# The ring-edge survivor is caught by seed 8, the random run of the 2.1 description under the corrected bench. Seed 240,
+# the random run of the 2.0 description, caught it before the bench corrections and no longer does: that case is a
+# listed miss, kept failing.
 test-mutant-cover: $(REV20_SOURCES) $(REV21_SOURCES)
 	tests/mutant_cover/drained_queue.sh $(COMPARE_DIR)/drained_queue $(COMPARE_SIMULATORS)
 	tests/mutant_cover/ring_edge.sh $(COMPARE_DIR)/ring_edge_2.1 $(COMPARE_SIMULATORS) "+test=random +seed=8" $(REV21_DIR)/src

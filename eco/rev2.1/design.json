@@ -78,7 +78,7 @@
       "+test=commit_burst +core_ns=4",
       "+test=levels",
       "+test=ahb",
-      "+test=random +seed=240"
+      "+test=random +seed=8"
     ]
   },
   "spec": "doc/specification.rst",
