@@ -201,6 +201,7 @@ test-check-floorplan: $(CHECK_DEF) $(if $(PLACED_CHECK),$(CHECK_PLACED_DEF))
 	tests/check_floorplan/flipped_bank.sh $(CHECK_DEF) $(CHECK_VIEWS)
 	tests/check_floorplan/no_spares.sh $(CHECK_DEF) $(CHECK_VIEWS)
 	tests/check_floorplan/moved_outline.sh $(CHECK_DEF) $(CHECK_VIEWS)
+	tests/check_floorplan/unchained_flop.sh $(CHECK_DEF) $(CHECK_VIEWS)
 
 # Flow through global placement for CI
 ci-flow: $(GLOBAL_DB)

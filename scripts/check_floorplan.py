@@ -430,12 +430,15 @@ def main():
             source = source_register(pin_net.get((last, "D")))
             if source and source in domain and domain[source] != domain[last]:
                 chain_faults.append(f"chain {index} ends on the synchronizer stage {unescape(last)}")
-    unchained = len(flops) - len(visited)
+    # Every scan flop but the spares must be in a chain. A spare flop that an ECO put to use is chained too.
+    unchained = len([flop for flop in flops if flop not in visited])
+    used_spares = len([flop for flop in spare_flops if flop in visited])
     wanted = {"clk_core": int(settings["core_chains"]), "hclk": int(settings["ahb_chains"])}
     passed = (not chain_faults and unchained == 0 and len(chains) == sum(wanted.values())
               and all(counts[name] == wanted[name] for name in DOMAINS))
     detail = (f"{len(chains)} chains ({counts['clk_core']} clk_core, {counts['hclk']} hclk), "
-              f"{len(visited)} of {len(flops)} scan flops chained")
+              f"{len(flops) - unchained} of {len(flops)} scan flops chained"
+              + (f", and {used_spares} spare flops put to use" if used_spares else ""))
     if chain_faults:
         detail += "; " + "; ".join(chain_faults[:5])
     checker.report("scan chains", passed, detail)
