@@ -317,12 +317,13 @@ test-check-clock-tree: $(CLOCK_DB)
 	PNR_RUN="$(PNR_RUN)" tests/check_clock_tree/no_via_resistance.sh $(CLOCK_DB)
 
 # Offset table, hold classes and shift-mode clock groups of the final layout
+# The 2.1 hold cells are those of the 2.0 repair lists, since its ECO adds none.
 # The reports take their parasitics from a whole sign-off run of the same layout.
 SIGNOFF_RUN ?= $(RELEASE_SIGNOFF)
 REPORT_DB ?= $(RELEASE_DB)
 REPORT_DIR := $(RELEASE_BUILD)/reports
 REPORT_INPUTS = REPORT_DB=$(REPORT_DB) SIGNOFF_RUN=$(SIGNOFF_RUN)
-RUN_NAMES = --build $(RELEASE_BUILD) --signoff-run $(SIGNOFF_RUN)
+RUN_NAMES = --build $(RELEASE_BUILD) --signoff-run $(SIGNOFF_RUN) --def $(RELEASE_DEF)
 # Each grade's offset table is a hand-off file of its own.
 OFFSET_TABLE ?= $(if $(filter 2.0 2.1,$(RELEASE)),doc/clock_offsets_$(RELEASE).rst,doc/clock_offsets.rst)
 
@@ -346,7 +347,7 @@ hold-classes:
 	@mkdir -p $(REPORT_DIR)
 	@for mode in func shift; do \
 	  log=$(REPORT_DIR)/hold_$$mode.log; \
-	  BUILD_DIR=$(RELEASE_BUILD) REPORT_MODE=$$mode REPORT_CORNER=FF REPORT_TABLE=$(REPORT_DIR)/hold_$$mode.tsv $(REPORT_INPUTS) \
+	  BUILD_DIR=$(RELEASE_BASE) REPORT_MODE=$$mode REPORT_CORNER=FF REPORT_TABLE=$(REPORT_DIR)/hold_$$mode.tsv $(REPORT_INPUTS) \
 	    $(PNR_RUN) scripts/report_hold_classes.tcl > $$log 2>&1 || { grep "^report hold classes" $$log; tail -5 $$log; exit 1; }; \
 	  grep "^report hold classes" $$log; \
 	done
@@ -385,10 +386,11 @@ test-shift-spread:
 # database with estimated wires and at sign-off, and the optimism of each estimate against sign-off
 CHAIN_DIR := $(RELEASE_BUILD)/chain_links
 # For 1.1.1 the database before the repairs is the reordered tree, since the chain list is the reordered one.
-CHAIN_TREE_DB ?= $(if $(filter 1.1.1 2.0,$(RELEASE)),$(RELEASE_BUILD)/cts/reordered.odb,$(TREE_DB))
+# Release 2.1 has the tree of 2.0, in which the two flops that its ECO linked are still unchained spares.
+CHAIN_TREE_DB ?= $(if $(filter 1.1.1 2.0 2.1,$(RELEASE)),$(RELEASE_BASE)/cts/reordered.odb,$(TREE_DB))
 CHAIN_FINAL_DB ?= $(RELEASE_DB)
 # The hold margins of flow/settings-1.1.1.tcl, which the summary sets against the optimism of each estimate
-CHAIN_MARGINS ?= $(if $(filter 1.1.1 2.0,$(RELEASE)),--margins 10 10 7)
+CHAIN_MARGINS ?= $(if $(filter 1.1.1 2.0 2.1,$(RELEASE)),--margins 10 10 7)
 CHAIN_SPEF ?= $(SIGNOFF_RUN)/parasitics/FF.spef
 CHAIN_SESSIONS := tree_estimate_func tree_estimate_shift \
   $(foreach wires,spef estimate global extract,$(foreach mode,func shift,final_$(wires)_$(mode)))
@@ -900,10 +902,12 @@ $(ECO_PNG): $(ECO_DEF) $(ECO_CHANGED) flow/picture_eco.tcl
 eco-picture: $(ECO_PNG)
 
 eco-timing: $(ECO_TIMING_TABLES)
-	python3 scripts/compare_eco_timing.py --tables $(ECO_TIMING_DIR)
+	python3 scripts/compare_eco_timing.py --tables $(ECO_TIMING_DIR) \
+	  --wired $$(awk '$$1 == "eco:" && $$2 == "spare" && $$5 == "drives" {print $$3}' $(ECO_DIR)/edit.log)
 
 test-eco-timing:
 	tests/eco_timing/moved_slack.sh $(ECO_TIMING_DIR)
+	tests/eco_timing/unlisted_endpoint.sh $(ECO_TIMING_DIR)
 
 # Release comparison
 # Each release's clock arrivals come from its database and the parasitics of its whole sign-off run, and its
@@ -914,8 +918,9 @@ ARRIVALS_DB ?= $(RELEASE_DB)
 ARRIVALS_SIGNOFF ?= $(RELEASE_SIGNOFF)
 RELEASE_A ?= 1.1
 RELEASE_B ?= 1.1.1
-VIEWS_A ?= $(REV11_DIR)/views
-VIEWS_B ?= $(REV111_DIR)/views
+release_views = $(or $(if $(filter 1.1,$(1)),$(REV11_DIR)),$(if $(filter 1.1.1,$(1)),$(REV111_DIR)),$(if $(filter 2.0,$(1)),$(REV20_DIR)),$(if $(filter 2.1,$(1)),$(REV21_DIR)),no-views-of-$(1))/views
+VIEWS_A ?= $(call release_views,$(RELEASE_A))
+VIEWS_B ?= $(call release_views,$(RELEASE_B))
 ARRIVAL_TOLERANCE ?= 15
 
 .PHONY: arrivals compare-arrivals compare-models test-compare-releases
@@ -1073,8 +1078,10 @@ REV21_FROZEN_LAYERS := V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
 
 # Slack of 2.0 and 2.1 at sign-off, each from the parasitics of its own whole sign-off run, and the ECO area
 .PHONY: rev2.1-eco-timing rev2.1-eco-picture
+# The tables read only each run's parasitics, so a run of the 2.0 parasitics alone can stand for the whole one.
+REV20_SIGNOFF ?= $(SIGNOFF_OUT)/full-2.0
 rev2.1-eco-timing:
-	$(REV21_ECO) eco-timing ECO_TIMING_DIR=$(REV21_DIR)/timing BASE_SIGNOFF=$(SIGNOFF_OUT)/full-2.0 ECO_SIGNOFF=$(SIGNOFF_OUT)/full-2.1
+	$(REV21_ECO) eco-timing ECO_TIMING_DIR=$(REV21_DIR)/timing BASE_SIGNOFF=$(REV20_SIGNOFF) ECO_SIGNOFF=$(SIGNOFF_OUT)/full-2.1
 
 rev2.1-eco-picture:
 	$(REV21_ECO) eco-picture ECO_TIMING_DIR=$(REV21_DIR)/timing

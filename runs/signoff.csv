@@ -39,7 +39,7 @@ drava_trg-1.1.1,exceptions,17
 drava_trg-1.1.1,hold_slack_ns,0.009656
 drava_trg-1.1.1,max_delays_ns,0.7
 drava_trg-1.1.1,period_ns,1
-drava_trg-1.1.1,power_mw,70.3877
+drava_trg-1.1.1,power_mw,70.3639
 drava_trg-1.1.1,setup_slack_ns,0.058115
 drava_trg-1.1.1,synth_cells,57834
 drava_trg-1.1.1,timed_endpoints,56588

@@ -43,6 +43,9 @@ def main():
     # The new wires couple to held nets beside them and move those nets' delays by a few ps. A larger change
     # on an endpoint that no rerouted net reaches means that a held wire or cell moved.
     parser.add_argument("--limit", type=float, default=5.0, help="largest slack change allowed on other endpoints, ps")
+    # A spare flop that the ECO wired gains endpoints that the start had no check on.
+    parser.add_argument("--wired", nargs="*", default=[], help="spare cells that the ECO wired, whose pins may be new endpoints")
+    parser.add_argument("--worst", type=int, default=10, help="worst endpoints listed before and after")
     args = parser.parse_args()
 
     failed = False
@@ -69,8 +72,24 @@ def main():
                     print(f"compare eco timing:   FAIL {endpoint} has negative slack")
                     failed = True
 
+            # Worst endpoints on either side
+            ranked = {side: sorted((value[0], end) for end, value in table.items())[:args.worst]
+                      for side, table in (("before", before), ("after", after))}
+            for rank in range(args.worst):
+                texts = [f"{ranked[side][rank][0]:+8.1f} {ranked[side][rank][1]}" if rank < len(ranked[side]) else ""
+                         for side in ("before", "after")]
+                print(f"compare eco timing:   worst {rank + 1:2d} before {texts[0]:60s} after {texts[1]}")
+
+            # New endpoints of the wired spares
+            added = sorted(end for end in set(after) - set(before) if end.split("/")[0] in args.wired)
+            for endpoint in added:
+                print(f"compare eco timing:   new endpoint {endpoint} {after[endpoint][0]:+.1f} ps")
+                if after[endpoint][0] < 0:
+                    print(f"compare eco timing:   FAIL {endpoint} has negative slack")
+                    failed = True
+
             # Largest change elsewhere
-            missing = sorted(set(before) ^ set(after))
+            missing = sorted((set(before) ^ set(after)) - set(added))
             if missing:
                 print(f"compare eco timing:   FAIL {len(missing)} endpoints are in one table only, first {missing[0]}")
                 failed = True

@@ -56,11 +56,12 @@ def main():
     parser.add_argument("--shift", required=True, help="table of scripts/report_hold_classes.tcl in mode shift")
     parser.add_argument("--build", default="build")
     parser.add_argument("--signoff-run", required=True)
+    parser.add_argument("--def", dest="def_file", help="final DEF, when it is not in the build folder's final/")
     parser.add_argument("--limit-pct", type=float, default=10.0)
     args = parser.parse_args()
 
     # Read both modes and the run behind them
-    run = describe(args.build, args.signoff_run)
+    run = describe(args.build, args.signoff_run, args.def_file)
     tables = {mode: read_table(path, mode) for mode, path in (("func", args.func), ("shift", args.shift))}
     headers = {mode: tables[mode][0] for mode in MODES}
     if set(tables["func"][2]) != set(tables["shift"][2]):

@@ -76,9 +76,9 @@ def layout_commit(build_dir):
     return matching, len(inputs)
 
 
-def describe(build_dir, signoff_run):
+def describe(build_dir, signoff_run, def_file=None):
     """Name the run and check that the sign-off run read this layout. Exits on a mismatch."""
-    def_file = os.path.join(build_dir, "final", f"{TOP}.def")
+    def_file = def_file or os.path.join(build_dir, "final", f"{TOP}.def")
     report_file = os.path.join(signoff_run, "report.json")
     for what, path in (("final DEF", def_file), ("sign-off report", report_file)):
         if not os.path.isfile(path):
@@ -114,8 +114,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--signoff-run", required=True)
+    parser.add_argument("--def", dest="def_file", help="final DEF, when it is not in the build folder's final/")
     args = parser.parse_args()
-    run = describe(args.build, args.signoff_run)
+    run = describe(args.build, args.signoff_run, args.def_file)
     print(f"layout run: commit {run['commit']} ({run['inputs']} tracked inputs match the stage signatures), "
           f"build folder {run['build']}, DEF {run['def_sha256'][:12]}")
     print(f"layout run: sign-off run {run['signoff']} read the same DEF, verdict {run['verdict']}")

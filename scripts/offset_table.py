@@ -172,6 +172,7 @@ def main():
     parser.add_argument("--fast", required=True, help="report of scripts/report_offsets.tcl at FF")
     parser.add_argument("--build", default="build")
     parser.add_argument("--signoff-run", required=True)
+    parser.add_argument("--def", dest="def_file", help="final DEF, when it is not in the build folder's final/")
     parser.add_argument("--offsets", default="flow/clock_offsets.txt")
     parser.add_argument("--clock-log", default="build/checks/clock_tree.log")
     parser.add_argument("--out", default="doc/clock_offsets.rst")
@@ -183,7 +184,7 @@ def main():
     fast = read_report(args.fast)
     if slow["corner"] != "SS" or fast["corner"] != "FF":
         fail(f"the reports are of {slow['corner']} and {fast['corner']}, not SS and FF")
-    run = describe(args.build, args.signoff_run)
+    run = describe(args.build, args.signoff_run, args.def_file)
     scheduled = read_offsets(args.offsets)
     realized = read_realized(args.clock_log, scheduled)
     print(f"offset table: layout {run['commit']}, sign-off run {run['signoff']}, "
