@@ -1236,6 +1236,9 @@ test-unit-compare: $(REV11_SOURCES)
 COMPARE_OPTIONS_u_search := --checker tb/trg_search_inputs.sv
 
 # Failing cases of the survivor covers and the search's input checker, on copies of the sources
+# The two crossing survivors of 2.1 cannot reach the ports at the specified periods. Their bound checker states
+# why in every run of the 2.1 description, and fires on a crossing without its synchronizer and on a slow
+# clk_core (tests/mutant_cover/cfg_sync_mutants.rst). CI runs it in four-state simulation only, for time.
 .PHONY: test-mutant-cover test-search-inputs
 
 # The ring-edge survivor is caught by seed 8, the random run of the 2.1 description under the corrected bench. Seed 240,
@@ -1245,6 +1248,7 @@ test-mutant-cover: $(REV20_SOURCES) $(REV21_SOURCES)
 	tests/mutant_cover/drained_queue.sh $(COMPARE_DIR)/drained_queue $(COMPARE_SIMULATORS)
 	tests/mutant_cover/ring_edge.sh $(COMPARE_DIR)/ring_edge_2.1 $(COMPARE_SIMULATORS) "+test=random +seed=8" $(REV21_DIR)/src
 	! tests/mutant_cover/ring_edge.sh $(COMPARE_DIR)/ring_edge $(COMPARE_SIMULATORS) "+test=random +seed=240" $(REV20_DIR)/src
+	tests/mutant_cover/cfg_sync_checks.sh $(COMPARE_DIR)/cfg_sync_checks fourstate $(REV21_DIR)/src
 
 test-search-inputs: $(REV20_SOURCES) $(REV11_SOURCES)
 	tests/search_inputs/bad_block_count.sh $(COMPARE_DIR)/search_inputs $(COMPARE_SIMULATORS)
