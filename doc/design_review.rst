@@ -405,7 +405,7 @@ committed design.
        allows either outcome, always whole, where a COMMIT lies within one
        hclk period and the 0.6 ns crossing bound of a bus reset entry.
      - the power-up points of the reset-order grid, ``scripts/reset_grid.py``
-       (its run record is open), and the sign-off bench run ``test=reset_order`` (the whole 2.1 sign-off; its run record is open)
+       (run 035), and the sign-off bench run ``test=reset_order`` (the whole 2.1 sign-off, run 035)
    * - S2
      - Clearing the request from the asynchronous first stages of the
        synchronizers only makes the clear earlier. It shortens t_both but
@@ -428,7 +428,7 @@ committed design.
        for each point, across power-up orders, overlaps, COMMIT offsets and
        hclk phases.
      - ``tests/reset_grid/fails_on_2.0.sh`` in CI, and the whole grid, which
-       fails on 2.0 and passes on the 2.1 RTL and the ECO netlist (its run record is open)
+       fails on 2.0 and passes on the 2.1 RTL and the ECO netlist (run 035)
    * - S4
      - ``test=reset_order`` does not fit in the twelve bench runs of a design
        description.
@@ -436,7 +436,7 @@ committed design.
      - ``test=reset_core`` and ``test=reset_ahb`` are merged into
        ``test=reset_domains`` in the 2.1 description, which leaves room for
        ``test=reset_order``.
-     - the twelve runs of the 2.1 description in the sign-off bench (the whole 2.1 sign-off; its run record is open)
+     - the twelve runs of the 2.1 description in the sign-off bench (the whole 2.1 sign-off, run 035)
    * - S5
      - The plan overstated the spares that the change leaves. The 2.0
        netlist has no single net for the REVISION select, which synthesis
@@ -450,4 +450,4 @@ committed design.
        flops, 4 INV, 3 NAND2, 6 NOR2, the AO22 and 6 buffers.
      - the 2.1 ECO script, ``eco/rev2.1/patch.tcl`` through
        ``flow/eco_edit.tcl``, which wires the two spare flops and links each
-       into a scan chain, in the 2.1 sign-off (the whole 2.1 sign-off; its run record is open)
+       into a scan chain, in the 2.1 sign-off (run 035)

@@ -1704,6 +1704,88 @@ give the tables for other figures.
      - 1.0
      - 2 T_core - 0.6 ns
 
+Release 2.1 views and timing
+============================
+
+The 2.1 views are built from the ECO database under the 2.0 constraints, so
+every SDC and timing model is at 0.8 ns. ``make views RELEASE=2.1`` writes
+them to ``build/rev2.1/views/``: the GDS, the LEF abstract, the Liberty
+models for func and shift at SS, TT and FF, each written in a session of its
+own corner, the netlists, the SPEF, the mode SDCs and the chain list. Each
+model's header lists the figures that rest on the typical-only SRAM views,
+and every pin whose arcs start or end at an SRAM is marked as an estimate.
+The abstract check and the timing-model check pass on them (run 035).
+
+The ECO wires spare cells that the 2.0 layout already holds and changes the
+wires of 33 nets, so the outline, the pins, the clock arrivals and the power
+grid are those of 2.0. Use the 2.0 tables for the clock arrivals and the
+port budgets. REVISION reads 0x0000_0201.
+
+Offsets
+-------
+
+``doc/clock_offsets_2.1.rst`` holds the offset table of 2.1. No offset is
+scheduled, and its figures equal those of 2.0: the grant loop keeps
++46.4 ps of setup at SS, the bank address pins +6.7 ps of hold at FF, and
+the extrema address +105.7 ps of setup at SS (run 035).
+
+Timing model of 2.1 against 2.0
+-------------------------------
+
+``make compare-models RELEASE_A=2.0 RELEASE_B=2.1`` pairs every pin and arc
+of the six models, and 15 of its 192 rows differ by more than 3 ps. Every
+other arc is within 3 ps. The rows that differ, at their largest over the
+table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 16 14 28
+
+   * - Ports
+     - Arc
+     - Mode
+     - 2.1 - 2.0
+     - Cause
+   * - ``ahb_`` outputs
+     - clock to output, late
+     - func, SS, TT, FF
+     - +10.8, +7.5, +6.0 ps
+     - the REVISION select is built from address decode nets, each of which
+       now drives one more gate and more wire, so the read data that those
+       decodes select (largest on ``ahb_hrdata[5]``) leaves later.
+   * - ``ahb_`` outputs
+     - clock to output, late
+     - shift, SS, TT, FF
+     - +39.9, +24.5, +16.2 ps
+     - ``ahb_hrdata[0]`` now passes through the two REVISION gates of bit 0.
+   * - ``ahb_`` outputs
+     - combinational from ``rst_core_n``, early and late
+     - shift, SS, TT, FF
+     - up to +31.8 ps early, +11.5 ps late
+     - the same gates on ``ahb_hrdata[0]`` (early) and the loaded address
+       decodes (late, ``ahb_hrdata[5]``).
+   * - ``rst_core_n``
+     - setup to scan_clk
+     - shift, SS, TT, FF
+     - +12.2, +8.0, +6.4 ps
+     - in shift mode the pin also reaches ``request_seen_low`` through the
+       new gates, which asks for the pin earlier.
+
+Every change makes an arc slower. The latest read data leaves 945 ps after
+hclk at SS, inside the 1.88 ns that the AHB budget leaves to the block. In shift mode the AHB outputs carry nothing
+that a test reads, and the reset pin is static. If your chip was timed with
+the 2.0 models, time it again with the 2.1 models only for these arcs.
+
+Power, drop and scan chains of 2.1
+----------------------------------
+
+Power on the workload is 90.6 mW at SS, as in 2.0, with 21.100 mW in the
+standard cells, and the static drop is 1.98% on VDD and 1.86% on VSS
+(run 035). The two spare flops that the ECO wired join chain 14, now 913
+flops, and chain 15, the hclk chain, now 374 flops, so shift still takes
+913 cycles. Generate the patterns of a 2.1 channel from its own chain
+list, ``drava_trg_scan_chains.txt`` of the 2.1 views.
+
 Figures
 =======
 

@@ -1,6 +1,6 @@
-=======================================
-Drava-TRG releases 2.0, 1.1.1, 1.1, 1.0
-=======================================
+============================================
+Drava-TRG releases 2.1, 2.0, 1.1.1, 1.1, 1.0
+============================================
 
 Drava-TRG is the trigger edge finder of one input channel of the 16 GS/s
 acquisition ASIC: sixteen 8-bit samples per 1.0 GHz clock into a ring of eight
@@ -8,6 +8,190 @@ SRAM banks, a search of the block extrema for level crossings with hysteresis,
 two refinement engines that time each crossing to 1/64 sample, and two
 time-stamp events per cycle to the acquisition memory controller. It is one
 flat ASAP7 block with ten SRAM macros.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with a configuration crossing that needs no
+overlap of the two reset pins. It replaces 2.0 as the hand-off of the
+1.25 GHz grade. REVISION reads 0x0000_0201, and the ports, pins, outline,
+clocks, timing targets and every other function are those of 2.0
+(*Drava-TRG specification*, section Release 2.1; *Drava-TRG integration*,
+section Release 2.1 resets).
+
+==============================  ==============================================
+Target                          What it builds
+==============================  ==============================================
+``make rev2.1-eco``             the 2.1 ECO on the 2.0 final database in
+                                ``build/rev2.1/layout/``, checked byte for
+                                byte against ``eco/rev2.1/layout.sha256``
+``make views RELEASE=2.1``      the 2.1 views in ``build/rev2.1/views/``
+``make signoff``                both hand-offs: 1.1.1 with 1.0 and 1.1
+                                checked byte for byte, then 2.1 with 2.0
+                                checked byte for byte, one result line each
+``make signoff RELEASE=2.1``    the 2.1 sign-off alone
+==============================  ==============================================
+
+The fault
+---------
+
+Releases 1.x and 2.0 need both reset pins low together for t_both (11.9 ns
+at 0.8 ns) whenever both are low, at power-up too. With a shorter overlap,
+the power-up values of the configuration request and bundle, which have no
+reset, can arm the core before the first COMMIT, and a bundle committed
+before the resets can load after the core leaves reset. Release 2.1 asks
+instead for a minimum pulse on each pin (7.8 ns on ``rst_core_n`` at
+power-up, 5.0 ns later, 13.0 ns on ``rst_ahb_n``) and for ``rst_ahb_n`` to
+be low, with hclk running, before ``rst_core_n`` first rises.
+
+The design
+----------
+
+The request is sent through ``request_sent``, an hclk register loaded with
+the next request AND CORE_READY, so it is held low while the bus side sees
+the core in reset. The core takes a request only after it has seen the
+synchronized request low since its own reset (``request_seen_low``). No
+crossing is added. The change takes 2 flops, 4 INV, 5 NAND2 and 2 NOR2 of
+the spare group beside the AHB slave, 5 of those gates for REVISION bit 0,
+whose select had to be built again from the address decodes. The group
+keeps 3 hclk and 3 clk_core flops, 4 INV, 3 NAND2, 6 NOR2, the AO22 and 6
+buffers. The RTL is the 2.0 RTL with ``eco/rev2.1/reset_order.patch`` and
+``revision.patch``.
+
+The ECO
+-------
+
+``eco/rev2.1/patch.tcl`` wires the spares on the 2.0 final database. Every
+2.0 cell keeps its place and orientation, and no cell is added or moved
+(sign-off: 0 added, removed, resized or moved). The two spare flops join
+chain 15 (hclk, now 374 flops) and chain 14 (clk_core, now 913 flops), so
+clk_core chains stay within one flop of each other. 13 new nets and 20
+edited nets carry 278.5 um of wire against 152.2 um before (+126.3 um).
+The new nets use M2 and M3 alone, the edited nets M1 to M4, where the tie
+net ``spare_16_low_8`` was routed again on M2 and M3 to clear the new scan
+input. All 73,300 other nets keep their wires, and every layer from V4 up
+is unchanged. Their own picture is ``doc/eco_2_1.png``.
+
+Testbench corrections
+---------------------
+
+The bench top and the 1.1 bench patch were corrected for this release
+(0bc2ad1). The hclk falling-edge test rounded its own phase twice and lost a
+CTRL write (seed 341 at 0.8 ns, 745 at 1.0 ns). The random run drained for
+200 cycles before its last count check, shorter than the catch-up scan of up
+to 960 blocks that its last commit can start (seeds 813, 509 and 1167), and
+now drains 960 cycles and the latency limit. Every random draw now stands in
+a statement of its own, so that a seed is the same test in both simulators.
+The runs ``test=reset_core`` and ``test=reset_ahb`` are merged into
+``test=reset_domains`` in the 2.1 description, which adds
+``test=reset_order``. The random run of the 2.1 description draws seed 8,
+since seed 240 no longer reaches the ring-edge case under the corrected
+bench. The 2.0 description keeps seed 240.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Runs
+     - Old bench
+     - Corrected bench
+   * - Seed sweep, Verilator 1 to 2,000 and four-state 1 to 1,000, 2.0 and
+       2.1
+     - 2.0 failed seeds, among them 341 and 813 (run 033)
+     - every seed passes (run 035)
+   * - The same sweep of 1.1
+     - failed seeds, among them 509 and 1167 (run 033)
+     - every seed passes (run 034)
+   * - Crossings per 1,000 cycles, 2.0 and 1.1.1
+     - 1,831, 1,831 (run 033)
+     - 1,833, 1,831 (runs 034, 036)
+   * - Coverage of lines and branches, 2.0
+     - 98.4%, 97.3% (run 033)
+     - 98.5%, 97.6% (run 034)
+   * - Coverage of lines and branches, 1.1.1
+     - 98.4%, 98.0% (run 033)
+     - 98.1%, 97.7% (run 036)
+   * - Mutants caught, 2.0
+     - 29 of 30 (run 033)
+     - 28 of 30 (run 034)
+
+The sweep of 2.1 with the old bench has no run record.
+
+Figures
+-------
+
+Release 2.1 was signed off on the ECO database in run 035. Its layout
+figures are those of 2.0, because the ECO touches 33 nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 2.0 (run 034)
+     - Release 2.1 (run 035)
+   * - Setup WNS func at SS, TNS
+     - +32.9 ps, 0
+     - +32.9 ps, 0
+   * - Setup and recovery WNS shift at SS
+     - +429.5 ps
+     - +429.5 ps
+   * - Hold WNS at FF and SS, both modes
+     - +6.7, +27.8 ps
+     - +6.7, +27.8 ps
+   * - clk_core insertion, skew (own check)
+     - 311.3, 27.5 ps
+     - 311.3, 27.5 ps
+   * - Scheduled offsets
+     - none
+     - none (``doc/clock_offsets_2.1.rst``)
+   * - Recorded hold cells, share of cell area
+     - 2,321, 1.44%
+     - 2,321, 1.44%
+   * - SLVT share of cells
+     - 4.2%
+     - 4.2%
+   * - Cells synthesized, at sign-off
+     - 62,067, 72,343
+     - 61,252, 72,343
+   * - Static IR drop at SS, VDD and VSS
+     - 1.98%, 1.86%
+     - 1.98%, 1.86%
+   * - Power on the workload at SS; standard cells
+     - 90.57 mW; 21.141 mW (run 032)
+     - 90.57 mW; 21.100 mW
+   * - Latency, crossings per 1,000 cycles
+     - 18 cycles, 1,833
+     - 18 cycles, 1,833
+   * - Coverage, mutants caught (control)
+     - 98.5%, 97.6%; 28 of 30 (20 of 20)
+     - 98.6%, 97.6%; 29 of 30 (18 of 20)
+   * - DRC, LVS, router violations
+     - 0, pass, 0
+     - 0, pass, 0
+
+The synthesized count is that of each release's RTL through the sign-off's
+own synthesis. The power-up reset-order grid passes 516 of 516 points on the
+2.1 RTL and its CI subset on the ECO netlist, and fails 73 of 516 on the
+2.0 RTL, at the overlaps and orders that 2.0 does not allow (run 035).
+
+Known weaknesses
+----------------
+
+* Two control mutants of the changed crossing survive: ``capture``
+  inverted as the load condition of ``cfg_bundle``, and the core reset no
+  longer clearing ``acknowledge``. Neither can reach the ports while
+  T_hclk >= 2 T_core, and a bound checker states both reasons in every run
+  of the 2.1 description (``tests/mutant_cover/cfg_sync_mutants.rst``).
+  In scan capture mode the second could reach BUSY after a core reset
+  pulse shorter than 2 T_core + T_hclk; that mode was not simulated.
+* A pulse under 1.0 ns on ``rst_core_n`` can reach one of its synchronizers
+  and miss the other, and then leave BUSY stuck at 1 until the next core
+  reset. Release 2.0 takes such a request again.
+* The own equivalence proof of the ECO netlist against the 2.1 RTL ended
+  undecided. The sign-off's equivalence check of the ECO netlist passed.
+* The weaknesses of 2.0 below stand, but for the testbench seeds, which
+  the corrections removed.
 
 Release 2.0
 ===========

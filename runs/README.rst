@@ -413,6 +413,28 @@ first column.
      - 0
      - 72,343
      - 11,182
+   * - `035-2.1-signoff-and-reset-grid`_
+     - e046eb5
+     - whole 2.1 sign-off with seed 8: SIGNOFF PASS, own and view checks PASS (floorplan check passed after 009de6b); own reports; reset grid, unit comparison and seed sweeps of 2.0 and 2.1
+     - +32.9
+     - 0
+     - +429.5
+     - +6.7 (FF)
+     - none
+     - 0
+     - 72,343
+     - 11,182
+   * - `036-1.1.1-signoff-corrected-bench`_
+     - 009de6b
+     - whole 1.1.1 sign-off under the corrected bench: SIGNOFF PASS, own, floorplan and view checks PASS; 2.1 chain links and ECO timing against 2.0
+     - +58.1
+     - 0
+     - +495.9
+     - +9.7 (FF)
+     - none
+     - 0
+     - 66,374
+     - 10,520
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -448,3 +470,5 @@ first column.
 .. _032-2.0-closure-reports: 032-2.0-closure-reports.rst
 .. _033-release-2.0-and-1.1.1: 033-release-2.0-and-1.1.1.rst
 .. _034-2.0-signoff-corrected-bench: 034-2.0-signoff-corrected-bench.rst
+.. _035-2.1-signoff-and-reset-grid: 035-2.1-signoff-and-reset-grid.rst
+.. _036-1.1.1-signoff-corrected-bench: 036-1.1.1-signoff-corrected-bench.rst
