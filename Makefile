@@ -388,6 +388,7 @@ CHAIN_DIR := $(RELEASE_BUILD)/chain_links
 # For 1.1.1 the database before the repairs is the reordered tree, since the chain list is the reordered one.
 # Release 2.1 has the tree of 2.0, in which the two flops that its ECO linked are still unchained spares.
 CHAIN_TREE_DB ?= $(if $(filter 1.1.1 2.0 2.1,$(RELEASE)),$(RELEASE_BASE)/cts/reordered.odb,$(TREE_DB))
+CHAIN_TREE_CHAINS ?= $(if $(filter 2.1,$(RELEASE)),$(RELEASE_BASE)/cts/scan_chains.txt,$(SCAN_CHAINS))
 CHAIN_FINAL_DB ?= $(RELEASE_DB)
 # The hold margins of flow/settings-1.1.1.tcl, which the summary sets against the optimism of each estimate
 CHAIN_MARGINS ?= $(if $(filter 1.1.1 2.0 2.1,$(RELEASE)),--margins 10 10 7)
@@ -403,18 +404,21 @@ $(CHAIN_DIR)/links_%.tsv: FORCE
 	@mkdir -p $(CHAIN_DIR)
 	@REPORT_MODE=$(call chain_word,$*,3) REPORT_CORNER=FF REPORT_WIRES=$(call chain_word,$*,2) \
 	  REPORT_DB=$(if $(filter tree,$(call chain_word,$*,1)),$(CHAIN_TREE_DB),$(CHAIN_FINAL_DB)) REPORT_SPEF=$(CHAIN_SPEF) \
-	  SCAN_CHAINS=$(SCAN_CHAINS) LINK_TABLE=$@ ENDPOINT_TABLE=$(CHAIN_DIR)/endpoints_$*.tsv \
+	  SCAN_CHAINS=$(if $(filter tree,$(call chain_word,$*,1)),$(CHAIN_TREE_CHAINS),$(SCAN_CHAINS)) \
+	  LINK_TABLE=$@ ENDPOINT_TABLE=$(CHAIN_DIR)/endpoints_$*.tsv \
 	  $(PNR_RUN) scripts/report_chain_links.tcl > $(CHAIN_DIR)/$*.log 2>&1 \
 	  || { grep "^report chain links" $(CHAIN_DIR)/$*.log; tail -5 $(CHAIN_DIR)/$*.log; exit 1; }
 	@grep "^report chain links: [0-9]* links" $(CHAIN_DIR)/$*.log | sed 's/^/$*: /'
 
 chain-links: $(CHAIN_TABLES)
 	set -o pipefail; python3 scripts/chain_links.py --tables $(CHAIN_DIR) --chains $(SCAN_CHAINS) --records $(HOLD_RECORDS) \
+	  $(if $(filter-out $(SCAN_CHAINS),$(CHAIN_TREE_CHAINS)),--tree-chains $(CHAIN_TREE_CHAINS)) \
 	  --layout $(RELEASE_DEF) --out $(CHAIN_DIR)/links.tsv $(CHAIN_MARGINS) | tee $(CHAIN_DIR)/summary.log
 
 test-chain-links: PNR_THREADS = 4
 test-chain-links:
-	PNR_RUN="$(PNR_RUN)" REPORT_DB=$(CHAIN_TREE_DB) tests/chain_links/bad_tables.sh $(CHAIN_DIR) $(SCAN_CHAINS) $(HOLD_RECORDS)
+	PNR_RUN="$(PNR_RUN)" REPORT_DB=$(CHAIN_TREE_DB) TREE_CHAINS=$(CHAIN_TREE_CHAINS) \
+	  tests/chain_links/bad_tables.sh $(CHAIN_DIR) $(SCAN_CHAINS) $(HOLD_RECORDS)
 
 # Rules of the reordered chains of release 1.1.1
 CHAIN_ORDER := $(if $(filter 2.0,$(RELEASE)),$(REV20_DIR),$(REV111_DIR))/cts/scan_order.txt

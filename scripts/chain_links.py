@@ -164,6 +164,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tables", required=True, help="folder of the tables of scripts/report_chain_links.tcl")
     parser.add_argument("--chains", required=True, help="scan chain list of the placement stage")
+    # After a metal-only ECO that links spare flops into chains, the tree database still has the chains before it.
+    parser.add_argument("--tree-chains", help="chain list of the tree database, when an ECO changed the chains after it")
     parser.add_argument("--records", nargs="+", required=True, help="hold_added_*.txt of every hold repair")
     parser.add_argument("--margin-near", type=float, default=30.0,
                         help="estimated slack up to which an endpoint counts as repaired to the margin")
@@ -178,22 +180,37 @@ def main():
 
     # Read the chain list, the records and the link tables
     chains = read_chains(args.chains)
+    tree_chains = read_chains(args.tree_chains) if args.tree_chains else chains
     repair_of = read_records(args.records)
     tables = {}
     for side, wires, stem in (("before", "estimate", "tree"), ("signoff", "spef", "final")):
         for mode in MODES:
             path = os.path.join(args.tables, f"links_{stem}_{wires}_{mode}.tsv")
             tables[side, mode] = read_links(path, mode, wires)
-            check_chains(tables[side, mode], chains, path)
+            check_chains(tables[side, mode], tree_chains if side == "before" else chains, path)
     final = tables["signoff", "shift"]
-    for key, links in tables.items():
-        if set(links) != set(final):
-            fail(f"the links of {key[0]} {key[1]} differ from those of sign-off shift")
-    print(f"chain links: {len(final)} links in {len(chains)} chains, the same in every table")
+    tree = tables["before", "shift"]
+    if set(tables["signoff", "func"]) != set(final) or set(tables["before", "func"]) != set(tree):
+        fail("the links of func and shift differ")
+    added = sorted(set(final) - set(tree))
+    dropped = sorted(set(tree) - set(final))
+    if not args.tree_chains and (added or dropped):
+        fail(f"the links of the tree database differ from those of sign-off shift, such as {(added + dropped)[0]}")
+    if args.tree_chains:
+        # Each flop linked after the tree replaces one link by two.
+        linked = {flop for key in added for flop in key} - {flop for key in tree for flop in key}
+        if len(added) != 2 * len(linked) or len(dropped) != len(linked):
+            fail(f"{len(added)} links added and {len(dropped)} dropped after the tree do not link {len(linked)} flops")
+        for flop in sorted(linked):
+            print(f"chain links: {flop} was linked after the tree, so its two links have no figures before the repairs")
+    print(f"chain links: {len(final)} links in {len(chains)} chains, {len(final) - len(added)} of them in every table")
+
+    def before(mode, key):
+        return tables["before", mode].get(key)
 
     # Class each link by where its clock paths part on the final layout
     # The tree is not changed by the repairs, so the tree database must give every link the same node.
-    moved = sum(1 for key in final if tables["before", "shift"][key]["node"] != final[key]["node"])
+    moved = sum(1 for key in final if key in tree and tree[key]["node"] != final[key]["node"])
     print(f"chain links: {moved} links part at another node on the tree database than on the final one")
     kinds = {key: kind_of(row["level"]) for key, row in final.items()}
     levels = {}
@@ -250,8 +267,8 @@ def main():
     bins = [(-1e9, 0.0, "below 0"), (0.0, 10.0, "0 to 10 ps"), (10.0, 15.0, "10 to 15 ps"),
             (15.0, 25.0, "15 to 25 ps"), (25.0, 1e9, "25 ps and more")]
     for low, high, title in bins:
-        keys = [key for key in final
-                if low <= min(tables["before", mode][key]["slack"] for mode in MODES) < high]
+        keys = [key for key in final if key in tree
+                and low <= min(tables["before", mode][key]["slack"] for mode in MODES) < high]
         repaired = [key for key in keys if any(cell in repair_of for cell in final[key]["cells"])]
         count = sum(1 for key in keys for cell in final[key]["cells"] if cell in repair_of)
         after = [min(tables["signoff", mode][key]["slack"] for mode in MODES) for key in keys]
@@ -266,7 +283,7 @@ def main():
                                      "before_func", "before_shift", "signoff_func", "signoff_shift", "cells"]) + "\n")
             for key, row in sorted(final.items(), key=lambda item: item[1]["chain"]):
                 values = [row["launch_early"], row["capture_late"], row["skew"], row["crpr"], row["ocv_timer"],
-                          row["ocv_own"]] + [tables[side, mode][key]["slack"] for side in ("before", "signoff")
+                          row["ocv_own"]] + [(tables[side, mode].get(key) or {}).get("slack") for side in ("before", "signoff")
                                              for mode in MODES]
                 handle.write("\t".join([str(row["chain"]), row["launch"], row["capture"], dict(KINDS)[kinds[key]],
                                         str(row["level"]), row["node"], row["launch_leaf"], row["capture_leaf"]]
@@ -286,12 +303,13 @@ def main():
         keys = [key for key in final if kind is None or kinds[key] == kind]
         row_text = []
         for side, mode in columns:
-            values = [tables[side, mode][key]["slack"] for key in keys if tables[side, mode][key]["slack"] is not None]
+            values = [tables[side, mode][key]["slack"] for key in keys
+                      if key in tables[side, mode] and tables[side, mode][key]["slack"] is not None]
             if values:
                 row_text.append(f"{min(values):+9.1f} {statistics.median(values):+9.1f} ".rjust(20))
             else:
                 row_text.append(f"{'unchecked':>20s}")
-        failing = sum(1 for key in keys if any((tables["before", mode][key]["slack"] or 0.0) < 0.0 for mode in MODES))
+        failing = sum(1 for key in keys if any(((before(mode, key) or {}).get("slack") or 0.0) < 0.0 for mode in MODES))
         print("chain links: " + f"{title:16s} " + " ".join(row_text) + f" {failing:15d}")
     for side, mode in columns:
         unchecked = sum(1 for row in tables[side, mode].values() if row["slack"] is None)
@@ -309,7 +327,7 @@ def main():
             print("chain links: " + f"{'Kind':16s} " + " ".join(f"{title:>20s}" for _, title in quantities)
                   + f" {'Mean capture late':>18s}")
             for kind, title in KINDS:
-                rows = [tables[side, mode][key] for key in final if kinds[key] == kind]
+                rows = [tables[side, mode][key] for key in final if kinds[key] == kind and key in tables[side, mode]]
                 text = []
                 for name, _ in quantities:
                     values = [row[name] for row in rows if row[name] is not None]
