@@ -33,12 +33,23 @@ has no ``test=reset_order`` run, which it would fail by design.
 Chain links of 2.1
 ------------------
 
-``make chain-links RELEASE=2.1`` stopped in its first session: the database before the repairs is the 2.0
-tree, on which the two spare flops that the ECO linked are not yet in chain 14, so the traced chain is one
-flop shorter than the 2.1 chain list. The report joins every session on the same links, so it cannot run
-on 2.1 as written. Only the two sessions on the final database with the sign-off parasitics were run
-(``links_final_spef_func.tsv`` and ``links_final_spef_shift.tsv``): 14,052 links, each with a hold check at
-SI, worst +10.2 ps and median +19.7 ps at FF in both modes. The four links that the ECO made:
+``make chain-links RELEASE=2.1`` first stopped in its first session: the database before the repairs is the
+2.0 tree, on which the two spare flops that the ECO linked are not yet in chain 14, so the traced chain was
+one flop shorter than the 2.1 chain list, and the report joined every session on the same links. The tree
+sessions now read the 2.0 chain list, and the report takes each flop linked after the tree as replacing one
+link by two, which have no figures before the repairs. ``tests/chain_links/bad_tables.sh`` gained a case
+whose flop is linked after the tree with one link only, and the report refuses it. Run again on 2.1 at 598f2ce:
+
+::
+
+  chain links: spare_16_flop_clk_core_0 was linked after the tree, so its two links have no figures before the repairs
+  chain links: spare_16_flop_hclk_0 was linked after the tree, so its two links have no figures before the repairs
+  chain links: 14052 links in 16 chains, 14048 of them in every table
+  chain links: Parted higher         452      337    415          187            0          176           52 ...
+  chain links: All links         -6.1     +19.3       -6.1     +19.3      +10.2     +19.7      +10.2     +19.7    18
+
+The links that part above sibling leaves and their hold cells, 452 links and 415 cells, are those of 2.0
+(run 032), and every link keeps at least +10.2 ps of hold at FF at sign-off. The four links that the ECO made:
 
 =====  ===========================================  ==========================================  ===========
 Chain  Launch                                       Capture                                     Hold at FF
