@@ -120,8 +120,11 @@ The sweep of 2.1 with the old bench has no run record.
 Figures
 -------
 
-Release 2.1 was signed off on the ECO database in run 035. Its layout
-figures are those of 2.0, because the ECO touches 33 nets:
+Release 2.1 was signed off on the ECO database in run 035, and again with
+1.1.1 by one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+of 83b764d (run 037, 115.4 minutes), which rebuilt 1.0, 1.1, 1.1.1, 2.0 and
+the 2.1 ECO byte for byte and gave every figure of runs 035 and 036 again.
+Its layout figures are those of 2.0, because the ECO touches 33 nets:
 
 .. list-table::
    :header-rows: 1

@@ -435,6 +435,17 @@ first column.
      - 0
      - 66,374
      - 10,520
+   * - `037-release-2.1-and-1.1.1`_
+     - 83b764d
+     - clean make signoff --release of both hand-offs: SIGNOFF PASS for 1.1.1 and 2.1, own checks, floorplan and view checks PASS; 1.0, 1.1, 1.1.1, 2.0 and 2.1 byte for byte
+     - +32.9 (2.1), +58.1 (1.1.1)
+     - 0
+     - +429.5, +495.9
+     - +6.7, +9.7 (FF)
+     - none
+     - 0
+     - 72,343, 66,374
+     - 11,182, 10,520
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -472,3 +483,4 @@ first column.
 .. _034-2.0-signoff-corrected-bench: 034-2.0-signoff-corrected-bench.rst
 .. _035-2.1-signoff-and-reset-grid: 035-2.1-signoff-and-reset-grid.rst
 .. _036-1.1.1-signoff-corrected-bench: 036-1.1.1-signoff-corrected-bench.rst
+.. _037-release-2.1-and-1.1.1: 037-release-2.1-and-1.1.1.rst
