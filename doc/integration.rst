@@ -11,9 +11,10 @@ the chip must provide. The ports and registers are specified in *Drava-TRG
 interface* and the behaviour in *Drava-TRG specification*.
 
 Two grades are handed off: release 1.1.1 at 1.0 GHz, which most of this guide
-describes, and release 2.0 at 1.25 GHz, whose differences section Release
-2.0, the 1.25 GHz grade gives. Both were signed off by one release run from a
-clean checkout (run 033). The 1.0 GHz layout is that of release 1.1.1, a new
+describes, and release 2.1 at 1.25 GHz, whose differences sections Release
+2.0, the 1.25 GHz grade, Release 2.1 resets and Release 2.1 views and timing
+give. Both were signed off by one release run from a clean checkout (run
+037). The 1.0 GHz layout is that of release 1.1.1, a new
 layout of the release 1.1 RTL with the scan chains ordered along the clock tree, which removes most of
 the hold cells on the chains (*Drava-TRG specification*, section Release
 1.1.1). It has the ports, pins, pin order, outline, function and register map
@@ -559,6 +560,11 @@ Clocks
      - 100 MHz
      - Shift clock only. Hold it low in functional mode.
 
+clk_core may run at any period from the grade's own to 2.5 ns, or to 1.7 ns in
+release 2.1, and hclk at any period from 4 ns to 20 ns (*Drava-TRG
+specification*, section Clocks, modes and crossings). The reset figures then
+follow their formulas.
+
 The clk_core tree inside the block may take at most 350 ps from the
 ``clk_core`` pin to its latest sink at SS, with at most 80 ps of skew. The
 block is built without scheduled offsets, so every register and SRAM clock
@@ -577,58 +583,53 @@ these:
      - TT
      - FF
      - Source
-   * - clk_core, mean arrival over the register clock pins
-     - 284.3
-     - 223.9
-     - 192.2
-     - run 016, sign-off out full, clocks
-   * - clk_core, earliest and latest of 13,126 register clock pins
-     - 273.3, 293.4
-     - 216.6, 233.5
-     - 184.0, 202.2
-     - run 016, sign-off out full, timing
+   * - clk_core, mean arrival over the 13,126 register clock pins
+     - 270.9
+     - not run
+     - 183.4
+     - run 024, make arrivals
+   * - clk_core, earliest and latest of the same pins
+     - 261.1, 280.9
+     - not run
+     - 177.6, 191.4
+     - run 024, make arrivals
    * - clk_core, largest distance of one of the 266 port registers from
        that mean
-     - 6.7
-     - 5.1
-     - 5.9
-     - run 016, sign-off out full, clocks
+     - not run
+     - not run
+     - not run
+     -
    * - clk_core, insertion to the latest of 13,136 sinks (SRAMs included),
        late derate
-     - 312.4
+     - 301.6
      - not run
      - not run
-     - run 016, own clock check
+     - run 024, own clock check
    * - clk_core, skew over the same sinks
-     - 22.9
+     - 23.1
      - not run
      - not run
-     - run 016, own clock check
-   * - hclk, mean arrival over the register clock pins
-     - 150.0
-     - 116.7
-     - 99.2
-     - run 016, sign-off out full, clocks
-   * - hclk, spread of 381 register clock pins
-     - 3.4
-     - 2.7
-     - 3.2
-     - run 016, sign-off out full, timing
-   * - scan_clk in shift mode, mean arrival over the register clock pins
-     - 305.0
-     - 230.6
-     - 191.1
-     - run 016, sign-off out full, clocks
+     - run 024, own clock check
+   * - hclk, mean arrival over the 381 register clock pins
+     - 152.5
+     - not run
+     - 101.6
+     - run 024, make arrivals
+   * - hclk, spread of the same pins
+     - 2.9
+     - not run
+     - 3.7
+     - run 024, make arrivals
    * - scan_clk in shift mode, spread of all 13,507 register clock pins
-     - 53.5
-     - 30.7
-     - 18.2
-     - run 016, sign-off out full, timing
+     - not run
+     - not run
+     - not run
+     -
 
 The own clock check extracts the wires with the flow's tools and applies the
-5% late derate, so its figures lie above the sign-off run's. The mean arrival
-is the figure that the port budgets count from, and the one written into the
-SDC of the views. The port registers lie within a few picoseconds of it.
+5% late derate, so its figures lie above the sign-off run's. The mean
+register arrival is the figure that the port budgets count from. The mean
+scan_clk arrival in shift mode is given in section Views, Clock arrivals.
 
 Port budgets
 ============
@@ -748,6 +749,9 @@ misses an hclk edge.
      - \+ 2 T_core
    * - Total
      - 3 T_hclk + 2 T_core + 1.7 ns
+   * - Total for a reset of the core alone, in which an acknowledge can
+       clear the request at the second edge, as CORE_READY falls
+     - 2 T_hclk + 2 T_core + 1.7 ns
 
 The core leaves reset at the fourth clk_core edge after ``rst_core_n`` rises
 and samples the request first at the fifth. The first of those edges can
@@ -795,9 +799,19 @@ A reset of one domain alone does the following at the ports:
        HREADYOUT low and is then served. BUSY reads 1 until a handshake in
        flight completes.
 
+A reset of the core alone must keep ``rst_core_n`` low for at least
+2 T_hclk - 2 T_core + 1.7 ns (7.7 ns at 4 ns and 1 ns). The hclk side can
+clear the request at the edge at which CORE_READY falls, while the core reset
+clears the acknowledge, so the cleared request must have left the core's
+request synchronizer before the core leaves reset. Otherwise the core takes
+the bundle again after the reset, and arms if its ENABLE is 1, although
+STATUS read BUSY = 0 during the reset. The last row of the table in section
+Both domains together gives the latest time of that step, and the pulse
+follows from it as t_both does. A reset of ``rst_ahb_n`` alone needs no
+minimum pulse beyond the HREADY rule above.
+
 The testbench uses core reset pulses of 30 to 40 clk_core cycles and fabric
-reset pulses of 3 to 6 hclk cycles alone. Shorter pulses have not been
-verified.
+reset pulses of 3 to 6 hclk cycles alone.
 
 Count origin
 ============
@@ -928,12 +942,13 @@ the supply pins on M9 are as for 1.1.1.
 Latency and count origin
 ------------------------
 
-An event leaves 18 clk_core cycles after the edge that registers the last
-word of its block, one more than in 1.1.1, which is 14.4 ns at 0.8 ns. The
-testbench measures it in its latency run (runs 029 and 031). ``ts_origin`` keeps its
-place, four cycles after the edge at which the input register takes word 0,
-so the memory controller's fixed delay line for the events grows by one
-cycle while the count origin does not move. A drain before a COMMIT takes
+The ``ts_`` port registers take an event at the 17th clk_core edge after the
+edge that registers the last word of its block, 18 cycles (14.4 ns) with both
+edges counted, one more than in 1.1.1. The testbench measures it in its
+latency run (runs 029 and 031). ``ts_origin`` keeps its place, four cycles
+after the edge at which the input register takes word 0, so the memory
+controller's fixed delay line for the events grows by one cycle while the
+count origin does not move. A drain before a COMMIT takes
 effect lasts one cycle longer, because retirement empties one cycle later.
 
 Port budgets and bounds
@@ -967,8 +982,8 @@ The reset pins and every crossing between clk_core and hclk are bounded at
 0.6 ns instead of 0.7 ns, so that two bits of a Gray count that steps every
 0.8 ns still arrive in order with the launch and capture skew added.
 
-Resets of both domains
-----------------------
+Reset rules of 2.0
+------------------
 
 The derivation of section Resets holds with the 2.0 bounds. The fall reaches
 the hclk synchronizers within 0.6 ns and the cleared request reaches the
@@ -983,6 +998,10 @@ because the shorter clk_core period adds 0.4 ns and the tighter bounds take
 overlap with 1.7 ns from its own periods (12.172 ns with its 4.024 ns hclk and
 the 0.8 ns clk_core), so it holds the pins 0.2 ns longer than the 2.0 minimum
 at those periods (11.972 ns).
+
+By the same derivation, a reset of the core alone must keep ``rst_core_n`` low
+for at least 2 T_hclk - 2 T_core + 1.5 ns, which is 7.9 ns at 4 ns and
+0.8 ns.
 
 Views of 2.0
 ------------
@@ -1145,7 +1164,8 @@ A chip that can carry either grade must allow for these differences:
   delay line is set by grade.
 * clk_core runs at 0.8 ns, and each crossing and reset bound inside the block
   is 0.6 ns instead of 0.7 ns. The reset overlap of both domains is 11.9 ns
-  instead of 11.7 ns.
+  instead of 11.7 ns, and the minimum pulse of a core reset alone 7.9 ns
+  instead of 7.7 ns.
 * the timing models, the chain lists and the offset tables are those of the
   grade, and REVISION reads 0x0000_0200 on 2.0 and 0x0000_0101 on 1.1.1.
 * the block draws 20 mW more at SS on the workload, and its drop leaves the
@@ -1273,7 +1293,9 @@ meets t_both with both clocks running also meets the power-up order and the
 power-up pulse of release 2.1. The minimum pulses of 5.0 ns on ``rst_core_n``
 after power-up and of 13.0 ns on every ``rst_ahb_n`` pulse do not follow from
 t_both, so a chip that carries 2.1 beside an older release must meet both sets
-of rules.
+of rules. A core reset alone must then last at least 7.9 ns for 2.0 and
+7.7 ns for 1.1.1 (sections Reset rules of 2.0 and Resets), longer than the
+5.0 ns of 2.1.
 
 Latest times
 ------------

@@ -50,6 +50,11 @@ Clocks and resets
      - south
      - scan shift clock, 100 MHz
 
+clk_core may run at any period from the grade's own (1.0 ns or 0.8 ns) to
+2.5 ns, or to 1.7 ns in release 2.1, and hclk at any period from 4 ns to
+20 ns. The reset figures then follow their formulas in T_hclk and T_core
+(*Drava-TRG integration*, sections Resets and Release 2.1 resets).
+
 Sample bus (west edge, south half, clk_core)
 --------------------------------------------
 
@@ -291,7 +296,8 @@ A transfer is a cycle with HSEL high, HTRANS NONSEQ or SEQ and HREADY high. An
 OKAY transfer completes with no wait state. A write takes effect at the end of
 its data phase, so a read in the next transfer returns the new value. A read
 returns the register's value during its data phase. IDLE and BUSY cycles get
-an OKAY with no wait state and do nothing.
+an OKAY with no wait state and do nothing. HREADYOUT is high and HRESP low in
+every cycle in which no transfer of this slave is in its data phase.
 
 A transfer gets a two-cycle ERROR response, and does nothing, when:
 
@@ -452,7 +458,8 @@ end of the fabric's reset. A read includes every event sent and every loss
 more than four hclk cycles before the end of its data phase, and none after
 that end. After a fabric reset, every event and loss after the release of
 rst_ahb_n is counted, and those of the last four hclk cycles before the
-release may or may not be.
+release may or may not be. A count read whose data phase ends at the first
+hclk edge after the slave leaves reset returns 0.
 
 Revisions
 =========
@@ -533,7 +540,8 @@ Where requests meet
      - OKAY. The shadow register changes, the bundle in flight does not, and
        the new value goes with the next COMMIT.
    * - COMMIT write while BUSY
-     - ERROR. Nothing starts and the bundle in flight is unchanged.
+     - ERROR. Nothing starts and the bundle in flight is unchanged. A COMMIT
+       write in the transfer right after an accepted COMMIT gets ERROR.
    * - COMMIT write while the core is in reset
      - ERROR, because CORE_READY reads 0.
    * - Core reset after a COMMIT was accepted
@@ -541,7 +549,8 @@ Where requests meet
        BUSY = 1, the handshake completes after the core leaves reset and the
        bundle loads then, arming the core if its ENABLE is 1. If it reads
        BUSY = 0, the bundle had loaded before the reset and the core comes
-       out with the reset configuration.
+       out with the reset configuration. This holds for every core reset that
+       meets its minimum pulse (*Drava-TRG integration*, section Resets).
    * - Fabric reset during a handshake
      - The handshake completes and the bundle loads. The shadow registers
        return to their reset values, and BUSY reads 1 after the reset until

@@ -217,7 +217,8 @@ ENABLE:
      - 1
      - Arming. The catch-up scan starts at block max(0, W - 960), rounded down
        to an even block, where W is the block being written (the first block
-       not yet complete).
+       not yet complete). A block counts as complete from the second clk_core
+       edge after the input register takes its last word.
    * - armed
      - 1
      - The search resumes at B through the catch-up scan, under the new values.
@@ -524,6 +525,17 @@ Clocks, modes and crossings
      - 10.0 ns
      - scan shift only
 
+clk_core may run at any period from the grade's own to 2.5 ns, and hclk at
+any period from 4 ns to 20 ns. The reset figures then follow their formulas in
+T_hclk and T_core. Up to 2.5 ns, CORE_READY still rises after the core has left
+reset (4 T_core + 1.0 ns < 3 T_hclk), and a count read still includes every
+event sent more than four hclk cycles before its data phase ends
+(T_core + 0.7 ns < T_hclk). At 20 ns and 0.8 ns an 8-bit Gray counter steps
+at most 76 times between the samples that one count update spans, well below
+256. Release 2.1 allows clk_core up to 1.7 ns, the longest period at which
+its latest-time derivation keeps one clk_core edge of margin with a 4 ns
+hclk.
+
 =====  =======  =========  ===================================================
 Mode   scan_en  scan_mode  Clocks
 =====  =======  =========  ===================================================
@@ -602,8 +614,9 @@ through the core reset, and the core takes the bundle after it leaves reset.
 A handshake that completed just before that loaded a core that the reset then
 cleared. So a STATUS read with CORE_READY = 0 and BUSY = 1 means that the
 bundle will load, and with BUSY = 0 that the core will come out with the
-reset configuration. A load in the core that meets the core reset is dropped
-and taken again after it.
+reset configuration, provided that ``rst_core_n`` stays low for the minimum
+pulse that *Drava-TRG integration*, section Resets, derives. A load in the
+core that meets the core reset is dropped and taken again after it.
 
 When both domains are in reset together, the request is cleared at the first
 hclk edge at which both synchronized resets are asserted. If both pins stay
