@@ -730,7 +730,7 @@ signoff-result:
 BASE_HASHES := eco/base-1.0.sha256
 
 $(BUILD_DIR)/final/base.ok: $(FINAL_DEF) $(FINAL_GDS) $(BASE_HASHES)
-	@cd $(BUILD_DIR)/final && sed 's|  .*/|  |' $(CURDIR)/$(BASE_HASHES) | sha256sum --strict -c - | sed 's/^/base 1.0: /'
+	@set -o pipefail; cd $(BUILD_DIR)/final && sed 's|  .*/|  |' $(CURDIR)/$(BASE_HASHES) | sha256sum --strict -c - | sed 's/^/base 1.0: /'
 	@touch $@
 
 .PHONY: base check-base rev1.1-sources rev1.1-synth
@@ -859,7 +859,7 @@ test-eco-splice: $(ECO_ROUTED)
 ECO_HASHES := eco/rev1.1/layout.sha256
 
 $(ECO_DIR)/rev1.1.ok: $(ECO_DEF) $(ECO_GDS) $(ECO_HASHES)
-	@cd $(ECO_DIR) && sed 's|  .*/|  |' $(CURDIR)/$(ECO_HASHES) | sha256sum --strict -c - | sed 's/^/eco 1.1: /'
+	@set -o pipefail; cd $(ECO_DIR) && sed 's|  .*/|  |' $(CURDIR)/$(ECO_HASHES) | sha256sum --strict -c - | sed 's/^/eco 1.1: /'
 	@touch $@
 
 eco: $(ECO_DB) $(ECO_GDS) check-eco-layout $(ECO_DIR)/rev1.1.ok
@@ -992,7 +992,7 @@ REV111_HASHES := eco/rev1.1.1/layout.sha256
 
 rev1.1.1-layout: $(REV11_SOURCES)
 	$(REV111_MAKE) place gds
-	@cd $(REV111_DIR)/final && sed 's|  .*/|  |' $(CURDIR)/$(REV111_HASHES) | sha256sum --strict -c - | sed 's/^/release 1.1.1: /'
+	@set -o pipefail; cd $(REV111_DIR)/final && sed 's|  .*/|  |' $(CURDIR)/$(REV111_HASHES) | sha256sum --strict -c - | sed 's/^/release 1.1.1: /'
 
 # Release 2.0: the 1.25 GHz grade
 # The 2.0 sources are the 1.1 sources with the patches of eco/rev2.0 applied to a copy, and they are timed under the
@@ -1033,7 +1033,7 @@ REV20_HASHES := eco/rev2.0/layout.sha256
 
 rev2.0-layout: $(REV20_SOURCES)
 	$(REV20_MAKE) place gds
-	@cd $(REV20_DIR)/final && sed 's|  .*/|  |' $(CURDIR)/$(REV20_HASHES) | sha256sum --strict -c - | sed 's/^/release 2.0: /'
+	@set -o pipefail; cd $(REV20_DIR)/final && sed 's|  .*/|  |' $(CURDIR)/$(REV20_HASHES) | sha256sum --strict -c - | sed 's/^/release 2.0: /'
 
 rev2.0-cts: $(REV20_SOURCES)
 	$(REV20_MAKE) cts
@@ -1097,7 +1097,7 @@ REV21_HASHES := eco/rev2.1/layout.sha256
 rev2.1-eco: $(REV21_SOURCES)
 	$(REV21_ECO) eco-layout
 	$(MAKE) --no-print-directory $(REV21_DIR)/layout/scan_chains.txt
-	@cd $(REV21_DIR)/layout && sed 's|  .*/|  |' $(CURDIR)/$(REV21_HASHES) | sha256sum --strict -c - | sed 's/^/release 2.1: /'
+	@set -o pipefail; cd $(REV21_DIR)/layout && sed 's|  .*/|  |' $(CURDIR)/$(REV21_HASHES) | sha256sum --strict -c - | sed 's/^/release 2.1: /'
 
 # Chain record of the ECO layout: the 2.0 record with each chain that took a flop one longer
 $(REV21_DIR)/layout/scan_chains.txt: $(REV21_DIR)/layout/edited.def scripts/eco_chains.py scripts/scan_wire.py
