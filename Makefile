@@ -224,7 +224,7 @@ ci: model rev2.1-sources rev2.0-sources rev1.1-sources
 	$(MAKE) test-bench-seeds test-seed-sweep test-reset-grid latest-time test-latest-time
 	signoff run signoff/$(TOP)-2.1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-2.1
 	signoff run signoff/$(TOP)-2.0.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-2.0
-	signoff run signoff/$(TOP)-1.1.1.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1.1
+	signoff run signoff/$(TOP)-1.1.1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1.1
 	signoff run signoff/$(TOP)-1.1.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1
 	signoff run signoff/$(TOP).toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.0
 
