@@ -17,14 +17,16 @@ SIGNOFF_FLAGS ?=
 # Folder of the whole sign-off runs, one folder for each release
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 
-# Release that the own checks, views and sign-off read: 1.1.1, the new layout of the 1.1 RTL, 1.1, the ECO layout,
-# 2.0, the 1.25 GHz grade,
-# 2.1, the ECO of 2.0 that takes any reset order, or 1.0, the base layout
-RELEASE ?= 1.1.1
+# Release that the own checks, views and sign-off read: 1.2 and 2.2, the hand-offs of the 1.0 GHz and 1.25 GHz
+# grades, or an earlier release: 1.1.1, the new layout of the 1.1 RTL, 1.1, the ECO layout, 2.0, the first 1.25 GHz
+# layout, 2.1, the ECO of 2.0 that takes any reset order, or 1.0, the base layout
+RELEASE ?= 1.2
 REV11_DIR := $(BUILD_DIR)/rev1.1
 REV111_DIR := $(BUILD_DIR)/rev1.1.1
+REV12_DIR := $(BUILD_DIR)/rev1.2
 REV20_DIR := $(BUILD_DIR)/rev2.0
 REV21_DIR := $(BUILD_DIR)/rev2.1
+REV22_DIR := $(BUILD_DIR)/rev2.2
 RELEASE_BUILD := $(BUILD_DIR)
 ifeq ($(RELEASE),1.0)
 RELEASE_DIR := $(BUILD_DIR)/final
@@ -66,8 +68,26 @@ RELEASE_SIGNOFF := $(SIGNOFF_OUT)/full-2.1
 RELEASE_SYNTH := rev2.1-synth rev2.1-eco
 FUNC_SDC := constraints/func-2.0.sdc
 SHIFT_SDC := constraints/shift-2.0.sdc
+else ifeq ($(RELEASE),1.2)
+RELEASE_BUILD := $(REV12_DIR)
+RELEASE_DIR := $(REV12_DIR)/final
+RELEASE_CONFIG := signoff/$(TOP)-1.2.toml
+RELEASE_VIEWS := $(REV12_DIR)/views
+RELEASE_SIGNOFF := $(SIGNOFF_OUT)/full-1.2
+# The frozen check compares the 1.2 layout with the 1.1.1 layout, which is rebuilt and checked first.
+RELEASE_SYNTH := rev1.1.1-layout rev1.2-layout
+else ifeq ($(RELEASE),2.2)
+RELEASE_BUILD := $(REV22_DIR)
+RELEASE_DIR := $(REV22_DIR)/final
+RELEASE_CONFIG := signoff/$(TOP)-2.2.toml
+RELEASE_VIEWS := $(REV22_DIR)/views
+RELEASE_SIGNOFF := $(SIGNOFF_OUT)/full-2.2
+# The frozen check compares the 2.2 layout with the 2.0 layout, whose pins 2.1 kept.
+RELEASE_SYNTH := rev2.0-layout rev2.2-layout
+FUNC_SDC := constraints/func-2.0.sdc
+SHIFT_SDC := constraints/shift-2.0.sdc
 else
-$(error RELEASE must be 1.0, 1.1, 1.1.1, 2.0 or 2.1)
+$(error RELEASE must be 1.0, 1.1, 1.1.1, 1.2, 2.0, 2.1 or 2.2)
 endif
 RELEASE_BASE ?= $(RELEASE_BUILD)
 RELEASE_DB := $(RELEASE_DIR)/$(TOP).odb
@@ -188,7 +208,7 @@ picture: $(BUILD_DIR)/place/placed.png
 # Floorplan and scan targets
 CHECK_DEF ?= $(PLACED_DEF)
 # Release 2.0 reads its own settings on top of those of 1.0 and 1.1.1.
-CHECK_SETTINGS := flow/settings.tcl $(if $(filter 2.0 2.1,$(LAYOUT_RELEASE) $(RELEASE)),flow/settings-1.1.1.tcl flow/settings-2.0.tcl)
+CHECK_SETTINGS := flow/settings.tcl $(if $(filter 2.0 2.1 2.2,$(LAYOUT_RELEASE) $(RELEASE)),flow/settings-1.1.1.tcl flow/settings-2.0.tcl)
 CHECK_VIEWS := --settings $(CHECK_SETTINGS) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # A later stage's DEF gives PLACED_CHECK=1, so that utilization is judged on the placed DEF.
@@ -212,25 +232,31 @@ test-check-log: $(GLOBAL_DB)
 	FUNC_SDC=$(FUNC_SDC) PNR_RUN="$(PNR_RUN)" LOG_CHECK="$(LOG_CHECK)" tests/check_log/unmatched_constraint.sh
 
 # Checks of every landing
-# The flow is that of the 1.0 base layout. The function checks run on the 1.1 sources, and the 1.0 bench on the 1.0 sources.
-ci: model rev2.1-sources rev2.0-sources rev1.1-sources
-	$(REV20_MAKE) ci-flow equivalence test-check-log
-	$(MAKE) rev2.0-place
-	$(REV20_MAKE) test-check-floorplan test-ir-placed CHECK_DEF=$(REV20_DIR)/place/global.def
-	$(REV20_MAKE) early EARLY_DEF=$(REV20_DIR)/place/placed.def EARLY_CONFIG=signoff/$(TOP)-2.0.toml
-	$(REV20_MAKE) test-unit-slack ENDPOINT_DB=$(REV20_DIR)/place/global.odb
-	$(MAKE) rev2.0-compare rev2.1-compare test-cfg-sync-window test-unit-compare test-mutant-cover test-search-inputs \
-	  COMPARE_SIMULATORS=fourstate
-	$(MAKE) test-bench-seeds test-seed-sweep test-reset-grid latest-time test-latest-time
-	signoff run signoff/$(TOP)-2.1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-2.1
-	signoff run signoff/$(TOP)-2.0.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-2.0
-	signoff run signoff/$(TOP)-1.1.1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1.1
-	signoff run signoff/$(TOP)-1.1.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.1
-	signoff run signoff/$(TOP).toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-1.0
+# The flow is that of the 2.2 layout, and the sign-off checks the function of both hand-offs, 1.2 and 2.2, in full.
+# Each sign-off part runs its testbench runs and mutants on CI_CORES jobs.
+CI_CORES ?= 12
+
+ci: model rev2.2-sources rev2.1-sources rev2.0-sources rev1.2-sources rev1.1-sources
+	$(REV22_MAKE) ci-flow equivalence test-check-log
+	$(MAKE) rev2.2-place
+	$(REV22_MAKE) test-check-floorplan test-ir-placed CHECK_DEF=$(REV22_DIR)/place/global.def
+	$(REV22_MAKE) early EARLY_DEF=$(REV22_DIR)/place/placed.def EARLY_CONFIG=signoff/$(TOP)-2.2.toml
+	$(REV22_MAKE) test-unit-slack ENDPOINT_DB=$(REV22_DIR)/place/global.odb
+	$(MAKE) rev2.0-compare rev2.1-compare rev2.2-compare test-rev2.2-compare test-cfg-sync-window test-unit-compare \
+	  test-mutant-cover test-search-inputs COMPARE_SIMULATORS=fourstate
+	$(MAKE) test-stream-stop test-bench-seeds test-seed-sweep test-reset-grid latest-time test-latest-time
+	signoff run signoff/$(TOP)-2.2.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD_DIR)/signoff/ci-2.2
+	signoff run signoff/$(TOP)-1.2.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD_DIR)/signoff/ci-1.2
+	signoff run signoff/$(TOP)-1.1.1.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD_DIR)/signoff/ci-1.1.1
+	signoff run signoff/$(TOP)-2.1.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD_DIR)/signoff/ci-2.1
+	signoff run signoff/$(TOP)-2.0.toml --only lock,design -j $(CI_CORES) --out $(BUILD_DIR)/signoff/ci-2.0
+	signoff run signoff/$(TOP)-1.1.toml --only lock,design -j $(CI_CORES) --out $(BUILD_DIR)/signoff/ci-1.1
+	signoff run signoff/$(TOP).toml --only lock,design -j $(CI_CORES) --out $(BUILD_DIR)/signoff/ci-1.0
 
 # Reference model checks
 model:
 	python3 model/run_checks.py
+	python3 model/run_checks.py --whole-entries | grep "^catch-up hand-over: FAIL"
 
 # Equivalence of the last CI netlist with the RTL
 equivalence: $(GLOBAL_DB)
@@ -279,8 +305,8 @@ test-check-slvt: $(OWN_DEF)
 	tests/check_slvt/all_slvt.sh $(OWN_DEF) $(OWN_LEFS)
 
 OWN_NETLIST ?= $(RELEASE_NETLIST)
-# Release 1.1.1 orders the chains again after the clock tree, and the 2.1 ECO puts two flops in them.
-SCAN_CHAINS ?= $(if $(filter 2.1,$(RELEASE)),$(REV21_DIR)/layout/scan_chains.txt,$(if $(filter 1.1.1 2.0,$(RELEASE)),$(RELEASE_BUILD)/cts/scan_chains.txt,$(BUILD_DIR)/place/scan_chains.txt))
+# The layouts from 1.1.1 on order the chains again after the clock tree, and the 2.1 ECO puts two flops in them.
+SCAN_CHAINS ?= $(if $(filter 2.1,$(RELEASE)),$(REV21_DIR)/layout/scan_chains.txt,$(if $(filter 1.1.1 1.2 2.0 2.2,$(RELEASE)),$(RELEASE_BUILD)/cts/scan_chains.txt,$(BUILD_DIR)/place/scan_chains.txt))
 SIM_MODELS := --cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models tb/fakeram_256x128.sv tb/fakeram_256x64.sv
 
 .PHONY: check-scan-shift test-check-scan-shift
@@ -325,7 +351,7 @@ REPORT_DIR := $(RELEASE_BUILD)/reports
 REPORT_INPUTS = REPORT_DB=$(REPORT_DB) SIGNOFF_RUN=$(SIGNOFF_RUN)
 RUN_NAMES = --build $(RELEASE_BUILD) --signoff-run $(SIGNOFF_RUN) --def $(RELEASE_DEF)
 # Each grade's offset table is a hand-off file of its own.
-OFFSET_TABLE ?= $(if $(filter 2.0 2.1,$(RELEASE)),doc/clock_offsets_$(RELEASE).rst,doc/clock_offsets.rst)
+OFFSET_TABLE ?= $(if $(filter 1.2 2.0 2.1 2.2,$(RELEASE)),doc/clock_offsets_$(RELEASE).rst,doc/clock_offsets.rst)
 
 .PHONY: offsets test-offsets hold-classes test-hold-classes shift-spread test-shift-spread
 
@@ -387,11 +413,11 @@ test-shift-spread:
 CHAIN_DIR := $(RELEASE_BUILD)/chain_links
 # For 1.1.1 the database before the repairs is the reordered tree, since the chain list is the reordered one.
 # Release 2.1 has the tree of 2.0, in which the two flops that its ECO linked are still unchained spares.
-CHAIN_TREE_DB ?= $(if $(filter 1.1.1 2.0 2.1,$(RELEASE)),$(RELEASE_BASE)/cts/reordered.odb,$(TREE_DB))
+CHAIN_TREE_DB ?= $(if $(filter 1.1.1 1.2 2.0 2.1 2.2,$(RELEASE)),$(RELEASE_BASE)/cts/reordered.odb,$(TREE_DB))
 CHAIN_TREE_CHAINS ?= $(if $(filter 2.1,$(RELEASE)),$(RELEASE_BASE)/cts/scan_chains.txt,$(SCAN_CHAINS))
 CHAIN_FINAL_DB ?= $(RELEASE_DB)
 # The hold margins of flow/settings-1.1.1.tcl, which the summary sets against the optimism of each estimate
-CHAIN_MARGINS ?= $(if $(filter 1.1.1 2.0 2.1,$(RELEASE)),--margins 10 10 7)
+CHAIN_MARGINS ?= $(if $(filter 1.1.1 1.2 2.0 2.1 2.2,$(RELEASE)),--margins 10 10 7)
 CHAIN_SPEF ?= $(SIGNOFF_RUN)/parasitics/FF.spef
 CHAIN_SESSIONS := tree_estimate_func tree_estimate_shift \
   $(foreach wires,spef estimate global extract,$(foreach mode,func shift,final_$(wires)_$(mode)))
@@ -420,9 +446,9 @@ test-chain-links:
 	PNR_RUN="$(PNR_RUN)" REPORT_DB=$(CHAIN_TREE_DB) TREE_CHAINS=$(CHAIN_TREE_CHAINS) \
 	  tests/chain_links/bad_tables.sh $(CHAIN_DIR) $(SCAN_CHAINS) $(HOLD_RECORDS)
 
-# Rules of the reordered chains of release 1.1.1
-CHAIN_ORDER := $(if $(filter 2.0,$(RELEASE)),$(REV20_DIR),$(REV111_DIR))/cts/scan_order.txt
-CHAIN_RULES := $(if $(filter 2.0,$(RELEASE)),$(REV20_DIR),$(REV111_DIR))/cts/scan_rules.txt
+# Rules of the reordered chains of the layouts from 1.1.1 on
+CHAIN_ORDER := $(if $(filter 1.2 2.0 2.2,$(RELEASE)),$(RELEASE_BUILD),$(REV111_DIR))/cts/scan_order.txt
+CHAIN_RULES := $(if $(filter 1.2 2.0 2.2,$(RELEASE)),$(RELEASE_BUILD),$(REV111_DIR))/cts/scan_rules.txt
 .PHONY: check-chain-order test-check-chain-order
 
 check-chain-order: $(CHAIN_ORDER)
@@ -699,9 +725,9 @@ signoff-release: $(RELEASE_SYNTH) $(RELEASE_GDS) $(VIEWS)
 	  exit $$status
 
 # Sign-off of every current hand-off, or of one release when RELEASE is given
-# Release 1.1.1 first rebuilds 1.0 and 1.1 and checks their layouts byte for byte, and its own as released.
-# Release 2.1 first rebuilds 2.0, checks it byte for byte, and then its own ECO layout as released.
-SIGNOFF_RELEASES := 1.1.1 2.1
+# Release 1.2 first rebuilds 1.1.1, whose pins it keeps, and 2.2 first rebuilds 2.0; each checks both layouts
+# byte for byte. The ECO layouts of 1.1 and 2.1 are built only for their own sign-off.
+SIGNOFF_RELEASES := 1.2 2.2
 .PHONY: signoff
 
 ifeq ($(origin RELEASE),file)
@@ -922,7 +948,7 @@ ARRIVALS_DB ?= $(RELEASE_DB)
 ARRIVALS_SIGNOFF ?= $(RELEASE_SIGNOFF)
 RELEASE_A ?= 1.1
 RELEASE_B ?= 1.1.1
-release_views = $(or $(if $(filter 1.1,$(1)),$(REV11_DIR)),$(if $(filter 1.1.1,$(1)),$(REV111_DIR)),$(if $(filter 2.0,$(1)),$(REV20_DIR)),$(if $(filter 2.1,$(1)),$(REV21_DIR)),no-views-of-$(1))/views
+release_views = $(or $(if $(filter 1.1,$(1)),$(REV11_DIR)),$(if $(filter 1.1.1,$(1)),$(REV111_DIR)),$(if $(filter 1.2,$(1)),$(REV12_DIR)),$(if $(filter 2.0,$(1)),$(REV20_DIR)),$(if $(filter 2.1,$(1)),$(REV21_DIR)),$(if $(filter 2.2,$(1)),$(REV22_DIR)),no-views-of-$(1))/views
 VIEWS_A ?= $(call release_views,$(RELEASE_A))
 VIEWS_B ?= $(call release_views,$(RELEASE_B))
 ARRIVAL_TOLERANCE ?= 15
@@ -1111,6 +1137,103 @@ rev2.1-equivalence: $(REV21_SOURCES)
 
 rev2.1-eco-edit: $(REV21_SOURCES)
 	$(REV21_ECO) $(REV21_DIR)/layout/edited.def
+
+# Releases 1.2 and 2.2: the catch-up scan hands over at an odd write point
+# The 1.2 sources are the 1.1 sources and the 2.2 sources the 2.1 sources, each with the patches of its own folder
+# applied to a copy. Both are laid out anew, 1.2 by the 1.1.1 flow and 2.2 by the 2.0 flow.
+REV12_PATCHES := $(REV11_PATCHES) $(sort $(wildcard eco/rev1.2/*.patch))
+REV12_SOURCES := $(REV12_DIR)/src/applied
+REV12_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV12_DIR) DESIGN_JSON=eco/rev1.2/design.json LAYOUT_RELEASE=1.1.1
+REV22_PATCHES := $(REV21_PATCHES) $(sort $(wildcard eco/rev2.2/*.patch))
+REV22_SOURCES := $(REV22_DIR)/src/applied
+REV22_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV22_DIR) DESIGN_JSON=eco/rev2.2/design.json LAYOUT_RELEASE=2.0 \
+  FUNC_SDC=$(FUNC_SDC_20) SHIFT_SDC=$(SHIFT_SDC_20) SYNTH_DONT_USE="$(REV20_SYNTH_DONT_USE)"
+
+.PHONY: rev1.2-sources rev1.2-synth rev1.2-place rev1.2-layout rev2.2-sources rev2.2-synth rev2.2-place rev2.2-layout
+
+$(REV12_DIR)/src/inputs.sig: FORCE
+	$(call signature,$(wildcard rtl/*.sv tb/*.sv) $(REV12_PATCHES))
+
+$(REV12_SOURCES): $(REV12_DIR)/src/inputs.sig
+	rm -rf $(REV12_DIR)/src/rtl $(REV12_DIR)/src/tb
+	cp -r rtl tb $(REV12_DIR)/src/
+	@for patch in $(REV12_PATCHES); do echo "rev1.2: applying $$patch"; patch -p1 -s -d $(REV12_DIR)/src < $$patch || exit 1; done
+	touch $@
+
+$(REV22_DIR)/src/inputs.sig: FORCE
+	$(call signature,$(wildcard rtl/*.sv tb/*.sv) $(REV22_PATCHES))
+
+$(REV22_SOURCES): $(REV22_DIR)/src/inputs.sig
+	rm -rf $(REV22_DIR)/src/rtl $(REV22_DIR)/src/tb
+	cp -r rtl tb $(REV22_DIR)/src/
+	@for patch in $(REV22_PATCHES); do echo "rev2.2: applying $$patch"; patch -p1 -s -d $(REV22_DIR)/src < $$patch || exit 1; done
+	touch $@
+
+rev1.2-sources: $(REV12_SOURCES)
+
+rev2.2-sources: $(REV22_SOURCES)
+
+rev1.2-synth: $(REV12_SOURCES)
+	$(REV12_MAKE) synth
+
+rev2.2-synth: $(REV22_SOURCES)
+	$(REV22_MAKE) synth
+
+rev1.2-place: $(REV12_SOURCES)
+	$(REV12_MAKE) place check-floorplan
+
+rev2.2-place: $(REV22_SOURCES)
+	$(REV22_MAKE) place check-floorplan ir-placed
+	$(MAKE) --no-print-directory endpoint-slack ENDPOINT_DB=$(REV22_DIR)/place/placed.odb ENDPOINT_SDC=$(FUNC_SDC_20)
+
+# The final DEF and GDS must be byte for byte those that each release's sign-off judged.
+REV12_HASHES := eco/rev1.2/layout.sha256
+REV22_HASHES := eco/rev2.2/layout.sha256
+
+rev1.2-layout: $(REV12_SOURCES)
+	$(REV12_MAKE) place gds
+	@set -o pipefail; cd $(REV12_DIR)/final && sed 's|  .*/|  |' $(CURDIR)/$(REV12_HASHES) | sha256sum --strict -c - | sed 's/^/release 1.2: /'
+
+rev2.2-layout: $(REV22_SOURCES)
+	$(REV22_MAKE) place gds
+	@set -o pipefail; cd $(REV22_DIR)/final && sed 's|  .*/|  |' $(CURDIR)/$(REV22_HASHES) | sha256sum --strict -c - | sed 's/^/release 2.2: /'
+
+# The search of 2.2 against that of 1.2, cycle by cycle, in every run of the 1.2 testbench
+# Both hold a half take back in the cycle after a load, so the two grades search alike.
+.PHONY: rev2.2-compare test-rev2.2-compare
+
+rev2.2-compare: $(REV12_SOURCES) $(REV22_SOURCES)
+	@mkdir -p $(COMPARE_DIR)
+	@python3 -u scripts/unit_compare.py --design eco/rev1.2/design.json --reference $(REV12_DIR)/src \
+	  --candidate $(REV22_DIR)/src --instance u_search $(COMPARE_OPTIONS_u_search) --simulators $(COMPARE_SIMULATORS) \
+	  --work $(COMPARE_DIR)/rev2.2_u_search > $(COMPARE_DIR)/rev2.2_u_search.log 2>&1 \
+	  || { grep "mismatch\|FAIL\|port " $(COMPARE_DIR)/rev2.2_u_search.log | head -20; exit 1; }
+	@grep "^unit compare: \(expected\|delayed\|excluded\)\|runs, \|^unit compare: PASS" $(COMPARE_DIR)/rev2.2_u_search.log
+
+# The 2.1 search, which waits at an odd write point, must differ from the 1.2 search
+test-rev2.2-compare: $(REV12_SOURCES) $(REV21_SOURCES)
+	@mkdir -p $(COMPARE_DIR)
+	! python3 -u scripts/unit_compare.py --design eco/rev1.2/design.json --reference $(REV12_DIR)/src \
+	  --candidate $(REV21_DIR)/src --instance u_search $(COMPARE_OPTIONS_u_search) --simulators $(COMPARE_SIMULATORS) \
+	  --work $(COMPARE_DIR)/rev2.1_u_search > $(COMPARE_DIR)/rev2.1_u_search.log 2>&1
+	@grep "^unit compare: FAIL" $(COMPARE_DIR)/rev2.1_u_search.log
+
+# Stream held still at an odd write point: 1.1.1 and 2.1 fail the run, 1.2 and 2.2 pass it
+STREAM_STOP := tests/stream_stop/odd_write_point.sh
+STREAM_STOP_OUT := $(BUILD_DIR)/stream_stop
+.PHONY: test-stream-stop test-stream-stop-verilator
+
+test-stream-stop: $(REV11_SOURCES) $(REV21_SOURCES) $(REV12_SOURCES) $(REV22_SOURCES)
+	$(STREAM_STOP) eco/rev1.1.1/design.json $(REV11_DIR)/src fourstate fail $(STREAM_STOP_OUT)/1.1.1-fourstate
+	$(STREAM_STOP) eco/rev2.1/design.json $(REV21_DIR)/src fourstate fail $(STREAM_STOP_OUT)/2.1-fourstate
+	$(STREAM_STOP) eco/rev1.2/design.json $(REV12_DIR)/src fourstate pass $(STREAM_STOP_OUT)/1.2-fourstate
+	$(STREAM_STOP) eco/rev2.2/design.json $(REV22_DIR)/src fourstate pass $(STREAM_STOP_OUT)/2.2-fourstate
+
+test-stream-stop-verilator: $(REV11_SOURCES) $(REV21_SOURCES) $(REV12_SOURCES) $(REV22_SOURCES)
+	$(STREAM_STOP) eco/rev1.1.1/design.json $(REV11_DIR)/src verilator fail $(STREAM_STOP_OUT)/1.1.1-verilator
+	$(STREAM_STOP) eco/rev2.1/design.json $(REV21_DIR)/src verilator fail $(STREAM_STOP_OUT)/2.1-verilator
+	$(STREAM_STOP) eco/rev1.2/design.json $(REV12_DIR)/src verilator pass $(STREAM_STOP_OUT)/1.2-verilator
+	$(STREAM_STOP) eco/rev2.2/design.json $(REV22_DIR)/src verilator pass $(STREAM_STOP_OUT)/2.2-verilator
 
 # Power-up reset-order grid, one random-start simulation per point, judged by the 2.1 load rule
 RESET_GRID_DESIGN ?= eco/rev2.1/design.json

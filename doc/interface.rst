@@ -360,7 +360,7 @@ Register map
    * - 0x01C
      - REVISION
      - RO
-     - 0x0000_0101
+     - see Revisions
      - block revision (from release 1.1)
 
 .. list-table:: Fields
@@ -491,9 +491,24 @@ ERROR response as release 1.0.
        later than in 1.1 (*Drava-TRG integration*, section Release 2.0, the
        1.25 GHz grade). Ports, registers, responses and the event word are
        those of 1.1.
+   * - 2.1
+     - OKAY, 0x0000_0201
+     - 2.0 with a configuration crossing that takes the two reset pins in any
+       order (*Drava-TRG integration*, section Release 2.1 resets).
+   * - 1.2
+     - OKAY, 0x0000_0102
+     - 1.1 with the catch-up scan searching every complete block while the
+       sample stream stops in the second block of an extrema entry
+       (*Drava-TRG specification*, section Catch-up scan).
+   * - 2.2
+     - OKAY, 0x0000_0202
+     - 2.1 with the catch-up change of 1.2.
 
 Release 1.1 was made by a change in the metal layers only, on the layout of
 release 1.0, so both releases have the same outline, pins and abstract.
+Release 1.1.1 is a new layout of the 1.1 RTL and reads 0x0000_0101 as 1.1
+does. Releases 1.2 and 2.2 are new layouts with the pins and outline of 1.1.1
+and 2.0.
 
 Resets at the ports
 ===================

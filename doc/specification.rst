@@ -255,11 +255,17 @@ a catch-up candidate is never lost for lack of room. The scan starts at most
 memory of 1,024. While samples stream, the scan gains up to 1.5 blocks per
 cycle on the write point.
 
-The scan ends by taking the entry that the extrema writer still holds in its
-register, and the live search starts at the first block after that entry. No
-block is skipped or tested twice at the hand-over. Within a run every event
-with the catch-up flag comes before every event without it. With the sample
-stream held still, the hand-over block is W.
+The scan ends at the write point W, and the live search starts at W. The last
+entry that the scan takes whole is the one that the extrema writer still holds
+in its register. When W is odd, block W - 1 is complete but the writer
+registers its entry only with block W, so the scan tests block W - 1 alone,
+from the ingest's block register and with the catch-up flag, in a cycle in
+which no block ends. A bundle that arrives while the live search stands at
+that odd block takes effect after it, as at every odd block. No block is
+skipped or tested twice at the hand-over. Within a run every event with the
+catch-up flag comes before every event without it. With the sample stream held
+still at W, the scan searches every block below W, and the live search starts
+at W.
 
 Resume distance
 ---------------
@@ -1305,6 +1311,32 @@ worst phases. BUSY stays 1 until then. STATUS keeps its meaning: with
 CORE_READY = 0, BUSY = 1 means that the bundle will load after CORE_READY
 returns and BUSY = 0 that the core comes out with the reset configuration,
 unless a bus reset follows or the COMMIT fell in the window above.
+
+Releases 1.2 and 2.2
+====================
+
+Releases 1.2 and 2.2 are releases 1.1 and 2.1 with one change in the search
+(section Catch-up scan). In the earlier releases the scan took whole extrema
+entries only, and an entry is complete only when its second block is. With
+the sample stream stopped in the second block of an entry, the first block
+was complete but waited for the stream to go on, so its event stayed in the
+block until then, and the live events after it waited behind it. Releases 1.2
+and 2.2 test that block alone from the ingest's block register, so the scan
+searches every complete block while the stream stands still, and the live
+search starts at the block being written.
+
+The change costs no cycle of latency and no catch-up rate, since it acts only
+where the scan would otherwise wait. A bundle that arrives in that hand-over
+waits for the live search to take the odd block, as at every odd block, so
+no block is taken twice. In release 2.2 the arming limits follow the
+configuration one cycle late, so the block is never tested in the first
+cycle after a load.
+
+REVISION reads 0x0000_0102 in 1.2 and 0x0000_0202 in 2.2. Both are new
+layouts: 1.2 by the flow and settings of 1.1.1, with its pins, pin order and
+outline, and 2.2 by those of 2.0, with the pins, pin order and outline that
+2.0 and 2.1 share. The scan chains are ordered again, so the chip's test
+patterns must be generated from each release's own chain list.
 
 References
 ==========

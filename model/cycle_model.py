@@ -154,7 +154,7 @@ def pair_of_word(word):
 def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_idle=False,
              live_edges=True, run_cycles=2000, result_delay=RESULT_DELAY,
              reorder_depth=REORDER_DEPTH, credit_cap=CREDIT_CAP, search_delay=SEARCH_DELAY,
-             read_stages=READ_STAGES, write_stages=WRITE_STAGES):
+             read_stages=READ_STAGES, write_stages=WRITE_STAGES, half_entries=True):
     """Catch-up scan over a record with one crossing in every block.
 
     With `streaming` a word arrives in every cycle, so the write point moves
@@ -170,6 +170,8 @@ def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_i
     no word comes, as the ring did when it wrote two cycles after the input
     register. A `credit_cap` of None bounds grants by the retire pointer of
     the cycle before instead of the credit.
+    Without `half_entries` the scan takes whole entries only, and a stopped
+    stream at an odd write point leaves the block below it unsearched.
     """
     next_word = 2 * written_blocks
     scan_block = max(0, written_blocks - CATCHUP_SPAN) & ~1
@@ -269,13 +271,32 @@ def run_scan(engines, holdoff=0, streaming=False, written_blocks=1040, exclude_i
             arriving.remove(entry)
         pending = len(queue) + sum(len(entries) for _, entries in arriving)
 
-        # scan one entry of two blocks when the queue has room
+        # end the scan at the write point
         write_point = next_word // 2
-        if scanning and scan_block + 2 > write_point:
+        if scanning and scan_block >= write_point:
             scanning = False
             live_block = scan_block
             scan_end_cycle = cycle
-        if scanning and pending + 2 <= QUEUE_DEPTH:
+
+        # test the first block of the last entry alone while its second block is incomplete and not ending
+        block_ending = streaming and next_word % 2 == 1
+        if not half_entries and scanning and scan_block + 1 == write_point:
+            scanning = False
+            live_block = scan_block
+            scan_end_cycle = cycle
+        if scanning and scan_block + 1 == write_point and not block_ending and pending + 2 <= QUEUE_DEPTH:
+            if live_edges or scan_block < written_blocks:
+                block_of[next_seq] = scan_block
+                arriving.append((cycle + search_delay, [(next_seq, scan_block)]))
+                next_seq += 1
+            scan_block += 1
+            scanning = False
+            live_block = scan_block
+            scan_end_cycle = cycle
+            progress = True
+
+        # scan one entry of two blocks when the queue has room
+        if scanning and scan_block + 2 <= write_point and pending + 2 <= QUEUE_DEPTH:
             entries = []
             for block in (scan_block, scan_block + 1):
                 if block >= written_blocks and not live_edges:

@@ -130,6 +130,22 @@ def check_throughput(result_delay, reorder_depth, exclude_idle, credit_cap, log)
     return ok
 
 
+def check_handover(half_entries, log):
+    ok = True
+
+    # stop the stream at every phase of an entry, near and far from the start
+    log("  written  first  searched  expected")
+    for written in (1, 2, 3, 4, 267, 268, 1040, 1041, 1042, 1043):
+        first = max(0, written - cycle_model.CATCHUP_SPAN) & ~1
+        result = cycle_model.run_scan(2, streaming=False, written_blocks=written, live_edges=False,
+                                      half_entries=half_entries)
+        log(f"  {written:7d}  {first:5d}  {result.scan_crossings:8d}  {written - first:8d}")
+        if result.deadlock or result.scan_crossings != written - first:
+            log(f"  a scan stopped at {written} blocks must search every block from {first} below it")
+            ok = False
+    return ok
+
+
 def scan_rate(depths, engines, streaming, options):
     credit_cap = options["credit_cap"](depths.result)
     return cycle_model.run_scan(engines, streaming=streaming, live_edges=False,
@@ -290,6 +306,8 @@ def main():
                              f" (default {cycle_model.DEPTHS_2_0.text()})")
     parser.add_argument("--no-write-exclusion", action="store_true",
                         help="let the latency model grant the pair being written, to see the wait check fail")
+    parser.add_argument("--whole-entries", action="store_true",
+                        help="let the scan take whole extrema entries only, to see the hand-over check fail")
     parser.add_argument("--revision-value", type=lambda text: int(text, 0), default=register_map.REVISION_VALUE,
                         help="REVISION value that the 1.1 read must return, to see the map check fail")
     arguments = parser.parse_args()
@@ -321,6 +339,7 @@ def main():
         ("register map", lambda: check_register_map(arguments.revision_value, print)),
         ("arbiter and reorder", lambda: check_throughput(arguments.result_delay, arguments.reorder_bound,
                                                          arguments.idle_exclusion, credit_cap, print)),
+        ("catch-up hand-over", lambda: check_handover(not arguments.whole_entries, print)),
         ("pipeline depths", lambda: check_depths(built, arguments.depths, not arguments.no_write_exclusion,
                                                  options, print)),
     ]

@@ -3107,6 +3107,207 @@ module drava_trg_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Stream held still at the write point
+  // ------------------------------------------------------------------
+
+  localparam int STOP_CEILING = 4000;
+  localparam int DRAIN_LIMIT = 56;
+
+  int stop_parts = 0;
+  int stop_failed_parts = 0;
+
+  // Fill the stimulus with blocks of 20 up to a random sample and 180 from there on
+  function automatic void stop_stimulus(int words);
+    int first_high;
+    first_high = 1;
+    for (int w = 0; w < words; w++) begin
+      if (w % 2 == 0) begin
+        first_high = core_range(1, 31);
+      end
+      case_stim[w] = '0;
+      case_stim[w][128] = 1'b1;
+      for (int k = 0; k < 16; k++) begin
+        case_stim[w][8*k +: 8] = (16 * (w % 2) + k < first_high) ? 8'd20 : 8'd180;
+      end
+    end
+  endfunction
+
+  // Cycles from BUSY reading 0 to the last event of a scan over blocks 0 to W - 1
+  // The core has the bundle once BUSY reads 0 and, disarmed, loads it within a few
+  // cycles. The first event leaves within the 20-cycle latency limit, and at the minimum
+  // rate of 1,800 crossings per 1,000 cycles the other W - 1 follow within (W - 1) / 1.8
+  // cycles. The bound adds a quarter of the scan time and a second latency limit as margin.
+  function automatic int stop_bound(longint blocks);
+    int scan;
+    scan = int'((blocks * 1000 + RATE_MINIMUM - 1) / RATE_MINIMUM);
+    return scan + scan / 4 + 2 * LATENCY_LIMIT;
+  endfunction
+
+  // Match the events of reset e sent up to an edge with the machines, catch-up below W
+  function automatic bit stop_match(int e, bench_cfg_t cfg, longint blocks, longint scanned, int last_edge,
+                                    output int p_end);
+    bit flag;
+    model.sample.delete();
+    for (int k = epoch_word0[e]; k <= core_cycle; k++) begin
+      if (wire_valid[k]) begin
+        for (int s = 0; s < 16; s++) begin
+          model.sample.push_back(wire_data[k][8*s +: 8]);
+        end
+      end
+    end
+    p_end = epoch_first_obs[e];
+    while (p_end < obs_word.size() && obs_epoch[p_end] == e && obs_edge[p_end] <= last_edge) begin
+      p_end++;
+    end
+    flag = 1'b0;
+    return match_run(cfg, 0, blocks, epoch_first_obs[e], p_end, scanned, blocks, 1'b0, flag);
+  endfunction
+
+  // Stream a record, hold the stream still after some words and arm over it
+  // With resume set, a second COMMIT stops the scan early and resumes it, so
+  // that the resumed scan is the one that meets the write point. The stream
+  // then moves on by 40 blocks, which the live search must take from W on.
+  task automatic stop_part(int words, bit resume);
+    bench_cfg_t cfg;
+    string part;
+    string label;
+    longint blocks;
+    int errors;
+    int e;
+    int arm;
+    int last;
+    int deadline;
+    int p_end;
+    int late;
+    bit ok;
+
+    blocks = longint'(words / 2);
+    label = "4m";
+    if (words % 4 != 0) begin
+      label = $sformatf("4m + %0d", words % 4);
+    end
+    part = $sformatf("%0d words (%s), W = %0d", words, label, blocks);
+    if (resume) begin
+      part = {part, ", resumed"};
+    end
+    errors = error_count;
+    if (stop_parts > 0) begin
+      full_reset();
+    end
+    stop_parts++;
+    e = epoch_count - 1;
+    note({"stream stop: ", part});
+
+    // write the shadows while disarmed
+    cfg = make_cfg(1, 1, 0, 100, 3, 0);
+    bus_write_reg(REG_CTRL, 32'h0000_0003);
+    bus_write_reg(REG_LEVEL, 32'h0000_0364);
+    bus_write_reg(REG_HOLDOFF, 32'h0);
+
+    // stream the words with smp_valid high in every cycle, then hold it low
+    stop_stimulus(words + 80);
+    case_line = 0;
+    case_stop = words;
+    source = SRC_CASE;
+    while (case_line < case_stop) begin
+      @(negedge clk_core);
+    end
+    wait_core(8);
+    if (obs_word.size() != epoch_first_obs[e]) begin
+      fail($sformatf("stream stop %s: %0d events while disarmed", part, obs_word.size() - epoch_first_obs[e]));
+    end
+
+    // arm, and resume once if asked
+    commit_shadow();
+    arm = commit_cfg.size() - 1;
+    last = arm;
+    if (resume) begin
+      commit_shadow();
+      last = commit_cfg.size() - 1;
+      note($sformatf("stream stop %s: second COMMIT after %0d events", part, obs_cum[commit_done[last]] - epoch_first_obs[e]));
+      if (obs_cum[commit_idle[last]] - epoch_first_obs[e] >= blocks / 2) begin
+        fail($sformatf("stream stop %s: the second COMMIT came after %0d of %0d events, too late to resume the scan", part,
+                       obs_cum[commit_idle[last]] - epoch_first_obs[e], blocks));
+      end
+    end
+
+    // require every event below W by the deadline
+    // A resume adds the longest drain, because BUSY falls before the drain.
+    deadline = commit_idle[last] + stop_bound(blocks) + (resume ? DRAIN_LIMIT : 0);
+    while (core_cycle <= deadline + 1) begin
+      @(negedge clk_core);
+    end
+    ok = stop_match(e, cfg, blocks, blocks, deadline, p_end);
+    if (!ok) begin
+      fail($sformatf("stream stop %s: by edge %0d, %0d cycles after BUSY read 0: %s", part, deadline,
+                     deadline - commit_idle[last], match_note));
+    end else begin
+      note($sformatf("stream stop %s: %0d catch-up events, the last at edge %0d, BUSY read 0 at edge %0d, bound %0d cycles",
+                     part, p_end - epoch_first_obs[e], (p_end > epoch_first_obs[e]) ? obs_edge[p_end - 1] : -1,
+                     commit_idle[last], deadline - commit_idle[last]));
+    end
+
+    // keep the stream still and list what leaves later
+    if (ok) begin
+      wait_core(100);
+    end else begin
+      while (core_cycle <= commit_done[arm] + STOP_CEILING) begin
+        @(negedge clk_core);
+      end
+    end
+    late = 0;
+    for (int p = p_end; p < obs_word.size() && obs_epoch[p] == e; p++) begin
+      late++;
+      fail($sformatf("stream stop %s: event %h of block %0d left at edge %0d, %0d cycles after BUSY read 0", part,
+                     obs_word[p], block_low(p), obs_edge[p], obs_edge[p] - commit_idle[last]));
+    end
+    if (!ok && late == 0) begin
+      note($sformatf("stream stop %s: no further event up to %0d cycles after the COMMIT", part, STOP_CEILING));
+    end
+    if (epoch_words != words) begin
+      fail($sformatf("stream stop %s: the core took %0d words, the stream stopped after %0d", part, epoch_words, words));
+    end
+
+    // restart the stream and expect the blocks from W on as live events
+    case_stop = words + 80;
+    while (case_line < case_stop) begin
+      @(negedge clk_core);
+    end
+    wait_core(LIVE_BOUND + 40);
+    if (!stop_match(e, cfg, blocks + 40, blocks, core_cycle, p_end)) begin
+      fail($sformatf("stream stop %s: after the restart: %s", part, match_note));
+    end
+    for (int p = epoch_first_obs[e]; p < obs_word.size() && obs_epoch[p] == e; p++) begin
+      if (block_low(p) >= blocks && obs_word[p][BIT_CATCHUP]) begin
+        fail($sformatf("stream stop %s: event %h of block %0d, at or above W, has the catch-up flag", part, obs_word[p],
+                       block_low(p)));
+      end
+    end
+    source = SRC_IDLE;
+    check_counts_final();
+    if (error_count != errors) begin
+      stop_failed_parts++;
+    end
+    note($sformatf("stream stop %s: %s", part, error_count == errors ? "PASS" : "FAIL"));
+  endtask
+
+  // Arm over a stream held still at an odd write point, and the even controls
+  task automatic test_stream_stop();
+    loss_allowed = 1'b0;
+    watchdog_cycles = 50000;
+    power_up();
+    stop_part(1170, 1'b0);
+    stop_part(535, 1'b0);
+    stop_part(2, 1'b0);
+    stop_part(7, 1'b0);
+    stop_part(800, 1'b0);
+    stop_part(601, 1'b0);
+    stop_part(1802, 1'b1);
+    stop_part(1703, 1'b1);
+    note($sformatf("stream stop: %0d parts run, %0d failed", stop_parts, stop_failed_parts));
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -3147,6 +3348,7 @@ module drava_trg_tb;
       "reset_ahb": test_reset_ahb();
       "reset_domains": test_reset_domains();
       "reset_order": test_reset_order();
+      "stream_stop": test_stream_stop();
       "commit": test_commit();
       "rearm": test_rearm();
       "holdoff": test_holdoff();
