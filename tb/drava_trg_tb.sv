@@ -31,6 +31,9 @@ module drava_trg_tb;
 
   // run options
   string test_name = "workload";
+  string then_name = "";
+  bit then_given = 1'b0;
+  string run_name = "workload";
   int seed = 1;
   real core_period = 1.0;
   real hclk_half = 2.012;
@@ -40,6 +43,7 @@ module drava_trg_tb;
   bit check_trace = 1'b0;
   bit loss_allowed = 1'b0;
   int watchdog_cycles = 40000;
+  int watchdog_start = 0;
 
   // pins
   logic clk_core = 1'b0;
@@ -129,6 +133,7 @@ module drava_trg_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    then_given = $value$plusargs("then=%s", then_name);
     bus_trace = $test$plusargs("bus_trace");
     check_trace = $test$plusargs("check_trace");
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -222,6 +227,7 @@ module drava_trg_tb;
   realtime count_time[$];
   int count_value[$];
   bit count_is_loss[$];
+  bit count_loss_allowed[$];
 
   // shadow registers as the bench expects them
   bench_cfg_t shadow = RESET_CFG;
@@ -996,6 +1002,7 @@ module drava_trg_tb;
     count_time.push_back(bus_list[0].done_time);
     count_value.push_back(int'(value));
     count_is_loss.push_back(addr == REG_LOSS_COUNT);
+    count_loss_allowed.push_back(loss_allowed);
   endtask
 
   task automatic wait_core(int cycles);
@@ -1861,7 +1868,7 @@ module drava_trg_tb;
     for (int r = 0; r < count_time.size(); r++) begin
       value = count_value[r];
       if (count_is_loss[r]) begin
-        if (!loss_allowed && value != 0) begin
+        if (!count_loss_allowed[r] && value != 0) begin
           fail($sformatf("LOSS_COUNT read %0d in a run without losses", value));
         end
         continue;
@@ -1905,7 +1912,7 @@ module drava_trg_tb;
   // ------------------------------------------------------------------
 
   task automatic power_up();
-    note($sformatf("run %s, seed %0d", test_name, seed));
+    note($sformatf("run %s, seed %0d", run_name, seed));
     rst_core_n = 1'b0;
     rst_ahb_n = 1'b0;
     ahb_in_reset = 1'b1;
@@ -2919,7 +2926,7 @@ module drava_trg_tb;
 
   // Power up at the shortest pulse, rst_core_n released first
   task automatic order_power_up();
-    note($sformatf("run %s, seed %0d", test_name, seed));
+    note($sformatf("run %s, seed %0d", run_name, seed));
     order_core_fall.push_back(0);
     order_ahb_fall.push_back(0);
     ahb_in_reset = 1'b1;
@@ -3311,13 +3318,37 @@ module drava_trg_tb;
   // Main
   // ------------------------------------------------------------------
 
+  // Start a run by name, with its watchdog limit counted from now
+  task automatic run_test(string name);
+    run_name = name;
+    watchdog_start = core_cycle;
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reset_core": test_reset_core();
+      "reset_ahb": test_reset_ahb();
+      "reset_domains": test_reset_domains();
+      "reset_order": test_reset_order();
+      "stream_stop": test_stream_stop();
+      "commit": test_commit();
+      "rearm": test_rearm();
+      "holdoff": test_holdoff();
+      "both_edges": test_both_edges();
+      "commit_burst": test_commit_burst();
+      "levels": test_levels();
+      "ahb": test_ahb();
+      "random": test_random();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
   initial begin : watchdog
     read_options();
     wait (core_cycle > 10);
     forever begin
       @(negedge clk_core);
-      if (core_cycle > watchdog_cycles) begin
-        fail($sformatf("watchdog: run %s did not finish in %0d core cycles", test_name, watchdog_cycles));
+      if (core_cycle - watchdog_start > watchdog_cycles) begin
+        fail($sformatf("watchdog: run %s did not finish in %0d core cycles", run_name, watchdog_cycles));
         $display("BENCH FAIL watchdog");
         $finish;
       end
@@ -3341,24 +3372,24 @@ module drava_trg_tb;
       epoch_case_index[e] = -1;
     end
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "reset_core": test_reset_core();
-      "reset_ahb": test_reset_ahb();
-      "reset_domains": test_reset_domains();
-      "reset_order": test_reset_order();
-      "stream_stop": test_stream_stop();
-      "commit": test_commit();
-      "rearm": test_rearm();
-      "holdoff": test_holdoff();
-      "both_edges": test_both_edges();
-      "commit_burst": test_commit_burst();
-      "levels": test_levels();
-      "ahb": test_ahb();
-      "random": test_random();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    run_test(test_name);
+
+    // Reset both domains, so that the second run starts from its own power-up
+    if (then_given) begin
+      note($sformatf("both domains reset for the run %s", then_name));
+      source = SRC_IDLE;
+      @(negedge clk_core);
+      if (epoch_count > 0) begin
+        core_reset_assert_now();
+      end
+      @(negedge hclk);
+      ahb_reset_assert_now();
+      gen_words = 0;
+      gen_blocks = 0;
+      gen_samples = 0;
+      gen_ends_low = 1'b0;
+      run_test(then_name);
+    end
 
     // check every reset's events
     for (int e = 0; e < epoch_count; e++) begin
@@ -3375,12 +3406,17 @@ module drava_trg_tb;
     $finish;
   end
 
+  // Tell whether the run holds a test, first or second
+  function automatic bit runs_test(string name);
+    return test_name == name || (then_given && then_name == name);
+  endfunction
+
   // Print the bench figures
   function automatic void report_figures();
     int latency;
     int low;
     int high;
-    if (test_name == "workload") begin
+    if (runs_test("workload")) begin
       if (figure_rate < 0) begin
         fail("no catch-up events for the rate figure");
       end else begin
@@ -3390,7 +3426,7 @@ module drava_trg_tb;
         end
       end
     end
-    if (test_name == "latency") begin
+    if (runs_test("latency")) begin
       check_scan_rate();
       low = 1 << 30;
       high = -1;

@@ -76,8 +76,7 @@
       "+test=holdoff",
       "+test=both_edges",
       "+test=commit_burst +core_ns=4",
-      "+test=levels",
-      "+test=stream_stop",
+      "+test=levels +then=stream_stop",
       "+test=ahb",
       "+test=random +seed=1"
     ]
