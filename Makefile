@@ -17,7 +17,7 @@ SIGNOFF_FLAGS ?=
 # Folder of the whole sign-off runs, one folder for each release
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 
-# Release that the own checks, views and sign-off read: 1.2 and 2.2, the hand-offs of the 1.0 GHz and 1.25 GHz
+# Release that the own checks, views and sign-off read: 1.2 and 2.2, the new layouts of the 1.0 GHz and 1.25 GHz
 # grades, or an earlier release: 1.1.1, the new layout of the 1.1 RTL, 1.1, the ECO layout, 2.0, the first 1.25 GHz
 # layout, 2.1, the ECO of 2.0 that takes any reset order, or 1.0, the base layout
 RELEASE ?= 1.2
@@ -725,9 +725,10 @@ signoff-release: $(RELEASE_SYNTH) $(RELEASE_GDS) $(VIEWS)
 	  exit $$status
 
 # Sign-off of every current hand-off, or of one release when RELEASE is given
-# Release 1.2 first rebuilds 1.1.1, whose pins it keeps, and 2.2 first rebuilds 2.0; each checks both layouts
-# byte for byte. The ECO layouts of 1.1 and 2.1 are built only for their own sign-off.
-SIGNOFF_RELEASES := 1.2 2.2
+# Release 1.1.1 first rebuilds 1.0 and 1.1 and checks their layouts byte for byte, and its own as released.
+# Release 2.2 first rebuilds 2.0 and checks it byte for byte. Release 1.2 takes the place of 1.1.1 once its
+# sign-off passes; it fails the slew check today.
+SIGNOFF_RELEASES := 1.1.1 2.2
 .PHONY: signoff
 
 ifeq ($(origin RELEASE),file)
@@ -1363,19 +1364,21 @@ test-unit-compare: $(REV11_SOURCES)
 COMPARE_OPTIONS_u_search := --checker tb/trg_search_inputs.sv
 
 # Failing cases of the survivor covers and the search's input checker, on copies of the sources
-# The two crossing survivors of 2.1 cannot reach the ports at the specified periods. Their bound checker states
-# why in every run of the 2.1 description, and fires on a crossing without its synchronizer and on a slow
+# The two crossing survivors of 2.1 and 2.2 cannot reach the ports at the specified periods. Their bound checker
+# states why in every run of either description, and fires on a crossing without its synchronizer and on a slow
 # clk_core (tests/mutant_cover/cfg_sync_mutants.rst). CI runs it in four-state simulation only, for time.
 .PHONY: test-mutant-cover test-search-inputs
 
-# The ring-edge survivor is caught by seed 8, the random run of the 2.1 description under the corrected bench. Seed 240,
+# The ring-edge survivor is caught by seed 8, the random run of the 2.1 and 2.2 descriptions. Seed 240,
 # the random run of the 2.0 description, caught it before the bench corrections and no longer does: that case is a
 # listed miss, kept failing.
-test-mutant-cover: $(REV20_SOURCES) $(REV21_SOURCES)
+test-mutant-cover: $(REV20_SOURCES) $(REV21_SOURCES) $(REV22_SOURCES)
 	tests/mutant_cover/drained_queue.sh $(COMPARE_DIR)/drained_queue $(COMPARE_SIMULATORS)
 	tests/mutant_cover/ring_edge.sh $(COMPARE_DIR)/ring_edge_2.1 $(COMPARE_SIMULATORS) "+test=random +seed=8" $(REV21_DIR)/src
+	tests/mutant_cover/ring_edge.sh $(COMPARE_DIR)/ring_edge_2.2 $(COMPARE_SIMULATORS) "+test=random +seed=8" $(REV22_DIR)/src
 	! tests/mutant_cover/ring_edge.sh $(COMPARE_DIR)/ring_edge $(COMPARE_SIMULATORS) "+test=random +seed=240" $(REV20_DIR)/src
 	tests/mutant_cover/cfg_sync_checks.sh $(COMPARE_DIR)/cfg_sync_checks fourstate $(REV21_DIR)/src
+	tests/mutant_cover/cfg_sync_checks.sh $(COMPARE_DIR)/cfg_sync_checks_2.2 fourstate $(REV22_DIR)/src
 
 test-search-inputs: $(REV20_SOURCES) $(REV11_SOURCES)
 	tests/search_inputs/bad_block_count.sh $(COMPARE_DIR)/search_inputs $(COMPARE_SIMULATORS)
