@@ -10,11 +10,17 @@ north edge. This guide gives what you receive for chip integration and what
 the chip must provide. The ports and registers are specified in *Drava-TRG
 interface* and the behaviour in *Drava-TRG specification*.
 
-Two grades are handed off: release 1.1.1 at 1.0 GHz, which most of this guide
-describes, and release 2.1 at 1.25 GHz, whose differences sections Release
-2.0, the 1.25 GHz grade, Release 2.1 resets and Release 2.1 views and timing
-give. Both were signed off by one release run from a clean checkout (run
-037). The 1.0 GHz layout is that of release 1.1.1, a new
+Two grades are handed off: release 1.1.1 at 1.0 GHz and release 2.2 at
+1.25 GHz, signed off by runs 037 and 038. Release 1.2, the 1.0 GHz layout
+with the change of 2.2, fails its sign-off on the slew of four scan nets
+(run 038) and is not handed off. Releases 1.2 and 2.2 are
+releases 1.1.1 and 2.1 with one change in the catch-up scan, laid out anew
+with the same ports, pins, pin order, outline, constraints and reset rules,
+and section Releases 1.2 and 2.2 gives their views and figures. Most of this
+guide describes 1.1.1, whose rules 1.2 keeps, and sections Release 2.0, the
+1.25 GHz grade, Release 2.1 resets and Release 2.1 views and timing give what
+differs in the 1.25 GHz grade. Releases 1.1.1 and 2.1 were signed off by one
+release run from a clean checkout (run 037). The 1.1.1 layout is a new
 layout of the release 1.1 RTL with the scan chains ordered along the clock tree, which removes most of
 the hold cells on the chains (*Drava-TRG specification*, section Release
 1.1.1). It has the ports, pins, pin order, outline, function and register map
@@ -1807,6 +1813,96 @@ standard cells, and the static drop is 1.98% on VDD and 1.86% on VSS
 flops, and chain 15, the hclk chain, now 374 flops, so shift still takes
 913 cycles. Generate the patterns of a 2.1 channel from its own chain
 list, ``drava_trg_scan_chains.txt`` of the 2.1 views.
+
+Releases 1.2 and 2.2
+====================
+
+Releases 1.2 and 2.2 change the catch-up scan alone: with the sample stream
+held still at an odd write point W, the scan now searches block W - 1 as
+well, and the live search starts at W (*Drava-TRG specification*, section
+Catch-up scan). No port, register, response, clock, constraint or reset rule
+changes, and latency is 17 cycles in 1.2 and 18 in 2.2 as before. REVISION
+reads 0x0000_0102 and 0x0000_0202. Release 1.2 was laid out by the 1.1.1
+flow with the pins and outline of 1.1.1, and release 2.2 by the 2.0 flow with
+the pins and outline that 2.0 and 2.1 share, so each drops into its grade's
+site. Every mask changes. Use the views, chain list and offset table of each
+release (``make views RELEASE=2.2`` and ``doc/clock_offsets_2.2.rst``), and
+generate the test patterns from the release's own chain list. The abstract
+check and the timing-model check pass on both (run 038). The own reports of
+1.2 were not run.
+
+Clock arrivals of 1.2 and 2.2
+-----------------------------
+
+The mean register arrivals from ``make arrivals`` on the parasitics of each
+release's whole sign-off run (run 038), against 1.1.1 (run 024) and 2.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Arrival (ps)
+     - 1.1.1
+     - 1.2
+     - 2.0 and 2.1
+     - 2.2
+   * - clk_core registers, mean at SS
+     - 270.9
+     - not run
+     - 280.2 (run 032)
+     - 275.3
+   * - clk_core registers, mean at FF
+     - 183.4
+     - not run
+     - 190.9 (run 032)
+     - 188.0
+   * - hclk registers, mean at SS
+     - 152.5
+     - not run
+     - 152.5 (run 032)
+     - 154.1
+   * - clk_core insertion and skew (own clock check)
+     - 301.6, 23.1
+     - 306.4, 28.9
+     - 311.3, 27.5
+     - 304.7, 25.2
+
+A chip whose clk_core tree was balanced to the earlier release's mean sees
+the block's registers move by the difference, which the port budgets of
+sections Port budgets and Port budgets and bounds absorb within their margins.
+
+Timing models of 1.2 and 2.2
+----------------------------
+
+``make compare-models RELEASE_A=1.1.1 RELEASE_B=1.2`` pairs every pin and
+arc of the six models and passes. ``make compare-models RELEASE_A=2.1
+RELEASE_B=2.2`` pairs every pin and arc of the functional models (385 pins,
+717 arcs) and fails in shift mode on 2 combinational arcs from ``rst_ahb_n``
+to ``ahb_hresp`` that only 2.2 has, with and without their condition. In
+shift mode the bus reset pin is static and the AHB outputs carry nothing that
+a test reads, so the arcs time nothing that the chip uses. Read the tables
+``build/compare/models_1.1.1_1.2.txt`` and ``models_2.1_2.2.txt`` for every
+other arc.
+
+Power, drop and scan chains of 1.2 and 2.2
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure (run 038)
+     - 1.2
+     - 2.2
+   * - Power on the workload at SS; standard cells
+     - 70.5 mW; not run
+     - 89.9 mW; 20.446 mW
+   * - Static drop at SS, VDD and VSS
+     - 2.08%, 1.87%
+     - 2.04%, 1.85%
+   * - Scan chains, longest, shift cycles
+     - not run
+     - 15 of 913 and one of 374 flops, 913
 
 Figures
 =======

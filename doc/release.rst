@@ -1,6 +1,6 @@
-============================================
-Drava-TRG releases 2.1, 2.0, 1.1.1, 1.1, 1.0
-============================================
+======================================================
+Drava-TRG releases 2.2, 1.2, 2.1, 2.0, 1.1.1, 1.1, 1.0
+======================================================
 
 Drava-TRG is the trigger edge finder of one input channel of the 16 GS/s
 acquisition ASIC: sixteen 8-bit samples per 1.0 GHz clock into a ring of eight
@@ -9,12 +9,158 @@ two refinement engines that time each crossing to 1/64 sample, and two
 time-stamp events per cycle to the acquisition memory controller. It is one
 flat ASAP7 block with ten SRAM macros.
 
+Releases 1.2 and 2.2
+====================
+
+Releases 1.2 and 2.2 are releases 1.1.1 and 2.1 with one change in the
+catch-up scan. Release 2.2 replaces 2.1 as the hand-off of the 1.25 GHz grade.
+Release 1.2 fails its sign-off on the slew of four scan nets and is not
+handed off, so 1.1.1 stays the hand-off of the 1.0 GHz grade. With the sample stream held still at a write point W in the
+second block of an extrema entry, the earlier releases kept the event of block
+W - 1 until the stream moved again. Releases 1.2 and 2.2 test that block alone
+from the ingest's block register, so the scan searches every block below W and
+the live search starts at W (*Drava-TRG specification*, sections Catch-up scan
+and Releases 1.2 and 2.2). REVISION reads 0x0000_0102 and 0x0000_0202. Both
+are new layouts with the ports, pins, pin order, outline, constraints and
+reset rules of 1.1.1 and of 2.0 and 2.1, so each replaces its grade's block in
+the chip. The timing models, clock arrivals and scan chain lists are new.
+
+==============================  ==============================================
+Target                          What it builds
+==============================  ==============================================
+``make rev1.2-layout``          the 1.2 layout in ``build/rev1.2/``, checked
+                                byte for byte against
+                                ``eco/rev1.2/layout.sha256``
+``make rev2.2-layout``          the 2.2 layout in ``build/rev2.2/``, checked
+                                against ``eco/rev2.2/layout.sha256``
+``make views RELEASE=2.2``      the views of a release, here 2.2
+``make signoff``                both hand-offs: 1.1.1 with 1.0 and 1.1
+                                checked byte for byte, then 2.2 with 2.0
+                                rebuilt and checked, one result line each
+``make test-stream-stop``       the bench run that stops the stream at odd
+                                write points, required to fail on 1.1.1 and
+                                2.1 and to pass on 1.2 and 2.2
+==============================  ==============================================
+
+The change
+----------
+
+When the scan stands at entry m with the write point at block 2m + 1, no
+block ending, no read returning and room in the queue, it tests block 2m from
+the ingest's block register with the catch-up flag and the carried last
+sample, as the live search would, and hands over with the live search at
+block 2m + 1. A bundle that arrives in that hand-over waits for the live take
+of block 2m + 1, as at every odd block, so no block is taken twice. Both
+grades hold this back in the cycle after a load, because the 2.x arming
+limits follow the configuration one cycle late, and so the 2.2 search equals
+the 1.2 search cycle by cycle. In 2.2 the hand-over also loads the live step
+and its byte flags from the scan entry, since the live take of the odd block
+can follow at once. Latency and catch-up rate do not change: 17 and 18
+cycles, 1,831 and 1,833 crossings per 1,000 cycles. The RTL is the 1.1 and
+2.1 RTL with ``search.patch`` and ``revision.patch`` of ``eco/rev1.2/`` and
+``eco/rev2.2/``.
+
+The testbench run ``stream_stop`` stops the stream after 4m + 2 and 4m + 3
+words, arms from disarmed and requires every event below W within a bound
+derived from the specified rate and latency, and does the same after a scan
+resumed by a COMMIT while armed. It fails on 1.1.1 and 2.1 and passes on 1.2
+and 2.2 in both simulators (run 038).
+
+Figures
+-------
+
+The whole sign-off runs of run 038 (out folders ``full-1.2`` and
+``full-2.2``) against run 037:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - 1.1.1 (037)
+     - 1.2 (038)
+     - 2.1 (037)
+     - 2.2 (038)
+   * - Verdict
+     - PASS
+     - FAIL (slew)
+     - PASS
+     - PASS
+   * - Setup func at SS
+     - +58.1 ps
+     - +71.3 ps
+     - +32.9 ps
+     - +41.5 ps
+   * - Setup shift at SS
+     - +495.9 ps
+     - +543.3 ps
+     - +429.5 ps
+     - +382.7 ps
+   * - Hold at FF and SS
+     - +9.7, +28.9 ps
+     - +10.1, +27.3 ps
+     - +6.7, +27.8 ps
+     - +10.3, +25.0 ps
+   * - Worst max slew at SS
+     - within limit
+     - 0.434 ns (limit 0.32)
+     - within limit
+     - within limit
+   * - clk_core insertion, skew
+     - 301.6, 23.1 ps
+     - 306.4, 28.9 ps
+     - 311.3, 27.5 ps
+     - 304.7, 25.2 ps
+   * - Cells synthesized, at sign-off
+     - 57,834, 66,374
+     - 58,338, 67,053
+     - 61,252, 72,343
+     - 61,679, 70,370
+   * - Static drop, VDD and VSS
+     - 1.84%, 1.47%
+     - 2.08%, 1.87%
+     - 1.98%, 1.86%
+     - 2.04%, 1.85%
+   * - Power on the workload at SS
+     - 70.4 mW
+     - 70.5 mW
+     - 90.6 mW
+     - 89.9 mW
+   * - Coverage, lines and branches
+     - 98.1%, 97.7%
+     - 98.2%, 97.7%
+     - 98.6%, 97.6%
+     - 98.6%, 97.7%
+   * - Mutants, all and control
+     - 29/30, 20/20
+     - 29/30, 19/20
+     - 29/30, 18/20
+     - 29/30, 18/20
+
+Known weaknesses
+----------------
+
+* The weaknesses of 1.1.1 and of 2.1 stand, among them the two surviving
+  control mutants of the 2.1 crossing, which 2.2 shares.
+* In 2.2 the grant loop keeps +37.8 ps of setup at SS in the own offset
+  report, within the margin at which an offset becomes a candidate. No
+  offset is scheduled, since the sign-off met setup with +41.5 ps.
+* The own comparison of the timing models of 2.2 against 2.1 fails on two
+  shift-mode arcs from ``rst_ahb_n`` to ``ahb_hresp`` that only 2.2 has
+  (``signoff/pending``).
+* Release 1.2 fails the sign-off's max slew check on four scan nets at SS
+  (worst 0.434 ns against 0.32 ns) and needs an ECO on its routed database.
+* In 1.2 a control mutant survives, bit 33 of ``scan_entry`` stuck at 1 in
+  the hand-over branch, a bit that no bench run reaches.
+* Release 2.2 was signed off by its whole sign-off run, not yet by a release
+  run from a clean checkout.
+
 Release 2.1
 ===========
 
 Release 2.1 is release 2.0 with a configuration crossing that needs no
-overlap of the two reset pins. It replaces 2.0 as the hand-off of the
-1.25 GHz grade. REVISION reads 0x0000_0201, and the ports, pins, outline,
+overlap of the two reset pins. It replaced 2.0 as the hand-off of the
+1.25 GHz grade, until release 2.2. REVISION reads 0x0000_0201, and the ports, pins, outline,
 clocks, timing targets and every other function are those of 2.0
 (*Drava-TRG specification*, section Release 2.1; *Drava-TRG integration*,
 section Release 2.1 resets).
@@ -26,10 +172,8 @@ Target                          What it builds
                                 ``build/rev2.1/layout/``, checked byte for
                                 byte against ``eco/rev2.1/layout.sha256``
 ``make views RELEASE=2.1``      the 2.1 views in ``build/rev2.1/views/``
-``make signoff``                both hand-offs: 1.1.1 with 1.0 and 1.1
-                                checked byte for byte, then 2.1 with 2.0
-                                checked byte for byte, one result line each
-``make signoff RELEASE=2.1``    the 2.1 sign-off alone
+``make signoff RELEASE=2.1``    the 2.1 sign-off, with 2.0 checked byte for
+                                byte
 ==============================  ==============================================
 
 The fault
@@ -375,9 +519,9 @@ Target                     What it builds
 ``make rev1.1.1-layout``   the 1.1.1 layout in ``build/rev1.1.1/``
 ``make views``             the 1.1.1 views in ``build/rev1.1.1/views/``, as
                            listed for 1.0 below, and the chain list
-``make signoff``           all of the above, the whole 1.1.1 sign-off, the own
-                           checks, the floorplan check and the checks of the
-                           views
+``make signoff``           with ``RELEASE=1.1.1``, all of the above, the whole
+                           1.1.1 sign-off, the own checks, the floorplan
+                           check and the checks of the views
 =========================  ===================================================
 
 Add ``SIGNOFF_FLAGS=--release`` to ``make signoff`` for the release bars.

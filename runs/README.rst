@@ -446,6 +446,17 @@ first column.
      - 0
      - 72,343, 66,374
      - 11,182, 10,520
+   * - `038-releases-1.2-and-2.2`_
+     - 6cda60e
+     - new layouts of 1.2 and 2.2 with the catch-up change; whole sign-offs: SIGNOFF PASS for 2.2, SIGNOFF FAIL for 1.2 on the slew of four scan nets
+     - +41.5 (2.2), +71.3 (1.2)
+     - 0
+     - +382.7, +543.3
+     - +10.3, +10.1 (FF)
+     - none
+     - 0
+     - 70,370, 67,053
+     - 11,066, 10,494
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -484,3 +495,4 @@ first column.
 .. _035-2.1-signoff-and-reset-grid: 035-2.1-signoff-and-reset-grid.rst
 .. _036-1.1.1-signoff-corrected-bench: 036-1.1.1-signoff-corrected-bench.rst
 .. _037-release-2.1-and-1.1.1: 037-release-2.1-and-1.1.1.rst
+.. _038-releases-1.2-and-2.2: 038-releases-1.2-and-2.2.rst
