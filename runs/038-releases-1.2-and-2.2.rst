@@ -129,6 +129,14 @@ and passes. That of 2.2 against 2.1 pairs every functional pin and arc (385 pins
 shift mode on 2 arcs from ``rst_ahb_n`` to ``ahb_hresp`` that only the 2.2 netlist has. They stand in
 ``signoff/pending``.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of 4914d96 with an empty HOME ran beside nothing else. Each full sign-off
+part (lock, design, bench, coverage, mutants) of 2.2, 1.2 and 1.1.1 took about 9 minutes at 12 jobs, and
+every part had passed after 24 minutes, when this record was written; the whole run was estimated at about
+40 minutes.
+
 Not run
 -------
 
