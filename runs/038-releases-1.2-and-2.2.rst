@@ -133,9 +133,8 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of 4914d96 with an empty HOME ran beside nothing else. Each full sign-off
-part (lock, design, bench, coverage, mutants) of 2.2, 1.2 and 1.1.1 took about 9 minutes at 12 jobs, and
-every part had passed after 24 minutes, when this record was written; the whole run was estimated at about
-40 minutes.
+part (lock, design, bench, coverage, mutants) of 2.2, 1.2 and 1.1.1 took 6 to 9 minutes at 12 jobs. The
+run passed in 35 minutes 42 seconds.
 
 Not run
 -------
