@@ -70,7 +70,7 @@ FUNC_SDC := constraints/func-2.0.sdc
 SHIFT_SDC := constraints/shift-2.0.sdc
 else ifeq ($(RELEASE),1.2)
 RELEASE_BUILD := $(REV12_DIR)
-RELEASE_DIR := $(REV12_DIR)/final
+RELEASE_DIR := $(REV12_DIR)/eco_slew
 RELEASE_CONFIG := signoff/$(TOP)-1.2.toml
 RELEASE_VIEWS := $(REV12_DIR)/views
 RELEASE_SIGNOFF := $(SIGNOFF_OUT)/full-1.2
@@ -1191,9 +1191,47 @@ rev2.2-place: $(REV22_SOURCES)
 REV12_HASHES := eco/rev1.2/layout.sha256
 REV22_HASHES := eco/rev2.2/layout.sha256
 
-rev1.2-layout: $(REV12_SOURCES)
+REV12_BASE_HASHES := eco/rev1.2/routed.sha256
+
+# The 1.2 flow's own layout, before the slew ECO
+$(REV12_DIR)/final/rev1.2.ok: $(REV12_SOURCES) FORCE
 	$(REV12_MAKE) place gds
-	@set -o pipefail; cd $(REV12_DIR)/final && sed 's|  .*/|  |' $(CURDIR)/$(REV12_HASHES) | sha256sum --strict -c - | sed 's/^/release 1.2: /'
+	@set -o pipefail; cd $(REV12_DIR)/final && sed 's|  .*/|  |' $(CURDIR)/$(REV12_BASE_HASHES) | sha256sum --strict -c - | sed 's/^/release 1.2 routed: /'
+	@touch $@
+
+# Slew ECO on the routed 1.2 layout: repeaters on the long scan_in nets (flow/eco_slew_settings.tcl)
+REV12_ECO_DIR := $(REV12_DIR)/eco_slew
+REV12_ECO_DB := $(REV12_ECO_DIR)/$(TOP).odb
+REV12_ECO_DEF := $(REV12_ECO_DIR)/$(TOP).def
+REV12_ECO_GDS := $(REV12_ECO_DIR)/$(TOP).gds
+
+$(REV12_ECO_DIR)/inputs.sig: $(REV12_DIR)/final/rev1.2.ok FORCE
+	$(call signature,$(REV12_DIR)/final/$(TOP).odb flow/eco_slew.tcl flow/eco_slew_settings.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
+
+$(REV12_ECO_DB): $(REV12_ECO_DIR)/inputs.sig
+	BUILD_DIR=$(REV12_DIR) SLEW_ECO_DIR=$(REV12_ECO_DIR) SLEW_ECO_START=$(REV12_DIR)/final/$(TOP).odb \
+	  $(PNR_RUN) flow/eco_slew.tcl > $(REV12_ECO_DIR)/eco.log 2>&1 || { tail -20 $(REV12_ECO_DIR)/eco.log; exit 1; }
+	@grep -h "^eco slew:\|^report:" $(REV12_ECO_DIR)/eco.log | grep -v "repeater .* at "
+
+$(REV12_ECO_DEF): $(REV12_ECO_DB)
+
+$(REV12_ECO_GDS): $(REV12_ECO_DB) $(REV12_ECO_DEF) flow/stream.py
+	STREAM_DEF=$(REV12_ECO_DEF) STREAM_GDS=$@ CELL_GDS="$(CELL_GDS)" klayout -zz -r flow/stream.py > $(REV12_ECO_DIR)/stream.log 2>&1 || { tail -20 $(REV12_ECO_DIR)/stream.log; exit 1; }
+	@grep "^stream:" $(REV12_ECO_DIR)/stream.log
+
+$(REV12_ECO_DIR)/routed.png: $(REV12_ECO_DB) $(REV12_ECO_DEF) flow/picture_routed.tcl
+	PICTURE_DEF=$(REV12_ECO_DEF) PICTURE_PNG=$@ $(VIEW_RUN) flow/picture_routed.tcl > $(REV12_ECO_DIR)/picture.log 2>&1 || { tail -20 $(REV12_ECO_DIR)/picture.log; exit 1; }
+
+# Picture of the repeaters and the nets with new wiring
+$(REV12_ECO_DIR)/eco.png: $(REV12_ECO_DB) $(REV12_ECO_DEF) flow/picture_eco.tcl
+	PICTURE_DEF=$(REV12_ECO_DEF) PICTURE_NETS=$(REV12_ECO_DIR)/nets.txt PICTURE_PNG=$@ $(VIEW_RUN) flow/picture_eco.tcl > $(REV12_ECO_DIR)/picture_eco.log 2>&1 || { tail -20 $(REV12_ECO_DIR)/picture_eco.log; exit 1; }
+
+.PHONY: rev1.2-eco
+rev1.2-eco: $(REV12_ECO_GDS) $(REV12_ECO_DIR)/routed.png $(REV12_ECO_DIR)/eco.png
+
+rev1.2-layout: $(REV12_SOURCES)
+	$(MAKE) --no-print-directory rev1.2-eco
+	@set -o pipefail; cd $(REV12_ECO_DIR) && sed 's|  .*/|  |' $(CURDIR)/$(REV12_HASHES) | sha256sum --strict -c - | sed 's/^/release 1.2: /'
 
 rev2.2-layout: $(REV22_SOURCES)
 	$(REV22_MAKE) place gds

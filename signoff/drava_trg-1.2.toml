@@ -14,8 +14,8 @@ sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/rev1.2/synth/drava_trg.v"
-def = "build/rev1.2/final/drava_trg.def"
-gds = "build/rev1.2/final/drava_trg.gds"
+def = "build/rev1.2/eco_slew/drava_trg.def"
+gds = "build/rev1.2/eco_slew/drava_trg.gds"
 
 # Drop-in replacement for the 1.1.1 layout
 [frozen]

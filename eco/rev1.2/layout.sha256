@@ -1,2 +1,2 @@
-07accf2337ad7754356f5065a0ac515e74d8926ded80bc0b64e4b118c633159c  build/rev1.2/final/drava_trg.def
-7ec31ff87a4afa9a40084d4fa613acac25422480b13b84022202ff9e00e66ed8  build/rev1.2/final/drava_trg.gds
+6df4e846e35ed2cd3f87840b053fd0cc057a4be22664c7c97e1e036961c973db  build/rev1.2/eco_slew/drava_trg.def
+aeb805c0a23ebccf624a7fc012d4816414ce678f8ace25dcceed66390436d2d6  build/rev1.2/eco_slew/drava_trg.gds
