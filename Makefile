@@ -1278,6 +1278,7 @@ test-stream-stop-verilator: $(REV11_SOURCES) $(REV21_SOURCES) $(REV12_SOURCES) $
 RESET_GRID_DESIGN ?= eco/rev2.1/design.json
 RESET_GRID_OPTIONS ?=
 RESET_GRID_OUT ?= $(BUILD_DIR)/reset_grid/full
+RESET_GRID_JOBS ?=
 
 .PHONY: reset-grid test-reset-grid rev2.1-reset-grid latest-time test-latest-time
 
@@ -1291,6 +1292,14 @@ rev2.1-reset-grid: $(REV20_SOURCES) $(REV21_SOURCES)
 	$(MAKE) --no-print-directory reset-grid RESET_GRID_OUT=$(BUILD_DIR)/reset_grid/netlist-2.1 \
 	  RESET_GRID_OPTIONS="--netlist $(REV21_DIR)/layout/$(TOP).v --cell-models $(PLATFORM_DIR)/verilog/stdcell --subset ci"
 	! $(MAKE) --no-print-directory reset-grid RESET_GRID_DESIGN=eco/rev2.0/design.json RESET_GRID_OUT=$(BUILD_DIR)/reset_grid/full-2.0
+
+# The grid on 2.2, which keeps the 2.1 crossing, and the CI subset on its final netlist
+.PHONY: rev2.2-reset-grid
+rev2.2-reset-grid: $(REV22_SOURCES)
+	$(MAKE) --no-print-directory reset-grid RESET_GRID_DESIGN=eco/rev2.2/design.json RESET_GRID_OUT=$(BUILD_DIR)/reset_grid/full-2.2 \
+	  RESET_GRID_OPTIONS="$(RESET_GRID_JOBS)"
+	$(MAKE) --no-print-directory reset-grid RESET_GRID_DESIGN=eco/rev2.2/design.json RESET_GRID_OUT=$(BUILD_DIR)/reset_grid/netlist-2.2 \
+	  RESET_GRID_OPTIONS="$(RESET_GRID_JOBS) --netlist $(REV22_DIR)/final/$(TOP).v --cell-models $(PLATFORM_DIR)/verilog/stdcell --subset ci"
 
 test-reset-grid: $(REV20_SOURCES) $(REV21_SOURCES)
 	SIM_SEED_RUN=$(SIM_SEED_RUN) tests/reset_grid/fails_on_2.0.sh $(BUILD_DIR)/reset_grid/test
