@@ -725,10 +725,9 @@ signoff-release: $(RELEASE_SYNTH) $(RELEASE_GDS) $(VIEWS)
 	  exit $$status
 
 # Sign-off of every current hand-off, or of one release when RELEASE is given
-# Release 1.1.1 first rebuilds 1.0 and 1.1 and checks their layouts byte for byte, and its own as released.
-# Release 2.2 first rebuilds 2.0 and checks it byte for byte. Release 1.2 takes the place of 1.1.1 once its
-# sign-off passes; it fails the slew check today.
-SIGNOFF_RELEASES := 1.1.1 2.2
+# Release 1.2 first rebuilds 1.1.1 and checks it byte for byte, then its own
+# flow layout and its slew ECO. Release 2.2 first rebuilds 2.0 and checks it byte for byte.
+SIGNOFF_RELEASES := 1.2 2.2
 .PHONY: signoff
 
 ifeq ($(origin RELEASE),file)

@@ -10,14 +10,12 @@ north edge. This guide gives what you receive for chip integration and what
 the chip must provide. The ports and registers are specified in *Drava-TRG
 interface* and the behaviour in *Drava-TRG specification*.
 
-Two grades are handed off: release 1.1.1 at 1.0 GHz and release 2.2 at
-1.25 GHz, signed off by runs 037 and 038. Release 1.2, the 1.0 GHz layout
-with the change of 2.2, fails its sign-off on the slew of four scan nets
-(run 038) and is not handed off. Releases 1.2 and 2.2 are
+Two grades are handed off: release 1.2 at 1.0 GHz and release 2.2 at
+1.25 GHz, signed off by runs 039 and 038. Releases 1.2 and 2.2 are
 releases 1.1.1 and 2.1 with one change in the catch-up scan, laid out anew
 with the same ports, pins, pin order, outline, constraints and reset rules,
 and section Releases 1.2 and 2.2 gives their views and figures. Most of this
-guide describes 1.1.1, whose rules 1.2 keeps, and sections Release 2.0, the
+guide describes 1.1.1, whose rules, ports and pins 1.2 keeps, and sections Release 2.0, the
 1.25 GHz grade, Release 2.1 resets and Release 2.1 views and timing give what
 differs in the 1.25 GHz grade. Releases 1.1.1 and 2.1 were signed off by one
 release run from a clean checkout (run 037). The 1.1.1 layout is a new
@@ -44,8 +42,10 @@ Views
 =====
 
 
-``make views`` builds the views of release 1.1.1 in ``build/rev1.1.1/views/``
-from its final database, ``make views RELEASE=1.1`` those of release 1.1 in
+``make views`` builds the views of release 1.2 in ``build/rev1.2/views/``
+from the database of its slew ECO, ``make views RELEASE=1.1.1`` those of
+release 1.1.1 in ``build/rev1.1.1/views/`` from its final database,
+``make views RELEASE=1.1`` those of release 1.1 in
 ``build/rev1.1/views/`` from the ECO database, and ``make views RELEASE=1.0``
 those of release 1.0 in ``build/views/``. The abstracts of the three releases
 have the same pins and shapes. It takes about two minutes once the layout
@@ -589,43 +589,43 @@ these:
      - TT
      - FF
      - Source
-   * - clk_core, mean arrival over the 13,126 register clock pins
-     - 270.9
+   * - clk_core, mean arrival over the 13,127 register clock pins
+     - 271.6
      - not run
-     - 183.4
-     - run 024, make arrivals
+     - 184.8
+     - release 1.2, run 039, make arrivals
    * - clk_core, earliest and latest of the same pins
-     - 261.1, 280.9
+     - 261.0, 287.7
      - not run
-     - 177.6, 191.4
-     - run 024, make arrivals
+     - 176.1, 199.6
+     - release 1.2, run 039, make arrivals
    * - clk_core, largest distance of one of the 266 port registers from
-       that mean
-     - not run
-     - not run
-     - not run
-     -
-   * - clk_core, insertion to the latest of 13,136 sinks (SRAMs included),
+       their mean
+     - 7.7
+     - 3.3
+     - 2.7
+     - release 1.2, run 039, sign-off clocks
+   * - clk_core, insertion to the latest of 13,137 sinks (SRAMs included),
        late derate
-     - 301.6
+     - 306.4
      - not run
      - not run
-     - run 024, own clock check
+     - release 1.2, run 039, own clock check
    * - clk_core, skew over the same sinks
-     - 23.1
+     - 28.9
      - not run
      - not run
-     - run 024, own clock check
+     - release 1.2, run 039, own clock check
    * - hclk, mean arrival over the 381 register clock pins
-     - 152.5
+     - 148.8
      - not run
-     - 101.6
-     - run 024, make arrivals
+     - 99.9
+     - release 1.2, run 039, make arrivals
    * - hclk, spread of the same pins
-     - 2.9
+     - 2.2
      - not run
-     - 3.7
-     - run 024, make arrivals
+     - 2.6
+     - release 1.2, run 039, make arrivals
    * - scan_clk in shift mode, spread of all 13,507 register clock pins
      - not run
      - not run
@@ -1825,17 +1825,22 @@ changes, and latency is 17 cycles in 1.2 and 18 in 2.2 as before. REVISION
 reads 0x0000_0102 and 0x0000_0202. Release 1.2 was laid out by the 1.1.1
 flow with the pins and outline of 1.1.1, and release 2.2 by the 2.0 flow with
 the pins and outline that 2.0 and 2.1 share, so each drops into its grade's
-site. Every mask changes. Use the views, chain list and offset table of each
-release (``make views RELEASE=2.2`` and ``doc/clock_offsets_2.2.rst``), and
+site. Every mask changes. The 1.2 layout ends with a scripted slew ECO on its
+routed database, which adds 12 repeaters on the 11 scan_in nets longer than
+150 um (*Drava-TRG releases*, section The slew ECO of 1.2); its views are
+those of the ECO layout. Use the views, chain list and offset table of each
+release (``make views RELEASE=1.2`` or ``RELEASE=2.2``,
+``doc/clock_offsets_1.2.rst`` and ``doc/clock_offsets_2.2.rst``), and
 generate the test patterns from the release's own chain list. The abstract
-check and the timing-model check pass on both (run 038). The own reports of
-1.2 were not run.
+check and the timing-model check pass on both (runs 039 and 038). No offset
+is scheduled in either.
 
 Clock arrivals of 1.2 and 2.2
 -----------------------------
 
 The mean register arrivals from ``make arrivals`` on the parasitics of each
-release's whole sign-off run (run 038), against 1.1.1 (run 024) and 2.0:
+release's whole sign-off run (1.2 run 039, 2.2 run 038), against 1.1.1 (run
+024) and 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -1848,17 +1853,17 @@ release's whole sign-off run (run 038), against 1.1.1 (run 024) and 2.0:
      - 2.2
    * - clk_core registers, mean at SS
      - 270.9
-     - not run
+     - 271.6
      - 280.2 (run 032)
      - 275.3
    * - clk_core registers, mean at FF
      - 183.4
-     - not run
+     - 184.8
      - 190.9 (run 032)
      - 188.0
    * - hclk registers, mean at SS
      - 152.5
-     - not run
+     - 148.8
      - 152.5 (run 032)
      - 154.1
    * - clk_core insertion and skew (own clock check)
@@ -1875,7 +1880,8 @@ Timing models of 1.2 and 2.2
 ----------------------------
 
 ``make compare-models RELEASE_A=1.1.1 RELEASE_B=1.2`` pairs every pin and
-arc of the six models and passes. ``make compare-models RELEASE_A=2.1
+arc of the six models and passes, on the views of the 1.2 ECO layout (run
+039). ``make compare-models RELEASE_A=2.1
 RELEASE_B=2.2`` pairs every pin and arc of the functional models (385 pins,
 717 arcs) and fails in shift mode on 2 combinational arcs from ``rst_ahb_n``
 to ``ahb_hresp`` that only 2.2 has, with and without their condition. In
@@ -1891,17 +1897,17 @@ Power, drop and scan chains of 1.2 and 2.2
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Figure (run 038)
+   * - Figure (1.2 run 039, 2.2 run 038)
      - 1.2
      - 2.2
    * - Power on the workload at SS; standard cells
-     - 70.5 mW; not run
+     - 70.5 mW; 14.606 mW
      - 89.9 mW; 20.446 mW
    * - Static drop at SS, VDD and VSS
      - 2.08%, 1.87%
      - 2.04%, 1.85%
    * - Scan chains, longest, shift cycles
-     - not run
+     - 15 of 870 or 871 and one of 373 flops, 871
      - 15 of 913 and one of 374 flops, 913
 
 Figures

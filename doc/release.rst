@@ -13,9 +13,9 @@ Releases 1.2 and 2.2
 ====================
 
 Releases 1.2 and 2.2 are releases 1.1.1 and 2.1 with one change in the
-catch-up scan. Release 2.2 replaces 2.1 as the hand-off of the 1.25 GHz grade.
-Release 1.2 fails its sign-off on the slew of four scan nets and is not
-handed off, so 1.1.1 stays the hand-off of the 1.0 GHz grade. With the sample stream held still at a write point W in the
+catch-up scan. Release 1.2 replaces 1.1.1 as the hand-off of the 1.0 GHz
+grade, and 2.2 replaces 2.1 as that of the 1.25 GHz grade. With the sample
+stream held still at a write point W in the
 second block of an extrema entry, the earlier releases kept the event of block
 W - 1 until the stream moved again. Releases 1.2 and 2.2 test that block alone
 from the ingest's block register, so the scan searches every block below W and
@@ -24,17 +24,23 @@ and Releases 1.2 and 2.2). REVISION reads 0x0000_0102 and 0x0000_0202. Both
 are new layouts with the ports, pins, pin order, outline, constraints and
 reset rules of 1.1.1 and of 2.0 and 2.1, so each replaces its grade's block in
 the chip. The timing models, clock arrivals and scan chain lists are new.
+The 1.2 layout ends with a scripted slew ECO on its routed database, which
+puts 12 repeaters on the 11 scan_in nets longer than 150 um (section The
+slew ECO of 1.2).
 
 ==============================  ==============================================
 Target                          What it builds
 ==============================  ==============================================
-``make rev1.2-layout``          the 1.2 layout in ``build/rev1.2/``, checked
-                                byte for byte against
+``make rev1.2-layout``          the 1.2 flow layout in ``build/rev1.2/final/``,
+                                checked byte for byte against
+                                ``eco/rev1.2/routed.sha256``, then its slew
+                                ECO (``make rev1.2-eco``) in
+                                ``build/rev1.2/eco_slew/``, checked against
                                 ``eco/rev1.2/layout.sha256``
 ``make rev2.2-layout``          the 2.2 layout in ``build/rev2.2/``, checked
                                 against ``eco/rev2.2/layout.sha256``
 ``make views RELEASE=2.2``      the views of a release, here 2.2
-``make signoff``                both hand-offs: 1.1.1 with 1.0 and 1.1
+``make signoff``                both hand-offs: 1.2 with 1.1.1 rebuilt and
                                 checked byte for byte, then 2.2 with 2.0
                                 rebuilt and checked, one result line each
 ``make test-stream-stop``       the bench run that stops the stream at odd
@@ -66,11 +72,29 @@ derived from the specified rate and latency, and does the same after a scan
 resumed by a COMMIT while armed. It fails on 1.1.1 and 2.1 and passes on 1.2
 and 2.2 in both simulators (run 038).
 
+The slew ECO of 1.2
+-------------------
+
+The first 1.2 layout failed one sign-off check (run 038): the max slew at SS
+on four scan_in nets, worst 0.434 ns against 0.32 ns. The scan reorder puts a
+BUFx2 at each scan_in pin, and the first flop of a chain can lie across the
+core; the router's own delay calculation read 215 ps where the sign-off read
+434 ps, so the routing stage's design repair left those nets. The stage
+``flow/eco_slew.tcl`` (settings in ``flow/eco_slew_settings.tcl``) reads the
+routed and filled 1.2 database, holds every placed cell, puts BUFx4f
+repeaters evenly along each scan_in net longer than one 150 um segment (x plus
+y), places only them, routes the changed nets incrementally, fills the rows
+again and fails on any routing or antenna violation. The segment comes from
+the sign-off slews of that layout: nets up to 148 um read at most 146 ps, those
+from 242 um on 290 to 434 ps. It added 12 repeaters on 11 nets
+(``doc/eco_1_2.png``); the worst slew at SS is now 0.270 ns, and setup and
+hold are as before (run 039).
+
 Figures
 -------
 
-The whole sign-off runs of run 038 (out folders ``full-1.2`` and
-``full-2.2``) against run 037:
+The whole sign-off runs of runs 039 (1.2, out folder ``full-1.2``) and 038
+(2.2, ``full-2.2``) against run 037:
 
 .. list-table::
    :header-rows: 1
@@ -78,12 +102,12 @@ The whole sign-off runs of run 038 (out folders ``full-1.2`` and
 
    * - Figure
      - 1.1.1 (037)
-     - 1.2 (038)
+     - 1.2 (039)
      - 2.1 (037)
      - 2.2 (038)
    * - Verdict
      - PASS
-     - FAIL (slew)
+     - PASS
      - PASS
      - PASS
    * - Setup func at SS
@@ -103,7 +127,7 @@ The whole sign-off runs of run 038 (out folders ``full-1.2`` and
      - +10.3, +25.0 ps
    * - Worst max slew at SS
      - within limit
-     - 0.434 ns (limit 0.32)
+     - 0.270 ns
      - within limit
      - within limit
    * - clk_core insertion, skew
@@ -113,7 +137,7 @@ The whole sign-off runs of run 038 (out folders ``full-1.2`` and
      - 304.7, 25.2 ps
    * - Cells synthesized, at sign-off
      - 57,834, 66,374
-     - 58,338, 67,053
+     - 58,338, 67,065
      - 61,252, 72,343
      - 61,679, 70,370
    * - Static drop, VDD and VSS
@@ -137,6 +161,10 @@ The whole sign-off runs of run 038 (out folders ``full-1.2`` and
      - 29/30, 18/20
      - 29/30, 18/20
 
+The power-up reset-order grid passes 516 of 516 points on the 2.2 RTL and
+the 7 points of its CI subset on the 2.2 final netlist, and all 530 runs of
+the 1.2 bench from random start states of the design pass (run 039).
+
 Known weaknesses
 ----------------
 
@@ -148,12 +176,14 @@ Known weaknesses
 * The own comparison of the timing models of 2.2 against 2.1 fails on two
   shift-mode arcs from ``rst_ahb_n`` to ``ahb_hresp`` that only 2.2 has
   (``signoff/pending``).
-* Release 1.2 fails the sign-off's max slew check on four scan nets at SS
-  (worst 0.434 ns against 0.32 ns) and needs an ECO on its routed database.
+* The flow's own 1.2 layout fails the sign-off's max slew check on four
+  scan_in nets; the router's delay calculation reads far less slew than the
+  sign-off's on such long wires. Only the slew ECO layout is signed off, and
+  the ECO picks the scan_in nets alone, by length.
 * In 1.2 a control mutant survives, bit 33 of ``scan_entry`` stuck at 1 in
   the hand-over branch, a bit that no bench run reaches.
-* Release 2.2 was signed off by its whole sign-off run, not yet by a release
-  run from a clean checkout.
+* Releases 1.2 and 2.2 were signed off by their whole sign-off runs, not yet
+  by a release run from a clean checkout.
 
 Release 2.1
 ===========

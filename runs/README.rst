@@ -457,6 +457,17 @@ first column.
      - 0
      - 70,370, 67,053
      - 11,066, 10,494
+   * - `039-release-1.2-slew-eco`_
+     - e6f3b0c
+     - slew ECO on the routed 1.2 layout, 12 repeaters on 11 scan_in nets; whole sign-off: SIGNOFF PASS for 1.2, own, floorplan and view checks PASS; own reports of 1.2; reset-order grid on 2.2
+     - +71.3
+     - 0
+     - +543.3
+     - +10.1 (FF)
+     - none
+     - 0
+     - 67,065
+     - 10,496
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -496,3 +507,4 @@ first column.
 .. _036-1.1.1-signoff-corrected-bench: 036-1.1.1-signoff-corrected-bench.rst
 .. _037-release-2.1-and-1.1.1: 037-release-2.1-and-1.1.1.rst
 .. _038-releases-1.2-and-2.2: 038-releases-1.2-and-2.2.rst
+.. _039-release-1.2-slew-eco: 039-release-1.2-slew-eco.rst

@@ -46,19 +46,19 @@ drava_trg-1.1.1,timed_endpoints,56588
 drava_trg-1.1.1,wire_length_um,598187
 drava_trg-1.2,bench_crossings_per_kcycle,1831
 drava_trg-1.2,bench_latency_cycles,17
-drava_trg-1.2,cell_area_um2,10494.2
+drava_trg-1.2,cell_area_um2,10495.6
 drava_trg-1.2,core_area_um2,42287.6
 drava_trg-1.2,die_area_um2,43198.9
 drava_trg-1.2,excepted_endpoints,210
 drava_trg-1.2,exceptions,17
-drava_trg-1.2,hold_slack_ns,0.010129
+drava_trg-1.2,hold_slack_ns,0.010128
 drava_trg-1.2,max_delays_ns,0.7
 drava_trg-1.2,period_ns,1
-drava_trg-1.2,power_mw,70.4622
-drava_trg-1.2,setup_slack_ns,0.071282
+drava_trg-1.2,power_mw,70.4626
+drava_trg-1.2,setup_slack_ns,0.07128
 drava_trg-1.2,synth_cells,58338
 drava_trg-1.2,timed_endpoints,56592
-drava_trg-1.2,wire_length_um,608630
+drava_trg-1.2,wire_length_um,608680
 drava_trg-2.0,bench_crossings_per_kcycle,1833
 drava_trg-2.0,bench_latency_cycles,18
 drava_trg-2.0,cell_area_um2,11182.5
