@@ -1225,7 +1225,10 @@ $(REV12_ECO_DIR)/routed.png: $(REV12_ECO_DB) $(REV12_ECO_DEF) flow/picture_route
 $(REV12_ECO_DIR)/eco.png: $(REV12_ECO_DB) $(REV12_ECO_DEF) flow/picture_eco.tcl
 	PICTURE_DEF=$(REV12_ECO_DEF) PICTURE_NETS=$(REV12_ECO_DIR)/nets.txt PICTURE_PNG=$@ $(VIEW_RUN) flow/picture_eco.tcl > $(REV12_ECO_DIR)/picture_eco.log 2>&1 || { tail -20 $(REV12_ECO_DIR)/picture_eco.log; exit 1; }
 
-.PHONY: rev1.2-eco
+.PHONY: rev1.2-eco test-eco-slew
+test-eco-slew: $(REV12_DIR)/final/rev1.2.ok
+	BUILD_DIR=$(REV12_DIR) PNR_RUN="$(PNR_RUN)" tests/eco_slew/long_segment.sh $(REV12_DIR)/final/$(TOP).odb $(REV12_DIR)/test_eco_slew
+
 rev1.2-eco: $(REV12_ECO_GDS) $(REV12_ECO_DIR)/routed.png $(REV12_ECO_DIR)/eco.png
 
 rev1.2-layout: $(REV12_SOURCES)

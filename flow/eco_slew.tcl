@@ -1,7 +1,12 @@
 # Slew ECO on a routed layout: repeaters on long scan_in nets, routed incrementally, filled again
 
 source flow/settings.tcl
-source flow/eco_slew_settings.tcl
+# A test may give a settings file of its own
+if {[info exists ::env(SLEW_ECO_SETTINGS)]} {
+  source $::env(SLEW_ECO_SETTINGS)
+} else {
+  source flow/eco_slew_settings.tcl
+}
 source flow/read_corners.tcl
 set out_dir $::env(SLEW_ECO_DIR)
 file mkdir $out_dir

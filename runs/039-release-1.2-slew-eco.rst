@@ -39,6 +39,10 @@ violation or antenna line. Result (commit e6f3b0c):
 * A second run rebuilt the DEF and GDS byte for byte: DEF 6df4e846..., GDS aeb805c0...
   (``eco/rev1.2/layout.sha256``); the flow's layout keeps 07accf23... and 7ec31ff8...
   (``eco/rev1.2/routed.sha256``).
+* ``make test-eco-slew`` runs the stage with a 1,000 um segment, longer than every scan_in net; it stops
+  with "no scan_in net is longer than 1000.0 um" and writes no database, as it must. The settings file that
+  the test gives the stage (``SLEW_ECO_SETTINGS``) came after the sign-off; the ECO rebuilt byte for byte
+  with it.
 * A partial sign-off (electrical, routing, placement, frozen; out ``probe-1.2``) passed first: worst slew
   0.270 ns at SS, at ``hold8244/Y``.
 
