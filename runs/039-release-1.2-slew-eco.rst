@@ -117,3 +117,10 @@ Not run
 No release run from a clean checkout was made of 1.2 or 2.2. No NUM_ENGINES = 1 build was simulated; the
 interface states that the parameter is never overridden. The slew ECO picks the scan_in nets alone; no other
 net was over the limit at sign-off, but the router's optimism on long two-pin wires is not measured elsewhere.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 9602008 with an empty HOME passed (rc 0) in 46 minutes 16 seconds, beside
+no other run; the previous fresh clone (run 038) took 35 minutes 42 seconds with the same steps. Later
+commits change only the README and this record.
