@@ -567,7 +567,7 @@ Clocks
      - Shift clock only. Hold it low in functional mode.
 
 clk_core may run at any period from the grade's own to 2.5 ns, or to 1.7 ns in
-release 2.1, and hclk at any period from 4 ns to 20 ns (*Drava-TRG
+releases 2.1 and 2.2, and hclk at any period from 4 ns to 20 ns (*Drava-TRG
 specification*, section Clocks, modes and crossings). The reset figures then
 follow their formulas.
 

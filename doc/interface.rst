@@ -51,8 +51,8 @@ Clocks and resets
      - scan shift clock, 100 MHz
 
 clk_core may run at any period from the grade's own (1.0 ns or 0.8 ns) to
-2.5 ns, or to 1.7 ns in release 2.1, and hclk at any period from 4 ns to
-20 ns. The reset figures then follow their formulas in T_hclk and T_core
+2.5 ns, or to 1.7 ns in releases 2.1 and 2.2, and hclk at any period from
+4 ns to 20 ns. The reset figures then follow their formulas in T_hclk and T_core
 (*Drava-TRG integration*, sections Resets and Release 2.1 resets).
 
 Sample bus (west edge, south half, clk_core)

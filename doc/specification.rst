@@ -538,9 +538,9 @@ reset (4 T_core + 1.0 ns < 3 T_hclk), and a count read still includes every
 event sent more than four hclk cycles before its data phase ends
 (T_core + 0.7 ns < T_hclk). At 20 ns and 0.8 ns an 8-bit Gray counter steps
 at most 76 times between the samples that one count update spans, well below
-256. Release 2.1 allows clk_core up to 1.7 ns, the longest period at which
-its latest-time derivation keeps one clk_core edge of margin with a 4 ns
-hclk.
+256. Releases 2.1 and 2.2 allow clk_core up to 1.7 ns, the longest period at
+which their latest-time derivation keeps one clk_core edge of margin with a
+4 ns hclk.
 
 =====  =======  =========  ===================================================
 Mode   scan_en  scan_mode  Clocks
